@@ -269,6 +269,7 @@ module rxdfe #(
   rxdfe_config u_config (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .cfg_data            (cfg_data),
     .cfg_valid           (cfg_valid),
     .cfg_ready           (cfg_ready),
@@ -322,6 +323,7 @@ module rxdfe #(
   rxdfe_out_queue u_out_queue (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .sample_valid0       (sample_valid[0]),
     .sample_i0           (sample_i[0]),
     .sample_q0           (sample_q[0]),
