@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # IQ correction and LMS training model
 
+import argparse
 import sys
 
 import numpy as np
@@ -306,6 +307,9 @@ def image_rejection(model, gain, phase_degrees, frequencies, count=4096):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--taps", type=int, nargs="+", default=[6, 8], help="TAPS settings to check")
+    arguments = parser.parse_args()
     failures = 0
     frequencies = (0.5e6, 2e6, 4e6, 6e6, 8.5e6)
     gain = 1.06
@@ -316,7 +320,7 @@ def main():
     tone_count = 60000
     drift_limit = 48
 
-    for taps in (6, 8):
+    for taps in arguments.taps:
         # mismatch on band noise, step shift lowered as the taps settle
         print(f"TAPS={taps}: noise to 10.5 MHz, gain {gain}, phase {phase_degrees} deg", flush=True)
         model = IqCorrection(taps)

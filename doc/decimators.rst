@@ -1,0 +1,199 @@
+Decimators
+==========
+
+Each antenna decimates by eight in three half-band stages. HB1 (``rxdfe_hb1``) takes the two compensated samples of every core cycle at 180 MS/s and delivers one sample per cycle at 90 MS/s. HB2 (``rxdfe_hb2``) halves that to one sample every second cycle at 45 MS/s, and HB3 (``rxdfe_hb3``) to one sample every fourth cycle at 22.5 MS/s. All three pass 0 to 9 MHz and reject every band that folds onto 0 to 9 MHz at their own output by at least 60 dB.
+
+Every sample carries its 5-bit attenuator state (its tag). An output sample carries the tag of the input sample at the filter's centre tap.
+
+Coefficients
+------------
+
+The filters are equiripple half-bands with passband edge 9 MHz. The coefficients are signed 18-bit integers with 17 fraction bits, so the centre tap 0.5 is 65536. ``model/design_filters.py`` designs and quantises them and writes both ``rtl/rxdfe_coeffs_pkg.sv`` (package ``rxdfe_coeffs_pkg``, one localparam ``HBn_Hk`` per distinct tap) and ``model/coefficients.json`` (the full impulse responses, for the reference model). Never edit either file by hand. The design step needs numpy and scipy.
+
+In the table, h(k) is the tap at offset k from the centre. Taps are symmetric, h(-k) = h(k), and taps at even offsets other than zero are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - HB1 (7 taps)
+     - HB2 (11 taps)
+     - HB3 (35 taps)
+   * - 0
+     - 65536
+     - 65536
+     - 65536
+   * - 1
+     - 37166
+     - 39137
+     - 41409
+   * - 3
+     - -4413
+     - -7617
+     - -12993
+   * - 5
+     -
+     - 1272
+     - 6895
+   * - 7
+     -
+     -
+     - -4076
+   * - 9
+     -
+     -
+     - 2437
+   * - 11
+     -
+     -
+     - -1407
+   * - 13
+     -
+     -
+     - 756
+   * - 15
+     -
+     -
+     - -360
+   * - 17
+     -
+     -
+     - 152
+
+Responses
+---------
+
+``model/check_filters.py`` reads ``model/coefficients.json``, checks that the package holds the same integers, and measures the quantised filters. It exits with an error if a file is missing or unreadable, or if any figure misses its limit below. You can point it at another file with ``--coefficients`` and ``--package``.
+
+Each filter is measured at its own input rate. The folding band of a stage is the band within 9 MHz of half its input rate. The cascade is measured at 180 MS/s, against every band that folds onto 0 to 9 MHz at 22.5 MS/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - Folding band (MHz)
+     - Worst rejection (dB)
+     - Limit (dB)
+     - Passband ripple, 0 to 9 MHz (dB peak to peak)
+     - Limit (dB)
+   * - HB1
+     - 81 to 90
+     - 72.26
+     - 72
+     - 0.0041
+     - 0.005
+   * - HB2
+     - 36 to 45
+     - 68.44
+     - 68
+     - 0.0065
+     - 0.008
+   * - HB3
+     - 13.5 to 22.5
+     - 63.23
+     - 63
+     - 0.0120
+     - 0.015
+   * - Cascade
+     - 13.5 to 31.5
+     - 63.75
+     - 63
+     - 0.0211
+     - 0.025
+   * - Cascade
+     - 36 to 54
+     - 71.54
+     - 63
+     -
+     -
+   * - Cascade
+     - 58.5 to 76.5
+     - 94.95
+     - 63
+     -
+     -
+   * - Cascade
+     - 81 to 90
+     - 72.27
+     - 63
+     -
+     -
+
+The requirement is 60 dB. The tighter rejection limits are the quantised designs' own figures, rounded down, so that a damaged coefficient fails the check even when it still meets 60 dB. The cascade's DC gain is +0.007 dB.
+
+Arithmetic
+----------
+
+Every filter forms the full-precision sum of products and rounds it once:
+
+``y = sat18((acc + 2**16) >>> 17)``
+
+where ``acc`` is the sum of h(k) times the input samples, and ``sat18`` clamps to -131072 to 131071. The symmetric pairs are added before the multiply (19 bits), and products and sums are 37 bits wide, which holds the largest sum without overflow. Full-scale inputs can saturate the output, because the sum of the magnitudes of the taps is above 1 (1.13 for HB1, 1.23 for HB2 and 1.58 for HB3).
+
+HB1 computes one output per cycle from the two input samples (polyphase). The products with h(1) and h(3) are constant multiplies, which synthesis builds as shift-and-add trees, each in its own pipeline stage.
+
+HB2 has one constant multiplier each for h(1), h(3) and h(5), shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
+
+HB3 uses three multipliers per branch (I and Q). After each load of its delay lines it feeds the multipliers for three cycles, with three of the nine coefficients h(1) to h(17) per cycle, and idles in the fourth. The three products of a cycle are added in one stage and accumulated in the next. The centre tap and the rounding half enter the sum once, with the first group.
+
+The registers of HB2 and HB3 that load at the lower rates are clocked through ``rxdfe_clock_gate``, with at most 32 flops on each gate. The data registers of the three filters have no reset. The phase counters and ``out_valid`` are reset.
+
+Ports
+-----
+
+The three modules take the core clock ``clk`` and the synchronised core reset ``rst_n``. HB2 and HB3 also take ``scan_en``, which enables their clock gates during scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Inputs
+     - Outputs
+   * - ``rxdfe_hb1``
+     - ``in_i0``, ``in_q0``, ``in_i1``, ``in_q1`` (signed 18, s0 earlier), ``in_tag0``, ``in_tag1``
+     - ``out_i``, ``out_q`` (signed 18), ``out_tag``, new every cycle
+   * - ``rxdfe_hb2``
+     - ``in_i``, ``in_q`` (signed 18), ``in_tag``, every cycle
+     - ``out_valid`` (every second cycle), ``out_i``, ``out_q``, ``out_tag``
+   * - ``rxdfe_hb3``
+     - ``in_valid`` (every second cycle), ``in_i``, ``in_q``, ``in_tag``
+     - ``out_valid`` (every fourth cycle), ``out_i``, ``out_q``, ``out_tag``
+
+``in_tag1`` of HB1 is not used, because the s1 samples never sit at the centre tap. HB3 requires at least one cycle without ``in_valid`` between two valid inputs.
+
+Latency and decimation phase
+----------------------------
+
+The latency is counted from the cycle in which the centre sample is at the input to the cycle in which the output is presented (``out_valid`` high for HB2 and HB3). Cycle 0 is the first cycle after ``rst_n`` is released, which ends with the first rising edge of ``clk`` that finds ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filter
+     - Latency (cycles)
+     - Centre samples
+     - First valid output
+   * - HB1
+     - 5
+     - s0 of every cycle
+     - every cycle (see below)
+   * - HB2
+     - 11
+     - inputs of the even cycles 0, 2, 4 and so on
+     - cycle 11, centred on the input of cycle 0
+   * - HB3
+     - 42
+     - the 1st, 3rd, 5th and following valid inputs after reset
+     - 42 cycles after the 1st valid input, once the 18th valid input has arrived
+
+HB1 has no phase of its own, so its output in cycle c + 5 is centred on s0 of cycle c and carries ``in_tag0`` of that cycle. HB2 and HB3 hold ``out_valid`` low until the first output whose centre arrived after reset. The taps before the centre of the first outputs still see whatever the delay lines held before reset.
+
+When the three filters share one reset and are chained as in ``rxdfe_rx_chain``, each HB3 output is centred on s0 of an HB1 input cycle c with c = 3 modulo 4. The first valid HB3 output is centred on s0 of HB1 input cycle -5 and the second on cycle -1, so both carry HB1 outputs from before reset. From the HB1 input cycle of the centre sample to HB3's ``out_valid``, the chain takes 5 + 11 + 42 = 58 cycles.
+
+Verification
+------------
+
+You can regenerate and check the coefficients with::
+
+   python3 model/design_filters.py
+   python3 model/check_filters.py
