@@ -1,0 +1,104 @@
+# rxdfe flow targets, through global placement
+
+include $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/config.mk
+
+THREADS ?= 4
+UTILISATION ?= 0.46
+ASPECT ?= 1.3
+PLACE_DENSITY ?= 0.5
+# The global placer counts every fixed instance of the die into a fence's area, so a fence
+# never converges (utilisation -1.3%, overflow held at 1.03). Set 0 to place without them.
+LANE_FENCES ?= 1
+
+SYNTH_DB = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb
+STAGES = floorplan macros pins taps pdn scan trunk fences place
+DB = $(BUILD)/db
+SUMS = $(BUILD)/sums
+REPORTS = $(BUILD)/reports
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+       BUILD=$(BUILD) TAPS=$(TAPS) NUM_CORES=$(THREADS)
+
+# Each stage runs in its own session and reads its settings from the environment.
+OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
+           UTILISATION=$(UTILISATION) ASPECT=$(ASPECT) PLACE_DENSITY=$(PLACE_DENSITY) LANE_FENCES=$(LANE_FENCES) \
+           openroad -no_init -exit -threads $(THREADS)
+FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
+SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
+
+.PHONY: synth floorplan place place-check place-report FORCE
+
+# SRAM views without the pin slew limit and with antenna gate areas
+$(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro_views.tcl
+	tclsh $< $(MACRO_VIEWS) $*
+
+# synthesis, then the cell count
+synth: $(SYNTH_DB)
+
+$(SYNTH_DB): $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FUNC_SDC) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	$(ORFS) synth
+	@mkdir -p $(REPORTS)
+	$(OPENROAD) $(FLOW_DIR)/scripts/count.tcl | tee $(REPORTS)/cells.txt
+	@touch $@
+
+# Keep a checksum of each script and constraint file, rewritten only when the content
+# changes, so that the stages depend on what the files say rather than when they were saved.
+$(SUMS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(FLOW_DIR)/$(subst +,/,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+COMMON_SUMS = $(SUMS)/scripts+open.tcl.md5 $(SUMS)/constraints+rxdfe_func.sdc.md5
+
+# Stage N reads stage N-1's database and writes its own, so that a change to one script
+# reruns that stage and those after it.
+define stage
+$(DB)/$(2).odb: $(3) $(SUMS)/scripts+$(1).tcl.md5 $(COMMON_SUMS)
+	@mkdir -p $(DB) $(BUILD)/logs
+	SDC_FILE=$(FUNC_SDC) $$(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+SHELL = /bin/bash
+
+$(eval $(call stage,floorplan,2_1_floorplan,$(SYNTH_DB)))
+$(eval $(call stage,macros,2_2_macros,$(DB)/2_1_floorplan.odb))
+$(eval $(call stage,pins,2_3_pins,$(DB)/2_2_macros.odb))
+$(eval $(call stage,taps,2_4_taps,$(DB)/2_3_pins.odb))
+$(eval $(call stage,pdn,2_5_pdn,$(DB)/2_4_taps.odb))
+$(eval $(call stage,scan,2_6_scan,$(DB)/2_5_pdn.odb))
+$(eval $(call stage,trunk,2_7_trunk,$(DB)/2_6_scan.odb))
+$(eval $(call stage,fences,2_8_fences,$(DB)/2_7_trunk.odb))
+$(eval $(call stage,place,3_place,$(DB)/2_8_fences.odb))
+
+floorplan: $(DB)/2_8_fences.odb
+
+place: $(DB)/3_place.odb $(REPORTS)/place_timing_func.rpt $(REPORTS)/place.png
+
+# slow-corner timing of each mode, and a picture of the placement
+$(REPORTS)/place_timing_%.rpt: $(DB)/3_place.odb $(SUMS)/scripts+report.tcl.md5 $(SUMS)/constraints+rxdfe_%.sdc.md5
+	@mkdir -p $(REPORTS)
+	SDC_FILE=$(FLOW_DIR)/constraints/rxdfe_$*.sdc REPORT_CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/report.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+	grep "^report:" $@
+
+place-report: $(REPORTS)/place_timing_func.rpt $(REPORTS)/place_timing_shift.rpt
+
+$(REPORTS)/place.png: $(DB)/3_place.odb $(SUMS)/scripts+picture.tcl.md5 $(SUMS)/scripts+picture.py.md5
+	@mkdir -p $(REPORTS)
+	$(OPENROAD) $(FLOW_DIR)/scripts/picture.tcl
+	klayout -zz -r $(FLOW_DIR)/scripts/picture.py -rd def=$(REPORTS)/place.def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
+	  -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd png=$@
+	rm -f $(REPORTS)/place.def
+
+# Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or a loose supply pin, in both modes.
+place-check: $(DB)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  SDC_FILE=$$sdc $(OPENROAD) $(FLOW_DIR)/scripts/place_check.tcl 2>&1 | tee $(BUILD)/logs/place_check_$$(basename $$sdc .sdc).log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  if grep -E "WARNING STA-[0-9]+.*(not found|no .* matched)" $(BUILD)/logs/place_check_$$(basename $$sdc .sdc).log; then \
+	    echo "place-check: $$sdc names objects that do not exist"; exit 1; \
+	  fi; \
+	done
+	@echo "place-check: passed"

@@ -1,0 +1,32 @@
+# Stage session set-up
+
+# Read both corners' views, the database of the stage before, the SDC and the wire model.
+proc open_stage {input} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+    if {![file exists $input]} {
+        error "missing input database $input"
+    }
+    read_db $input
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    puts "open_stage: [llength [get_cells *]] instances from [file tail $input]"
+}
+
+# Write the stage's database, through a temporary name so that make never sees half a file.
+proc save_stage {output} {
+    file mkdir [file dirname $output]
+    write_db $output.tmp
+    file rename -force $output.tmp $output
+    puts "save_stage: [file tail $output]"
+}
+
+# microns and database units
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
