@@ -128,13 +128,15 @@ Every filter forms the full-precision sum of products and rounds it once:
 
 ``y = sat18((acc + 2**16) >>> 17)``
 
-where ``acc`` is the sum of h(k) times the input samples, and ``sat18`` clamps to -131072 to 131071. The symmetric pairs are added before the multiply (19 bits), and products and sums are 37 bits wide, which holds the largest sum without overflow. Full-scale inputs can saturate the output, because the sum of the magnitudes of the taps is above 1 (1.13 for HB1, 1.23 for HB2 and 1.58 for HB3).
+where ``acc`` is the sum of h(k) times the input samples, and ``sat18`` clamps to -131072 to 131071. The symmetric pairs are added first (19 bits), and sums are 37 bits wide, which holds the largest sum without overflow. Full-scale inputs can saturate the output, because the sum of the magnitudes of the taps is above 1 (1.13 for HB1, 1.23 for HB2 and 1.58 for HB3).
 
-HB1 computes one output per cycle from the two input samples (polyphase). The products with h(1) and h(3) are constant multiplies, which synthesis builds as shift-and-add trees, each in its own pipeline stage.
+No filter has a general multiplier. Each coefficient is split into canonical signed digits at elaboration, from the integers in ``rxdfe_coeffs_pkg``, and every nonzero digit adds the pre-added pair shifted by the digit's position (39 rows for HB3, 13 for HB2 and 11 for HB1). A pair enters the sum in offset binary (the pair plus 2**18), or as its complement for a negative digit, so that no row is sign-extended. The offsets of all rows, the offset of the centre sample and the rounding half are folded into one constant, and synthesis reduces the rows with a single adder tree.
 
-HB2 has one constant multiplier each for h(1), h(3) and h(5), shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
+HB1 computes one output per cycle from the two input samples (polyphase), with one adder tree per branch. The pipeline registers the input history, the pre-added pairs, the bits of the sum above the fraction and the saturated result before the output register.
 
-HB3 uses three multipliers per branch (I and Q). After each load of its delay lines it feeds the multipliers for three cycles, with three of the nine coefficients h(1) to h(17) per cycle, and idles in the fourth. The three products of a cycle are added in one stage and accumulated in the next. The centre tap and the rounding half enter the sum once, with the first group.
+HB2 has one adder tree, shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
+
+HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the third cycle and Q in the fourth. The tree is split into two halves of about 20 rows, which are registered and added in the following cycle. The I and Q results are registered two cycles after their pre-add and wait there until ``out_valid``.
 
 The registers of HB2 and HB3 that load at the lower rates are clocked through ``rxdfe_clock_gate``, with at most 32 flops on each gate. The data registers of the three filters have no reset. The phase counters and ``out_valid`` are reset.
 

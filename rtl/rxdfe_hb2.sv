@@ -9,15 +9,45 @@ module rxdfe_hb2
 );
 
   localparam int ACC_WIDTH = 37;
-  localparam logic signed [ACC_WIDTH-1:0] HALF = ACC_WIDTH'(1) <<< (COEFF_FRACTION - 1);
+  localparam int PAIRS = 3;
 
-  function automatic logic signed [17:0] saturate(input logic signed [ACC_WIDTH-1:0] acc);
-    logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled;
-    scaled = acc[ACC_WIDTH-1:COEFF_FRACTION];
-    if (scaled > 131071) return 18'sd131071;
-    if (scaled < -131072) return -18'sd131072;
-    return scaled[17:0];
+  function automatic longint coefficient(input int k);
+    case (k)
+      0: return HB2_H1;
+      1: return HB2_H3;
+      default: return HB2_H5;
+    endcase
   endfunction
+
+  // canonical signed digit of a coefficient at one bit position
+  function automatic int digit(input longint value, input int position);
+    longint rest;
+    int result;
+    rest = value;
+    result = 0;
+    for (int p = 0; p <= position; p++) begin
+      result = (rest & 1) ? 2 - int'(rest & 3) : 0;
+      rest = (rest - result) >>> 1;
+    end
+    return result;
+  endfunction
+
+  // Every pre-added pair enters the sum as offset binary (pair + 2**18), or its
+  // complement for a negative digit, so that no row needs sign extension. The
+  // offsets, the centre offset and the rounding half are folded into this constant.
+  function automatic logic [ACC_WIDTH-1:0] offset();
+    longint total;
+    total = 64'sd1 <<< (COEFF_FRACTION - 1);
+    total -= 64'sd1 <<< (17 + 16);
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++) begin
+        if (digit(coefficient(k), p) > 0) total -= 64'sd1 <<< (18 + p);
+        if (digit(coefficient(k), p) < 0) total -= ((64'sd1 <<< 18) - 1) <<< p;
+      end
+    return ACC_WIDTH'(total);
+  endfunction
+
+  localparam logic [ACC_WIDTH-1:0] OFFSET = offset();
 
   // phase and start-up count
   logic phase;
@@ -97,40 +127,49 @@ module rxdfe_hb2
   assign odd = phase ? odd_q : odd_i;
   assign centre = phase ? $signed(even_q[2]) : $signed(even_i[2]);
 
-  logic signed [18:0] pre1, pre3, pre5;
+  logic signed [18:0] pre [PAIRS];
   logic signed [17:0] centre_p;
   logic [4:0] tag_p;
 
   always_ff @(posedge clk) begin
-    pre1 <= 19'($signed(odd[2])) + 19'($signed(odd[3]));
-    pre3 <= 19'($signed(odd[1])) + 19'($signed(odd[4]));
-    pre5 <= 19'($signed(odd[0])) + 19'($signed(odd[5]));
+    for (int k = 0; k < PAIRS; k++) pre[k] <= 19'($signed(odd[2 - k])) + 19'($signed(odd[3 + k]));
     centre_p <= centre;
     tag_p <= even_tag[2];
   end
 
-  // constant multiplies, shared by I and Q
-  logic signed [ACC_WIDTH-1:0] product0, product1, product3, product5;
-  logic [4:0] tag_m;
+  // sum the shifted pairs, the centre and the offset
+  logic [ACC_WIDTH-1:0] sum;
+  logic [18:0] row, flipped;
 
-  always_ff @(posedge clk) begin
-    product0 <= ACC_WIDTH'(centre_p) * HB2_H0;
-    product1 <= ACC_WIDTH'(pre1) * HB2_H1;
-    product3 <= ACC_WIDTH'(pre3) * HB2_H3;
-    product5 <= ACC_WIDTH'(pre5) * HB2_H5;
-    tag_m <= tag_p;
+  always_comb begin
+    sum = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++) begin
+        row = {!pre[k][18], pre[k][17:0]};
+        flipped = ~row;
+        if (digit(coefficient(k), p) > 0) sum = sum + (ACC_WIDTH'(row) << p);
+        if (digit(coefficient(k), p) < 0) sum = sum + (ACC_WIDTH'(flipped) << p);
+      end
   end
 
-  // sum with the rounding half
-  logic signed [ACC_WIDTH-1:0] sum;
-  logic [4:0] tag_s;
+  // keep the bits above the fraction, then saturate
+  logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled;
+  logic signed [17:0] clamped;
+  logic [4:0] tag_s, tag_c;
 
   always_ff @(posedge clk) begin
-    sum <= product0 + product1 + product3 + product5 + HALF;
-    tag_s <= tag_m;
+    scaled <= sum[ACC_WIDTH-1:COEFF_FRACTION];
+    tag_s <= tag_p;
   end
 
-  // saturate into the output registers, I on phase 1 and Q with the tag on phase 0
+  always_ff @(posedge clk) begin
+    if (scaled > 131071) clamped <= 18'sd131071;
+    else if (scaled < -131072) clamped <= -18'sd131072;
+    else clamped <= scaled[17:0];
+    tag_c <= tag_s;
+  end
+
+  // load the outputs, I on phase 1 and Q with the tag on phase 0
   logic gated_clk_i, gated_clk_q;
 
   rxdfe_clock_gate u_gate_i (
@@ -147,11 +186,11 @@ module rxdfe_hb2
     .gated_clk  (gated_clk_q)
   );
 
-  always_ff @(posedge gated_clk_i) out_i <= saturate(sum);
+  always_ff @(posedge gated_clk_i) out_i <= clamped;
 
   always_ff @(posedge gated_clk_q) begin
-    out_q <= saturate(sum);
-    out_tag <= tag_s;
+    out_q <= clamped;
+    out_tag <= tag_c;
   end
 
 endmodule

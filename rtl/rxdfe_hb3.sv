@@ -10,7 +10,7 @@ module rxdfe_hb3
 );
 
   localparam int ACC_WIDTH = 37;
-  localparam logic signed [ACC_WIDTH-1:0] HALF = ACC_WIDTH'(1) <<< (COEFF_FRACTION - 1);
+  localparam int PAIRS = 9;
 
   function automatic logic signed [17:0] saturate(input logic signed [ACC_WIDTH-1:0] acc);
     logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled;
@@ -20,7 +20,7 @@ module rxdfe_hb3
     return scaled[17:0];
   endfunction
 
-  function automatic logic signed [17:0] coefficient(input int k);
+  function automatic longint coefficient(input int k);
     case (k)
       0: return HB3_H1;
       1: return HB3_H3;
@@ -34,6 +34,36 @@ module rxdfe_hb3
     endcase
   endfunction
 
+  // canonical signed digit of a coefficient at one bit position
+  function automatic int digit(input longint value, input int position);
+    longint rest;
+    int result;
+    rest = value;
+    result = 0;
+    for (int p = 0; p <= position; p++) begin
+      result = (rest & 1) ? 2 - int'(rest & 3) : 0;
+      rest = (rest - result) >>> 1;
+    end
+    return result;
+  endfunction
+
+  // Every pre-added pair enters the sum as offset binary (pair + 2**18), or its
+  // complement for a negative digit, so that no row needs sign extension. The
+  // offsets, the centre offset and the rounding half are folded into this constant.
+  function automatic logic [ACC_WIDTH-1:0] offset();
+    longint total;
+    total = 64'sd1 <<< (COEFF_FRACTION - 1);
+    total -= 64'sd1 <<< (17 + 16);
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++) begin
+        if (digit(coefficient(k), p) > 0) total -= 64'sd1 <<< (18 + p);
+        if (digit(coefficient(k), p) < 0) total -= ((64'sd1 <<< 18) - 1) <<< p;
+      end
+    return ACC_WIDTH'(total);
+  endfunction
+
+  localparam logic [ACC_WIDTH-1:0] OFFSET = offset();
+
   // input parity and line load
   logic parity;
   logic hold_load, line_load;
@@ -41,28 +71,23 @@ module rxdfe_hb3
   assign hold_load = in_valid && !parity;
   assign line_load = in_valid && parity;
 
-  // Step 0 to 2 feed the multipliers after a line load, and step 3 idles until the next one.
-  logic [1:0] step, step_m, step_a, step_b;
+  // Cycle k after a line load raises since_load[k-1]. The lines hold still for four
+  // cycles, and the results must not change before out_valid, so I is pre-added in
+  // the third cycle and Q in the fourth.
+  logic [5:0] since_load;
   logic [3:0] loads;
   logic [6:0] pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity <= 1'b0;
-      step <= 2'd3;
-      step_m <= 2'd3;
-      step_a <= 2'd3;
-      step_b <= 2'd3;
+      since_load <= '0;
       loads <= '0;
       pending <= '0;
       out_valid <= 1'b0;
     end else begin
       if (in_valid) parity <= !parity;
-      if (line_load) step <= 2'd0;
-      else if (step != 2'd3) step <= step + 2'd1;
-      step_m <= step;
-      step_a <= step_m;
-      step_b <= step_a;
+      since_load <= {since_load[4:0], line_load};
       if (line_load && loads != 4'd8) loads <= loads + 4'd1;
       pending <= {pending[5:0], line_load && loads == 4'd8};
       out_valid <= pending[6];
@@ -124,90 +149,76 @@ module rxdfe_hb3
     assign line_q[LOW +: BITS] = stored;
   end
 
-  // Multiplier j takes offset 2k+1 with k = 3*step + j. The newest odd sample
-  // sits at offset +17, so the pair of offset 2k+1 is odd[8-k] and odd[9+k].
-  logic signed [18:0] pre_i [3];
-  logic signed [18:0] pre_q [3];
-  logic signed [17:0] coeff [3];
+  // Select a branch and pre-add. The newest odd sample sits at offset +17, so the
+  // pair of offset 2k+1 is odd[8-k] and odd[9+k].
+  logic [17:0][17:0] odd;
+  logic signed [17:0] centre;
+  logic signed [18:0] pre [PAIRS];
+  logic signed [17:0] centre_p;
+
+  assign odd = since_load[2] ? odd_i : odd_q;
+  assign centre = since_load[2] ? $signed(even_i[8]) : $signed(even_q[8]);
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) pre[k] <= 19'($signed(odd[8 - k])) + 19'($signed(odd[9 + k]));
+    centre_p <= centre;
+  end
+
+  // sum the shifted pairs in two halves, the centre and the offset with the first
+  logic [1:0][ACC_WIDTH-1:0] half_sum;
+  logic [ACC_WIDTH-1:0] sum;
+  logic [18:0] row, flipped;
   logic [4:0] tag_p;
 
-  for (genvar j = 0; j < 3; j++) begin : g_pre
-    logic [17:0] newer_i, older_i, newer_q, older_q;
-    logic signed [17:0] coeff_next;
-
-    always_comb begin
-      case (step)
-        2'd0: begin
-          {newer_i, older_i, newer_q, older_q} = {odd_i[8 - j], odd_i[9 + j], odd_q[8 - j], odd_q[9 + j]};
-          coeff_next = coefficient(j);
-        end
-        2'd1: begin
-          {newer_i, older_i, newer_q, older_q} = {odd_i[5 - j], odd_i[12 + j], odd_q[5 - j], odd_q[12 + j]};
-          coeff_next = coefficient(3 + j);
-        end
-        default: begin
-          {newer_i, older_i, newer_q, older_q} = {odd_i[2 - j], odd_i[15 + j], odd_q[2 - j], odd_q[15 + j]};
-          coeff_next = coefficient(6 + j);
-        end
-      endcase
-    end
-
-    always_ff @(posedge clk) begin
-      pre_i[j] <= 19'($signed(newer_i)) + 19'($signed(older_i));
-      pre_q[j] <= 19'($signed(newer_q)) + 19'($signed(older_q));
-      coeff[j] <= coeff_next;
-    end
+  always_comb begin
+    half_sum[0] = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
+    half_sum[1] = '0;
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++) begin
+        row = {!pre[k][18], pre[k][17:0]};
+        flipped = ~row;
+        if (digit(coefficient(k), p) > 0) half_sum[k / 4 > 0] = half_sum[k / 4 > 0] + (ACC_WIDTH'(row) << p);
+        if (digit(coefficient(k), p) < 0) half_sum[k / 4 > 0] = half_sum[k / 4 > 0] + (ACC_WIDTH'(flipped) << p);
+      end
   end
 
-  always_ff @(posedge clk) tag_p <= even_tag[8];
-
-  // multiply
-  logic signed [ACC_WIDTH-1:0] product_i [3];
-  logic signed [ACC_WIDTH-1:0] product_q [3];
-  logic [4:0] tag_m;
-
-  for (genvar j = 0; j < 3; j++) begin : g_multiply
-    always_ff @(posedge clk) begin
-      product_i[j] <= ACC_WIDTH'(pre_i[j]) * ACC_WIDTH'(coeff[j]);
-      product_q[j] <= ACC_WIDTH'(pre_q[j]) * ACC_WIDTH'(coeff[j]);
-    end
-  end
-
-  always_ff @(posedge clk) tag_m <= tag_p;
-
-  // centre tap and rounding half, added once with step 0
-  logic signed [ACC_WIDTH-1:0] centre_i, centre_q;
+  // register the halves
+  logic [1:0][ACC_WIDTH-1:0] partial;
 
   always_ff @(posedge clk) begin
-    centre_i <= (step_m == 2'd0) ? ACC_WIDTH'($signed(even_i[8])) * HB3_H0 + HALF : '0;
-    centre_q <= (step_m == 2'd0) ? ACC_WIDTH'($signed(even_q[8])) * HB3_H0 + HALF : '0;
+    partial <= half_sum;
+    tag_p <= even_tag[8];
   end
 
-  // sum the products of a step
-  logic signed [ACC_WIDTH-1:0] partial_i, partial_q;
-  logic [4:0] tag_a;
+  assign sum = partial[0] + partial[1];
 
-  always_ff @(posedge clk) begin
-    partial_i <= centre_i + product_i[0] + product_i[1] + product_i[2];
-    partial_q <= centre_q + product_q[0] + product_q[1] + product_q[2];
-    tag_a <= tag_m;
-  end
+  // saturate into the result registers, I with the tag first
+  logic [22:0] result_i;
+  logic [17:0] result_q;
+  logic gated_clk_i, gated_clk_q;
 
-  // accumulate over three steps
-  logic signed [ACC_WIDTH-1:0] acc_i, acc_q;
-  logic [4:0] tag_b;
+  rxdfe_clock_gate u_gate_i (
+    .clk        (clk),
+    .enable     (since_load[4]),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk_i)
+  );
 
-  always_ff @(posedge clk) begin
-    acc_i <= (step_b == 2'd0) ? partial_i : acc_i + partial_i;
-    acc_q <= (step_b == 2'd0) ? partial_q : acc_q + partial_q;
-    tag_b <= tag_a;
-  end
+  rxdfe_clock_gate u_gate_q (
+    .clk        (clk),
+    .enable     (since_load[5]),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk_q)
+  );
 
-  // saturate into the output registers
+  always_ff @(posedge gated_clk_i) result_i <= {saturate($signed(sum)), tag_p};
+  always_ff @(posedge gated_clk_q) result_q <= saturate($signed(sum));
+
+  // present both with out_valid
   localparam int OUT_BITS = 41;
   logic [OUT_BITS-1:0] out_d, out_stored;
 
-  assign out_d = {saturate(acc_i), saturate(acc_q), tag_b};
+  assign out_d = {result_i[22:5], result_q, result_i[4:0]};
   assign {out_i, out_q, out_tag} = out_stored;
 
   for (genvar s = 0; s < (OUT_BITS + 31) / 32; s++) begin : g_out
