@@ -21,8 +21,9 @@ The unit is split into five modules.
    * - ``rxdfe_iq_filter``
      - delay lines, ``ceil(2*TAPS/4)`` multipliers of 18 x 16 bits, output rounding
    * - ``rxdfe_lms``
-     - operand histories, ``TAPS`` multipliers of 10 x 10 bits, tap deltas,
-       pre-accumulators and flush buffer
+     - operand histories, ``ceil(TAPS/2)`` gradient units that each form one
+       gradient term per cycle from two products of about 10 x 10 bits, tap
+       deltas, pre-accumulators and flush buffer
    * - ``rxdfe_tap_store``
      - working and standby tap sets, initialisation, prefetch, swap, write-back,
        configuration access to the tap macro

@@ -22,109 +22,130 @@ module rxdfe_lms #(parameter int TAPS = 6) (
 
   localparam int CENTRE = TAPS / 2;
   localparam int LAGS = (TAPS - 1) / 2 + 1;
-  localparam int PRODUCT_WIDTH = 20;
+  localparam int UNITS = (TAPS + 1) / 2;
   localparam int GRADIENT_WIDTH = 21;
   localparam int DELTA_WIDTH = 17;
   localparam int PREACC_WIDTH = 24;
 
   logic signed [9:0] i_history [TAPS];
   logic signed [9:0] q_history [TAPS];
-  logic signed [GRADIENT_WIDTH-1:0] gradient_re [TAPS];
-  logic signed [GRADIENT_WIDTH-1:0] gradient_im [TAPS];
+  logic signed [10:0] q_signed;
+  logic [3:0] group;
+  logic imaginary;
+  logic signed [GRADIENT_WIDTH-1:0] term [UNITS];
+  logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
+  logic signed [PREACC_WIDTH-1:0] preacc [2*TAPS];
   logic signed [DELTA_WIDTH-1:0] delta_re [LAGS];
   logic signed [DELTA_WIDTH-1:0] delta_im [LAGS];
+  logic signed [GRADIENT_WIDTH:0] half;
   logic [2:0] position;
   logic block_clean;
   logic block_last;
 
-  // operand histories, newest first
+  // operand histories, newest first, both loaded in stage 6
   for (genvar k = 0; k < TAPS; k++) begin : g_history
-    logic history_clk_i;
-    logic history_clk_q;
+    logic history_clk;
 
-    rxdfe_clock_gate u_gate_i (.clk(clk), .enable(stage[5]), .test_enable(scan_en), .gated_clk(history_clk_i));
-    rxdfe_clock_gate u_gate_q (.clk(clk), .enable(stage[6]), .test_enable(scan_en), .gated_clk(history_clk_q));
+    rxdfe_clock_gate u_gate (.clk(clk), .enable(stage[6]), .test_enable(scan_en), .gated_clk(history_clk));
 
-    always_ff @(posedge history_clk_i or negedge rst_n) begin
+    always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
         i_history[k] <= '0;
-      end else begin
-        i_history[k] <= (k == 0) ? operand_i : i_history[(k == 0) ? 0 : k - 1];
-      end
-    end
-
-    always_ff @(posedge history_clk_q or negedge rst_n) begin
-      if (!rst_n) begin
         q_history[k] <= '0;
       end else begin
+        i_history[k] <= (k == 0) ? operand_i : i_history[(k == 0) ? 0 : k - 1];
         q_history[k] <= (k == 0) ? operand_q : q_history[(k == 0) ? 0 : k - 1];
       end
     end
   end
 
-  // gradient products, one multiplier per lag over four cycles
-  for (genvar k = 0; k < TAPS; k++) begin : g_lag
+  // Each unit forms one gradient term per cycle in stages 7 to 10: real parts of the upper lags,
+  // imaginary parts of the upper lags, then both parts of the trained lags so that their deltas
+  // are still held when the update is applied in stage 12.
+  assign group = stage[10:7];
+  assign imaginary = group[1] || group[3];
+  assign q_signed = imaginary ? 11'(q_history[0]) : -11'(q_history[0]);
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    localparam int LOW = u;
+    localparam int HIGH = (u + UNITS < TAPS) ? u + UNITS : u;
+    localparam bit HIGH_USED = (u + UNITS < TAPS);
+    logic signed [9:0] i_lag;
+    logic signed [9:0] q_lag;
     logic signed [9:0] left;
     logic signed [9:0] right;
-    logic signed [PRODUCT_WIDTH-1:0] product;
-    logic re_clk;
-    logic im_clk;
+    logic signed [GRADIENT_WIDTH-1:0] term_next;
+    logic term_clk;
 
-    always_comb begin
-      left = i_history[0];
-      right = i_history[k];
-      if (stage[7]) begin
-        left = q_history[0];
-        right = q_history[k];
-      end else if (stage[8]) begin
-        left = i_history[0];
-        right = q_history[k];
-      end else if (stage[9]) begin
-        left = q_history[0];
-        right = i_history[k];
-      end
+    assign i_lag = (group[0] || group[1]) ? (HIGH_USED ? i_history[HIGH] : 10'sd0) : i_history[LOW];
+    assign q_lag = (group[0] || group[1]) ? (HIGH_USED ? q_history[HIGH] : 10'sd0) : q_history[LOW];
+    assign left = imaginary ? q_lag : i_lag;
+    assign right = imaginary ? i_lag : q_lag;
+
+    // real part I(n)I(n-k) - Q'(n)Q'(n-k), imaginary part I(n)Q'(n-k) + Q'(n)I(n-k)
+    assign term_next = GRADIENT_WIDTH'(i_history[0] * left) + GRADIENT_WIDTH'(q_signed * right);
+
+    rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|group), .test_enable(scan_en), .gated_clk(term_clk));
+
+    always_ff @(posedge term_clk) begin
+      term[u] <= term_next;
     end
 
-    assign product = left * right;
+    // pre-accumulation, one entry per unit and cycle in stages 8 to 11
+    assign preacc_sum[u] = ((position == 3'd0) ? '0 : (stage[8] ? preacc[HIGH]
+                                                    : stage[9] ? preacc[TAPS + HIGH]
+                                                    : stage[10] ? preacc[LOW]
+                                                    : preacc[TAPS + LOW])) + PREACC_WIDTH'(term[u]);
 
-    rxdfe_clock_gate u_re_gate (.clk(clk), .enable(stage[6] || stage[7]), .test_enable(scan_en), .gated_clk(re_clk));
-    rxdfe_clock_gate u_im_gate (.clk(clk), .enable(stage[8] || stage[9]), .test_enable(scan_en), .gated_clk(im_clk));
+    // deltas of the trained lags
+    if (u < LAGS) begin : g_delta
+      logic signed [GRADIENT_WIDTH:0] shifted;
+      logic signed [DELTA_WIDTH-1:0] delta;
+      logic delta_re_clk;
+      logic delta_im_clk;
 
-    // real part: I(n)I(n-k) - Q'(n)Q'(n-k)
-    always_ff @(posedge re_clk) begin
-      if (stage[6]) begin
-        gradient_re[k] <= GRADIENT_WIDTH'(product);
-      end else begin
-        gradient_re[k] <= gradient_re[k] - GRADIENT_WIDTH'(product);
+      assign shifted = ((GRADIENT_WIDTH+1)'(term[u]) + half) >>> step_shift;
+      assign delta = (shifted > 65535) ? 17'sd65535 : (shifted < -65536) ? -17'sd65536 : shifted[16:0];
+
+      rxdfe_clock_gate u_re_gate (.clk(clk), .enable(stage[10]), .test_enable(scan_en), .gated_clk(delta_re_clk));
+      rxdfe_clock_gate u_im_gate (.clk(clk), .enable(stage[11]), .test_enable(scan_en), .gated_clk(delta_im_clk));
+
+      always_ff @(posedge delta_re_clk) begin
+        delta_re[u] <= delta;
       end
-    end
 
-    // imaginary part: I(n)Q'(n-k) + Q'(n)I(n-k)
-    always_ff @(posedge im_clk) begin
-      if (stage[8]) begin
-        gradient_im[k] <= GRADIENT_WIDTH'(product);
-      end else begin
-        gradient_im[k] <= gradient_im[k] + GRADIENT_WIDTH'(product);
+      always_ff @(posedge delta_im_clk) begin
+        delta_im[u] <= delta;
       end
     end
   end
 
-  // tap deltas for the lags with a tap on both sides of the centre
-  for (genvar k = 0; k < LAGS; k++) begin : g_delta
-    logic signed [GRADIENT_WIDTH:0] half;
-    logic signed [GRADIENT_WIDTH:0] shifted_re;
-    logic signed [GRADIENT_WIDTH:0] shifted_im;
-    logic delta_clk;
+  assign half = (step_shift == 0) ? '0 : ((GRADIENT_WIDTH+1)'(1) <<< (step_shift - 1));
 
-    assign half = (step_shift == 0) ? '0 : ((GRADIENT_WIDTH+1)'(1) <<< (step_shift - 1));
-    assign shifted_re = ((GRADIENT_WIDTH+1)'(gradient_re[k]) + half) >>> step_shift;
-    assign shifted_im = ((GRADIENT_WIDTH+1)'(gradient_im[k]) + half) >>> step_shift;
+  // pre-accumulators and the flush buffer, real entries first
+  for (genvar e = 0; e < 2 * TAPS; e++) begin : g_entry
+    localparam int LAG = e % TAPS;
+    localparam int UNIT = (LAG < UNITS) ? LAG : LAG - UNITS;
+    localparam int STAGE = (LAG < UNITS) ? ((e < TAPS) ? 10 : 11) : ((e < TAPS) ? 8 : 9);
+    logic preacc_clk;
+    logic flush_clk;
 
-    rxdfe_clock_gate u_gate (.clk(clk), .enable(stage[10]), .test_enable(scan_en), .gated_clk(delta_clk));
+    rxdfe_clock_gate u_preacc_gate (.clk(clk), .enable(stage[STAGE]), .test_enable(scan_en), .gated_clk(preacc_clk));
+    logic flush_load;
 
-    always_ff @(posedge delta_clk) begin
-      delta_re[k] <= (shifted_re > 65535) ? 17'sd65535 : (shifted_re < -65536) ? -17'sd65536 : shifted_re[16:0];
-      delta_im[k] <= (shifted_im > 65535) ? 17'sd65535 : (shifted_im < -65536) ? -17'sd65536 : shifted_im[16:0];
+    assign flush_load = (STAGE == 11) ? (stage[11] && (position == 3'd7)) : block_last;
+
+    rxdfe_clock_gate u_flush_gate (.clk(clk), .enable(flush_load), .test_enable(scan_en), .gated_clk(flush_clk));
+
+    always_ff @(posedge preacc_clk) begin
+      preacc[e] <= preacc_sum[UNIT];
+    end
+
+    // Load the buffer no earlier than stage 10 of the last sample, because a flush of 4*TAPS = 32
+    // cycles reads its last entries up to then. The last group is loaded in stage 11, well before
+    // the flush reaches it.
+    always_ff @(posedge flush_clk) begin
+      flush_data[24*e +: 24] <= (STAGE >= 10) ? preacc_sum[UNIT] : preacc[e];
     end
   end
 
@@ -157,37 +178,16 @@ module rxdfe_lms #(parameter int TAPS = 6) (
       block_clean <= 1'b0;
     end else begin
       if (stage[10]) begin
-        position <= position + 3'd1;
         block_clean <= block_first ? own : (block_clean && own && same_set);
+      end
+      if (stage[11]) begin
+        position <= position + 3'd1;
       end
     end
   end
 
-  // the flush starts as the buffer loads, so a flush of 4*TAPS = 32 cycles ends before the next load
+  // flush or discard with the last sample of the block
   assign flush_start = block_last && block_clean && own && same_set;
   assign discard = block_last && !(block_clean && own && same_set);
-
-  // pre-accumulators and the flush buffer, real entries first
-  for (genvar e = 0; e < 2 * TAPS; e++) begin : g_entry
-    logic signed [GRADIENT_WIDTH-1:0] term;
-    logic signed [PREACC_WIDTH-1:0] preacc;
-    logic signed [PREACC_WIDTH-1:0] sum;
-    logic preacc_clk;
-    logic flush_clk;
-
-    assign term = (e < TAPS) ? gradient_re[e % TAPS] : gradient_im[e % TAPS];
-    assign sum = (block_first ? '0 : preacc) + PREACC_WIDTH'(term);
-
-    rxdfe_clock_gate u_preacc_gate (.clk(clk), .enable(stage[10]), .test_enable(scan_en), .gated_clk(preacc_clk));
-    rxdfe_clock_gate u_flush_gate (.clk(clk), .enable(block_last), .test_enable(scan_en), .gated_clk(flush_clk));
-
-    always_ff @(posedge preacc_clk) begin
-      preacc <= sum;
-    end
-
-    always_ff @(posedge flush_clk) begin
-      flush_data[24*e +: 24] <= sum;
-    end
-  end
 
 endmodule
