@@ -44,8 +44,10 @@ export LIB_FILES
 # synthesis
 # The stock adder map and ABC's speed script give ripple adders at the slow corner. The area
 # script maps for delay, and the ports of each module keep their names for the SDC's queries.
+# Yosys's own ABC pass stays in: without it the area script maps into small gates and the
+# block had 2.4 times the cells (HB3 21,000 against 8,800) for the same logic depth.
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS =
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111

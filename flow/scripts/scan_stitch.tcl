@@ -359,7 +359,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect $flop_launch($inst)
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_q]
             [$latch findITerm Q] connect $net
             lappend lines [format "  lockup %s %s %s" $flop_domain($inst) $name [$flop_launch($inst) getName]]
             continue
