@@ -127,7 +127,7 @@ module rxdfe_hb2
   assign odd = phase ? odd_q : odd_i;
   assign centre = phase ? $signed(even_q[2]) : $signed(even_i[2]);
 
-  logic signed [18:0] pre [PAIRS];
+  logic [PAIRS-1:0][18:0] pre;
   logic signed [17:0] centre_p;
   logic [4:0] tag_p;
 

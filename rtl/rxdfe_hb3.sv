@@ -153,7 +153,7 @@ module rxdfe_hb3
   // pair of offset 2k+1 is odd[8-k] and odd[9+k].
   logic [17:0][17:0] odd;
   logic signed [17:0] centre;
-  logic signed [18:0] pre [PAIRS];
+  logic [PAIRS-1:0][18:0] pre;
   logic signed [17:0] centre_p;
 
   assign odd = since_load[2] ? odd_i : odd_q;

@@ -25,13 +25,15 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   localparam int PRODUCT_WIDTH = DATA_WIDTH + TAP_WIDTH;
   localparam int ACC_WIDTH = PRODUCT_WIDTH + 4;
 
+  typedef logic signed [PRODUCT_WIDTH-1:0] product_t;
+
   logic signed [17:0] q_line [TAPS];
   logic signed [17:0] i_line [TAPS];
   logic [4:0] tag_line [CENTRE];
   logic signed [17:0] i_centre;
   logic signed [15:0] tap_slot [SLOTS];
   logic signed [17:0] sample_slot [SLOTS];
-  logic signed [PRODUCT_WIDTH-1:0] product [MULTIPLIERS];
+  product_t [MULTIPLIERS-1:0] product;
   logic signed [ACC_WIDTH-1:0] product_sum;
   logic signed [ACC_WIDTH-1:0] acc;
   logic signed [ACC_WIDTH-1:0] acc_rounded;

@@ -27,16 +27,20 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   localparam int DELTA_WIDTH = 17;
   localparam int PREACC_WIDTH = 24;
 
+  typedef logic signed [GRADIENT_WIDTH-1:0] gradient_t;
+  typedef logic signed [PREACC_WIDTH-1:0] preacc_t;
+  typedef logic signed [DELTA_WIDTH-1:0] delta_t;
+
   logic signed [9:0] i_history [TAPS];
   logic signed [9:0] q_history [TAPS];
   logic signed [10:0] q_signed;
   logic [3:0] group;
   logic imaginary;
-  logic signed [GRADIENT_WIDTH-1:0] term [UNITS];
+  gradient_t [UNITS-1:0] term;
   logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
-  logic signed [PREACC_WIDTH-1:0] preacc [2*TAPS];
-  logic signed [DELTA_WIDTH-1:0] delta_re [LAGS];
-  logic signed [DELTA_WIDTH-1:0] delta_im [LAGS];
+  preacc_t [2*TAPS-1:0] preacc;
+  delta_t [LAGS-1:0] delta_re;
+  delta_t [LAGS-1:0] delta_im;
   logic signed [GRADIENT_WIDTH:0] half;
   logic [2:0] position;
   logic block_clean;

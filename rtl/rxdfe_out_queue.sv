@@ -19,7 +19,7 @@ module rxdfe_out_queue (
   localparam logic [1:0] TAG_RESPONSE = 2'd2;
 
   logic [31:0] entry_data [DEPTH];
-  logic [1:0]  entry_tag [DEPTH];
+  logic [DEPTH-1:0][1:0] entry_tag;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [3:0]  next_pointer;

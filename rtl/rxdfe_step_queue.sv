@@ -14,10 +14,10 @@ module rxdfe_step_queue (
 
   localparam int DEPTH = 8;
 
-  logic [7:0] entry_cycles [DEPTH];
-  logic       entry_odd    [DEPTH];
-  logic [4:0] entry_code   [DEPTH];
-  logic       entry_attack [DEPTH];
+  logic [DEPTH-1:0][7:0] entry_cycles;
+  logic [DEPTH-1:0]      entry_odd;
+  logic [DEPTH-1:0][4:0] entry_code;
+  logic [DEPTH-1:0]      entry_attack;
 
   logic [2:0] head;
   logic [2:0] tail;

@@ -28,7 +28,7 @@ module rxdfe_tap_store #(parameter int TAPS = 6) (
   localparam int WORD_BITS = (TAPS > 1) ? $clog2(TAPS) : 1;
 
   logic [31:0] working_word [TAPS];
-  logic [31:0] standby_word [TAPS];
+  logic [TAPS-1:0][31:0] standby_word;
   logic [4:0] standby_state;
   logic standby_valid;
 
@@ -54,8 +54,8 @@ module rxdfe_tap_store #(parameter int TAPS = 6) (
   logic [1:0] return_prefetch;
   logic [1:0] return_last;
   logic [1:0] return_flop;
-  logic [2:0] return_word [2];
-  logic [31:0] flop_data [2];
+  logic [1:0][2:0] return_word;
+  logic [1:0][31:0] flop_data;
 
   logic [1:0] phase;
   logic boundary;
