@@ -303,6 +303,11 @@ write only. Live fields follow the logic that they report.
      - WC
      - [15:0] samples dropped, saturating at 0xffff
      - 0
+   * - 0x003
+     - CAPABILITY
+     - RO
+     - [3:0] TAPS, the taps of each IQ branch in this build (4 to 8). Tap words 0 to TAPS - 1 of a state hold its taps.
+     - TAPS
    * - 0x010
      - LANE0_CTRL
      - RW
@@ -477,6 +482,10 @@ ready rules. While ``out_valid`` is high and ``out_ready`` is low, ``out_data``
 and ``out_tag`` hold their value. A word that arrives at an empty queue in
 cycle ``n`` is presented from cycle ``n + 1``.
 
+The filters' delay lines are not reset, so the first 32 samples of each
+antenna after a core reset carry what the delay lines held before it. Their
+values are not defined, and you must discard them.
+
 Output queue
 ~~~~~~~~~~~~
 
@@ -560,7 +569,7 @@ whose logic is in reset.
    * - Reset
      - Effect
    * - Core (``core_rst_n``)
-     - Every core register returns to its reset value and the output queue is emptied, so samples and responses not yet taken are lost. ``cfg_ready`` and ``out_valid`` are low during the reset, and ``cfg_ready`` also in the first cycle after it. The attenuator pins go to code 0. The macros keep their contents. The lanes and the pass-through continue.
+     - Every core register returns to its reset value and the output queue is emptied, so samples and responses not yet taken are lost. ``cfg_ready`` and ``out_valid`` are low during the reset, and ``cfg_ready`` also in the first cycle after it. The attenuator pins go to code 0. The tap macros are rewritten with the default taps of every state in the first 256 cycles after the reset, and tap accesses wait until then. The accumulator macros keep their contents. The lanes and the pass-through continue.
    * - Lane 0 or lane 1 (``laneN_rst_n``)
      - The lane's capture flops and the write side of its buffer are reset. The core sees the lane as down: the antenna's raw samples are replaced by zeros, STATUS and LANEN_STATUS show the lane down, and the sticky down bit is set. When the lane returns, the buffer restarts at its start fill level of four words. The core, the other lane and the pass-through continue.
    * - Transmit (``tx_rst_n``)

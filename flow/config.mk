@@ -3,7 +3,7 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 REPO_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD ?= $(REPO_DIR)/build/rxdfe
-TAPS ?= 6
+TAPS ?= 4
 
 # design
 export DESIGN_NAME = rxdfe
@@ -48,6 +48,9 @@ export LIB_FILES
 # block had 2.4 times the cells (HB3 21,000 against 8,800) for the same logic depth.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS =
+# Booth-encode the multipliers. Plain array multipliers left ABC working for over 30 minutes
+# on the power detector.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11111

@@ -1,6 +1,6 @@
 // Warkworth-RXDFE receive front end
 module rxdfe #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   // core clock and reset
   input  logic         core_clk,
@@ -266,7 +266,9 @@ module rxdfe #(
   assign atten1_code = atten_code[1];
 
   // configuration link and registers
-  rxdfe_config u_config (
+  rxdfe_config #(
+    .TAPS(TAPS)
+  ) u_config (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),

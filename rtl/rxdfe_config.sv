@@ -1,5 +1,7 @@
 // Configuration block
-module rxdfe_config (
+module rxdfe_config #(
+  parameter int TAPS = 4
+) (
   input  logic clk, input logic rst_n,
   input  logic scan_en,
   input  logic [15:0] cfg_data, input logic cfg_valid, output logic cfg_ready,
@@ -63,7 +65,9 @@ module rxdfe_config (
     .resp_data          (resp_data)
   );
 
-  rxdfe_regs u_regs (
+  rxdfe_regs #(
+    .TAPS(TAPS)
+  ) u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),

@@ -1,5 +1,7 @@
 // Configuration register file
-module rxdfe_regs (
+module rxdfe_regs #(
+  parameter int TAPS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -50,6 +52,7 @@ module rxdfe_regs (
   localparam logic [11:0] ADDR_ID              = 12'h000;
   localparam logic [11:0] ADDR_STATUS          = 12'h001;
   localparam logic [11:0] ADDR_DROP_COUNT      = 12'h002;
+  localparam logic [11:0] ADDR_CAPABILITY      = 12'h003;
   localparam logic [11:0] ADDR_LANE0_CTRL      = 12'h010;
   localparam logic [11:0] ADDR_LANE0_STATUS    = 12'h011;
   localparam logic [11:0] ADDR_LANE1_CTRL      = 12'h018;
@@ -236,6 +239,7 @@ module rxdfe_regs (
         ADDR_ID:              read_data = ID_VALUE;
         ADDR_STATUS:          read_data = {11'd0, sticky, lane_up};
         ADDR_DROP_COUNT:      read_data = drop_count;
+        ADDR_CAPABILITY:      read_data = 16'(TAPS);
         ADDR_LANE0_CTRL:      read_data = {15'd0, start_edge[0]};
         ADDR_LANE0_STATUS:    read_data = {13'd0, lane_up[0], phase_fall[0], phase_rise[0]};
         ADDR_LANE1_CTRL:      read_data = {15'd0, start_edge[1]};

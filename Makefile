@@ -1,0 +1,37 @@
+# Warkworth-RXDFE build
+SHELL := /bin/bash
+JOBS ?= 8
+THREADS ?= $(JOBS)
+PYTHON ?= python3
+CONFIG := signoff/rxdfe.toml
+BUILD ?= build/rxdfe
+TAPS ?= 4
+
+.PHONY: test bench model-check model-check-all early floorplan-check
+
+# what CI runs
+test: bench model-check place-check early floorplan-check
+
+# design rules, the testbench and mutants on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/bench
+
+# filter responses, reference model and IQ training at the chosen TAPS
+model-check:
+	$(PYTHON) model/check_filters.py
+	$(PYTHON) model/check_model.py
+	$(PYTHON) model/iq_model.py --taps $(TAPS)
+
+# IQ training at every accepted TAPS, including the known miss at 8
+model-check-all:
+	$(PYTHON) model/iq_model.py --taps 4 5 6 7 8
+
+# constraints and taps on the placed database
+early: $(BUILD)/place/rxdfe.odb
+	signoff run $(CONFIG) --early $< -j $(JOBS) --out build/signoff/early
+
+# floorplan and scan targets on the placed database
+floorplan-check: $(BUILD)/place/rxdfe.odb
+	BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
+
+include flow/flow.mk
