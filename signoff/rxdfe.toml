@@ -34,6 +34,19 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# Functional ports in shift mode. The tester holds them while it shifts, and they keep the
+# scan ports' 40% of the scan period, because their flops and the reset bypass still run on
+# scan_clk. The SDC gives them 16.0 ns each side.
+[[timing.port]]
+name = ["lane0_data*", "lane1_data*", "tx_in_*", "cfg_*", "out_ready", "*_rst_n"]
+modes = ["shift"]
+input_ns = [16.0, 16.0]
+
+[[timing.port]]
+name = ["tx_out_*", "cfg_ready", "out_data*", "out_tag*", "out_valid", "atten0_code*", "atten1_code*"]
+modes = ["shift"]
+output_ns = [16.0, 16.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
@@ -45,3 +58,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added by the flow after synthesis"
+
+# SRAM pins whose typical view limits slew to 0.04 ns
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/wmask0*", "*/u_macro/addr1*"]
+reason = "The SRAM views limit slew on these pins to 0.04 ns, which no sky130hd cell meets. The flow reads a copy of each view without the limit, and the SDC's 1.0 ns max transition holds instead."
+
+# Lane to core crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_capture.write_gray", "u_lane1.u_capture.write_gray"]
+reason = "Gray-coded write pointer, sampled by two-flop synchronisers on the rising (u_pointer_rise) and falling (u_pointer_fall) core edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_capture.toggle", "u_lane1.u_capture.toggle"]
+reason = "lane toggle, sampled on both core edges by the phase detector's two-flop synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_capture.running", "u_lane1.u_capture.running"]
+reason = "lane running flag, set once after lane reset and synchronised by u_running_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.u_capture.g_entry*", "u_lane1.u_capture.g_entry*"]
+reason = "buffer words are held for at least two core cycles and read only after the synchronised write pointer has passed them"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "tx_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchroniser of each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "tx_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses each reset synchroniser, so that the tester drives the resets from the pins"
