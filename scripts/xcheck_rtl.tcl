@@ -12,5 +12,8 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 read_slang --top rxdfe --keep-hierarchy {*}$::env(XCHECK_RTL)
 hierarchy -top rxdfe
 yosys proc
+
+# Write bitwise multiplexers from part-select writes as gates, which Verilog can express.
+techmap -map +/techmap.v t:\$bwmux
 opt_clean
 write_verilog -noattr $::env(XCHECK_ELABORATED)

@@ -40,6 +40,7 @@ module xcheck_tb;
   int    tx_checks = 0;
   int    valid_cycles = 0;
   int    tags_seen [4];
+  int    samples_since_reset [2];
 
   rxdfe dut (
     .core_clk    (core_clk),
@@ -138,10 +139,21 @@ module xcheck_tb;
       if (!known(out_tag)) complain(2, out_tag);
       if (!known(atten0_code)) complain(3, atten0_code);
       if (!known(atten1_code)) complain(4, atten1_code);
+      // Skip the first 32 samples of each antenna after a core reset, which carry the
+      // filters' unreset delay lines and are specified as undefined. Responses always count.
+      if (!core_rst_n) begin
+        samples_since_reset[0] = 0;
+        samples_since_reset[1] = 0;
+      end
       if (out_valid === 1'b1) begin
         valid_cycles++;
         if (known(out_tag)) tags_seen[out_tag]++;
-        if (!known(out_data)) complain(5, out_data);
+        if (out_tag === 2'd2) begin
+          if (!known(out_data)) complain(5, out_data);
+        end else if (out_tag === 2'd0 || out_tag === 2'd1) begin
+          if (samples_since_reset[out_tag] >= 32 && !known(out_data)) complain(5, out_data);
+          samples_since_reset[out_tag]++;
+        end
       end
     end
   end
