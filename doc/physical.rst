@@ -3,8 +3,8 @@ Physical design
 
 The rxdfe block is one flat sky130hd layout with six SRAM macros. Synthesis runs in
 OpenROAD-flow-scripts, and the team's own OpenROAD stages take the netlist through
-floorplan, macro and pin placement, power grid, taps, scan replacement, keep-outs and
-global placement. Each stage reads the database of the stage before it and writes its own,
+floorplan, macro and pin placement, power grid, taps, scan replacement, keep-outs, lane
+capture placement and global placement. Each stage reads the database of the stage before it and writes its own,
 so you can rerun the flow from the stage whose script changed.
 
 Running the flow
@@ -15,19 +15,24 @@ The targets live in ``flow/flow.mk``, which the top-level Makefile includes.
 =================  ==============================================================
 Target             Result
 =================  ==============================================================
-``synth``          netlist and ``reports/cells.txt`` with the cell count
+``synth``          netlist in ``synth/rxdfe.v`` and ``reports/cells.txt`` with the
+                   cell count
 ``floorplan``      outline, macros, pins, taps, power grid, scan flops, keep-outs
-``place``          global placement, slow-corner timing report and a picture
+                   and the lane capture arrays
+``place``          placed database ``place/rxdfe.odb``, slow-corner timing report
+                   and ``reports/place.png``
 ``place-check``    fails on a loose endpoint, an unmatched constraint, an illegal
                    macro or a loose supply pin, in both modes
 ``place-report``   timing reports of both modes
 =================  ==============================================================
 
 Set ``BUILD`` to move the build folder (default ``build/rxdfe``), ``THREADS`` to pin the
-threads of each OpenROAD session (default 4) and ``TAPS`` to size the IQ filters. The
-stage databases are in ``BUILD/db``, logs in ``BUILD/logs`` and reports in
-``BUILD/reports``. A stage depends on the checksum of its script and of the functional
-SDC, so saving a file without changing it reruns nothing.
+threads of each OpenROAD session (default 8, use 4 when two flows share the machine) and
+``TAPS`` to size the IQ filters. The stage databases are in ``BUILD/db``, logs in
+``BUILD/logs`` and reports in ``BUILD/reports``. Each stage adds its run time to
+``BUILD/logs/times.txt``. A stage depends on the checksum of its script and of the
+functional SDC, so saving a file without changing it reruns nothing, while any change to
+the functional SDC reruns every stage.
 
 ``scripts/check_floorplan.tcl`` holds the placed design to the floorplan and scan targets
 and prints one line for each item::
@@ -55,19 +60,18 @@ core) and is 1.3 times as wide as tall. The width is rounded to whole sites (0.4
 the height to whole rows (2.72 um). The die adds 10.12 um on the left and right and
 10.88 um at the bottom and top, which keeps the core origin on the site and row grid.
 
-=======================================  =================================
-Quantity                                  First synthesis, TAPS = 6
-=======================================  =================================
-standard-cell area                        1,295,693 um\ :sup:`2`
-macro area (6 SRAMs)                      1,519,579 um\ :sup:`2`
-core area at 46%                          6.125 mm\ :sup:`2`
-core width W x height H                   2,821.64 x 2,170.56 um
-die                                       2,841.88 x 2,192.32 um
-=======================================  =================================
+==============================  ===========================  ===========================
+Quantity                        First synthesis, TAPS = 6    Trimmed RTL, TAPS = 4
+==============================  ===========================  ===========================
+standard-cell area              1,295,693 um\ :sup:`2`       776,066 um\ :sup:`2`
+macro area (6 SRAMs)            1,519,579 um\ :sup:`2`       1,519,579 um\ :sup:`2`
+core area at 46%                6.125 mm\ :sup:`2`           4.986 mm\ :sup:`2`
+core width W x height H         2,821.64 x 2,170.56 um       2,546.10 x 1,958.40 um
+die                             2,841.88 x 2,192.32 um       2,566.34 x 1,980.16 um
+==============================  ===========================  ===========================
 
-The figures come from a netlist three times larger than the plan's 0.40 to 0.46 mm\
-:sup:`2` of cells (see the run records), so the outline moves when the RTL is trimmed.
-It is fixed at RTL freeze.
+Both netlists are larger than the plan's 0.40 to 0.46 mm\ :sup:`2` of cells, so the
+outline moves as the RTL is trimmed. It is fixed at RTL freeze.
 
 Bands and macros
 ----------------
@@ -103,14 +107,74 @@ macro channels             soft blockage over each 60 um gap between side-by-sid
                            macros, where both macros' pins crowd the routing
 trunk channels             four rows (10.88 um) at the mid-height of each east
                            channel, from W/3 to the macros, kept for the core
-                           clock trunk's repeaters
-lane fences                exclusive region for each lane unit at its pins,
-                           239.36 um tall and sized for 30% density
+                           clock trunk's repeaters, hard until legalisation
 =========================  ====================================================
 
-Note that the global placer counts every fixed instance of the die into a fence's own
-area, so a fenced run reports a negative utilisation for the fence and its overflow stays
-above 1. Until that is solved, ``LANE_FENCES=0`` places the lane units without fences.
+Lane capture
+------------
+
+The capture flops of each lane, its 384 buffer entries and their 16 clock gates are placed
+by ``flow/scripts/lanes.tcl`` before global placement and made FIRM. The script finds them
+by connection rather than by name: the capture flops are the two flops whose D pin each
+lane data pin drives, the entries are the flops whose D pin a capture flop drives, and the
+gates are the cells that clock the entries.
+
+The array is bit-sliced. Each data bit has one row, in the order of the pins, holding the
+bit's rising and falling capture flops nearest the pin and then its 16 entries. A middle
+row holds the lane's test clock mux beside the clock pin and each clock gate above its
+column of entries. Cells keep two sites apart for pin access and skip the tap cells. The
+array is 25 rows (68 um) tall, centred on the lane pins, and runs from 4.6 um inside the
+west core edge to about 270 um.
+
+A region fence does not serve here. The global placer marks every placement blockage of
+the die as a dummy instance of each region, so the macro halos, channels and trunk strips
+(about 1.67 mm\ :sup:`2`) are counted into a fence of 0.06 mm\ :sup:`2`. The fence then
+shows a utilisation of -1.3% (GPL-0019) and its overflow never falls below 1. The region
+type (exclusive or inclusive) makes no difference.
+
+``scripts/check_floorplan.tcl`` holds each lane to these limits:
+
+=================================  ==============================================
+Item                               Limit
+=================================  ==============================================
+cells found                        48 capture flops, 384 entries, 16 gates
+placement status                   every one FIRM
+capture flop to its pin            at most 100 um, the spread at most 50 um
+array                              within 300 um of the west core edge
+=================================  ==============================================
+
+The pin-to-capture data delay must stay within a spread of 0.4 ns over the 24 bits. The
+placed report gives the delay of every capture path on its ``lane`` lines.
+
+Global placement
+----------------
+
+``flow/scripts/place.tcl`` runs timing-driven global placement at a target density of
+``PLACE_DENSITY``, repairs slew, capacitance and fanout, and legalises. Routability-driven
+placement is off, since its inflation rounds repeat the late part of the placement.
+
+The scan enables are taken off ``scan_en`` for the whole of global placement and repair.
+Functional mode holds ``scan_en`` at 0, so no timed path is lost. Left on, its net of
+about 14,700 pins is estimated again each time the resizer sizes one of its flops, and
+the repair inside the timing-driven placement stops making progress. After placement the
+script builds the scan enable tree: a ``buf_4`` for each group of up to 32 enables in a
+100 um grid, and a ``buf_8`` for each 800 um square of those, driven from the pin.
+``repair_design`` then sizes and buffers the tree with the rest of the design.
+
+The timing-driven placer runs ``repair_design`` and a full rebuffering of the netlist at
+each timing point, and these take most of the placement time. The script asks for one
+timing point, at 30% overflow, in place of the default two (64% and 20%). On the trimmed
+netlist (116,900 nets, 4 threads) the Nesterov iterations up to that point took about 4
+minutes and ``repair_design`` about 3. The rebuffering had handled 89,600 of 112,400
+drivers after 20 minutes, so the stage is estimated at 35 to 40 minutes. Without
+``-timing_driven`` the global placement takes under 2 minutes and the whole stage about 7.
+
+The trunk strips are hard blockages through global placement. Ahead of legalisation the
+script makes them soft, because the tap cells under a hard blockage fail the row check of
+``check_placement``. The global placer has kept the cells out by then, and the trunk's
+repeaters can later be legalised there. ``repair_design`` and ``global_connect`` run
+before legalisation, so that every new buffer is on the supplies, and the probe and
+lpflow cells are barred from repair.
 
 Pins
 ----
@@ -156,7 +220,8 @@ Mode    Clock            Period      Ports
 func    core_clk         11.111 ns   cfg and out 5.0 ns, attenuator codes 4.4 ns
 func    lane0/1_clk      11.111 ns   lane data 1.8 to 3.756 ns at the pins, both edges
 func    tx_clk           10.0 ns     tx_in and tx_out 5.0 ns
-shift   scan_clk         40.0 ns     every port 16.0 ns (40% of the period)
+shift   scan_clk         40.0 ns     scan_in and scan_out 0 to 16.0 ns, functional
+                                     ports 16.0 ns (40% of the period)
 ======  ===============  ==========  ==============================================
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Cells and nets are
@@ -168,21 +233,40 @@ The lane-to-core crossings (Gray pointer, phase toggle, running flag and buffer 
 and the four reset pins are bounded by ``set_max_delay -ignore_clock_latency`` of one
 period with no hold check. No clock groups are declared.
 
+The SRAMs' second port is unused. The wrappers tie ``clk1`` low and ``csb1`` high, so the
+timer sees a constant on each ``clk1`` pin, times nothing on that port and needs no clock
+or case analysis there.
+
 Results
 -------
 
-``make place`` writes the slow-corner report (ss, 100 C, 1.60 V, placement parasitics,
-5% derates and the clock uncertainties) to ``BUILD/reports/place_timing_func.rpt``, with
-the worst slack and total negative slack of each capture clock on the ``report:`` lines.
-Figures that involve an SRAM rest on its typical view and are estimates.
+``make place`` writes the timing report to ``BUILD/reports/place_timing_func.rpt``. Setup
+is timed at the slow corner (ss, 100 C, 1.60 V) and hold at the fast corner (ff, -40 C,
+1.95 V), with placement parasitics, ideal clocks, 5% derates and the clock uncertainties.
+The ``report:`` lines give the worst slack and total negative slack of each capture clock,
+the units at both ends of its ten worst paths and the lane capture delays. Figures that
+involve an SRAM rest on its typical view and are estimates.
 
-=======================================  =================================
-Figure                                    First synthesis, TAPS = 6
-=======================================  =================================
-logic cells (buffers and ties aside)      222,435
-all cells                                 227,727
-flops                                     14,363
-clock gates                               369
-utilisation at floorplan                  46.0%
-placed timing                             not yet measured
-=======================================  =================================
+=======================================  ===========================  ===========================
+Figure                                   First synthesis, TAPS = 6    Trimmed RTL, TAPS = 4
+=======================================  ===========================  ===========================
+logic cells (buffers and ties aside)     222,435                      111,948
+all cells after synthesis                227,727                      115,829
+flops                                    14,363                       11,969
+clock gates                              369                          307
+cells after placement (taps aside)       not placed                   118,678
+utilisation after placement              not placed                   48.6% (50% with taps)
+core_clk setup WNS / TNS (ss)            not placed                   -6.206 / -2,199.4 ns
+lane0_clk, lane1_clk setup WNS (ss)      not placed                   +0.709, +0.710 ns
+tx_clk setup WNS (ss)                    not placed                   +2.908 ns
+hold WNS, every clock (ff)               not placed                   +0.060 ns
+lane capture delay spread                not placed                   0.019 ns
+=======================================  ===========================  ===========================
+
+The trimmed figures come from a placement without ``-timing_driven`` and before clock tree
+synthesis. The worst core_clk paths run from the IQ correction's stage registers through
+the LMS gradient adder tree to its term registers (about 45 cell levels, 16.5 ns at the
+slow corner), and inside the third half-band decimator (-4.7 ns). The core reset misses
+recovery by 0.77 ns, because ``repair_design`` drives its 2,800 loads through a chain of
+30 buffers. Nets held constant in functional mode (``scan_en``, ``test_mode`` and the
+reset bypass selects) are left unrepaired and exceed the 1.0 ns slew limit.

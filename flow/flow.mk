@@ -2,16 +2,14 @@
 
 include $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/config.mk
 
-THREADS ?= 4
+THREADS ?= 8
 UTILISATION ?= 0.46
 ASPECT ?= 1.3
 PLACE_DENSITY ?= 0.5
-# The global placer counts every fixed instance of the die into a fence's area, so a fence
-# never converges (utilisation -1.3%, overflow held at 1.03). Set 0 to place without them.
-LANE_FENCES ?= 1
+PLACE_TIMING_DRIVEN ?= 0
 
 SYNTH_DB = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb
-STAGES = floorplan macros pins taps pdn scan trunk fences place
+STAGES = floorplan macros pins taps pdn scan trunk lanes place
 DB = $(BUILD)/db
 SUMS = $(BUILD)/sums
 REPORTS = $(BUILD)/reports
@@ -21,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 # Each stage runs in its own session and reads its settings from the environment.
 OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
-           UTILISATION=$(UTILISATION) ASPECT=$(ASPECT) PLACE_DENSITY=$(PLACE_DENSITY) LANE_FENCES=$(LANE_FENCES) \
+           UTILISATION=$(UTILISATION) ASPECT=$(ASPECT) PLACE_DENSITY=$(PLACE_DENSITY) \
+           PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
            openroad -no_init -exit -threads $(THREADS)
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
@@ -36,8 +35,10 @@ $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro
 synth: $(SYNTH_DB)
 
 $(SYNTH_DB): $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FUNC_SDC) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
-	$(ORFS) synth
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(REPORTS) $(BUILD)/logs $(BUILD)/synth
+	@start=$$(date +%s); $(ORFS) synth; status=$$?; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt; test $$status -eq 0
+	cp $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $(BUILD)/synth/rxdfe.v
 	$(OPENROAD) $(FLOW_DIR)/scripts/count.tcl | tee $(REPORTS)/cells.txt
 	@touch $@
 
@@ -51,11 +52,15 @@ $(SUMS)/%.md5: FORCE
 COMMON_SUMS = $(SUMS)/scripts+open.tcl.md5 $(SUMS)/constraints+rxdfe_func.sdc.md5
 
 # Stage N reads stage N-1's database and writes its own, so that a change to one script
-# reruns that stage and those after it.
+# reruns that stage and those after it. Each stage's run time goes to logs/times.txt.
 define stage
 $(DB)/$(2).odb: $(3) $(SUMS)/scripts+$(1).tcl.md5 $(COMMON_SUMS)
 	@mkdir -p $(DB) $(BUILD)/logs
-	SDC_FILE=$(FUNC_SDC) $$(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	@start=$$$$(date +%s); \
+	SDC_FILE=$(FUNC_SDC) $$(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; \
+	status=$$$${PIPESTATUS[0]}; \
+	echo "$(2): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt; \
+	test $$$$status -eq 0
 endef
 SHELL = /bin/bash
 
@@ -66,12 +71,17 @@ $(eval $(call stage,taps,2_4_taps,$(DB)/2_3_pins.odb))
 $(eval $(call stage,pdn,2_5_pdn,$(DB)/2_4_taps.odb))
 $(eval $(call stage,scan,2_6_scan,$(DB)/2_5_pdn.odb))
 $(eval $(call stage,trunk,2_7_trunk,$(DB)/2_6_scan.odb))
-$(eval $(call stage,fences,2_8_fences,$(DB)/2_7_trunk.odb))
-$(eval $(call stage,place,3_place,$(DB)/2_8_fences.odb))
+$(eval $(call stage,lanes,2_8_lanes,$(DB)/2_7_trunk.odb))
+$(eval $(call stage,place,3_place,$(DB)/2_8_lanes.odb))
 
-floorplan: $(DB)/2_8_fences.odb
+floorplan: $(DB)/2_8_lanes.odb
 
-place: $(DB)/3_place.odb $(REPORTS)/place_timing_func.rpt $(REPORTS)/place.png
+place: $(BUILD)/place/rxdfe.odb $(REPORTS)/place_timing_func.rpt $(REPORTS)/place.png
+
+# the placed database under the name that the top-level targets read
+$(BUILD)/place/rxdfe.odb: $(DB)/3_place.odb
+	@mkdir -p $(@D)
+	cp $< $@
 
 # slow-corner timing of each mode, and a picture of the placement
 $(REPORTS)/place_timing_%.rpt: $(DB)/3_place.odb $(SUMS)/scripts+report.tcl.md5 $(SUMS)/constraints+rxdfe_%.sdc.md5
@@ -87,7 +97,7 @@ $(REPORTS)/place.png: $(DB)/3_place.odb $(SUMS)/scripts+picture.tcl.md5 $(SUMS)/
 	$(OPENROAD) $(FLOW_DIR)/scripts/picture.tcl
 	klayout -zz -r $(FLOW_DIR)/scripts/picture.py -rd def=$(REPORTS)/place.def \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
-	  -rd layers=$(PLATFORM_DIR)/sky130hd.lyp -rd png=$@
+	  -rd png=$@
 	rm -f $(REPORTS)/place.def
 
 # Fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro

@@ -19,7 +19,7 @@ proc um {dbu} {
 }
 
 # Fail at once on a missing input, before anything is judged.
-foreach path [list $build/db/2_1_floorplan.odb $build/db/3_place.odb $flow_dir/config.mk $flow_dir/flow.mk] {
+foreach path [list $build/db/2_1_floorplan.odb $build/place/rxdfe.odb $flow_dir/config.mk $flow_dir/flow.mk] {
     if {![file readable $path]} {
         puts "MISS input                              $path is missing"
         exit 1
@@ -66,7 +66,7 @@ result [expr {abs($aspect - $aspect_target) <= 0.005}] "core aspect" \
     [format "%.4f (%.2f x %.2f um, target %.1f, tolerance 0.005)" $aspect [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect_target]
 
 # the placed design
-read_db $build/db/3_place.odb
+read_db $build/place/rxdfe.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -109,6 +109,7 @@ foreach inst $macros {
 
 # Keep-outs: a hard halo round each macro, soft blockages in the gaps between side-by-side
 # macros, and the trunk strips in the bus column at the mid-height of each east channel.
+# The trunk strips are hard through global placement and soft from legalisation on.
 proc covers {blockage x0 y0 x1 y1} {
     set box [$blockage getBBox]
     return [expr {[um [$box xMin]] <= $x0 + 0.01 && [um [$box yMin]] <= $y0 + 0.01 &&
@@ -157,7 +158,7 @@ result [expr {$gaps == 3}] "channels between macros" "$gaps found, 3 expected"
 set band_x0 [tcl::mathfunc::min {*}[lmap inst $macros {um [[$inst getBBox] xMin]}]]
 set bus_x0 [expr {$core_x0 + $core_width / 3.0}]
 set strips 0
-foreach blockage $hard {
+foreach blockage [concat $hard $soft] {
     set box [$blockage getBBox]
     if {[um [$box xMin]] <= $bus_x0 + 0.01 && [um [$box xMax]] >= $band_x0 - 0.01 && [um [$box xMax]] <= $band_x0 + 0.01} {
         incr strips
@@ -262,6 +263,71 @@ foreach name [concat [pins_matching cfg_*] [pins_matching out_*]] {
     if {abs([pin $name y] - $middle) > ($core_y1 - $core_y0) / 6.0} { set east_ok 0 }
 }
 result $east_ok "links at mid-height" "cfg and out within the middle third of the east edge"
+
+# Lane capture: the flops that each lane data pin drives, the buffer entries that those
+# drive and the entries' clock gates are fixed at the lane's pins. The capture flops lie
+# within 100 um of their pins, with the pin distances within 50 um of each other, and the
+# array within 300 um of the core's west edge. 50 um of wire is about 10 ps at the slow
+# corner, far inside the 0.4 ns spread allowed for the pin-to-capture delay.
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach lane {0 1} {
+    set captures {}
+    set distances {}
+    set entries {}
+    set gates {}
+    foreach name [pins_matching "lane${lane}_data*"] {
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] ne "D"} continue
+            set flop [$iterm getInst]
+            lappend captures $flop
+            lassign [centre_of $flop] x y
+            lappend distances [expr {abs($x - [pin $name x]) + abs($y - [pin $name y])}]
+            foreach load [[[$flop findITerm Q] getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D"} {
+                    lappend entries [$load getInst]
+                    set gate [driver_of [[$load getInst] findITerm CLK]]
+                    if {$gate ne ""} {
+                        dict set gates [$gate getName] $gate
+                    }
+                }
+            }
+        }
+    }
+    set fixed 0
+    set far 0
+    foreach inst [concat $captures $entries [dict values $gates]] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+            incr fixed
+        }
+        if {[lindex [centre_of $inst] 0] > $core_x0 + 300.0} {
+            incr far
+        }
+    }
+    set count [expr {[llength $captures] + [llength $entries] + [dict size $gates]}]
+    set nearest [expr {[llength $distances] ? [tcl::mathfunc::min {*}$distances] : 0}]
+    set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 1e9}]
+    result [expr {[llength $captures] == 48 && [llength $entries] == 384 && [dict size $gates] == 16}] "lane $lane capture cells" \
+        "[llength $captures] capture flops, [llength $entries] entries, [dict size $gates] gates"
+    result [expr {$fixed == $count && $count > 0}] "lane $lane cells fixed" "$fixed of $count FIRM"
+    result [expr {$farthest <= 100.0 && $farthest - $nearest <= 50.0}] "lane $lane capture at pins" \
+        [format "pin to flop %.1f to %.1f um" $nearest $farthest]
+    result [expr {$far == 0}] "lane $lane entries at the edge" "$far cells beyond 300 um from the west core edge"
+}
 
 # Scan: no plain flop is left and the scan flops take scan_en.
 set plain 0

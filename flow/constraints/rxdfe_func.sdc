@@ -36,6 +36,9 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 
+# The SRAMs' second port is unused. The wrappers tie clk1 low and csb1 high, so the timer
+# sees a constant on each clk1 pin and times nothing on that port. No clock is created there.
+
 # lane data, timed at the pins against each lane clock edge
 set_input_delay -clock lane0_clk -min 1.8 [get_ports {lane0_data[*]}]
 set_input_delay -clock lane0_clk -max 3.756 [get_ports {lane0_data[*]}]

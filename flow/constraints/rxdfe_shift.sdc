@@ -25,12 +25,13 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 
-# scan ports, 40% of the scan period each side
+# Scan ports take 40% of the scan period each side. The tester may change scan_in and
+# sample scan_out right at the clock edge, so the minimum delays are 0.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -min 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside -min 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -max 16.0 [get_ports {scan_out[*]}]
 
 # The tester holds the functional pins while it shifts. They keep the same budget, because

@@ -1,22 +1,139 @@
 # Global placement
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/2_8_fences.odb
+open_stage $::env(BUILD)/db/2_8_lanes.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc elapsed {start} {
+    return [format "%.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+}
+set start [clock seconds]
 
 # Signals stay on met1 to met4, since met5 carries only the supply straps.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 
+# Keep the resizer to the flow's cells. The probe cells carry metal on every layer and
+# break the rails, and the lpflow cells belong to other supplies.
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
+
 # Keep tie cells one site clear of their neighbours, which npc.2 needs on sky130.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# timing-driven placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+# Take the scan enables off scan_en until its tree is built. Each flop that the resizer
+# sizes would otherwise re-estimate the whole net of every scan flop, and the placer's
+# repair then stalls. Functional mode holds scan_en at 0, so no path is lost.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enables {}
+foreach iterm [$scan_enable getITerms] {
+    lappend enables $iterm
+    $iterm disconnect
+}
+puts "place: [llength $enables] scan enables off scan_en during placement"
 
-# repair slew, capacitance and fanout, then legalise
+# Place without timing weights unless PLACE_TIMING_DRIVEN is 1. Each timing point repairs
+# and rebuffers the whole netlist, and one point at 30% overflow had not finished after
+# 26 minutes at 117,000 cells, where the plain placement takes 8.
+set timing_args {}
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    set timing_args {-timing_driven -timing_driven_net_reweight_overflow 30}
+}
+global_placement {*}$timing_args -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+puts "place: global placement done after [elapsed $start]"
+
+# Build the scan enable tree: one buf_4 for each cluster of up to 32 enables in a 100 um
+# grid, one buf_8 for each 800 um square of those, all driven from the pin.
+proc um_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc add_buffer {master name input x y} {
+    global block
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set branch_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set bins {}
+foreach iterm $enables {
+    lassign [um_point $iterm] x y
+    dict lappend bins [list [expr {int($x / 100.0)}] [expr {int($y / 100.0)}]] [list $x $y $iterm]
+}
+set branches {}
+set leaves 0
+dict for {bin members} $bins {
+    set members [lsort -real -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first 32} {
+        set group [lrange $members $first [expr {$first + 31}]]
+        lassign [centroid $group] x y
+        set branch [list [expr {int($x / 800.0)}] [expr {int($y / 800.0)}]]
+        dict lappend branches $branch [list $x $y $group]
+    }
+}
+dict for {branch groups} $branches {
+    lassign [centroid $groups] x y
+    set name scan_enable_branch_[join $branch _]
+    set branch_inst [add_buffer $branch_master $name $scan_enable $x $y]
+    set branch_net [[$branch_inst findITerm X] getNet]
+    foreach group $groups {
+        lassign $group x y members
+        set leaf [add_buffer $leaf_master scan_enable_leaf_$leaves $branch_net $x $y]
+        set leaf_net [[$leaf findITerm X] getNet]
+        foreach member $members {
+            [lindex $member 2] connect $leaf_net
+        }
+        incr leaves
+    }
+}
+puts "place: scan enable tree of [dict size $branches] branches and $leaves leaves"
+
+# repair slew, capacitance and fanout, and connect the new buffers to the supplies
+estimate_parasitics -placement
 repair_design
+global_connect
+puts "place: repair done after [elapsed $start]"
+
+# Soften the trunk strips, the hard blockages that hold no macro, before legalisation. The
+# tap cells under a hard blockage fail the row check, and the trunk's repeaters must later
+# be legalised there. The global placer has already kept the cells out.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set holds_macro 0
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[$macro_box xMin] >= [$box xMin] && [$macro_box xMax] <= [$box xMax] &&
+            [$macro_box yMin] >= [$box yMin] && [$macro_box yMax] <= [$box yMax]} {
+            set holds_macro 1
+        }
+    }
+    if {!$holds_macro} {
+        $blockage setSoft
+        puts [format "place: trunk strip at y %.2f to %.2f softened" [um [$box yMin]] [um [$box yMax]]]
+    }
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
+report_design_area
+puts "place: legalised after [elapsed $start]"
 
 save_stage $::env(BUILD)/db/3_place.odb
