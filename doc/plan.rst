@@ -15,6 +15,7 @@ The chapters of this manual are:
    iq_correction
    model
    physical
+   test
    verification
    design_review
    integration
