@@ -51,6 +51,11 @@ module rxdfe_tb;
   localparam int PHASES = 8;
   localparam real PI = 3.14159265358979;
 
+  // half-band tap sums
+  localparam longint HB1_SUM = 131042;
+  localparam longint HB2_SUM = 131120;
+  localparam longint HB3_SUM = 131162;
+
   // lane sources
   localparam int SOURCE_ZERO = 0;
   localparam int SOURCE_SCENE = 1;
@@ -1266,6 +1271,24 @@ module rxdfe_tb;
 
   // Each reset alone in mid-traffic
 
+  function automatic longint saturate(input longint value, input int width);
+    longint high;
+    high = (longint'(1) <<< (width - 1)) - 1;
+    if (value > high) return high;
+    if (value < -high - 1) return -high - 1;
+    return value;
+  endfunction
+
+  // Output of the sample path for a constant raw value, from the gain and the half-band tap sums
+  function automatic int constant_output(input longint raw, input longint gain);
+    longint value;
+    value = saturate((raw * gain + 512) >>> 10, 18);
+    value = saturate((value * HB1_SUM + 65536) >>> 17, 18);
+    value = saturate((value * HB2_SUM + 65536) >>> 17, 18);
+    value = saturate((value * HB3_SUM + 65536) >>> 17, 18);
+    return int'(saturate((value + 2) >>> 2, 16));
+  endfunction
+
   task automatic test_resets();
     logic [15:0] value;
     longint      mark;
@@ -1274,6 +1297,12 @@ module rxdfe_tb;
     real         phase_after;
     int          worst;
     int          tx_before;
+    int          dc_i;
+    int          dc_q;
+    int          expected_i;
+    int          expected_q;
+    int          mismatches;
+    int          count;
 
     $display("resets: identical tone on both lanes");
     same_tone_on_both(5.0, 1200.0);
@@ -1342,6 +1371,26 @@ module rxdfe_tb;
             $sformatf("lane %0d latency moved by its reset (phase %f against %f)", lane, phase_after, phase_before[lane]));
     end
 
+    $display("resets: both lanes restart after a quiet reset");
+    lane_rst_n[0] = 0;
+    lane_rst_n[1] = 0;
+    lane_source[0] = SOURCE_ZERO;
+    lane_source[1] = SOURCE_ZERO;
+    wait_cycles(160);
+    lane_rst_n[0] = 1;
+    lane_rst_n[1] = 1;
+    release_cycle = core_cycle;
+    wait_cycles(200);
+    for (int a = 0; a < 2; a++)
+      check(peak_output(a, release_cycle, core_cycle) <= 1,
+            $sformatf("antenna %0d output after a quiet lane restart reaches %0d, so a word from before the reset was read",
+                      a, peak_output(a, release_cycle, core_cycle)));
+    reg_read(STATUS, value);
+    check(value[1:0] == 2'b11, $sformatf("STATUS %h after the quiet lane restart", value));
+    lane_source[0] = SOURCE_SCENE;
+    lane_source[1] = SOURCE_SCENE;
+    wait_cycles(400);
+
     $display("resets: transmit reset alone");
     mark = core_cycle;
     tx_before = tx_checked;
@@ -1354,6 +1403,40 @@ module rxdfe_tb;
     check_cadence(0, mark, core_cycle, "during transmit reset");
     check_cadence(1, mark, core_cycle, "during transmit reset");
     compare_antennas(mark, core_cycle, 1, "during transmit reset", worst);
+
+    // These levels sit close to a rounding step of HB3 (I) and of HB2 (Q) at this gain.
+    $display("resets: constant inputs at state 5 with gain 29449");
+    reg_write(DC_CTRL, 16'h000c);
+    reg_write(COMP_GAIN + 12'd5, 16'd29449);
+    reg_write(GC_MANUAL_CODE0, 16'd5);
+    reg_write(GC_MANUAL_CODE1, 16'd5);
+    write_identity_taps(0, 5, 5);
+    write_identity_taps(1, 5, 5);
+    for (int a = 0; a < 2; a++) begin
+      reg_read(DC_I0 + 12'(2 * a), value);
+      dc_i = int'($signed(value));
+      reg_read(DC_Q0 + 12'(2 * a), value);
+      dc_q = int'($signed(value));
+      clear_scene(a);
+      offset_i[a] = real'(2000 + dc_i);
+      offset_q[a] = real'(1377 + dc_q);
+    end
+    wait_cycles(300);
+    expected_i = constant_output(2000, 29449);
+    expected_q = constant_output(1377, 29449);
+    for (int a = 0; a < 2; a++) begin
+      mismatches = 0;
+      count = 0;
+      for (int m = first_output_after(a, core_cycle - 100); m < out_count[a]; m++) begin
+        count++;
+        if (out_i[a][m] != 16'(expected_i) || out_q[a][m] != 16'(expected_q)) mismatches++;
+      end
+      $display("resets: antenna %0d gives (%0d, %0d), expected (%0d, %0d)", a, out_i[a][out_count[a] - 1],
+               out_q[a][out_count[a] - 1], expected_i, expected_q);
+      check(count >= 20 && mismatches == 0,
+            $sformatf("antenna %0d: %0d of %0d outputs differ from (%0d, %0d) for a constant input", a, mismatches,
+                      count, expected_i, expected_q));
+    end
   endtask
 
   // Workload with the model's vectors
@@ -1611,6 +1694,20 @@ module rxdfe_tb;
                       phase_difference(measured, reference[0])));
       compare_antennas(mark, core_cycle, 2, $sformatf("lane 0 restart at phase %0.2f T", fractions[f]), worst);
 
+      // At start edge 1 below T/2 the pointer copy arrives a cycle ahead of the running flag.
+      if (f == 1) begin
+        $display("lanes: both lanes restart together at phase %0.2f T", fractions[f]);
+        lane_rst_n[0] = 0;
+        lane_rst_n[1] = 0;
+        wait_cycles(100);
+        lane_rst_n[0] = 1;
+        lane_rst_n[1] = 1;
+        mark = core_cycle;
+        wait_cycles(200);
+        compare_antennas(mark, core_cycle, 2, $sformatf("both lanes restarted together at phase %0.2f T", fractions[f]),
+                         worst);
+      end
+
       // restart through a core reset at two phases
       if (f == 1 || f == 6) begin
         core_reset(8);
@@ -1802,6 +1899,35 @@ module rxdfe_tb;
     wait_cycles(400);
     compare_antennas(start, core_cycle, 4, "compensation through the decimated step and the attack", worst);
     $display("attack: largest difference between the antennas %0d", worst);
+
+    $display("attack: manual step at a step latency of 1");
+    stop_tone(1);
+    reg_write(GC_CTRL, 16'h0000);
+    reg_write(GC_MANUAL_CODE1, 16'd20);
+    for (int a = 0; a < 2; a++) set_tone(a, 0, 2.0, 1500.0 * $pow(10.0, 21.0 / 20.0));
+
+    // fill every queue entry with code 20 or 21
+    for (int n = 0; n < 8; n++) begin
+      reg_write(GC_MANUAL_CODE0, 16'(20 + n % 2));
+      wait_cycles(20);
+    end
+
+    // The bench cannot send a step ahead of the pin at this latency, so the converter follows late.
+    converter_strict = 0;
+    reg_write(GC_STEP_LATENCY, 16'd1);
+    reg_write(GC_MANUAL_CODE0, 16'd22);
+    wait_cycles(300);
+    start = core_cycle;
+    wait_cycles(200);
+    compare_antennas(start, core_cycle, 10, "code 22 set at a step latency of 1", worst);
+    $display("attack: largest difference between the antennas %0d", worst);
+    reg_write(GC_STEP_LATENCY, 16'd16);
+    converter_strict = 1;
+    reg_write(GC_MANUAL_CODE0, 16'd21);
+    wait_cycles(300);
+    start = core_cycle;
+    wait_cycles(200);
+    compare_antennas(start, core_cycle, 10, "code 21 set at a step latency of 16", worst);
   endtask
 
   // Tap writes and reads meeting a prefetch and a swap
@@ -2159,10 +2285,15 @@ module rxdfe_tb;
     real         amplitudes [4];
     real         rejection_before;
     real         rejection_after;
+    real         rejection_goal;
+    real         model_rejection [MAX_TAPS + 1];
     logic [31:0] start_taps [MAX_TAPS];
     logic [31:0] word;
     int          movement;
     int          delta;
+
+    // model figures for this schedule by TAPS, lowest over 32 start alignments
+    model_rejection = '{0.0, 0.0, 0.0, 0.0, 41.1, 39.5, 39.2, 42.3, 42.5};
 
     // tones on a 0.05 MHz grid so that a 450-sample window separates them and their images
     tones = '{0.9, 2.7, -4.3, 6.6};
@@ -2185,18 +2316,22 @@ module rxdfe_tb;
     $display("lms: image rejection before training %0.1f dB", rejection_before);
     check(rejection_before < 30.0, $sformatf("image rejection %0.1f dB before training, the mismatch should give below 30", rejection_before));
 
-    $display("lms: train antenna 0, step shift 10, 12, then 14");
+    $display("lms: train antenna 0, step shift 8, 10, then 12");
+    reg_write(LMS_CTRL, 16'h0081);
+    wait_cycles(4 * 2500);
     reg_write(LMS_CTRL, 16'h00a1);
-    wait_cycles(4 * 3000);
+    wait_cycles(4 * 2500);
     reg_write(LMS_CTRL, 16'h00c1);
-    wait_cycles(4 * 2000);
-    reg_write(LMS_CTRL, 16'h00e1);
     wait_cycles(4 * 1500);
-    reg_write(LMS_CTRL, 16'h00e0);
+    reg_write(LMS_CTRL, 16'h00c0);
     wait_cycles(2000);
     worst_rejection(0, tones, rejection_after);
-    $display("lms: image rejection after training %0.1f dB", rejection_after);
-    check(rejection_after >= 38.0, $sformatf("image rejection %0.1f dB after training, at least 38 dB required", rejection_after));
+    rejection_goal = model_rejection[TAPS] - 1.0;
+    $display("lms: image rejection after training %0.1f dB, model %0.1f dB at %0d taps", rejection_after,
+             model_rejection[TAPS], TAPS);
+    check(rejection_after >= rejection_goal,
+          $sformatf("image rejection %0.1f dB after training, at least %0.1f dB required", rejection_after,
+                    rejection_goal));
     for (int w = 0; w < TAPS; w++) tap_read(0, 30, w, word);
 
     $display("lms: balanced tone at +2 MHz on antenna 1, step shift 14");
