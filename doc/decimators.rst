@@ -136,7 +136,7 @@ HB1 computes one output per cycle from the two input samples (polyphase), with o
 
 HB2 has one adder tree, shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
 
-HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the third cycle and Q in the fourth. The tree is split into two halves of about 20 rows, which are registered and added in the following cycle. The I and Q results are registered two cycles after their pre-add and wait there until ``out_valid``.
+HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the second cycle and Q in the third. The branch select is copied once per pair and once for the centre sample, because a single flop would drive about 340 multiplexers. The tree is split into four quarters of about 10 rows, which are registered and added in the following cycle. The sum is registered again and saturated into the I or Q result register three cycles after the pre-add, where it waits until ``out_valid``.
 
 The registers of HB2 and HB3 that load at the lower rates are clocked through ``rxdfe_clock_gate``, with at most 32 flops on each gate. The data registers of the three filters have no reset. The phase counters and ``out_valid`` are reset.
 

@@ -349,6 +349,45 @@ reads, a bank swap between unload reads, and configuration writes to the
 working set and to the prefetched set before its swap. Outputs, tap words,
 accumulator entries and the discard count all matched.
 
+Training in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench run ``test=lms`` has no time for the 160,000 samples above and
+trains on four tones instead of noise: 0.9, 2.7, -4.3 and 6.6 MHz at 500, 400,
+400 and 300 LSB at the converter, in state 30, with the same gain and phase
+mismatch. It trains with step shift 8 for 2,500 samples, 10 for 2,500 and 12
+for 1,500, freezes the taps and takes the worst image of the four tones over
+450 samples. The figures below come from the model on the same samples, passed
+through the sample path, and are the lowest and the median over 32 start
+alignments (eight decimation phases, four start samples). The testbench
+requires the RTL to reach the lowest figure for its ``TAPS`` less 1 dB. The
+earlier schedule of step shift 10, 12 and 14 (3,000, 2,000 and 1,500 samples)
+reaches at most 34.2 dB at ``TAPS = 4``. Four tones leave directions that the
+criterion cannot see, so training longer at a small step on this signal loses
+rejection at ``TAPS = 5`` and 6 rather than gaining it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - lowest
+     - median
+   * - 4
+     - 41.1 dB
+     - 45.7 dB
+   * - 5
+     - 39.5 dB
+     - 42.2 dB
+   * - 6
+     - 39.2 dB
+     - 42.2 dB
+   * - 7
+     - 42.3 dB
+     - 46.2 dB
+   * - 8
+     - 42.5 dB
+     - 45.9 dB
+
 Known limits and open points
 ----------------------------
 

@@ -64,6 +64,19 @@ module rxdfe_hb3
 
   localparam logic [ACC_WIDTH-1:0] OFFSET = offset();
 
+  // quarter of the sum that takes each row, dealing the rows out in turn
+  function automatic logic [PAIRS*COEFF_WIDTH-1:0][1:0] quarters();
+    int rows;
+    rows = 0;
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++) begin
+        quarters[k * COEFF_WIDTH + p] = 2'(rows % 4);
+        if (digit(coefficient(k), p) != 0) rows++;
+      end
+  endfunction
+
+  localparam logic [PAIRS*COEFF_WIDTH-1:0][1:0] QUARTER = quarters();
+
   // input parity and line load
   logic parity;
   logic hold_load, line_load;
@@ -73,7 +86,7 @@ module rxdfe_hb3
 
   // Cycle k after a line load raises since_load[k-1]. The lines hold still for four
   // cycles, and the results must not change before out_valid, so I is pre-added in
-  // the third cycle and Q in the fourth.
+  // the second cycle and Q in the third.
   logic [5:0] since_load;
   logic [3:0] loads;
   logic [6:0] pending;
@@ -149,48 +162,60 @@ module rxdfe_hb3
     assign line_q[LOW +: BITS] = stored;
   end
 
-  // Select a branch and pre-add. The newest odd sample sits at offset +17, so the
-  // pair of offset 2k+1 is odd[8-k] and odd[9+k].
-  logic [17:0][17:0] odd;
-  logic signed [17:0] centre;
+  // Select a branch and pre-add, I in the second cycle and Q in the third. The newest
+  // odd sample sits at offset +17, so the pair of offset 2k+1 is odd[8-k] and odd[9+k].
+  // The select is copied once per pair and for the centre because a single flop would
+  // drive about 340 muxes. Each copy is set and cleared from its own state rather than
+  // loaded, so that synthesis cannot merge the copies back into one flop.
+  logic [PAIRS:0] select_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_i <= '0;
+    end else begin
+      for (int k = 0; k <= PAIRS; k++) select_i[k] <= since_load[0] || (select_i[k] && !since_load[1]);
+    end
+  end
+
   logic [PAIRS-1:0][18:0] pre;
   logic signed [17:0] centre_p;
 
-  assign odd = since_load[2] ? odd_i : odd_q;
-  assign centre = since_load[2] ? $signed(even_i[8]) : $signed(even_q[8]);
-
   always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) pre[k] <= 19'($signed(odd[8 - k])) + 19'($signed(odd[9 + k]));
-    centre_p <= centre;
+    for (int k = 0; k < PAIRS; k++)
+      pre[k] <= 19'($signed(select_i[k] ? odd_i[8 - k] : odd_q[8 - k]))
+              + 19'($signed(select_i[k] ? odd_i[9 + k] : odd_q[9 + k]));
+    centre_p <= select_i[PAIRS] ? $signed(even_i[8]) : $signed(even_q[8]);
   end
 
-  // sum the shifted pairs in two halves, the centre and the offset with the first
-  logic [1:0][ACC_WIDTH-1:0] half_sum;
-  logic [ACC_WIDTH-1:0] sum;
+  // Sum the shifted pairs in four quarters, taking the rows in turn, with the centre
+  // and the offset in the first quarter.
+  logic [3:0][ACC_WIDTH-1:0] quarter_sum;
   logic [18:0] row, flipped;
-  logic [4:0] tag_p;
 
   always_comb begin
-    half_sum[0] = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
-    half_sum[1] = '0;
+    quarter_sum = '0;
+    quarter_sum[0] = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
     for (int k = 0; k < PAIRS; k++)
       for (int p = 0; p < COEFF_WIDTH; p++) begin
         row = {!pre[k][18], pre[k][17:0]};
         flipped = ~row;
-        if (digit(coefficient(k), p) > 0) half_sum[k / 4 > 0] = half_sum[k / 4 > 0] + (ACC_WIDTH'(row) << p);
-        if (digit(coefficient(k), p) < 0) half_sum[k / 4 > 0] = half_sum[k / 4 > 0] + (ACC_WIDTH'(flipped) << p);
+        if (digit(coefficient(k), p) > 0)
+          quarter_sum[QUARTER[k * COEFF_WIDTH + p]] += (ACC_WIDTH'(row) << p);
+        if (digit(coefficient(k), p) < 0)
+          quarter_sum[QUARTER[k * COEFF_WIDTH + p]] += (ACC_WIDTH'(flipped) << p);
       end
   end
 
-  // register the halves
-  logic [1:0][ACC_WIDTH-1:0] partial;
+  // register the quarters, then their sum
+  logic [3:0][ACC_WIDTH-1:0] quarter_q;
+  logic [ACC_WIDTH-1:0] sum;
+  logic [4:0] tag_p;
 
   always_ff @(posedge clk) begin
-    partial <= half_sum;
+    quarter_q <= quarter_sum;
+    sum <= (quarter_q[0] + quarter_q[1]) + (quarter_q[2] + quarter_q[3]);
     tag_p <= even_tag[8];
   end
-
-  assign sum = partial[0] + partial[1];
 
   // saturate into the result registers, I with the tag first
   logic [22:0] result_i;

@@ -33,9 +33,6 @@ module rxdfe_lms #(parameter int TAPS = 6) (
 
   logic signed [9:0] i_history [TAPS];
   logic signed [9:0] q_history [TAPS];
-  logic signed [10:0] q_signed;
-  logic [3:0] group;
-  logic imaginary;
   gradient_t [UNITS-1:0] term;
   logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
   preacc_t [2*TAPS-1:0] preacc;
@@ -65,10 +62,29 @@ module rxdfe_lms #(parameter int TAPS = 6) (
 
   // Each unit forms one gradient term per cycle in stages 7 to 10: real parts of the upper lags,
   // imaginary parts of the upper lags, then both parts of the trained lags so that their deltas
-  // are still held when the update is applied in stage 12.
-  assign group = stage[10:7];
-  assign imaginary = group[1] || group[3];
-  assign q_signed = imaginary ? 11'(q_history[0]) : -11'(q_history[0]);
+  // are still held when the update is applied in stage 12. The operands are selected and
+  // registered one cycle ahead, in stages 6 to 9, so only the products remain in the term path.
+  // In stage 6 they are taken from the values the histories load in the same cycle.
+  logic signed [9:0] i_next [TAPS];
+  logic signed [9:0] q_next [TAPS];
+  logic [3:0] next_group;
+  logic next_imaginary;
+  logic signed [10:0] q_signed;
+  logic operand_clk;
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_next
+    assign i_next[k] = stage[6] ? ((k == 0) ? operand_i : i_history[(k == 0) ? 0 : k - 1]) : i_history[k];
+    assign q_next[k] = stage[6] ? ((k == 0) ? operand_q : q_history[(k == 0) ? 0 : k - 1]) : q_history[k];
+  end
+
+  assign next_group = stage[9:6];
+  assign next_imaginary = next_group[1] || next_group[3];
+
+  rxdfe_clock_gate u_operand_gate (.clk(clk), .enable(|next_group), .test_enable(scan_en), .gated_clk(operand_clk));
+
+  always_ff @(posedge operand_clk) begin
+    q_signed <= next_imaginary ? 11'(q_next[0]) : -11'(q_next[0]);
+  end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     localparam int LOW = u;
@@ -79,17 +95,23 @@ module rxdfe_lms #(parameter int TAPS = 6) (
     logic signed [9:0] left;
     logic signed [9:0] right;
     logic signed [GRADIENT_WIDTH-1:0] term_next;
+    logic unit_operand_clk;
     logic term_clk;
 
-    assign i_lag = (group[0] || group[1]) ? (HIGH_USED ? i_history[HIGH] : 10'sd0) : i_history[LOW];
-    assign q_lag = (group[0] || group[1]) ? (HIGH_USED ? q_history[HIGH] : 10'sd0) : q_history[LOW];
-    assign left = imaginary ? q_lag : i_lag;
-    assign right = imaginary ? i_lag : q_lag;
+    assign i_lag = (next_group[0] || next_group[1]) ? (HIGH_USED ? i_next[HIGH] : 10'sd0) : i_next[LOW];
+    assign q_lag = (next_group[0] || next_group[1]) ? (HIGH_USED ? q_next[HIGH] : 10'sd0) : q_next[LOW];
+
+    rxdfe_clock_gate u_operand_gate (.clk(clk), .enable(|next_group), .test_enable(scan_en), .gated_clk(unit_operand_clk));
+
+    always_ff @(posedge unit_operand_clk) begin
+      left <= next_imaginary ? q_lag : i_lag;
+      right <= next_imaginary ? i_lag : q_lag;
+    end
 
     // real part I(n)I(n-k) - Q'(n)Q'(n-k), imaginary part I(n)Q'(n-k) + Q'(n)I(n-k)
     assign term_next = GRADIENT_WIDTH'(i_history[0] * left) + GRADIENT_WIDTH'(q_signed * right);
 
-    rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|group), .test_enable(scan_en), .gated_clk(term_clk));
+    rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|stage[10:7]), .test_enable(scan_en), .gated_clk(term_clk));
 
     always_ff @(posedge term_clk) begin
       term[u] <= term_next;
