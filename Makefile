@@ -7,7 +7,7 @@ CONFIG := signoff/rxdfe.toml
 BUILD ?= build/rxdfe
 TAPS ?= 4
 
-.PHONY: test bench model-check model-check-all early floorplan-check
+.PHONY: test bench model-check model-check-all early floorplan-check xcheck
 
 # what CI runs
 test: bench model-check place-check early floorplan-check
@@ -33,5 +33,9 @@ early: $(BUILD)/place/rxdfe.odb
 # floorplan and scan targets on the placed database
 floorplan-check: $(BUILD)/place/rxdfe.odb
 	BUILD=$(BUILD) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# no control output unknown after each reset, four-state RTL simulation
+xcheck:
+	bash scripts/xcheck_sim.sh -o rtl -w $(BUILD)/xcheck
 
 include flow/flow.mk
