@@ -348,6 +348,32 @@ foreach inst [$block getInsts] {
 result [expr {$plain == 0 && $scan > 0}] "flops replaced by scan flops" "$scan scan flops, $plain plain flops"
 result [expr {$enabled == $scan}] "scan enables connected" "$enabled of $scan"
 
+# Clock gates: none drives more than 32 flops, so each stays a leaf driver of its zone.
+set gates 0
+set largest 0
+set oversized {}
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set flops 0
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[regexp {__s?e?df[a-z]+_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+    }
+    set largest [expr {max($largest, $flops)}]
+    if {$flops > 32} {
+        lappend oversized [$inst getName]
+    }
+}
+result [expr {$gates > 0 && [llength $oversized] == 0}] "clock gate fan-out" \
+    "$gates gates, largest drives $largest flops, [llength $oversized] over 32"
+
 # Routing layers: signal pins on met2 to met4, and met5 only in supply nets.
 set high_pins {}
 dict for {name fields} $pins {
