@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty, hold at ff, with placement parasitics and ideal clocks. No run has reached routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Logic cells
+     - Core
+   * - :doc:`synthesis-size` (fast-adder settings, TAPS = 6)
+     - 0ab2d22
+     - Floorplan; placement stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0.63 when stopped
+     - none
+     - 222,435
+     - 2,821.6 x 2,170.6 um
+   * - :doc:`synthesis-size` (TAPS = 4 and 6)
+     - d338c91
+     - Synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 110,912 and 121,218
+     - none
+   * - :doc:`first-placement`
+     - 393c001
+     - Global placement
+     - -6.206 ns
+     - -2,199.4 ns
+     - +0.109 ns
+     - 0.10
+     - none
+     - 111,948
+     - 2,546.1 x 1,958.4 um
+   * - :doc:`second-placement`
+     - db2c78f
+     - Global placement
+     - -4.462 ns
+     - -1,601.6 ns
+     - +0.163 ns
+     - 0.10
+     - none
+     - 111,894
+     - 2,549.3 x 1,961.1 um
