@@ -39,12 +39,19 @@ and prints one line for each item::
 
     BUILD=build/rxdfe openroad -no_init -exit scripts/check_floorplan.tcl
 
+With one accumulator macro turned to MX, the check reports that its port 0 faces up where
+down is wanted and exits with 1. With a database missing, it exits with 1 before it judges
+anything.
+
 Synthesis settings
 ------------------
 
 Synthesis maps against the slow corner (ss, 100 C, 1.60 V) with each module kept apart
-(``SYNTH_HIERARCHICAL``), Yosys's own arithmetic mapping (``SYNTH_ARGS = -noabc``, no
-adder map) and ABC's delay mapping (``ABC_AREA = 1``). The module boundaries keep the
+(``SYNTH_HIERARCHICAL``). Yosys's own ABC pass stays in, the multipliers are Booth-encoded
+and the adders use Kogge-Stone carry trees (``SYNTH_OPERATIONS_ARGS``), and ABC then maps
+for delay with its area script (``ABC_AREA = 1``). Leaving out Yosys's ABC pass gave 2.4
+times the cells for the same logic depth, and plain array multipliers left ABC running for
+over 30 minutes on the power detector. The module boundaries keep the
 register names that the SDC queries. Arrays of registers are never inferred as memories,
 and the enable flop ``edfxtp`` is not used, because its scan twin adds a second mux to
 every path through it. The SRAMs are read from run-time copies of their views, made by
@@ -61,17 +68,17 @@ the height to whole rows (2.72 um). The die adds 10.12 um on the left and right 
 10.88 um at the bottom and top, which keeps the core origin on the site and row grid.
 
 ==============================  ===========================  ===========================
-Quantity                        First synthesis, TAPS = 6    Trimmed RTL, TAPS = 4
+Quantity                        First synthesis, TAPS = 6    TAPS = 4, commit db2c78f
 ==============================  ===========================  ===========================
-standard-cell area              1,295,693 um\ :sup:`2`       776,066 um\ :sup:`2`
+standard-cell area              1,295,693 um\ :sup:`2`       781,035 um\ :sup:`2`
 macro area (6 SRAMs)            1,519,579 um\ :sup:`2`       1,519,579 um\ :sup:`2`
-core area at 46%                6.125 mm\ :sup:`2`           4.986 mm\ :sup:`2`
-core width W x height H         2,821.64 x 2,170.56 um       2,546.10 x 1,958.40 um
-die                             2,841.88 x 2,192.32 um       2,566.34 x 1,980.16 um
+core area at 46%                6.125 mm\ :sup:`2`           5.000 mm\ :sup:`2`
+core width W x height H         2,821.64 x 2,170.56 um       2,549.32 x 1,961.12 um
+die                             2,841.88 x 2,192.32 um       2,569.56 x 1,982.88 um
 ==============================  ===========================  ===========================
 
 Both netlists are larger than the plan's 0.40 to 0.46 mm\ :sup:`2` of cells, so the
-outline moves as the RTL is trimmed. It is fixed at RTL freeze.
+outline moves as the RTL changes. It is fixed at RTL freeze.
 
 Bands and macros
 ----------------
@@ -83,7 +90,7 @@ The east band holds the macros.
 The accumulator macros (683.1 x 416.54 um) form two rows of two, flush with the north,
 south and east core edges, 60 um apart. Two macros and one gap set the east band at
 2 x 683.1 + 60 = 1,426.2 um, so the band starts at x = W - 1,426.2 um and the bus column
-is 2W/3 - 1,426.2 = 454.9 um wide. The tap macros (479.78 x 397.5 um) sit side by side at
+is 2W/3 - 1,426.2 um wide, 273.3 um at W = 2,549.32 um. The tap macros (479.78 x 397.5 um) sit side by side at
 the west end of the band, 60 um apart, centred on the core's mid-height with their top
 edge moved down to 0.8 um above a multiple of 6.9 um.
 
@@ -91,9 +98,9 @@ Port 0 (bottom edge in R0) faces the core. The north accumulators are R0, the so
 MX. The tap macro of antenna 0 is MX and faces the upper channel, antenna 1's is R0 and
 faces the lower channel. Each east channel is
 
-    (H - 2 x 416.54 - 397.5) / 2 = 470.0 um
+    (H - 2 x 416.54 - 397.5) / 2 = 365.3 um
 
-tall at H = 2,170.56 um.
+tall at H = 1,961.12 um.
 
 Keep-outs
 ---------

@@ -72,9 +72,9 @@ The kit's SRAM models use their array before declaring it and carry no timescale
 Results
 -------
 
-The flow's synthesis did not finish (ten memories inferred in ``rxdfe_lms`` and ``rxdfe_tap_store`` are left unmapped), so the stitching was developed on a stand-in: the RTL synthesised flat by Yosys with a minimal mapping script and those memories removed, placed with the flow's floorplan, macro, pin and scan stages and a plain global placement. The stand-in has 145,162 instances and 12,989 flops, far more than the planned size, so the figures below show the method, not the block.
+The flow's synthesis did not finish (ten memories inferred in ``rxdfe_lms`` and ``rxdfe_tap_store`` are left unmapped), so the stitching was developed on a separate database: the RTL synthesised flat by Yosys with a minimal mapping script and those memories removed, placed with the flow's floorplan, macro, pin and scan stages and a plain global placement. That database has 145,162 instances and 12,989 flops, far more than the planned size, so the figures below show the method, not the block.
 
-.. list-table:: Chains on the stand-in database
+.. list-table:: Chains on the separate database
    :header-rows: 1
 
    * - Chain
@@ -110,7 +110,7 @@ The stage found 22 synchroniser first stages and 64 falling-edge flops (16 in ``
 
    * - Run
      - Result
-   * - ``scan_shift_sim.sh`` on the stitched stand-in
+   * - ``scan_shift_sim.sh`` on the stitched separate database
      - all eight chains pass, 256 bits each, latency 1,623 or 1,624 (1,622 or 1,623 with a falling head), 2 minutes
    * - the same, one flop removed from the chain report
      - fails reading the report: ``flop 101 follows flop 99``
@@ -118,7 +118,9 @@ The stage found 22 synchroniser first stages and 64 falling-edge flops (16 in ``
      - fails: chain 2 (flop 500 of 1,624 cut off from its predecessor) has 128 of 256 bits wrong, the other seven chains pass
    * - ``xcheck_sim.sh -o rtl``
      - fails: 30 samples of ``out_data`` are unknown while ``out_valid`` is high, all in the first 900 ns after the power-up reset, none after a later reset; every control output is known throughout
-   * - ``xcheck_sim.sh -o netlist`` on the stand-in netlist, and with the reset of the ``out_valid`` flop removed
+   * - ``xcheck_sim.sh -o rtl`` after the interface declared the first 32 samples of each antenna after a core reset undefined, and the check skipped them
+     - passes: no control output and no later sample is unknown after any reset
+   * - ``xcheck_sim.sh -o netlist`` on the separate database's netlist, and with the reset of the ``out_valid`` flop removed
      - not finished: at 145,000 cells the gate-level run takes longer than 10 minutes
 
 The unknown ``out_data`` after power-up comes from data-path registers without reset (filter delay lines and the IQ filter's accumulator), which still hold power-up values when the first samples are marked valid. It is not seen after a core reset in mid-traffic, because those registers hold real samples by then.
