@@ -36,6 +36,7 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   product_t [MULTIPLIERS-1:0] product;
   logic signed [ACC_WIDTH-1:0] product_sum;
   logic signed [ACC_WIDTH-1:0] acc;
+  logic signed [ACC_WIDTH-1:0] acc_total;
   logic signed [ACC_WIDTH-1:0] acc_rounded;
   logic signed [ACC_WIDTH-1:0] acc_operand;
   logic signed [17:0] y;
@@ -102,20 +103,29 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
     end
   end
 
-  // multiply one slot group per cycle
+  // Each multiplier takes one slot group per cycle. The operands are selected and registered in
+  // stages 1 to 4, so only the multiply remains in the product path, and the last group is added
+  // to the running sum in stage 6, the cycle in which the sum is used.
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    logic signed [15:0] tap_next;
+    logic signed [17:0] sample_next;
     logic signed [15:0] tap_operand;
     logic signed [17:0] sample_operand;
 
     always_comb begin
-      tap_operand = '0;
-      sample_operand = '0;
+      tap_next = '0;
+      sample_next = '0;
       for (int group = 0; group < 4; group++) begin
         if (stage[group+1]) begin
-          tap_operand = tap_slot[group*MULTIPLIERS + m];
-          sample_operand = sample_slot[group*MULTIPLIERS + m];
+          tap_next = tap_slot[group*MULTIPLIERS + m];
+          sample_next = sample_slot[group*MULTIPLIERS + m];
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      tap_operand <= tap_next;
+      sample_operand <= sample_next;
     end
 
     always_ff @(posedge clk) begin
@@ -132,11 +142,13 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   end
 
   always_ff @(posedge clk) begin
-    acc <= (stage[2] ? '0 : acc) + product_sum;
+    acc <= (stage[3] ? '0 : acc) + product_sum;
   end
 
+  assign acc_total = acc + product_sum;
+
   // corrected Q, 18 bits
-  assign acc_rounded = (acc + (ACC_WIDTH'(1) <<< (TAP_FRACTION - 1))) >>> TAP_FRACTION;
+  assign acc_rounded = (acc_total + (ACC_WIDTH'(1) <<< (TAP_FRACTION - 1))) >>> TAP_FRACTION;
 
   always_ff @(posedge clk) begin
     if (acc_rounded > 131071) begin
@@ -178,7 +190,7 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   assign i_operand = 11'((19'(i_centre) + 19'sd128) >>> 8);
   assign operand_i = (i_operand > 511) ? 10'sd511 : (i_operand < -512) ? -10'sd512 : i_operand[9:0];
 
-  assign acc_operand = (acc + (ACC_WIDTH'(1) <<< 21)) >>> 22;
+  assign acc_operand = (acc_total + (ACC_WIDTH'(1) <<< 21)) >>> 22;
   assign operand_q = (acc_operand > 511) ? 10'sd511 : (acc_operand < -512) ? -10'sd512 : acc_operand[9:0];
 
 endmodule

@@ -42,6 +42,20 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   logic [2:0] position;
   logic block_clean;
   logic block_last;
+  logic [3:0] shift;
+
+  // The step shift is static configuration, so it is registered here, with its rounding half, to
+  // start the delta shifter from local flops. The extra cycle changes a delta only in the cycle
+  // of a write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+      half <= '0;
+    end else begin
+      shift <= step_shift;
+      half <= (step_shift == 0) ? '0 : ((GRADIENT_WIDTH+1)'(1) <<< (step_shift - 1));
+    end
+  end
 
   // operand histories, newest first, both loaded in stage 6
   for (genvar k = 0; k < TAPS; k++) begin : g_history
@@ -130,7 +144,7 @@ module rxdfe_lms #(parameter int TAPS = 6) (
       logic delta_re_clk;
       logic delta_im_clk;
 
-      assign shifted = ((GRADIENT_WIDTH+1)'(term[u]) + half) >>> step_shift;
+      assign shifted = ((GRADIENT_WIDTH+1)'(term[u]) + half) >>> shift;
       assign delta = (shifted > 65535) ? 17'sd65535 : (shifted < -65536) ? -17'sd65536 : shifted[16:0];
 
       rxdfe_clock_gate u_re_gate (.clk(clk), .enable(stage[10]), .test_enable(scan_en), .gated_clk(delta_re_clk));
@@ -145,8 +159,6 @@ module rxdfe_lms #(parameter int TAPS = 6) (
       end
     end
   end
-
-  assign half = (step_shift == 0) ? '0 : ((GRADIENT_WIDTH+1)'(1) <<< (step_shift - 1));
 
   // pre-accumulators and the flush buffer, real entries first
   for (genvar e = 0; e < 2 * TAPS; e++) begin : g_entry
