@@ -56,3 +56,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - none
      - 111,894
      - 2,549.3 x 1,961.1 um
+   * - :doc:`third-placement`
+     - d742cf7
+     - Global placement
+     - -6.108 ns
+     - -1,112.9 ns
+     - +0.134 ns
+     - 0.10
+     - none
+     - 110,937
+     - 2,553.0 x 1,963.8 um

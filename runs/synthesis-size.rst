@@ -41,9 +41,9 @@ Both runs used the RTL of commit d338c91 with the settings of commit 393c001, th
      - 13,023
      - 349
 
-After the LMS and HB3 were pipelined for timing (commit db2c78f), TAPS = 4 gives 111,894 logic cells (115,833 in total, 12,255 flops, 313 clock gates).
+After the LMS and HB3 were pipelined for timing (commit db2c78f), TAPS = 4 gives 111,894 logic cells (115,833 in total, 12,255 flops, 313 clock gates). After the IQ filter's operand registers were added (commit d742cf7), it gives 110,937 logic cells (114,915 in total, 12,429 flops, 313 clock gates), fewer than before although 174 flops were added; the cause was not looked into.
 
-Each step of TAPS moves about 5,150 cells. TAPS = 4 comes nearest the estimate of 37,000 and is the setting chosen. It is still three times the estimate. At commit db2c78f it is 0.8% over sign-off's synthesis limit of 1.5 times the locked 74,000 (111,000), which stands as an open item. TAPS = 5, 7 and 8 were not synthesised.
+Each step of TAPS moves about 5,150 cells. TAPS = 4 comes nearest the estimate of 37,000 and is the setting chosen. It is still three times the estimate. At commit db2c78f it was 0.8% over sign-off's synthesis limit of 1.5 times the locked 74,000 (111,000). At commit d742cf7 it is 63 cells under that limit. TAPS = 5, 7 and 8 were not synthesised.
 
 The largest units at TAPS = 4, both antennas together:
 

@@ -12,25 +12,25 @@ Figures come from the runs named in the last column; the run records are in [run
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -4.462 ns, TNS -1,601.6 ns, 1,070 of 25,801 endpoints failing (not met) | [second placement](runs/second-placement.rst), commit db2c78f |
-| Scan shift at ss | 40 ns met | setup +0.469 ns, hold +0.163 ns | second placement, commit db2c78f |
-| Hold at ff | met | core_clk +0.163 ns, lanes +0.180 ns, tx_clk +0.040 ns | second placement, commit db2c78f |
-| Lane window, every capture flop | setup and hold met | lane0 setup +0.710 ns, hold +0.182 ns; lane1 +0.710 ns, +0.180 ns | second placement, commit db2c78f |
-| Lane pin-to-capture delay spread | within 0.4 ns | 0.017 ns | second placement, commit db2c78f |
+| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -6.108 ns, TNS -1,112.9 ns, 1,110 of 26,187 endpoints failing (not met) | [third placement](runs/third-placement.rst), commit d742cf7 |
+| Scan shift at ss | 40 ns met | setup +0.257 ns, hold +0.163 ns | third placement, commit d742cf7 |
+| Hold at ff | met | core_clk +0.134 ns, lanes +0.181 ns, tx_clk +0.048 ns | third placement, commit d742cf7 |
+| Lane window, every capture flop | setup and hold met | lane0 setup +0.710 ns, hold +0.182 ns; lane1 +0.710 ns, +0.181 ns | third placement, commit d742cf7 |
+| Lane pin-to-capture delay spread | within 0.4 ns | 0.018 ns | third placement, commit d742cf7 |
 | Lane clock insertion and skew | 3.0 ns, 0.5 ns | not measured (no clock tree) | |
 | core_clk insertion and skew | 3.5 ns, 0.6 ns | not measured (no clock tree) | |
-| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles | testbench run `test=attack`, commit db2c78f |
-| Compensation on the exact sample | exact | no step error at the output after each attack | `test=attack`, commit db2c78f |
-| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit db2c78f |
-| Size | about 37,000 cells (estimate) | 111,894 logic cells at TAPS = 4 (121,218 at TAPS = 6 before the last pipelining) | [synthesis size](runs/synthesis-size.rst), commit db2c78f |
-| Starting utilisation, aspect | 46%, 1.3 | 46.0%, 1.300 at the floorplan (core 2,549.3 x 1,961.1 um); 50% with taps after placement | second placement, commit db2c78f |
+| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles | testbench run `test=attack`, commit d742cf7 |
+| Compensation on the exact sample | exact | no step error at the output after each attack | `test=attack`, commit d742cf7 |
+| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit d742cf7 |
+| Size | about 37,000 cells (estimate) | 110,937 logic cells at TAPS = 4 (121,218 at TAPS = 6, commit d338c91) | [synthesis size](runs/synthesis-size.rst), commit d742cf7 |
+| Starting utilisation, aspect | 46%, 1.3 | 45.9%, 1.300 at the floorplan (core 2,553.0 x 1,963.8 um) | third placement, commit d742cf7 |
 | Signal layers | met1 to met4 | set in the flow; nothing routed yet | |
 | Static IR drop, each SRAM at 6 mW | at most 3% per rail | not measured | |
 
 ## Known misses and open points
 
-- Placed core_clk setup timing is not met (see the table). Pipelining the LMS and HB3 took the worst slack from -6.2 to -4.5 ns; the IQ filter's operand selection and the LMS step shift are next.
-- The cell count is three times the estimate and 0.8% over sign-off's synthesis limit of 111,000 (listed in [signoff/pending](signoff/pending)). Gain compensation and the power detector have not yet been reworked for size.
+- Placed core_clk setup timing is not met (see the table). Pipelining the LMS and HB3 took the worst slack from -6.2 to -4.5 ns. Registering the IQ filter's operand selection then cut the total negative slack by 30% but left the filter's last sum unregistered on its way into the LMS, which now limits at -6.1 ns; registering that sum is the next fix.
+- The cell count is three times the estimate and only 63 cells under sign-off's synthesis limit of 111,000. Gain compensation and the power detector have not yet been reworked for size.
 - IQ training at TAPS = 8 moves the taps by 1,331 LSB on a balanced tone, against 48 (`make model-check-all` fails for that reason). TAPS = 4, the chosen setting, passes.
 - Two findings of the design review stay open: the phase detector cannot tell which core edge is safe for every lane phase, and the LMS criterion cannot see a pure I/Q delay on some signals (rows S1 and S2 of the review table).
 - The output keeps 16 bits of an 18-bit path (a gain of 1/4 at state 0), so a full-scale converter tone leaves at -36 dBFS and one output step equals four converter steps.
