@@ -96,7 +96,7 @@ $(REPORTS)/place.png: $(DB)/3_place.odb $(SUMS)/scripts+picture.tcl.md5 $(SUMS)/
 	@mkdir -p $(REPORTS)
 	$(OPENROAD) $(FLOW_DIR)/scripts/picture.tcl
 	klayout -zz -r $(FLOW_DIR)/scripts/picture.py -rd def=$(REPORTS)/place.def \
-	  -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(ADDITIONAL_LEFS))" \
 	  -rd png=$@
 	rm -f $(REPORTS)/place.def
 
