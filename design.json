@@ -105,7 +105,8 @@
       "+test=lms",
       "+test=lanes",
       "+test=gain",
-      "+test=config"
+      "+test=config",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,5 +78,8 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$work/shift.vvp" -s scan_shift_
 echo "shift: simulating"
 status=0
 vvp -n "$work/shift.vvp" $plusargs 2>&1 | tee "$work/shift.log" || status=$?
+grep -q "^shift: FAIL scan_en" "$work/shift.log" && fail "scan_en low at a scan_clk rising edge, see $work/shift.log"
+grep -q "^shift: scan_en high at \([0-9]*\) of \1 scan_clk rising edges" "$work/shift.log" \
+    || fail "no scan_en count in $work/shift.log"
 [[ $status -eq 0 ]] || fail "simulation exited with $status"
 grep -q "^shift: PASS all 8 chains" "$work/shift.log" || fail "no pass line in $work/shift.log"

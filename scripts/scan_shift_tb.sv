@@ -8,6 +8,7 @@ module scan_shift_tb;
   localparam real PERIOD = 40.0;
 
   logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b1;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
   wire  [4:0]   atten0_code;
@@ -22,6 +23,8 @@ module scan_shift_tb;
   int length [CHAINS];
   int latency [CHAINS];
   int longest = 0;
+  int shift_edges = 0;
+  int scan_en_low = 0;
   int errors [CHAINS];
   int checked [CHAINS];
   logic [PATTERN-1:0] pattern [CHAINS];
@@ -54,7 +57,7 @@ module scan_shift_tb;
     .out_ready   (1'b1),
     .scan_clk    (scan_clk),
     .test_mode   (1'b1),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -88,6 +91,16 @@ module scan_shift_tb;
     // period before the next rising edge. Bit n must appear at scan_out in cycle n + latency.
     for (int cycle = 0; cycle < longest + PATTERN + 2; cycle++) begin
       @(posedge scan_clk);
+
+      // Require scan_en high at every shift edge. The shift constraints set case analysis on scan_en
+      // and a false path to the functional data pins, so a flop that took its D input here is untimed.
+      shift_edges++;
+      assert (scan_en === 1'b1)
+      else begin
+        if (scan_en_low < 4) $display("shift: FAIL scan_en %b at scan_clk rising edge %0d", scan_en, cycle);
+        scan_en_low++;
+      end
+
       #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = (cycle < PATTERN) ? pattern[chain][cycle] : 1'b0;
@@ -120,6 +133,12 @@ module scan_shift_tb;
         $display("shift: chain %0d length %0d, latency %0d, %0d bits checked, %0d wrong %s", chain, length[chain],
                  latency[chain], checked[chain], errors[chain], (errors[chain] == 0 && checked[chain] == PATTERN) ? "PASS" : "FAIL");
         if (errors[chain] != 0 || checked[chain] != PATTERN) failed++;
+      end
+      $display("shift: scan_en high at %0d of %0d scan_clk rising edges", shift_edges - scan_en_low,
+               longest + PATTERN + 2);
+      if (scan_en_low != 0 || shift_edges != longest + PATTERN + 2) begin
+        $display("shift: FAIL scan_en not high at every scan_clk rising edge of the shift");
+        $fatal(1);
       end
       if (failed != 0) begin
         $display("shift: FAIL %0d of %0d chains", failed, CHAINS);

@@ -125,3 +125,14 @@ reason = "test_mode bypasses each reset synchroniser, so that the tester drives 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Each chain that changes clock domain passes through a dlxtn lockup latch, open while its launching clock is low, so that the next domain's first flop samples the bit half a cycle later in shift. In functional mode they drive only scan data inputs, which scan_en at 0 deselects."
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "rxdfe_cfg_link"
+text = ["default: begin"]
+reason = "The packet state has nine named codes in four bits, it resets to HEADER and every transition names one of the nine, so the default arm of the state case is taken only from an unused code, which no input produces."
+
+[[coverage.exclude]]
+module = "rxdfe_out_queue"
+text = ["end else if (accept1) begin"]
+reason = "Both antennas' chains leave the same core reset through the same pipeline, so their samples always arrive in the same cycle. Antenna 1's sample is then the first arrival only when antenna 0's is refused, and antenna 0's is refused only when no sample entry is free, which refuses antenna 1's as well."

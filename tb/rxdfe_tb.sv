@@ -131,6 +131,7 @@ module rxdfe_tb;
   longint core_cycle = 0;
   int     errors = 0;
   int     checks = 0;
+  longint functional_edges = 0;
 
   // Reporting
 
@@ -145,6 +146,8 @@ module rxdfe_tb;
   endtask
 
   task automatic finish_run();
+    $display("%s: scan_en and test_mode checked at %0d core_clk rising edges", test_name, functional_edges);
+    check(functional_edges > 0, "no core_clk rising edge after reset checked for the test pins");
     $display("%s: %0d checks, %0d failed", test_name, checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed in %s", errors, test_name);
@@ -153,8 +156,11 @@ module rxdfe_tb;
 
   // Time and clocks
 
+  // Copy the time to a variable first: Verilator 5.046 scales $realtime wrongly inside a longint cast.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real value;
+    value = $realtime;
+    return longint'(value * 1000.0 + 0.5);
   endfunction
 
   task automatic wait_until(input longint time_ps);
@@ -421,6 +427,16 @@ module rxdfe_tb;
   bit                 in_core_reset = 0;
   longint             core_release_cycle = -10;
 
+  // Check the test pins at every core edge after the first reset release. Functional timing holds
+  // scan_en and test_mode at 0 by case analysis, so no run may raise them.
+  always @(posedge core_clk) begin
+    if (core_release_cycle >= 0) begin
+      functional_edges++;
+      if (scan_en !== 1'b0 || test_mode !== 1'b0)
+        fail($sformatf("scan_en %b, test_mode %b at a core_clk rising edge after reset", scan_en, test_mode));
+    end
+  end
+
   initial begin : cycle_monitor
     wait (monitor_ready);
     forever begin
@@ -429,7 +445,8 @@ module rxdfe_tb;
 
       record_pin(0, atten0_code);
       record_pin(1, atten1_code);
-      check(scan_out === 8'h00, "scan_out not tied low");
+      // The RTL ties scan_out low and the stitched netlist drives it from the chains, so only require a known value.
+      check(!$isunknown(scan_out), "scan_out unknown");
 
       // hold outputs quiet in reset
       if (in_core_reset) begin
@@ -1279,14 +1296,18 @@ module rxdfe_tb;
     return value;
   endfunction
 
-  // Output of the sample path for a constant raw value, from the gain and the half-band tap sums
-  function automatic int constant_output(input longint raw, input longint gain);
+  // HB3 output for a constant raw value, from the gain and the half-band tap sums
+  function automatic longint hb3_constant(input longint raw, input longint gain);
     longint value;
     value = saturate((raw * gain + 512) >>> 10, 18);
     value = saturate((value * HB1_SUM + 65536) >>> 17, 18);
     value = saturate((value * HB2_SUM + 65536) >>> 17, 18);
-    value = saturate((value * HB3_SUM + 65536) >>> 17, 18);
-    return int'(saturate((value + 2) >>> 2, 16));
+    return saturate((value * HB3_SUM + 65536) >>> 17, 18);
+  endfunction
+
+  // Output of the sample path for a constant raw value with the default taps
+  function automatic int constant_output(input longint raw, input longint gain);
+    return int'(saturate((hb3_constant(raw, gain) + 2) >>> 2, 16));
   endfunction
 
   task automatic test_resets();
@@ -1904,6 +1925,12 @@ module rxdfe_tb;
     stop_tone(1);
     reg_write(GC_CTRL, 16'h0000);
     reg_write(GC_MANUAL_CODE1, 16'd20);
+    reg_write(GC_MANUAL_CODE0, 16'd20);
+
+    // Hold both offset estimates before the tone rises. At shift 12 a tone of 1,700 LSB moves each
+    // estimate by 2 or 3 LSB, which compensation scales by 12.6 on antenna 0 and by 10 on antenna 1.
+    reg_write(DC_CTRL, 16'h000c);
+    wait_cycles(40);
     for (int a = 0; a < 2; a++) set_tone(a, 0, 2.0, 1500.0 * $pow(10.0, 21.0 / 20.0));
 
     // fill every queue entry with code 20 or 21
@@ -1976,6 +2003,107 @@ module rxdfe_tb;
   task automatic set_codes(input int code);
     reg_write(GC_MANUAL_CODE0, 16'(code));
     reg_write(GC_MANUAL_CODE1, 16'(code));
+  endtask
+
+  // Cycles with cfg_ready low after the header of a tap read, offered at this falling edge
+  task automatic timed_tap_read(input int antenna, input int state, input int word, output logic [31:0] value,
+                                output int held, output longint header_cycle);
+    cfg_word_now({OP_TAP_READ, tap_address(antenna, state, word)});
+    cfg_valid = 0;
+    header_cycle = core_cycle;
+    #0.001;
+    held = 0;
+    while (cfg_ready !== 1'b1 && held < 200) begin
+      held++;
+      @(negedge core_clk);
+      #0.001;
+    end
+    take_response(value);
+  endtask
+
+  // Read the incoming set's centre word at each cycle around a swap. Only the write-back of the
+  // outgoing set may hold the read, so at most TAPS reads wait, none longer than TAPS cycles.
+  task automatic swap_read_sweep(input int target);
+    int          states [2];
+    int          level [2];
+    int          held_at [32];
+    int          current;
+    int          held;
+    int          base;
+    int          reads;
+    int          waited;
+    int          longest;
+    longint      n0;
+    longint      latency;
+    longint      header_cycle;
+    longint      first_new;
+    longint      relative;
+    logic [31:0] word;
+    logic [11:0] manual;
+    string       pattern;
+
+    states = '{26, 27};
+    manual = target ? GC_MANUAL_CODE1 : GC_MANUAL_CODE0;
+    for (int r = 0; r < 32; r++) held_at[r] = -1;
+    for (int k = 0; k < 2; k++) begin
+      reg_write(manual, 16'(states[k]));
+      wait_cycles(120);
+      level[k] = int'(out_q[target][out_count[target] - 1]);
+    end
+    check(level[0] != level[1], $sformatf("antenna %0d: states %0d and %0d give the same output", target, states[0],
+                                          states[1]));
+    current = 1;
+    latency = 0;
+
+    for (int step = -1; step < 14; step++) begin
+      // take the code's value word in a cycle divisible by eight, so that every swap falls alike
+      while ((core_cycle + 2) % 8 != 0) @(negedge core_clk);
+      cfg_word_now({OP_WRITE, manual});
+      cfg_word_now(16'(states[1 - current]));
+      cfg_valid = 0;
+      n0 = core_cycle;
+      current = 1 - current;
+      header_cycle = 0;
+      if (step >= 0) begin
+        while (core_cycle < n0 + latency - 17 + step) @(negedge core_clk);
+        timed_tap_read(target, states[current], iq_centre / 2, word, held, header_cycle);
+        check(word === (current ? centre_word(8192) : identity_word(iq_centre / 2)),
+              $sformatf("antenna %0d: state %0d word read at a swap is %h", target, states[current], word));
+      end
+      while (core_cycle < n0 + (step < 0 ? 160 : latency + 30)) @(negedge core_clk);
+
+      // the first output of the new set marks the swap
+      first_new = -1;
+      for (int m = first_output_after(target, n0); m < out_count[target] && first_new < 0; m++)
+        if (int'(out_q[target][m]) == level[current]) first_new = out_cycle[target][m];
+      check(first_new > n0, $sformatf("antenna %0d: no output of state %0d after its code", target, states[current]));
+      if (step < 0) begin
+        latency = first_new - n0;
+      end else begin
+        relative = header_cycle - first_new;
+        if (relative >= -31 && relative <= 0) held_at[relative + 31] = held;
+      end
+    end
+
+    base = 1000;
+    for (int r = 0; r < 32; r++) if (held_at[r] >= 0 && held_at[r] < base) base = held_at[r];
+    reads = 0;
+    waited = 0;
+    longest = 0;
+    pattern = "";
+    for (int r = 0; r < 32; r++) if (held_at[r] >= 0) begin
+      if (reads == 0) pattern = $sformatf("from %0d cycles before the first new output:", 31 - r);
+      reads++;
+      pattern = {pattern, $sformatf(" %0d", held_at[r] - base)};
+      if (held_at[r] > base) waited++;
+      if (held_at[r] - base > longest) longest = held_at[r] - base;
+    end
+    $display("taps: antenna %0d, waits of reads %s", target, pattern);
+    check(reads == 14, $sformatf("antenna %0d: %0d of 14 reads placed around the swap", target, reads));
+    check(longest <= TAPS, $sformatf("antenna %0d: a read at a swap waited %0d cycles, longer than a write-back of %0d words",
+                                     target, longest, TAPS));
+    check(waited == TAPS, $sformatf("antenna %0d: %0d reads waited at a swap, the write-back takes %0d cycles", target,
+                                    waited, TAPS));
   endtask
 
   task automatic test_taps();
@@ -2078,6 +2206,18 @@ module rxdfe_tb;
       check(word == trained[a][0], $sformatf("antenna %0d state 30 reads %h after its write-back, trained %h", a, word,
                                              trained[a][0]));
     end
+
+    $display("taps: reads of the incoming set at every cycle around a swap");
+    reg_write(DC_CTRL, 16'h000c);
+    set_constant(0, 700, 900);
+    set_constant(1, 700, 900);
+    reg_write(COMP_GAIN + 12'd26, 16'd4096);
+    reg_write(COMP_GAIN + 12'd27, 16'd4096);
+    set_codes(26);
+    for (int a = 0; a < 2; a++) tap_write(a, 27, iq_centre / 2, centre_word(8192));
+    wait_cycles(300);
+    swap_read_sweep(0);
+    swap_read_sweep(1);
   endtask
 
 
@@ -2510,6 +2650,314 @@ module rxdfe_tb;
           $sformatf("in-band tone above the high threshold stepped antenna 1 to code %0d", pin_code[1]));
   endtask
 
+  // Limits, saturation and rounding
+
+  // One tap set, QQ taps first, used for both antennas
+  int plan [2 * MAX_TAPS];
+
+  int unsigned plan_seed = 32'h2545_f491;
+
+  function automatic int unsigned plan_random();
+    plan_seed ^= plan_seed << 13;
+    plan_seed ^= plan_seed >> 17;
+    plan_seed ^= plan_seed << 5;
+    return plan_seed;
+  endfunction
+
+  task automatic plan_identity();
+    for (int t = 0; t < 2 * MAX_TAPS; t++) plan[t] = 0;
+    plan[iq_centre] = TAP_ONE;
+  endtask
+
+  function automatic logic [31:0] plan_word(input int word);
+    return {16'(plan[2 * word + 1]), 16'(plan[2 * word])};
+  endfunction
+
+  task automatic write_plan(input int antenna, input int state);
+    for (int word = 0; word < TAPS; word++) tap_write(antenna, state, word, plan_word(word));
+  endtask
+
+  task automatic expect_plan(input int antenna, input int state, input string what);
+    logic [31:0] word;
+    for (int w = 0; w < TAPS; w++) begin
+      tap_read(antenna, state, w, word);
+      check(word === plan_word(w), $sformatf("%s: antenna %0d tap word %0d reads %h, expected %h", what, antenna, w, word,
+                                             plan_word(w)));
+    end
+  endtask
+
+  // Corrector sum for constant inputs
+  function automatic longint plan_acc(input longint i, input longint q);
+    longint acc;
+    acc = 0;
+    for (int t = 0; t < TAPS; t++) acc += longint'(plan[t]) * q + longint'(plan[TAPS + t]) * i;
+    return acc;
+  endfunction
+
+  function automatic int corrected_q(input longint acc);
+    longint y;
+    y = saturate((acc + 8192) >>> 14, 18);
+    return int'(saturate((y + 2) >>> 2, 16));
+  endfunction
+
+  function automatic int corrected_i(input longint i);
+    return int'(saturate((i + 2) >>> 2, 16));
+  endfunction
+
+  // Every output of one antenna in a window must equal a value
+  task automatic expect_constant(input int antenna, input longint from_cycle, input longint to_cycle,
+                                 input int expected_i, input int expected_q, input string what);
+    int count;
+    int wrong;
+    int first_wrong;
+    count = 0;
+    wrong = 0;
+    first_wrong = -1;
+    for (int m = first_output_after(antenna, from_cycle); m < out_count[antenna]; m++) begin
+      if (out_cycle[antenna][m] > to_cycle) break;
+      count++;
+      if (int'(out_i[antenna][m]) != expected_i || int'(out_q[antenna][m]) != expected_q) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = m;
+      end
+    end
+    if (first_wrong >= 0)
+      $display("%s: antenna %0d gives (%0d, %0d) in cycle %0d, expected (%0d, %0d)", what, antenna,
+               out_i[antenna][first_wrong], out_q[antenna][first_wrong], out_cycle[antenna][first_wrong], expected_i,
+               expected_q);
+    check(count >= 6, $sformatf("%s: only %0d outputs of antenna %0d", what, count, antenna));
+    check(wrong == 0, $sformatf("%s: %0d of %0d outputs of antenna %0d differ from (%0d, %0d)", what, wrong, count,
+                                antenna, expected_i, expected_q));
+  endtask
+
+  // Offer a word at this falling edge, which must be taken at the next rising edge
+  task automatic cfg_word_now(input logic [15:0] word);
+    cfg_data = word;
+    cfg_valid = 1;
+    #0.001;
+    check(cfg_ready === 1'b1, $sformatf("cfg_ready low with word %h offered", word));
+    @(negedge core_clk);
+  endtask
+
+  task automatic set_constant(input int antenna, input int raw_i, input int raw_q);
+    clear_scene(antenna);
+    offset_i[antenna] = real'(raw_i);
+    offset_q[antenna] = real'(raw_q);
+    lane_source[antenna] = SOURCE_SCENE;
+  endtask
+
+  // Lowest raw value that gives an LMS operand
+  function automatic int raw_for_operand_i(input int target, input longint gain);
+    for (int raw = -2048; raw < 2048; raw++)
+      if (saturate((hb3_constant(raw, gain) + 128) >>> 8, 10) == target) return raw;
+    return 9999;
+  endfunction
+
+  function automatic int raw_for_operand_q(input int target, input longint gain);
+    longint acc;
+    for (int raw = -2048; raw < 2048; raw++) begin
+      acc = longint'(plan[iq_centre]) * hb3_constant(raw, gain);
+      if (saturate((acc + (longint'(1) <<< 21)) >>> 22, 10) == target) return raw;
+    end
+    return 9999;
+  endfunction
+
+  task automatic test_limits();
+    longint mark;
+    longint gain;
+    longint hb_i [2];
+    longint hb_q [2];
+    longint acc;
+    longint term_re;
+    longint term_im;
+    longint delta_re;
+    longint delta_im;
+    longint on_cycle;
+    int     raw_i;
+    int     raw_q;
+    int     changes;
+    int     operand_a;
+    int     operand_b;
+    int     lags;
+    int     lag;
+    int     target;
+    int     cases_a [3];
+    int     cases_b [3];
+    int     offsets [8];
+    int     found;
+
+    $display("limits: DC loop held at zero, constant inputs on both lanes");
+    reg_write(DC_CTRL, 16'h000c);
+    set_constant(0, 1000, -700);
+    set_constant(1, 1000, -700);
+    bring_up_lanes();
+
+    // A ninth pending step replaces the eighth, whose state must never reach the samples.
+    $display("limits: nine manual codes within the step latency, gain of state 8 at half");
+    for (int s = 0; s < 10; s++) reg_write(COMP_GAIN + 12'(s), s == 8 ? 16'd1024 : 16'd2048);
+    reg_write(GC_STEP_LATENCY, 16'd400);
+    wait_cycles(300);
+    mark = core_cycle;
+    changes = pin_changes[0];
+    for (int code = 1; code <= 9; code++) reg_write(GC_MANUAL_CODE0, 16'(code));
+    wait_cycles(400);
+    check(pin_changes[0] == changes + 9, $sformatf("%0d pin changes for nine manual codes", pin_changes[0] - changes));
+    expect_constant(0, mark, core_cycle, constant_output(1000, 2048), constant_output(-700, 2048),
+                    "queue full, state 8 replaced by 9");
+    reg_expect(ATTEN_CODE0, 16'd9, "after nine manual codes");
+    reg_write(COMP_GAIN + 12'd9, 16'd4096);
+    wait_cycles(300);
+    expect_constant(0, core_cycle - 60, core_cycle, constant_output(1000, 4096), constant_output(-700, 4096),
+                    "state 9 at the samples");
+    reg_write(GC_STEP_LATENCY, 16'd16);
+    reg_write(GC_MANUAL_CODE0, 16'd0);
+
+    $display("limits: full-scale constants at a gain of 65535");
+    set_codes(20);
+    reg_write(COMP_GAIN + 12'd20, 16'hffff);
+    set_constant(0, 2047, -2048);
+    set_constant(1, -2048, 2047);
+    gain = 65535;
+    hb_i[0] = hb3_constant(2047, gain);
+    hb_q[0] = hb3_constant(-2048, gain);
+    hb_i[1] = hb_q[0];
+    hb_q[1] = hb_i[0];
+    for (int pass = 0; pass < 3; pass++) begin
+      plan_identity();
+      if (pass == 1) plan[iq_centre] = 32767;
+      if (pass == 2) plan[iq_centre] = -32768;
+      write_plan(0, 20);
+      write_plan(1, 20);
+      wait_cycles(200);
+      for (int a = 0; a < 2; a++)
+        expect_constant(a, core_cycle - 60, core_cycle, corrected_i(hb_i[a]), corrected_q(plan_acc(hb_i[a], hb_q[a])),
+                        $sformatf("full scale, QQ centre tap %0d", plan[iq_centre]));
+    end
+
+    // Each sum lies a few LSB below a rounding step of Q, or on it, with every tap in use.
+    $display("limits: corrector sums at a rounding step of Q");
+    reg_write(COMP_GAIN + 12'd20, 16'd2048);
+    gain = 2048;
+    raw_i = 1001;
+    while (hb3_constant(raw_i, gain) % 2 == 0) raw_i++;
+    raw_q = -613;
+    set_constant(0, raw_i, raw_q);
+    set_constant(1, raw_i, raw_q);
+    hb_i[0] = hb3_constant(raw_i, gain);
+    hb_q[0] = hb3_constant(raw_q, gain);
+    offsets = '{0, 1, 3, 8, 13, 21, 29, 32};
+    wait_cycles(300);
+    for (int n = 0; n < 8; n++) begin
+      plan_identity();
+      target = TAPS + n % TAPS;
+      for (int t = 0; t < 2 * TAPS; t++) plan[t] += int'(plan_random() % 12001) - 6000;
+      found = 0;
+      for (int tap = -32768; tap < 32768 && !found; tap++) begin
+        plan[target] = tap;
+        acc = plan_acc(hb_i[0], hb_q[0]) + 40960;
+        if (((acc % 65536) + 65536) % 65536 == (65536 - offsets[n]) % 65536) found = 1;
+      end
+      check(found == 1, $sformatf("no QI tap puts the sum %0d below a rounding step", offsets[n]));
+      write_plan(0, 20);
+      write_plan(1, 20);
+      wait_cycles(60);
+      for (int a = 0; a < 2; a++)
+        expect_constant(a, core_cycle - 30, core_cycle, corrected_i(hb_i[0]), corrected_q(plan_acc(hb_i[0], hb_q[0])),
+                        $sformatf("sum %0d below a rounding step, QI tap %0d at %0d", offsets[n], target - TAPS,
+                                  plan[target]));
+    end
+
+    // One update at step shift 0 with each delta near or past its limit
+    $display("limits: single LMS updates at step shift 0");
+    reg_write(COMP_GAIN + 12'd20, 16'd44913);
+    gain = 44913;
+    reg_write(LMS_CTRL, 16'h0000);
+    cases_a = '{257, 300, 100};
+    cases_b = '{-24, 100, -300};
+    lags = (TAPS - 1) / 2 + 1;
+    for (int n = 0; n < 3; n++) begin
+      plan_identity();
+      plan[iq_centre] = -32768;
+      raw_i = raw_for_operand_i(cases_a[n], gain);
+      raw_q = raw_for_operand_q(cases_b[n], gain);
+      check(raw_i < 2048 && raw_q < 2048, $sformatf("no raw input gives operands %0d and %0d", cases_a[n], cases_b[n]));
+      hb_i[0] = hb3_constant(raw_i, gain);
+      hb_q[0] = hb3_constant(raw_q, gain);
+      set_constant(0, raw_i, raw_q);
+      set_constant(1, raw_i, raw_q);
+      write_plan(0, 20);
+      write_plan(1, 20);
+      wait_cycles(200);
+
+      // operands and deltas as the LMS rule gives them for constant inputs
+      operand_a = int'(saturate((hb_i[0] + 128) >>> 8, 10));
+      operand_b = int'(saturate((plan_acc(hb_i[0], hb_q[0]) + (longint'(1) <<< 21)) >>> 22, 10));
+      term_re = longint'(operand_a) * operand_a - longint'(operand_b) * operand_b;
+      term_im = 2 * longint'(operand_a) * operand_b;
+      delta_re = saturate(term_re, 17);
+      delta_im = saturate(term_im, 17);
+      $display("limits: raw (%0d, %0d), operands a %0d b %0d, deltas %0d and %0d", raw_i, raw_q, operand_a, operand_b,
+               delta_re, delta_im);
+
+      // train for exactly four cycles, which hold one update
+      cfg_word_now({OP_WRITE, LMS_CTRL});
+      cfg_word_now(16'h0003);
+      on_cycle = core_cycle;
+      cfg_valid = 0;
+      wait_cycles(2);
+      cfg_word_now({OP_WRITE, LMS_CTRL});
+      cfg_word_now(16'h0000);
+      cfg_valid = 0;
+      check(core_cycle - on_cycle == 4, $sformatf("training window of %0d cycles", core_cycle - on_cycle));
+
+      for (int j = 0; j < TAPS; j++) begin
+        lag = j > iq_centre ? j - iq_centre : iq_centre - j;
+        if (lag < lags) begin
+          plan[j] = int'(saturate(longint'(plan[j]) + delta_re, 16));
+          plan[TAPS + j] = int'(saturate(longint'(plan[TAPS + j]) - delta_im, 16));
+        end
+      end
+      for (int a = 0; a < 2; a++)
+        expect_plan(a, 20, $sformatf("one update with deltas %0d and %0d", delta_re, delta_im));
+    end
+
+    $display("limits: attacks that cannot raise the code");
+    set_codes(0);
+    for (int a = 0; a < 2; a++) begin
+      clear_scene(a);
+      set_tone(a, 0, 2.0, 200.0);
+      lane_source[a] = SOURCE_SCENE;
+    end
+    reg_write(GC_BLOCK_THRESHOLD, 16'd600);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(GC_CTRL, 16'h0000);
+      case (n)
+        0: begin reg_write(GC_CODE_LIMITS, 16'h0a00); reg_write(GC_MANUAL_CODE0, 16'd10); end
+        1: reg_write(GC_MANUAL_CODE0, 16'd14);
+        2: begin reg_write(GC_CODE_LIMITS, 16'h1f00); reg_write(GC_ATTACK_STEP, 16'd0); end
+        3: begin reg_write(GC_CODE_LIMITS, 16'h1100); reg_write(GC_ATTACK_STEP, 16'd6); end
+      endcase
+      wait_cycles(20);
+      reg_write(GC_CTRL, 16'h0005);
+      changes = pin_changes[0];
+      start_blocker(1, 4.0, 6000.0, 600);
+      if (n < 3) begin
+        wait (hit_sample[0] >= 0);
+        wait_cycles(60);
+        check(pin_changes[0] == changes && pin_code[0] == (n == 0 ? 10 : 14),
+              $sformatf("attack case %0d: %0d code changes, code %0d", n, pin_changes[0] - changes, pin_code[0]));
+      end else begin
+        attack_latency(17, "attack to the upper limit", mark);
+      end
+      reg_expect(ATTEN_CODE0, n == 0 ? 16'd10 : n == 3 ? 16'd17 : 16'd14, $sformatf("after attack case %0d", n));
+      stop_tone(1);
+      hit_threshold[0] = 0;
+      wait_cycles(60);
+    end
+    reg_write(GC_CTRL, 16'h0000);
+    reg_write(GC_CODE_LIMITS, 16'h1f00);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     $display("rxdfe_tb: test %s", test_name);
@@ -2526,6 +2974,7 @@ module rxdfe_tb;
       "lanes": test_lanes();
       "gain": test_gain();
       "config": test_config();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
