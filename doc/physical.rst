@@ -276,13 +276,16 @@ Clock trees
 1. The core clock's sinks are sorted into four zones by position: front end north and south
    of the middle, and the east band's upper and lower channels. Each zone tap is placed at
    the centre of its sinks, the east taps on their channel's mid-line.
-2. The test clock mux (sized to ``mux2_4``) and a ``clkbuf_16`` root are placed on the
-   centre line 20 um west of the bus column. Four ``clkbuf_16`` branch drivers beside the
-   root each drive one branch to a ``clkbuf_16`` tap, so every branch has the same two
-   stages. The trunk nets get a rule of double width and spacing on met3 and met4.
-3. Every clock gate drives its own registers directly. Gates with more than 16 loads are
-   sized to ``sdlclkp_4``, and their nets are left out of the tree builder, which would
-   otherwise add two buffer levels below every gate.
+2. The test clock mux (sized to ``mux2_4``) is placed at the ``core_clk`` pin, so that the
+   port drives a short wire. The trunk is built from ``clkinv_16`` inverters, which take about
+   half the delay of a ``clkbuf_16``: a driver beside the mux, the root on the centre line
+   20 um west of the bus column, a branch driver beside the root for each zone, and the zone
+   tap. Every branch has the same two stages, and four inversions keep the clock's sense.
+   The trunk nets get a rule of double width and spacing on met3 and met4.
+3. Every clock gate drives its own registers. Gates with more than eight loads are sized
+   to ``sdlclkp_4``. A gated net whose registers span more than 150 um (half perimeter) is
+   given to the tree builder, which buffers it below the gate, and the others are driven by
+   the gate alone.
 4. The tree builder builds each zone from its tap, and local trees for both lanes and the
    transmit stages from their clock muxes.
 5. ``flow/scripts/balance.tcl`` groups the core clock's register and macro clock pins by the
@@ -291,8 +294,9 @@ Clock trees
    ``clkbuf_4`` on its own pins, one per round, for up to six rounds.
 6. The constraints are read again with ``clock_tree_built`` set, so that the clocks are
    propagated and the port budgets count from the mean clock arrival, and setup and hold are
-   repaired. A separate stage (``flow/scripts/shift_hold.tcl``) then repairs hold with the
-   shift constraints, because functional mode does not time the scan data pins.
+   repaired. A separate stage (``flow/scripts/shift_hold.tcl``) then repairs slew and
+   capacitance on the scan enable and test mode trees, with their case analysis lifted
+   because the resizer skips a constant net, and repairs hold with the shift constraints.
 
 Routing
 -------
@@ -300,7 +304,8 @@ Routing
 Signals are routed on met1 to met4, clocks on met3 and met4. Global routing derates met1
 by 0.45, met2 by 0.35 and met3 and met4 by 0.1, and leaves the last few overflowing edges
 to the detailed router. Those lie at the transmit pins on the south edge, where clearing
-them took 29 extra passes. The detailed router routes along the stored guides. Antennas
+them took 29 extra passes. The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
+passes (40 unless set), so that a route that stalls still saves its database. Antennas
 are then checked on the drawn wires and repaired with diodes, which the detailed router
 connects in a second, incremental pass. Repairing antennas and timing after global routing
 was tried first, but each round rerouted a few thousand nets incrementally, and one round

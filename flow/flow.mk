@@ -7,6 +7,7 @@ UTILISATION ?= 0.46
 ASPECT ?= 1.3
 PLACE_DENSITY ?= 0.5
 PLACE_TIMING_DRIVEN ?= 0
+ROUTE_ITERATIONS ?= 40
 
 SYNTH_DB = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_synth.odb
 STAGES = floorplan macros pins taps pdn scan trunk lanes place
@@ -20,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 # Each stage runs in its own session and reads its settings from the environment.
 OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
            UTILISATION=$(UTILISATION) ASPECT=$(ASPECT) PLACE_DENSITY=$(PLACE_DENSITY) \
-           PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
+           PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
            openroad -no_init -exit -threads $(THREADS)
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc

@@ -21,12 +21,16 @@ set_clock_uncertainty -hold 0.050 [get_clocks tx_clk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan data input of every scan flop is deselected while scan_en is held at 0, so no
-# functional path ends there. The chains cross clock domains through lockup latches, which
-# only shift mode times. Before scan flops are placed in the flow this matches no pin.
+# scan data inputs
+# Functional mode never selects a scan flop's scan data input, because scan_en is held at 0,
+# and the testbench asserts scan_en low at every core clock edge. Bound every path into
+# those pins, the chains' crossings between domains included, to the shortest period
+# (tx_clk) without clock latency, and take off their hold checks. Shift mode times the
+# chains. Before scan flops are placed in the flow this matches no pin.
 set scan_data_pins [get_pins -quiet */SCD]
 if {[llength $scan_data_pins]} {
-    set_false_path -to $scan_data_pins
+    set_max_delay -ignore_clock_latency 10.0 -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
 }
 
 # drivers, loads and slew

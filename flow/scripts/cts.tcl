@@ -57,7 +57,7 @@ proc add_buffer {master name input x y} {
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
+    [$inst getFirstOutput] connect $net
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     return $net
@@ -137,21 +137,27 @@ foreach zone $zones {
     set length($zone) [expr {abs($y - $root_y) + abs($x - $root_x)}]
 }
 
-# Drive each branch from its own buffer beside the root, so that the root sees four short
-# loads, and end it in the tap buffer. Every branch then has the same two stages. The
-# trunk's wire delay is a few picoseconds a millimetre at double width, so the stages set
-# the trunk's delay.
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+# Move the test clock mux to the core_clk pin, so that the port drives a short wire and the
+# mux sees a sharp edge. At the root, 830 um from the pin, the port and mux took 1.07 ns at
+# the slow corner.
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set mux [[sta::sta_to_db_pin [get_pins u_core_clock_mux/u_cell/X]] getInst]
 $mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
-$mux setLocation [dbu [expr {$root_x - 12.0}]] [dbu $root_y]
+$mux setLocation [dbu [expr {$core_x0 + 2.0}]] [dbu $pin_y]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
         $iterm disconnect
     }
 }
-set trunk_net [add_buffer $trunk_master core_clock_root $root_net $root_x $root_y]
-set trunk_nets [list $trunk_net]
+
+# Build the trunk from inverters, which take half the delay of a clock buffer of the same
+# drive: one at the pin, the root, a branch driver beside the root for each zone, and the
+# zone's tap. Four inversions keep the clock's sense.
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set drive_net [add_buffer $trunk_master core_clock_drive $root_net [expr {$core_x0 + 14.0}] $pin_y]
+set trunk_net [add_buffer $trunk_master core_clock_root $drive_net $root_x $root_y]
+set trunk_nets [list $drive_net $trunk_net]
 set tap_nets {}
 set offset 0
 foreach zone $zones {
@@ -180,23 +186,33 @@ foreach net $trunk_nets {
 detailed_placement
 global_connect
 
-# Make each clock gate the leaf driver of its registers. A gate with more than 16 loads is
-# sized up and its net is left out of the tree builder, which would otherwise add two
-# buffer levels below every gate.
+# Make each clock gate the leaf driver of its registers. Every gate with more than eight
+# loads is sized up, because a small gate with 16 registers gave 1.28 ns of slew at the slow
+# corner. The tree builder buffers a gated net only where its registers spread wider than
+# a leaf cluster, which it would otherwise do below every gate.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-set gated_nets {}
+set local_nets {}
 set resized 0
+set wide 0
 foreach inst [$block getInsts] {
     if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    lappend gated_nets [$net getName]
-    if {[llength [$net getITerms]] > 17 && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 8 && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
         $inst swapMaster $gate_master
         incr resized
     }
+    set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 150.0} {
+        incr wide
+    } else {
+        lappend local_nets [$net getName]
+    }
 }
-puts "cts: [llength $gated_nets] clock gates as leaf drivers, $resized sized up"
+puts "cts: [expr {[llength $local_nets] + $wide}] clock gates as leaf drivers, $resized sized up, $wide with wide loads"
 
 # Build the zone trees from the taps, and local trees for the lanes and the transmit stages
 # from their clock muxes, with every inverted net below them.
@@ -208,12 +224,13 @@ foreach mux {u_lane0_clock_mux u_lane1_clock_mux u_tx_clock_mux} {
     lappend tree_nets {*}[clock_nets [mux_output $mux]]
 }
 set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
-set tree_nets [lmap name $tree_nets {expr {$name in $gated_nets ? [continue] : $name}}]
+set tree_nets [lmap name $tree_nets {expr {$name in $local_nets ? [continue] : $name}}]
 puts "cts: [llength $tree_nets] clock nets for the tree builder"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
     -sink_clustering_size 30 -sink_clustering_max_diameter 100
+
 puts "cts: trees built after [elapsed $start]"
 
 # Legalise, then re-read the constraints with the tree in place, so that the port budgets

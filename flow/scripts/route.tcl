@@ -12,8 +12,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # route along the global router's guides, which the database keeps
+# Stop after ROUTE_ITERATIONS passes, so that a route that stalls still saves its database.
 detailed_route -output_drc $::env(BUILD)/reports/route_drc.rpt \
-    -save_guide_updates -verbose 1
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
 puts "route: routed after [elapsed $start]"
 
 # Repair antennas on the wires as drawn, with diodes beside the gates, and route the diodes.
