@@ -30,20 +30,21 @@ Figures come from the runs named in the last column; the run records are in [run
 | Static IR drop, each SRAM at 6 mW | at most 3% per rail | not measured: the workload stopped on the netlist | first route |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,563 to 1,564 flops each) | first route, `make scan-shift` |
 | No control output unknown after each reset, final netlist | none unknown | passes (21 minutes in Icarus) | first route, `make xcheck-netlist` |
-| Line and branch coverage | 90% | 97.9% lines, 94.8% branches | clean-checkout CI run of 642c91e |
+| Line and branch coverage | 90% | 99.8% lines, 99.0% branches | `signoff run --only lock,design,bench,mutants,coverage`, commit 3a07b85 |
 
 ## Known misses and open points
 
 - Timing is not met on the first routed layout (see the table and [signoff/pending](signoff/pending)). That layout was routed for three iterations only, with 29,815 router violations, and no timing ECO ran on it. The placed design misses by 1.263 ns with ideal clocks, in the IQ filter's 18 x 16 multipliers, HB3's adder tree and the gain compensation.
 - The core clock tree is far from its budget: 7.6 ns of insertion and 2.7 ns of skew at ss after routing, against 3.5 and 0.6 ns. The trunk, zone taps, leaf gates and balancing are in place, but they were sized with placement parasitics, and the configuration gain registers' clock gates drive 493 fF.
-- The testbench checks that `scan_out` is tied low, which holds only in the RTL. On the stitched netlist every run stops at cycle 5, so the netlist simulations, power and IR drop have no result yet.
+- On the first routed layout the testbench stopped every netlist run at cycle 5, because it checked that `scan_out` is tied low, which holds only in the RTL. It now checks that `scan_out` is known. The netlist simulations, power and IR drop have not been run again since.
 - Antennas (1,136 nets), the scan enable tree's slews (up to 6.2 ns) and hold on a few configuration paths remain on the routed layout. The route stage now repairs antennas after detailed routing, but that has not been run yet.
-- Functional mode's false path to the scan data pins leaves the scan paths between clock domains unbounded, and neither that false path nor shift mode's to the functional data pins has a proof or testbench assertion yet. The sign-off's RTL match cannot pair one HB3 register of antenna 1 (equivalence with the synthesised netlist passes).
+- Functional mode bounds every path into a scan data pin to 10 ns without clock latency (in place of the first pass's false path), and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
+- The sign-off's RTL match cannot pair HB3's `quarter_q[36]` in antenna 1, which synthesis merges into `quarter_q[35]` in both antennas (equivalence with the synthesised netlist passes). `make hb3-proof` proves the two bits equal on the RTL by induction and stands in for that item.
 - The cell count is three times the plan's estimate. Gain compensation and the power detector have not been reworked for size.
 - IQ training at TAPS = 8 moves the taps by 1,331 LSB on a balanced tone, against 48 (`make model-check-all` fails for that reason). TAPS = 4, the chosen setting, passes.
 - Two findings of the design review stay open: the phase detector cannot tell which core edge is safe for every lane phase, and the LMS criterion cannot see a pure I/Q delay on some signals (rows S1 and S2 of the review table).
 - The output keeps 16 bits of an 18-bit path (a gain of 1/4 at state 0), so a full-scale converter tone leaves at -36 dBFS and one output step equals four converter steps.
-- Three mutants survive the testbench (listed in the verification chapter).
+- One mutant of 30 survives the testbench (number 13, the power detector's threshold schedule, see the verification chapter).
 
 ## Building and testing
 
@@ -73,6 +74,7 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make layout-picture` | A picture of the routed layout |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC of each mode and a pin table in `handoff/` |
 | `make scan-shift`, `make xcheck-netlist` | Scan shift through every chain, and the four-state reset check, on the final netlist |
+| `make hb3-proof` | Induction proof that HB3's `quarter_q[36]` equals `quarter_q[35]`, which the RTL match relies on |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
