@@ -85,6 +85,19 @@ set_input_delay {*}$tx_outside -max 5.0 $tx_inputs
 set_output_delay {*}$tx_outside -min 5.0 $tx_outputs
 set_output_delay {*}$tx_outside -max 5.0 $tx_outputs
 
+# scan ports
+# Functional mode never shifts, but scan_in still reaches the chains' first scan data inputs
+# and scan_out shows each chain's last register, which can belong to any domain. Nothing
+# outside samples them in this mode, so they get no external delay, and every path through
+# them is bounded like the scan data inputs, to the shortest period without clock latency
+# and without a hold check.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside 0.0 $scan_inputs
+set_output_delay {*}$core_outside 0.0 $scan_outputs
+set_max_delay -ignore_clock_latency 10.0 -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
 # reset inputs
 # The reset pins are asynchronous. Bound each from the pin to its synchroniser's two flops
 # within one period of the domain, since release is taken two edges later.

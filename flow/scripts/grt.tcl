@@ -20,6 +20,20 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# Take the tree builder's rule off the nets it built, so that only the trunk keeps double
+# width and spacing. The router drops a rule net by net where it overflows and starts its
+# passes again each time, and the root net of every buffered gated tree carries one.
+set trunk_names {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[regexp {^core_clock_.*_out$} [$net getName]]} {
+        lappend trunk_names [$net getName]
+    } else {
+        $net setNonDefaultRule NULL
+    }
+}
+puts "grt: [llength $trunk_names] trunk nets keep their rule"
+
 # Leave the last few overflowing edges to the detailed router. On this floorplan they lie at
 # the transmit pins on the south edge. Clearing them took 29 extra passes of about 25 s, and
 # the incremental route after the antenna repair ran for over half an hour.
