@@ -95,8 +95,19 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside 0.0 $scan_inputs
 set_output_delay {*}$core_outside 0.0 $scan_outputs
-set_max_delay -ignore_clock_latency 10.0 -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# Before the chains are stitched the scan outputs are tied low, so the bound is left out.
+set scan_outputs_stitched 1
+if {[llength [info commands sta::pin_sim_logic_value]]} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet {scan_out[*]}] -filter "direction == output"] {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            set scan_outputs_stitched 0
+        }
+    }
+}
+if {$scan_outputs_stitched} {
+    set_max_delay -ignore_clock_latency 10.0 -to $scan_outputs
+    set_false_path -hold -to $scan_outputs
+}
 
 # reset inputs
 # The reset pins are asynchronous. Bound each from the pin to its synchroniser's two flops
