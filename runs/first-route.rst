@@ -104,9 +104,13 @@ verdict and wrote no ``runs/signoff.csv``.
    * - routing
      - fail: 24,644 router markers (14,514 met1 shorts, 5,950 met1 spacing) and 9,392 shorts
        between nets
-   * - drc, lvs, goals, record, levels, faults
-     - not finished: DRC (KLayout) and LVS were still running 47 minutes into the run when
-       the pass was recorded, and the checks that follow them had not started
+   * - drc, lvs
+     - not finished in the whole run (47 minutes in when the pass was recorded). Run again
+       afterwards alone (``--only drc,lvs``, same GDS): DRC fails with 8,616 markers, most
+       of them m1.2 spacing (6,530), m2.2 (1,091) and m3.2 (799), in 62 minutes; LVS fails
+       with 3,222 shorts, among them VPWR to VGND through routed signal nets, in 31 minutes
+   * - goals, record, levels, faults
+     - not reached in the whole run
 
 The project's own scripts on the same layout, the reports with the sign-off's extracted
 parasitics; the scan shift simulation took 3 minutes and the X check 21:
