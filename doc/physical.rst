@@ -301,12 +301,22 @@ Clock trees
 Routing
 -------
 
-Signals are routed on met1 to met4, clocks on met3 and met4. Global routing derates met1
-by 0.45, met2 by 0.35 and met3 and met4 by 0.1, and leaves the last few overflowing edges
-to the detailed router. Those lie at the transmit pins on the south edge, where clearing
-them took 29 extra passes. The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
-passes (40 unless set), so that a route that stalls still saves its database. Antennas
-are then checked on the drawn wires and repaired with diodes, which the detailed router
+Signals are routed on met1 to met4, clocks on met3 and met4. Only the trunk keeps its rule
+of double width and spacing. The tree builder gives one to the root net of every tree it
+builds, 232 of them below the gated nets, and the global router drops such a rule net by
+net where it overflows and starts its passes again each time, so the other rules are taken
+off first.
+
+Global routing derates met1 by 0.45, met2 by 0.35 and met3 and met4 by 0.1, and leaves the
+last overflowing edges to the detailed router. They lie west of the middle, between 250
+and 750 um east of the core's edge and 1,000 to 1,500 um up, where the configuration
+registers meet antenna 0's gain compensation and DC loop. A derate of 0.6 on met1 and 0.45
+on met2 was tried on the first layout, and the global router had not settled after 37
+minutes, against 4 to 8 minutes with the derates above.
+
+The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
+passes (40 unless set), so that a route that stalls still saves its database. Antennas are
+then checked on the drawn wires and repaired with diodes, which the detailed router
 connects in a second, incremental pass. Repairing antennas and timing after global routing
 was tried first, but each round rerouted a few thousand nets incrementally, and one round
 had not finished after 30 minutes.
