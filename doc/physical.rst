@@ -315,9 +315,12 @@ on met2 was tried on the first layout, and the global router had not settled aft
 minutes, against 4 to 8 minutes with the derates above.
 
 The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
-passes (40 unless set), so that a route that stalls still saves its database. Antennas are
-then checked on the drawn wires and repaired with diodes, which the detailed router
-connects in a second, incremental pass. Repairing antennas and timing after global routing
+passes (40 unless set), so that a route that stalls still saves its database, which it
+writes before antennas are touched. ``flow/scripts/antenna.tcl`` then repairs antennas on
+the drawn wires with diodes, in one pass, and routes the diodes. In one session with the
+route, three passes of repair followed by a second detailed route started over from the
+guides (40,582 violations at 60% of its first pass, after the route had reached 29), so
+the repair became a stage of its own. Repairing antennas and timing after global routing
 was tried first, but each round rerouted a few thousand nets incrementally, and one round
 had not finished after 30 minutes.
 

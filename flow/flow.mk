@@ -88,7 +88,8 @@ $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/
 	test $$status -eq 0
 $(eval $(call stage,grt,5_1_grt,$(DB)/4_1_shift.odb))
 $(eval $(call stage,route,5_2_route,$(DB)/5_1_grt.odb))
-$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
+$(eval $(call stage,antenna,5_2_1_antenna,$(DB)/5_2_route.odb))
+$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_1_antenna.odb))
 $(eval $(call stage,final,6_final,$(DB)/5_3_eco.odb))
 
 floorplan: $(DB)/2_8_lanes.odb

@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_route.odb 1
+open_stage $::env(BUILD)/db/5_2_1_antenna.odb 1
 set block [ord::get_db_block]
 
 proc elapsed {start} {
