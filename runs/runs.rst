@@ -86,3 +86,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 29,815 router violations
      - 110,058
      - 2,549.3 x 1,961.1 um
+   * - :doc:`second-route`
+     - 5bc86e8 (flow 024f3f8)
+     - Detailed route, eight passes, fill and GDS; no antenna or ECO stage
+     - -2.373 ns (extracted)
+     - -475.3 ns
+     - -0.824 ns (ss), -0.260 ns (ff)
+     - 546 edges (global route)
+     - 141 router violations; DRC not finished
+     - 110,058
+     - 2,549.3 x 1,961.1 um
