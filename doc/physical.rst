@@ -320,7 +320,9 @@ writes before antennas are touched. ``flow/scripts/antenna.tcl`` then repairs an
 the drawn wires with diodes, in one pass, and routes the diodes. In one session with the
 route, three passes of repair followed by a second detailed route started over from the
 guides (40,582 violations at 60% of its first pass, after the route had reached 29), so
-the repair became a stage of its own. Repairing antennas and timing after global routing
+the repair became a stage of its own. Run on a saved route, that stage's detailed route
+also began with track assignment of every guide, so the stage does not yet give a usable
+database. Repairing antennas and timing after global routing
 was tried first, but each round rerouted a few thousand nets incrementally, and one round
 had not finished after 30 minutes.
 

@@ -210,8 +210,12 @@ Causes and next steps
   8). Global routing still leaves 546 edges overflowing where the configuration registers
   meet antenna 0's gain compensation.
 * Antenna repair in the route's own session started the detailed route over from its
-  guides. It is now a stage of its own with one pass of repair, which had not completed
-  on this layout when the pass was recorded.
+  guides. As a stage of its own on the saved route it did the same: one pass of repair
+  inserted 3,676 diodes for 1,244 violations, and the detailed route that followed began
+  with track assignment of every guide (782,057 wires), so it was stopped. The repair
+  needs the incremental form that the ECO stage uses, with global routing opened
+  incrementally and only the touched nets' wires removed; the ECO stage itself has not
+  yet run on a routed layout either.
 * The timing ECO did not run. Its ``repair_design`` is expected to take the gain register
   outputs (650 fF) and the slews behind them, and its setup and hold repair the misses
   above, which lie at the configuration link and gain registers.

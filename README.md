@@ -34,7 +34,7 @@ Figures come from the runs named in the last column; the run records are in [run
 
 ## Known misses and open points
 
-- Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The antenna and timing ECO stages were not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The antenna stage is new and has not yet completed on a layout.
+- Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The antenna and timing ECO stages were not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The antenna stage, run on the saved route, began its detailed route again from every guide and was stopped, so it does not yet give a usable database.
 - The core clock tree misses its budget: 6.7 ns of insertion and 2.5 ns of skew at ss after routing, against 3.5 and 0.6 ns. The trunk now reaches the zone taps in about 1.6 ns, but the zone trees add four or five buffer levels, balancing to the 95th percentile adds more, and routing added about 2 ns to the latest branches over the placement estimate. The latest sinks are the configuration gain registers, whose late clock also causes the hold misses.
 - The sign-off's crossing check found the chain that ends in the transmit domain driving `scan_out[7]`, which functional mode times on core_clk. A `[[crossing]]` entry for it was added after that run.
 - In shift mode the transmit stage registers sit at the scan ports 3.53 ns before the mean clock arrival (limit 1.2 ns), because their tree is much shorter than the core's.
