@@ -127,7 +127,12 @@ stale.
        pass
    * - rtl
      - fail: ``g_antenna[1].u_chain.u_hb3.sum[36]`` unproved (see ``make hb3-proof``)
-   * - routing, drc, lvs, goals, record, levels, faults
+   * - routing
+     - fail: 74 markers (met1 30 shorts and 20 spacing, met2 15 shorts and 9 spacing) and
+       26 shorts between nets, two of them to a supply, nearly all between 630 and 720 um
+       east and 920 and 1,020 um north, where the gain compensation meets the
+       configuration registers
+   * - drc, lvs, goals, record, levels, faults
      - not finished when the pass was recorded
 
 

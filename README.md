@@ -4,7 +4,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS passed the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, one unlisted crossing and the RTL match's one HB3 register fail, and DRC and LVS had not finished when this was recorded. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
+The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS passed the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, routing (74 markers and 26 shorts in the congested middle of the front end), one unlisted crossing and the RTL match's one HB3 register fail, and DRC and LVS had not finished when this was recorded. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
 
 The RTL is frozen at commit 5bc86e8: 110,058 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells). At 46% starting utilisation and an aspect of 1.3 the core is 2,549.32 x 1,961.12 um (5.000 mm2) and the die 2,569.56 x 1,982.88 um (5.095 mm2). Later fixes go through the flow and the ECO stage.
 
@@ -26,7 +26,7 @@ Figures come from the runs named in the last column; the run records are in [run
 | Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit 5bc86e8 |
 | Size | about 37,000 cells (estimate) | 110,058 logic cells at TAPS = 4 | [fourth placement](runs/fourth-placement.rst), commit 5bc86e8 |
 | Starting utilisation, aspect | 46%, 1.3 | 45.98%, 1.2999 (core 2,549.3 x 1,961.1 um) | second route, utilisation report |
-| Signal layers | met1 to met4 | met1 to met4; 141 router violations after eight passes (not met) | second route |
+| Signal layers | met1 to met4 | met1 to met4; 74 routing markers and 26 shorts between nets after eight router passes (not met) | second route, `signoff run` |
 | Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.06% on VPWR and on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | second route, `signoff run` |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,563 to 1,564 flops each), `scan_en` high at every shift edge | second route, `make scan-shift` |
 | No control output unknown after each reset, final netlist | none unknown | passes (Icarus) | second route, `make xcheck-netlist` |
