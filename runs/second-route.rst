@@ -85,8 +85,8 @@ Sign-off
 ``signoff run signoff/rxdfe.toml -D build=p3r -j 15 --record`` ran from a clean checkout
 of 024f3f8 on this layout. The results below are those it had printed when the pass was
 recorded. DRC (KLayout, two threads, 62 minutes on the first layout) started 25 minutes
-into the run, and it and LVS, routing and the checks that follow them had not finished, so
-the run gave no verdict and wrote no ``runs/signoff.csv``. Each miss stands in
+into the run, and it and the checks that follow it had not finished 61 minutes in, so the
+run gave no verdict and wrote no ``runs/signoff.csv``. Each miss stands in
 ``signoff/pending``. Rows that named a first-pass miss which now passes (gatesim, power,
 IR drop, constrained) were taken out of the list after the run, which reported them as
 stale.
@@ -132,7 +132,10 @@ stale.
        26 shorts between nets, two of them to a supply, nearly all between 630 and 720 um
        east and 920 and 1,020 um north, where the gain compensation meets the
        configuration registers
-   * - drc, lvs, goals, record, levels, faults
+   * - lvs
+     - fail: 12 shorts (3,222 on the first layout), VPWR and VGND each merged with a signal
+       net among them, all from the routing shorts; the other ten items pass
+   * - drc, goals, record, levels, faults
      - not finished when the pass was recorded
 
 
