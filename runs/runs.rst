@@ -93,6 +93,6 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - -475.3 ns
      - -0.824 ns (ss), -0.260 ns (ff)
      - 546 edges (global route)
-     - 141 router violations; DRC not finished
+     - 141 router violations; 21 DRC markers (whole sign-off run, 175d7b7)
      - 110,058
      - 2,549.3 x 1,961.1 um

@@ -82,34 +82,36 @@ Stages
 Sign-off
 --------
 
-``signoff run signoff/rxdfe.toml -D build=p3r -j 15 --record`` ran from a clean checkout
-of 024f3f8 on this layout. The results below are those it had printed when the pass was
-recorded. DRC (KLayout, two threads, 62 minutes on the first layout) started 25 minutes
-into the run, and it and the checks that follow it had not finished 61 minutes in, so the
-run gave no verdict and wrote no ``runs/signoff.csv``. Each miss stands in
-``signoff/pending``. Rows that named a first-pass miss which now passes (gatesim, power,
-IR drop, constrained) were taken out of the list after the run, which reported them as
-stale.
+``signoff run signoff/rxdfe.toml -D build=p3r -j 15 --record`` first ran from a clean
+checkout of 024f3f8 on this layout, and was stopped with the session before DRC had
+finished. The whole run was then repeated on the same GDS from a clean checkout of
+175d7b7 (the same flow; the configuration adds the ``[[crossing]]`` entry for
+``scan_out``, and the pending list is that of the first run), with
+``-j 8 --record``, and completed in 70 minutes: ``SIGNOFF FAIL``, 20 checks pass, crossings
+fails, and rtl, routing, antenna, drc, lvs, slack, clocks and electrical stay open with a
+pending row each. Its figures are in ``runs/signoff.csv`` and an excerpt of its output in
+``runs/reports/second-route-signoff.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - design, size, structure, bench, coverage, mutants, equiv, placement, grid, macros,
-       parasitics, corners, sdc, exceptions
+   * - lock, design, size, structure, bench, coverage, equiv, placement, grid, parasitics,
+       corners, macros, mutants, sdc, exceptions, goals
      - pass
    * - gatesim
      - pass: every run on the synthesised and the final netlist (the first pass stopped at
        the testbench's ``scan_out`` check)
    * - power, ir
-     - pass: worst static drop 0.06% on VPWR and VGND, with each SRAM at 6 mW and the
-       supplies fed at their 32 and 33 met5 pin shapes (an estimate)
+     - pass: 164.4 mW; worst static drop 0.06% on VPWR and VGND, with each SRAM at 6 mW and
+       the supplies fed at their 32 and 33 met5 pin shapes (an estimate)
    * - constrained
      - pass: the scan ports have functional delays, and the chains' crossings are bounded
    * - crossings
-     - fail: ``u_tx_stage2.slice[3].stored[15]`` (tx_clk) to ``scan_out[7]`` (core_clk) has
-       no ``[[crossing]]`` entry
+     - fail: the new entry covers the chain's end at ``scan_out[7]``, but its first pattern,
+       ``u_tx_stage1.*``, takes no crossing (only the second stage ends a chain), and the
+       pending row for the unlisted crossing was stale. Both were mended after the run
    * - antenna
      - fail: 1,114 nets, worst side-area ratio 18,573 against 400 (no antenna stage)
    * - slack
@@ -123,7 +125,8 @@ stale.
        output. The scan enable tree is no longer among them
    * - clocks
      - fail: clock slew up to 1.73 ns at tt at ``comp_gain[4]`` (6,506 of 12,512 pins over
-       150 ps); scan_clk port skew 3.53 ns at ss in shift. The core_clk port registers now
+       150 ps); scan_clk port skew 3.53 ns at ss in shift, the transmit and lane capture
+       registers (1.6 to 2.8 ns) against a mean of 5.16 ns. The core_clk port registers now
        pass
    * - rtl
      - fail: ``g_antenna[1].u_chain.u_hb3.sum[36]`` unproved (see ``make hb3-proof``)
@@ -135,8 +138,18 @@ stale.
    * - lvs
      - fail: 12 shorts (3,222 on the first layout), VPWR and VGND each merged with a signal
        net among them, all from the routing shorts; the other ten items pass
-   * - drc, goals, record, levels, faults
-     - not finished when the pass was recorded
+   * - drc
+     - fail: 21 markers (m1.2 13, m2.2 8), all between 649 and 737 um east and 925 and
+       1,011 um north, at the routing shorts (8,616 on the first layout). The deck took
+       about 60 minutes
+   * - levels, faults, frozen, rebuilt
+     - not applicable
+
+The clock slew miss at ``comp_gain[4]`` was traced after the run. That register's 16 flops
+lie up to 400 um apart, across the front end from their gain compensation loads, and the
+balancing step put one ``clkbuf_4`` at the first register of a group of seven spanning
+398 um. Its routed net carries 0.51 pF through the congested middle, which gives the
+1.73 ns of slew and the late clock behind the hold misses.
 
 
 The project's own scripts

@@ -4,7 +4,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS passed the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, routing (74 markers and 26 shorts in the congested middle of the front end), LVS (12 shorts from the same place, against 3,222 on the first layout), one unlisted crossing and the RTL match's one HB3 register fail, and DRC had not finished when this was recorded. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
+The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS, from a clean checkout of commit 175d7b7, completed with `SIGNOFF FAIL`: 20 checks pass, among them the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, routing (74 markers and 26 shorts in the congested middle of the front end), DRC (21 markers, at the same place), LVS (12 shorts from the same place, against 3,222 on the first layout) and the RTL match's one HB3 register stay open, and crossings fails on a `[[crossing]]` pattern that took nothing and a stale pending row, both mended since. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
 
 The RTL is frozen at commit 5bc86e8: 110,058 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells). At 46% starting utilisation and an aspect of 1.3 the core is 2,549.32 x 1,961.12 um (5.000 mm2) and the die 2,569.56 x 1,982.88 um (5.095 mm2). Later fixes go through the flow and the ECO stage.
 
@@ -26,7 +26,7 @@ Figures come from the runs named in the last column; the run records are in [run
 | Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit 5bc86e8 |
 | Size | about 37,000 cells (estimate) | 110,058 logic cells at TAPS = 4 | [fourth placement](runs/fourth-placement.rst), commit 5bc86e8 |
 | Starting utilisation, aspect | 46%, 1.3 | 45.98%, 1.2999 (core 2,549.3 x 1,961.1 um) | second route, utilisation report |
-| Signal layers | met1 to met4 | met1 to met4; 74 routing markers and 26 shorts between nets after eight router passes (not met) | second route, `signoff run` |
+| Signal layers, DRC | met1 to met4, no markers | met1 to met4; 74 routing markers and 26 shorts between nets after eight router passes, 21 DRC markers at the same place (not met) | second route, whole `signoff run` of 175d7b7 |
 | Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.06% on VPWR and on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | second route, `signoff run` |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,563 to 1,564 flops each), `scan_en` high at every shift edge | second route, `make scan-shift` |
 | No control output unknown after each reset, final netlist | none unknown | passes (Icarus) | second route, `make xcheck-netlist` |
@@ -36,9 +36,8 @@ Figures come from the runs named in the last column; the run records are in [run
 
 - Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The antenna and timing ECO stages were not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The antenna stage, run on the saved route, began its detailed route again from every guide and was stopped, so it does not yet give a usable database.
 - The core clock tree misses its budget: 6.7 ns of insertion and 2.5 ns of skew at ss after routing, against 3.5 and 0.6 ns. The trunk now reaches the zone taps in about 1.6 ns, but the zone trees add four or five buffer levels, balancing to the 95th percentile adds more, and routing added about 2 ns to the latest branches over the placement estimate. The latest sinks are the configuration gain registers, whose late clock also causes the hold misses.
-- The sign-off's crossing check found the chain that ends in the transmit domain driving `scan_out[7]`, which functional mode times on core_clk. A `[[crossing]]` entry for it was added after that run.
-- In shift mode the transmit stage registers sit at the scan ports 3.53 ns before the mean clock arrival (limit 1.2 ns), because their tree is much shorter than the core's.
-- DRC of the second layout had not finished when it was recorded; on the first layout it gave 8,616 markers. LVS of the second layout finds 12 shorts, all from the routing shorts where the gain compensation meets the configuration registers.
+- In shift mode the transmit stage and lane capture registers sit at the scan ports up to 3.53 ns before the mean clock arrival (limit 1.2 ns), because their trees are much shorter than the core's.
+- DRC of the second layout gives 21 markers (8,616 on the first) and LVS 12 shorts, all from the routing shorts where the gain compensation meets the configuration registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
 - The sign-off's RTL match cannot pair HB3's `quarter_q[36]` in antenna 1, which synthesis merges into `quarter_q[35]` in both antennas, though both antennas' HB3 netlists are the same (equivalence with the synthesised netlist passes). This stays open as a tool item, and `make hb3-proof` proves the two bits equal on the RTL by induction and stands in for it.
 - The cell count is three times the plan's estimate. Gain compensation and the power detector have not been reworked for size.
