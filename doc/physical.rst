@@ -27,9 +27,9 @@ Target             Result
 ``place-report``   timing reports of both modes
 ``stitch``         scan chains stitched, ``reports/chains.txt``
 ``cts``            clock trees, balanced and repaired, then shift-mode hold repair
-``grt``            global route, antenna repair and repair with routed estimates
+``grt``            global route
 ``route``          detailed route
-``final``          timing ECO, fill, ``final/rxdfe.odb``, DEF and netlist
+``final``          antenna and timing ECO, fill, ``final/rxdfe.odb``, DEF and netlist
 ``gds``            ``final/rxdfe.gds``
 ``signoff``        the flow to GDS, ``signoff run`` and the project's report scripts
 ``handoff``        GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and
@@ -315,21 +315,29 @@ on met2 was tried on the first layout, and the global router had not settled aft
 minutes, against 4 to 8 minutes with the derates above.
 
 The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
-passes (40 unless set), so that a route that stalls still saves its database, which it
-writes before antennas are touched. ``flow/scripts/antenna.tcl`` then repairs antennas on
-the drawn wires with diodes, in one pass, and routes the diodes. In one session with the
-route, three passes of repair followed by a second detailed route started over from the
-guides (40,582 violations at 60% of its first pass, after the route had reached 29), so
-the repair became a stage of its own. Run on a saved route, that stage's detailed route
-also began with track assignment of every guide, so the stage does not yet give a usable
-database. Repairing antennas and timing after global routing
-was tried first, but each round rerouted a few thousand nets incrementally, and one round
-had not finished after 30 minutes.
+passes (40 unless set), so that a route that stalls still saves its database. Repairing
+antennas and timing after global routing was tried first, but each round rerouted a few
+thousand nets incrementally, and one round had not finished after 30 minutes.
 
-``flow/scripts/eco.tcl`` is the scripted ECO on the routed database. It extracts the routed
-parasitics, locks every placed cell, repairs setup and hold, legalises only the new and
-resized cells, removes the wires of every net that touches them and routes those nets
-again. ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
+``flow/scripts/eco.tcl`` is the scripted ECO on the routed database, and repairs antennas
+and timing in one round. It reads the route's parasitics and, inside an incremental global
+route, splits the clock leaf nets whose registers lie far apart (``flow/scripts/clock_split.tcl``)
+and repairs slew and capacitance, setup and hold. It then locks every cell that these steps
+left alone, puts diodes at the gates of the nets over the antenna ratio on the drawn wires
+(``repair_antennas -diode_only``), legalises the new and resized cells, ends the incremental
+global route, which gives the changed nets new guides, and routes every net again from its
+guide.
+
+Two forms of the last step failed first. The parasitics come from ``flow/scripts/extract.tcl``,
+a session of its own that saves only the SPEF: extraction rewrites the router's wires (it
+drops the patches), and with the extraction in the ECO's session the detailed router
+stopped on diagonal segments of 91 nets that no repair had touched (DRT-1010). With only
+the changed nets' wires removed, the router still made a first pass over the whole die
+(17,385 violations at 30% of it, against 13,673 in the route's own first pass) and stopped
+17 minutes into it on a reset pin of an untouched flop that had no access point left
+(DRT-1231). So the stage costs a detailed route.
+
+``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.
 
 Results

@@ -88,8 +88,13 @@ $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/
 	test $$status -eq 0
 $(eval $(call stage,grt,5_1_grt,$(DB)/4_1_shift.odb))
 $(eval $(call stage,route,5_2_route,$(DB)/5_1_grt.odb))
-$(eval $(call stage,antenna,5_2_1_antenna,$(DB)/5_2_route.odb))
-$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_1_antenna.odb))
+# The ECO reads the route's parasitics, extracted in a session of their own.
+$(BUILD)/eco/routed.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
+	@mkdir -p $(@D) $(BUILD)/logs
+	SDC_FILE=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract.log; \
+	test $${PIPESTATUS[0]} -eq 0
+$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
+$(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5
 $(eval $(call stage,final,6_final,$(DB)/5_3_eco.odb))
 
 floorplan: $(DB)/2_8_lanes.odb

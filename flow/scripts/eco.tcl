@@ -1,7 +1,8 @@
-# Timing ECO on the routed database
+# ECO on the routed database: slew, capacitance, setup and hold repair and antenna diodes,
+# judged on extracted wires, then a detailed route again from the guides
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_1_antenna.odb 1
+open_stage $::env(BUILD)/db/5_2_route.odb 1
 set block [ord::get_db_block]
 
 proc elapsed {start} {
@@ -13,7 +14,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Judge the routed wires with extracted parasitics, the same at both corners.
+# Judge the routed wires with extracted parasitics. The kit has one extraction rule set,
+# so both corners read the same parasitics and differ in their cell delays. The route's own
+# SPEF comes from a session of its own (flow/scripts/extract.tcl), because extraction
+# rewrites the wires that the detailed router reads again below.
 proc extract {name} {
     set spef $::env(BUILD)/eco/$name.spef
     file mkdir [file dirname $spef]
@@ -22,43 +26,94 @@ proc extract {name} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
-extract routed
+read_spef -corner slow $::env(BUILD)/eco/routed.spef
+read_spef -corner fast $::env(BUILD)/eco/routed.spef
+puts "eco: parasitics read after [elapsed $start]"
 report_tns
 report_wns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
-# Keep every placed cell where it is, so that only new and resized cells move.
-set locked {}
+# Note each cell's master and place, and each net's pins, to find afterwards the nets
+# whose wires no longer fit: those with a new, resized or moved cell, or a changed pin list.
+set before_cells {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Note the cells and their masters, to find the nets whose pins change.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc wire_entries {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_nets [$net getName] [list [net_pins $net] [wire_entries $net]]
 }
 
 global_route -start_incremental
+
+# Split the clock leaf nets whose registers lie far apart, before the repairs judge them.
+source $::env(FLOW_DIR)/scripts/clock_split.tcl
+split_wide_clock_nets 150.0 80.0 sky130_fd_sc_hd__clkbuf_8
+puts "eco: clock nets split after [elapsed $start]"
+
 repair_design
+puts "eco: design repair done after [elapsed $start]"
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_passes 4
+puts "eco: setup repair done after [elapsed $start]"
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+puts "eco: hold repair done after [elapsed $start]"
+
+# Lock every cell that the repairs left as it was, so that only new and resized cells
+# move when the diodes and buffers are legalised.
+proc unchanged {inst} {
+    set name [$inst getName]
+    if {![dict exists $::before_cells $name]} {
+        return 0
+    }
+    lassign [dict get $::before_cells $name] master location
+    return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+# Diodes at the gates of the nets that break the antenna rule on the drawn wires. The SRAMs'
+# run-time LEFs give their input pins a gate area, so their nets are judged too. The repair
+# only adds diodes (-diode_only), so that no drawn wire is rewritten with jumpers; a net
+# whose wire changes all the same is routed again below.
+check_antennas
+repair_antennas -iterations 1 -ratio_margin 10 -diode_only
+puts "eco: antenna repair done after [elapsed $start]"
+
+detailed_placement
+foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement
 global_connect
 
-# Drop the wires of every net that touches a new or resized cell, and route them again.
+# Drop the wires of every net whose cells, pins or drawn wires changed, so that they are
+# routed again.
 set touched {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    if {[unchanged $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -66,19 +121,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [list [net_pins $net] [wire_entries $net]]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: [dict size $touched] nets changed after [elapsed $start]"
+global_route -end_incremental
+
+# Route every net again from its guide: the changed nets from the incremental global route,
+# the others from the detailed router's own. With only the changed nets' wires removed, the
+# router still made a first pass over the whole die and then stopped 17 minutes into it on a
+# reset pin of an untouched flop that had lost its access point (DRT-1231).
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets to route again after [elapsed $start]"
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt -verbose 1
+puts "eco: every signal wire removed after [elapsed $start]"
+puts "eco: global route done after [elapsed $start]"
+detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+puts "eco: detailed route done after [elapsed $start]"
 check_antennas
 
 save_stage $::env(BUILD)/db/5_3_eco.odb
 
 extract patched
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance
 puts [format "eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns, after %s" $setup_before \
     [sta::worst_slack_cmd max] $hold_before [sta::worst_slack_cmd min] [elapsed $start]]
