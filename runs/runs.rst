@@ -96,3 +96,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 141 router violations; 21 DRC markers (whole sign-off run, 175d7b7)
      - 110,058
      - 2,549.3 x 1,961.1 um
+   * - :doc:`second-route-eco`
+     - 5bc86e8 (flow 863a664)
+     - ECO on the second route; detailed route again, unfinished when recorded
+     - -1.633 ns (stage's own, before the route)
+     - -191.1 ns
+     - +0.020 ns (stage's own, before the route)
+     - none (incremental)
+     - 74,150 router violations after the second pass
+     - 110,058
+     - 2,549.3 x 1,961.1 um

@@ -1,0 +1,76 @@
+ECO on the second route
+=======================
+
+The ECO stage of commit 863a664 ran on the second pass's detailed route (build ``p3``,
+``5_2_route.odb``), in a build of its own (``p4f``), to repair antennas, slew, setup and
+hold on the routed wires and to route the block again. This record gives what the stage
+did and how far its detailed route had come when the record was written.
+
+How the pass was run
+--------------------
+
+The route's parasitics were extracted in a session of their own
+(``flow/scripts/extract.tcl``, 1.7 minutes), and the ECO stage ran at 14 threads with
+``ROUTE_ITERATIONS=8``, the setting of the route it repairs. Three earlier attempts failed
+in the detailed route and were stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+   * - Extraction in the ECO's session, changed nets' wires removed
+     - The router stopped in its first pass on diagonal segments of 91 nets that no repair
+       had touched (DRT-1010). Extraction rewrites the router's wires, so it moved to a
+       session of its own.
+   * - Extraction apart, changed nets' wires removed, with and without the clock split
+     - The router made a first pass over the whole die (17,385 violations at 30% of it,
+       against 13,673 in the route's own first pass) and stopped 17 minutes into it on the
+       reset pin of an untouched flop, ``u_accumulators/fresh[27]``, that had no access
+       point left (DRT-1231), in both runs.
+   * - Every signal wire removed (this pass)
+     - routes every net again from its guide, as below.
+
+What the stage did
+------------------
+
+Figures before the route are the stage's own, with the route's extracted parasitics at
+both corners (the kit's extraction rules hold one process model) and the functional
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Parasitics
+     - worst slew 2.60 ns at ``u_gain_comp/_17285_/A2`` against 1.0 ns; worst capacitance
+       0.62 pF on ``comp_gain[9].u_gain/value[14]`` against 0.37 pF
+   * - Clock split
+     - 277 clock leaf nets whose register clock pins spread over more than 150 um (x plus
+       y) were split into groups of at most 80 um, with 941 ``clkbuf_8``
+   * - Slew and capacitance repair
+     - 875 slew and 61 capacitance violations; 687 cells resized and 18 buffers in 881
+       nets, none left
+   * - Setup repair
+     - setup -1.820 ns, TNS -308.6 ns before; -1.633 ns, TNS -191.1 ns and 172 endpoints
+       after (684 cells resized, 3 buffers, 10 clones, 122 pin swaps). The worst path is the
+       IQ filter's product adder, ``u_filter/product[32]``, 11.6 ns of logic at ss
+   * - Hold repair
+     - 56 endpoints, -0.221 ns before (26 without the clock split, -0.686 ns at the
+       ``comp_gain`` registers); 50 buffers, +0.020 ns after
+   * - Antenna repair
+     - 1,223 nets over the ratio on the drawn wires; 3,774 diodes
+   * - Legalising and routing
+     - 6,571 nets changed; every signal wire removed and the whole block routed again from
+       the guides
+
+The detailed route began with 97,502 violations after its first pass and 74,150 after the
+second, against 64,963 and 33,956 in the route it repairs.
+
+Sign-off
+--------
+
+Not run on this pass when the record was written: the detailed route was still in its
+third pass 65 minutes into the stage. The whole run of record is that of the second route
+(:doc:`second-route`), and ``signoff/pending`` holds its figures.
