@@ -292,6 +292,11 @@ Clock trees
    net that clocks them, takes the 95th percentile of the group latencies at the slow corner
    as the target, and delays each group that is more than 0.15 ns early with a
    ``clkbuf_4`` on its own pins, one per round, for up to six rounds.
+   Each buffer stands at the group's first pin. A group whose registers spread wide then
+   hangs on one ``clkbuf_4`` through a long net: on the second layout a configuration gain
+   register's group of seven spans 398 um, carries 0.51 pF of routed wire and gives 1.73 ns
+   of clock slew at tt. The ECO stage splits such nets on the routed layout; the step
+   itself does not yet split wide groups.
 6. The constraints are read again with ``clock_tree_built`` set, so that the clocks are
    propagated and the port budgets count from the mean clock arrival, and setup and hold are
    repaired. A separate stage (``flow/scripts/shift_hold.tcl``) then repairs slew and
