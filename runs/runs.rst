@@ -103,6 +103,6 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - -191.1 ns
      - +0.020 ns (stage's own, before the route)
      - none (incremental)
-     - 74,150 router violations after the second pass
+     - 46,008 router violations after the fourth pass
      - 110,058
      - 2,549.3 x 1,961.1 um

@@ -65,12 +65,36 @@ constraints.
      - 6,571 nets changed; every signal wire removed and the whole block routed again from
        the guides
 
-The detailed route began with 97,502 violations after its first pass and 74,150 after the
-second, against 64,963 and 33,956 in the route it repairs.
+The detailed route converged much more slowly than the route it repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations, this pass
+     - 97,502
+     - 74,150
+     - 71,873
+     - 46,008
+   * - Violations, the second route
+     - 64,963
+     - 33,956
+     - 31,015
+     - 7,480
+
+Each pass took 15 to 20 minutes at 14 threads, against 10 to 12 in the second route. The
+stage adds 941 clock buffers, 3,774 diodes, 81 repair buffers and clones, and resizes about
+1,370 cells, and the 6,571 changed nets take new guides from an incremental global route
+that allows congestion; which of these slows the router was not isolated in this session.
 
 Sign-off
 --------
 
-Not run on this pass when the record was written: the detailed route was still in its
-third pass 65 minutes into the stage. The whole run of record is that of the second route
+Not run on this pass: the detailed route was in its fifth pass 85 minutes into the stage
+when the record was written, too late for a whole run (70 minutes on the second route) in
+the session. The whole run of record is that of the second route
 (:doc:`second-route`), and ``signoff/pending`` holds its figures.
