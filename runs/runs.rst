@@ -98,11 +98,11 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 2,549.3 x 1,961.1 um
    * - :doc:`second-route-eco`
      - 5bc86e8 (flow 863a664)
-     - ECO on the second route; detailed route again, unfinished when recorded
+     - ECO on the second route; detailed route stopped after five passes, not converging
      - -1.633 ns (stage's own, before the route)
      - -191.1 ns
      - +0.020 ns (stage's own, before the route)
      - none (incremental)
-     - 46,008 router violations after the fourth pass
+     - 39,722 router violations after the fifth pass
      - 110,058
      - 2,549.3 x 1,961.1 um

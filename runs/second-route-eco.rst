@@ -4,7 +4,7 @@ ECO on the second route
 The ECO stage of commit 863a664 ran on the second pass's detailed route (build ``p3``,
 ``5_2_route.odb``), in a build of its own (``p4f``), to repair antennas, slew, setup and
 hold on the routed wires and to route the block again. This record gives what the stage
-did and how far its detailed route had come when the record was written.
+did and why its detailed route was stopped after five passes.
 
 How the pass was run
 --------------------
@@ -75,18 +75,21 @@ The detailed route converged much more slowly than the route it repairs:
      - 2
      - 3
      - 4
+     - 5
    * - Violations, this pass
      - 97,502
      - 74,150
      - 71,873
      - 46,008
+     - 39,722
    * - Violations, the second route
      - 64,963
      - 33,956
      - 31,015
      - 7,480
+     - 2,299
 
-Each pass took 15 to 20 minutes at 14 threads, against 10 to 12 in the second route. The
+Each pass took 15 to 20 minutes at 14 threads, against 10 to 12 in the second route (the fifth ran beside another job at low priority). The
 stage adds 941 clock buffers, 3,774 diodes, 81 repair buffers and clones, and resizes about
 1,370 cells, and the 6,571 changed nets take new guides from an incremental global route
 that allows congestion; which of these slows the router was not isolated in this session.
@@ -94,7 +97,8 @@ that allows congestion; which of these slows the router was not isolated in this
 Sign-off
 --------
 
-Not run on this pass: the detailed route was in its fifth pass 85 minutes into the stage
-when the record was written, too late for a whole run (70 minutes on the second route) in
-the session. The whole run of record is that of the second route
+Not run on this pass. The detailed route was stopped in its sixth pass, about 100 minutes
+into the stage, because it was not converging: 39,722 violations after five passes, where
+the second route had 2,299 and ended at 141 after eight. The ECO stage therefore has no
+routed result yet. The whole run of record is that of the second route
 (:doc:`second-route`), and ``signoff/pending`` holds its figures.
