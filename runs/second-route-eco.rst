@@ -92,7 +92,16 @@ The detailed route converged much more slowly than the route it repairs:
 Each pass took 15 to 20 minutes at 14 threads, against 10 to 12 in the second route (the fifth ran beside another job at low priority). The
 stage adds 941 clock buffers, 3,774 diodes, 81 repair buffers and clones, and resizes about
 1,370 cells, and the 6,571 changed nets take new guides from an incremental global route
-that allows congestion; which of these slows the router was not isolated in this session.
+that allows congestion.
+
+The guides were checked after the route was stopped, with a copy of the stage (not in the
+repository) that ends after the edits with a global route of the changed nets and its
+congestion report, at 3 threads. With the clock split the 6,567 routed nets left 4,124
+overflowing edges, and without it the 5,323 routed nets left 3,822, against 546 in the
+second route's own global route of all 121,095 nets. The changed nets' new guides overflow
+with or without the split, which is the likelier cause of the slow route: the ECO needs a
+global route that gives the changed nets room, or its repairs must come before the
+detailed route.
 
 Sign-off
 --------

@@ -34,7 +34,7 @@ Figures come from the runs named in the last column; the run records are in [run
 
 ## Known misses and open points
 
-- Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The ECO stage was not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The ECO stage now repairs antennas and timing in one round and routes the block again from the guides, because the detailed router would not keep the untouched nets' wires; its first run ([runs/second-route-eco.rst](runs/second-route-eco.rst)) repaired every slew and hold miss at its own extraction and left setup at -1.633 ns, but its route converged much more slowly than the route it repairs (39,722 violations after five passes, against 2,299) and was stopped, so the stage has no routed result yet.
+- Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The ECO stage was not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The ECO stage now repairs antennas and timing in one round and routes the block again from the guides, because the detailed router would not keep the untouched nets' wires; its first run ([runs/second-route-eco.rst](runs/second-route-eco.rst)) repaired every slew and hold miss at its own extraction and left setup at -1.633 ns, but its route converged much more slowly than the route it repairs (39,722 violations after five passes, against 2,299) and was stopped, so the stage has no routed result yet. A global route of the changed nets alone after the same edits left 3,822 to 4,124 overflowing edges (546 in the route's own global route), so their new guides, not the clock split, are the likelier cause.
 - The core clock tree misses its budget: 6.7 ns of insertion and 2.5 ns of skew at ss after routing, against 3.5 and 0.6 ns. The trunk now reaches the zone taps in about 1.6 ns, but the zone trees add four or five buffer levels, balancing to the 95th percentile adds more, and routing added about 2 ns to the latest branches over the placement estimate. The latest sinks are the configuration gain registers, whose late clock also causes the hold misses: a register's 16 flops lie up to 400 um apart near their loads, and the balancing step put one `clkbuf_4` at the first flop of a group of seven spread over 398 um, whose routed net carries 0.51 pF (1.73 ns of clock slew at tt). The ECO stage now splits every clock leaf net wider than 150 um into groups with a buffer each (277 nets and 941 buffers on the second route's database); the tree stage itself does not yet avoid such groups.
 - In shift mode the transmit stage and lane capture registers sit at the scan ports up to 3.53 ns before the mean clock arrival (limit 1.2 ns), because their trees are much shorter than the core's.
 - DRC of the second layout gives 21 markers (8,616 on the first) and LVS 12 shorts, all from the routing shorts where the gain compensation meets the configuration registers.
