@@ -3,8 +3,8 @@
 include $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/config.mk
 
 THREADS ?= 8
-UTILISATION ?= 0.46
-ASPECT ?= 1.3
+DIE_WIDTH ?= 2569.56
+DIE_HEIGHT ?= 1982.88
 PLACE_DENSITY ?= 0.5
 PLACE_TIMING_DRIVEN ?= 0
 ROUTE_ITERATIONS ?= 40
@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 # Each stage runs in its own session and reads its settings from the environment.
 OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
-           UTILISATION=$(UTILISATION) ASPECT=$(ASPECT) PLACE_DENSITY=$(PLACE_DENSITY) \
+           DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) \
            PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
            openroad -no_init -exit -threads $(THREADS)
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc

@@ -41,17 +41,23 @@ proc setting {name} {
     exit 1
 }
 
-# flow settings
-set utilisation_target 0.46
-set aspect_target 1.3
-result [expr {[setting UTILISATION] == $utilisation_target}] "setting UTILISATION" [setting UTILISATION]
-result [expr {[setting ASPECT] == $aspect_target}] "setting ASPECT" [setting ASPECT]
+# flow settings: the outline fixed at RTL freeze
+set die_width_target 2569.56
+set die_height_target 1982.88
+result [expr {[setting DIE_WIDTH] == $die_width_target}] "setting DIE_WIDTH" [setting DIE_WIDTH]
+result [expr {[setting DIE_HEIGHT] == $die_height_target}] "setting DIE_HEIGHT" [setting DIE_HEIGHT]
 result [expr {[setting MAX_ROUTING_LAYER] eq "met4"}] "setting MAX_ROUTING_LAYER" [setting MAX_ROUTING_LAYER]
 
-# Utilisation and aspect at the floorplan: the synthesised cells and the macros over the
-# core. The tolerance covers the rounding of the core to whole rows and sites.
+# Starting utilisation of the current netlist in that outline: the synthesised cells and the
+# macros over the core. The outline was sized for 46%, and a netlist that grows the area by
+# more than 1% no longer fits the plan.
+set utilisation_ceiling 0.4646
+set aspect_target 1.3
 set floorplan [[[odb::read_db [odb::dbDatabase_create] $build/db/2_1_floorplan.odb] getChip] getBlock]
 set dbu [expr {double([[[$floorplan getDb] getTech] getDbUnitsPerMicron])}]
+set die [$floorplan getDieArea]
+result [expr {abs([$die dx] / $dbu - $die_width_target) < 0.005 && abs([$die dy] / $dbu - $die_height_target) < 0.005}] \
+    "die at floorplan" [format "%.2f x %.2f um (outline %.2f x %.2f)" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_width_target $die_height_target]
 set core [$floorplan getCoreArea]
 set area 0.0
 foreach inst [$floorplan getInsts] {
@@ -60,8 +66,8 @@ foreach inst [$floorplan getInsts] {
 }
 set utilisation [expr {$area / ([$core dx] / $dbu) / ([$core dy] / $dbu)}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($utilisation - $utilisation_target) <= 0.005}] "utilisation at floorplan" \
-    [format "%.4f (target %.2f, tolerance 0.005)" $utilisation $utilisation_target]
+result [expr {$utilisation <= $utilisation_ceiling}] "starting utilisation" \
+    [format "%.4f (%.0f um2, at most %.4f)" $utilisation $area $utilisation_ceiling]
 result [expr {abs($aspect - $aspect_target) <= 0.005}] "core aspect" \
     [format "%.4f (%.2f x %.2f um, target %.1f, tolerance 0.005)" $aspect [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect_target]
 

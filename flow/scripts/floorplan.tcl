@@ -17,22 +17,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# size the core for the starting utilisation, wider than tall
-set utilisation $::env(UTILISATION)
-set aspect $::env(ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+# Take the outline fixed at RTL freeze, 46% starting utilisation and 1.3 times as wide as
+# tall, so that a later netlist is placed in the same die rather than a die derived again.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set site_width 0.46
 set row_height 2.72
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
-
-# Keep the core origin on the site and row grid, so that tracks and rows line up with the die.
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set core_width [expr {$core_x1 - $margin_x}]
+set core_height [expr {$core_y1 - $margin_y}]
 initialize_floorplan -site unithd \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
@@ -41,6 +39,6 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilisation %.3f" $cel
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), aspect %.3f, die %.2f x %.2f um" \
     $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {$core_width / $core_height}] \
-    [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
+    $die_width $die_height]
 
 save_stage $::env(BUILD)/db/2_1_floorplan.odb
