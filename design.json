@@ -3,6 +3,7 @@
   "files": [
     "rtl/rxdfe_pkg.sv",
     "rtl/rxdfe_coeffs_pkg.sv",
+    "rtl/rxdfe_sim_pkg.sv",
     "rtl/rxdfe.sv",
     "rtl/rxdfe_accumulator_bank.sv",
     "rtl/rxdfe_cfg_link.sv",
@@ -11,6 +12,7 @@
     "rtl/rxdfe_clock_mux.sv",
     "rtl/rxdfe_config.sv",
     "rtl/rxdfe_dc_loop.sv",
+    "rtl/rxdfe_delay_line.sv",
     "rtl/rxdfe_gain_comp.sv",
     "rtl/rxdfe_gain_control.sv",
     "rtl/rxdfe_hb1.sv",
@@ -90,6 +92,10 @@
       "tb/rxdfe_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "RXDFE_DELAY_MODEL",
+      "RXDFE_SYNC_MODEL"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -130,13 +130,38 @@ Every filter forms the full-precision sum of products and rounds it once:
 
 where ``acc`` is the sum of h(k) times the input samples, and ``sat18`` clamps to -131072 to 131071. The symmetric pairs are added first (19 bits), and sums are 37 bits wide, which holds the largest sum without overflow. Full-scale inputs can saturate the output, because the sum of the magnitudes of the taps is above 1 (1.13 for HB1, 1.23 for HB2 and 1.58 for HB3).
 
-No filter has a general multiplier. Each coefficient is split into canonical signed digits at elaboration, from the integers in ``rxdfe_coeffs_pkg``, and every nonzero digit adds the pre-added pair shifted by the digit's position (39 rows for HB3, 13 for HB2 and 11 for HB1). A pair enters the sum in offset binary (the pair plus 2**18), or as its complement for a negative digit, so that no row is sign-extended. The offsets of all rows, the offset of the centre sample and the rounding half are folded into one constant, and synthesis reduces the rows with a single adder tree.
+No filter has a general multiplier. Each coefficient is split into canonical signed digits at elaboration, from the integers in ``rxdfe_coeffs_pkg``, and every nonzero digit adds the pre-added pair shifted by the digit's position (39 rows for HB3, 13 for HB2 and 11 for HB1). A pair enters the sum in offset binary (the pair plus 2**18), or as its complement for a negative digit, so that no row is sign-extended. The offsets of all rows, the offset of the centre sample and the rounding half are folded into one constant. HB1 and HB2 leave the reduction of the rows to synthesis, which builds one adder tree. HB3 reduces them in carry-save form, as described below.
 
 HB1 computes one output per cycle from the two input samples (polyphase), with one adder tree per branch. The pipeline registers the input history, the pre-added pairs, the bits of the sum above the fraction and the saturated result before the output register.
 
 HB2 has one adder tree, shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
 
-HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the second cycle and Q in the third. The branch select is copied once per pair and once for the centre sample, because a single flop would drive about 340 multiplexers. The tree is split into four quarters of about 10 rows, which are registered and added in the following cycle. The sum is registered again and saturated into the I or Q result register three cycles after the pre-add, where it waits until ``out_valid``.
+HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the first cycle and Q in the second. The branch select is copied once per pair and once for the centre sample, because a single flop would drive about 340 multiplexers.
+
+The 39 rows and the centre sample are dealt in turn to two groups of 20. In the cycle after the pre-add, layers of full adders reduce each group to two words (a sum word and a carry word), and the four words are registered. No carry is propagated in this stage. In the next cycle the four words are reduced to two, which are registered again. In the cycle after that, the two words and the offset constant are added, and only the bits above the fraction are kept. The sum is saturated into the I or Q result register four cycles after the pre-add, where it waits until ``out_valid``. The latency stays at 42 cycles.
+
+The tree is built this way for setup at ss. On the placed database of the earlier design, which summed about 10 rows into each of four quarters in one cycle, the path from the pre-added pairs to the quarter registers had up to 10.39 ns of logic (slack -0.784 ns), and the following sum of the quarters up to 11.0 ns. A stage can hold about 9.0 ns of logic at ss. With the flow's synthesis settings a carry-propagate adder of 37 bits alone takes 5 to 6 ns, so no stage now holds more than one, and the full-adder layers go where no such adder is. A synthesis of ``rxdfe_hb3`` alone with the flow's settings, timed at ss with ideal clocks and no wires, gives the following logic delays. The placed figures of the earlier design were 1.26 to 1.35 times these. The pre-add itself did not change, and its figure moved only because synthesis maps the module as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Quarters (ns)
+     - Carry-save (ns)
+   * - Branch select to pre-added pair
+     - 7.51
+     - 5.47
+   * - Pre-added pair to quarter, or to group words
+     - 7.67
+     - 5.51
+   * - Quarter to half, or group words to combined words
+     - 7.51
+     - 2.21
+   * - Half, or combined words, to sum
+     - 5.99
+     - 5.02
+
+Every register of the tree holds only bits that can change. The bits that can be one are found at elaboration by running the same reduction on masks, with OR in place of XOR. The rows are unsigned, so the words of a group, which are never negative, also stay below the bit length of the group's largest total, and the bits above are not registered. Sum bits below both the carry word and the lowest one of the offset cannot carry into the kept bits, so they are not registered either. The offset is added only in the last stage, because its constant bits would otherwise make constant bits in the words. Synthesis removes a constant flop and merges two equal flops, and the sign-off's register match then cannot pair them. The module's synthesis keeps a flop for every register bit of the tree.
 
 The registers of HB2 and HB3 that load at the lower rates are clocked through ``rxdfe_clock_gate``, with at most 32 flops on each gate. The data registers of the three filters have no reset. The phase counters and ``out_valid`` are reset.
 

@@ -34,7 +34,7 @@ Findings on the first plan
      - A buffer start seen through a two-flop synchroniser began on one of two core edges when the lane edge lay near the sampling edge, so the latency after a restart could differ by a cycle and compensation landed two raw samples off.
      - Serious
      - A phase detector reports the lane phase. A register selects the core edge that samples the write pointer. The fill is checked every cycle, and outside the start level plus or minus one the lane is down and restarts. The latency for each setting is stated in the lane buffer chapter.
-     - ``test=lanes`` (restarts at swept lane phases, same latency each time)
+     - ``test=lanes`` (lane phase swept over the cycle at both bounds of the delay line, start edge read from LANE_STATUS, same latency after every lane and core reset)
    * - R5
      - Clock groups between core, lanes and transmit removed the bound that sign-off requires on crossings, and the buffer data words were left out of the crossing list.
      - Serious
@@ -112,14 +112,14 @@ The cases below were found later by reading the plan and the requirements. The s
      - Covered by
    * - S1
      - The phase detector samples the lane toggle on the two core edges only. A lane edge 0.3 ns after the core rising edge and one 0.36 ns before the falling edge give the same reading, yet need opposite start edges, so no firmware rule is safe for both.
-     - Open
-     - Telling the two cases apart needs a third sample point about a quarter cycle away (a delay line), which is not in the design. The limit is stated in the lane buffer chapter. Until it is fixed, firmware must take the lane phase from the chip's clock plan.
-     - ``test=lanes`` checks latency at phases a quarter cycle clear of a core edge only
+     - Fixed
+     - A delay line of three kit delay cells, bounded in the functional constraints, delays the toggle, and both core edges sample the delayed toggle. ``near_rise`` in LANE_STATUS then tells the two cases apart, and firmware sets ``start_edge`` equal to it (lane buffer chapter, Choosing the start edge).
+     - ``test=lanes`` (phases within 0.3 ns of each core edge and 0.4 ns either side of each boundary of ``near_rise``, at D = 0.92 and 4.50 ns, start edge from the majority of ``near_rise``, the same N after three lane and two core resets, and a lane clock stop at 0.3 ns and T/2 − 0.36 ns)
    * - S2
      - A pure delay between I and Q on a signal whose I and Q are independent with equal spectra leaves every term of E[z(n)z(n-k)] at zero, so the taps never move. On a one-sided signal the imaginary part moves only the QI taps, which corrects one side of DC.
      - Open
-     - The second-order statistics of the first signal do not change with such a delay, so no blind criterion of this kind can see it. The one-sided case needs the direct taps to follow the full gradient, which is not in the design. The limit is stated in the IQ correction chapter.
-     - Not covered
+     - The second-order statistics of the first signal do not change with such a delay, so no blind criterion of this kind can see it. The fix first proposed, training the direct taps from the full gradient, was withdrawn after review (S14, S15). A one-sided signal trains the image response on its own side of DC only, which the present rule already corrects to the IQ chapter's figure. The other side stays near the untrained figure (about 25 dB with a 1 ns delay) under any rule. Both limits are stated in the IQ correction chapter.
+     - ``test=lms`` (1 ns Q delay on one-sided signals above and below DC, at least 38 dB on the signal's side after training, the other side printed)
    * - S3
      - A quick return to the working state before the swap restarted the prefetch for that state and reloaded its stale taps from memory, so the training since the last load was lost at the next write-back.
      - Fixed
@@ -140,3 +140,103 @@ The cases below were found later by reading the plan and the requirements. The s
      - Fixed
      - After a core reset the first accepted word is a header, and a sender must restart a cut packet. The interface chapter states both sides' duties.
      - ``test=config`` (core reset after each word of a tap-write packet, then a fresh packet)
+
+Review of the closure changes
+-----------------------------
+
+The changes for S1, S2 and the core clock tree were reviewed before they were built, by a reviewer who had only the requirements, this specification and the proposed change. The status column uses fixed, open and accepted (the proposal was withdrawn on the finding).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Ref
+     - Failing case
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - S7
+     - The new status bit was defined with the wrong sign. The XOR of the delayed pair is 1 for a lane edge in (−D, T/2 − D), so a rule written for (D, T/2 + D) picks the unsafe edge in both cases of S1.
+     - Fixed
+     - ``near_rise`` is defined as 1 for φ < T/2 − D or φ > T − D, and the rule is ``start_edge`` = ``near_rise``.
+     - ``test=lanes`` (the same sweep with the rule inverted failed 211 checks)
+   * - S8
+     - The margin was taken at the detector's flops, but the latency depends on the Gray pointer at its own first stages. Drift between corners, clock skew between the two sets of flops and unbounded route differences come off a margin of 1.96 ns at D = 3.6 ns.
+     - Open
+     - The lane buffer chapter derives the margin from the pointer and toggle arrivals of the second routed layout, which leaves 0.37 ns at ss for drift after the choice. The routes of the toggle and the pointer are not bounded against each other.
+     - Not covered by a run of the current layout
+   * - S9
+     - The proposed minimum delay would be overridden by the toggle's false hold path, the one-period bound would win over the maximum, and the resizer could change the chain.
+     - Fixed
+     - The delayed first stages are named apart from the existing synchronisers, so their own minimum (1.35 ns) and maximum (5.9 ns) bounds apply. The bounds are derived from the kit's delay cells at ss and ff. Every flow stage keeps the delay cells and their nets as drawn.
+     - Sign-off timing of the functional mode on the routed layout (not yet run on a layout with the delay line)
+   * - S10
+     - In zero-delay simulation a first stage always resolves the same way, so a sweep near the core edges passes with the rule correct, inverted or fixed.
+     - Fixed
+     - The synchroniser's simulation model resolves a change within 300 ps of its clock edge at random.
+     - ``test=lanes`` (seen failing with the rule inverted)
+   * - S11
+     - A core reset returns LANE_CTRL to 0, and during a lane outage the detector reads a constant, so the edge choice can be wrong or unreadable at a restart.
+     - Open
+     - No hardware choice of edge. The lane buffer chapter gives the firmware sequence: read only with ``toggling`` at 1, choose once, and write back the stored setting after a core reset.
+     - ``test=lanes`` (core resets with the setting written back, 20-cycle lane clock stop)
+   * - S12
+     - Near φ = T/2 − D both edges are clean but give latencies a core cycle apart, so two readings can leave compensation two raw samples off.
+     - Fixed
+     - Firmware chooses once from a majority of reads and writes ``start_edge`` and GC_STEP_LATENCY together. The chapter gives the latency for each zone of the rule.
+     - ``test=lanes`` (phases 0.4 ns either side of T/2 − D, the same N after every restart)
+   * - S13
+     - The delay line is not observed in scan or by any run, and a stuck or slow chain shows only as an unstable latency.
+     - Open
+     - ``toggling`` in LANE_STATUS clears when a delayed sample stops alternating. A stuck chain output cannot be forced from the testbench's ports.
+     - ``test=lanes`` (lane clock stop clears ``toggling``); a stuck output is not covered
+   * - S14
+     - With a one-sided signal the criterion says nothing about the image on the empty side, so training the direct taps from the full gradient either cannot reach the target there or changes nothing on the signal's side.
+     - Accepted
+     - The proposal was withdrawn and the direct taps keep their rule. The empty side is stated as a limit in the IQ correction chapter.
+     - ``make model-check`` (1 ns Q delay, one-sided signals above and below DC, at least 38 dB on the signal's side); ``test=lms``
+   * - S15
+     - Every plausible reading of the full-gradient update either leaves the direct filter symmetric or frees a direction that a two-sided signal cannot see, where batch fitting stopped at 12.5 dB.
+     - Accepted
+     - As S14.
+     - ``make model-check-all`` (noise check at TAPS 4 to 8)
+   * - S16
+     - The tap-movement check failed at TAPS = 8 (1,331 LSB) and any new delta term lands on the worst path of the trainer.
+     - Fixed
+     - Each delta carries the bits that its shift dropped into the next delta of the same lag and part, so the taps follow the exact sum of the terms. The largest movement is 8 to 9 LSB at TAPS 4 to 8.
+     - ``make model-check-all``
+   * - S17
+     - Without the first-pin buffers nothing balances the zone trees against each other, so one buffer level between zones adds to the skew.
+     - Fixed
+     - After the tree, a zone that is early by a whole buffer gets one ahead of its tap, and early groups get one at their centre.
+     - Clock report at ss and ff of each routed pass
+   * - S18
+     - The tree builder balances at one corner, and hold repair may place delay cells between a synchroniser's two stages when they sit on different leaf nets.
+     - Open
+     - Synchroniser stages are not yet kept on one leaf net.
+     - Not covered
+   * - S19
+     - The size of a cloned clock gate's group was not derived from the 150 ps slew target at tt.
+     - Fixed
+     - A group is limited to 40 fF of pins and estimated wire, from the tt table of ``sdlclkp_4``, and to 31 flops.
+     - Clock slew at tt in sign-off
+   * - S20
+     - The 0.8 ns trunk budget assumed about 1.95 mm of trunk, but the outline gives 2.2 to 2.5 mm.
+     - Open
+     - The trunk-only report of the clock stage gives 0.90 to 1.32 ns after the mux at ss. The physical chapter states the budget against the measured trunk.
+     - Trunk-only report of the clock stage
+   * - S21
+     - Cloning every clock gate would reach the FIRM lane gates and the transmit gates, and would leave far loads on the enable and test enable nets.
+     - Fixed
+     - Only core clock gates that are not FIRM are cloned, and each copy keeps the gate's enable and test enable nets. Equivalence of the netlist with the copies is judged by sign-off's equivalence check of the routed netlist.
+     - Sign-off ``equiv`` on the routed netlist (not yet run on a layout with the copies)
+   * - S22
+     - A non-default rule on every clock net adds load on met3 and met4 where routing already overflows.
+     - Fixed
+     - The rule stays on the trunk nets only.
+     - Global route overflow of each pass
+   * - S23
+     - Shift mode has no target for ``scan_clk`` once the core insertion falls, and the lane and transmit domains arrive far earlier than the core.
+     - Fixed
+     - After the tree, the shift stage delays ``scan_clk`` at the test inputs of the transmit and lane clock muxes to the measured core arrival.
+     - Sign-off port skew in shift mode; scan shift simulation

@@ -113,6 +113,10 @@ With unity filter gain this amounts to comparing the mean of I² + Q² at the co
 
 The average restarts when the tag changes, so a block never mixes states. The three multiplications share one 18 x 18 multiplier with a register at its inputs and at its output. In each sample's four cycles it forms I², Q² and one of the five products that scale the thresholds (g², then each threshold times the lower and the upper 16 bits of g²). The scaled thresholds of a new state are therefore ready 5 samples after the restart, well before the block ends. A write to a threshold or to the gain table takes effect within 10 samples.
 
+The operand registers of the multiplier load in every cycle, and the products formed outside a sample's three multiplications are not read. This is for setup at ss. On the placed database the multiplier had up to 9.55 ns of logic (slack -0.082 ns), from an operand register with a load enable, whose clock-to-output delay is about 0.4 ns longer than that of a plain flop. The upper two bits of both operands are always equal (the sign of the sample, or zero for the scaling products), so they are held once. Synthesis would otherwise merge the two copies, which the sign-off's register match cannot pair. No cycle count above changes. A synthesis of ``rxdfe_power_detector`` alone with the flow's settings, timed at ss without wires, gives the multiplier 7.05 ns of logic against 7.42 ns before. A split of the multiplication over two cycles would delay I² and Q² by a cycle, and with them the end of every block.
+
+The gain g is not selected in the detector. The detector sends the tag of its block (``gain_tag``) to the configuration block, which registers COMP_GAIN of that tag in every cycle and returns it on ``gain``. The register sits where the detector held its own copy of the gain before, so no cycle count above changes. The selection was moved next to the table because the 512-bit table bus to the chains caused the routing shorts of the last layout (see Gain compensation in the Warkworth-RXDFE specification).
+
 Decimated steps
 ~~~~~~~~~~~~~~~
 
@@ -141,7 +145,9 @@ Step queue and step latency
 
 A code change at the pin register in cycle P, the first cycle in which ``atten_code`` shows the new code, applies to raw sample 2P + GC_STEP_LATENCY, counted at stage A. With an even latency the step lands on s0 of cycle P + GC_STEP_LATENCY / 2, and with an odd latency on s1 of cycle P + (GC_STEP_LATENCY - 1) / 2. You must set GC_STEP_LATENCY to the number of raw samples between the attenuator pin and stage A, that is the converter's pipeline plus the lane buffer latency given in the lane buffer chapter.
 
-The step queue outputs ``tag0`` and ``tag1``, the states that apply to s0 and s1 of stage A in the current cycle. They are registered and travel with the samples through DC removal to compensation.
+The step queue outputs ``tag0`` and ``tag1``, the states that apply to s0 and s1 of stage A in the current cycle. They are registered and travel with the samples through DC removal to compensation. The chain also sends them to the configuration block, which registers the compensation gain of each tag while the samples pass DC removal.
+
+Compensation (``rxdfe_gain_comp``) multiplies each sample by its gain in one product, formed with radix-4 Booth digits of the sample in the first of its two cycles. The first register keeps the product from 2^9 up, and the second cycle rounds at 2^10 (half up) and saturates to 18 bits. The result equals that of the earlier split into two byte products for every sample and gain, and the latency is still two cycles. The configuration block selects each gain with a tree of 4:1 steps on the tag bits, which takes less logic than an indexed selection.
 
 The queue holds 8 entries, each with a countdown in cycles, the odd-sample bit, the code and the attack mark. Every change at the pin register is entered with the latency in force at that time. Entries are applied in the order they were made, so write GC_STEP_LATENCY only while no step is pending.
 
@@ -180,9 +186,12 @@ Ports
    * - ``block_threshold``, ``attack_step``, ``high_threshold``, ``low_threshold``, ``hold_cycles``, ``code_min``, ``code_max``, ``step_latency``, ``manual_code``
      - as registers
      - Settings
-   * - ``gain_table``
-     - 512
-     - COMP_GAIN, state s at bits [16s+15:16s]
+   * - ``gain_tag``
+     - 5
+     - Output, tag of the detector's block, for the gain lookup in the configuration block
+   * - ``gain``
+     - 16
+     - COMP_GAIN[``gain_tag``], registered in the configuration block
    * - ``atten_code``
      - 5
      - Pin register

@@ -316,7 +316,7 @@ write only. Live fields follow the logic that they report.
    * - 0x011
      - LANE0_STATUS
      - RO
-     - [0] lane toggle sampled at the core rising edge, [1] lane toggle sampled at the core falling edge, [2] up
+     - [0] lane toggle sampled at the core rising edge, [1] lane toggle sampled at the core falling edge, [2] up, [3] near_rise (delayed toggle pair), [4] toggling (both delayed samples changed in the last cycle); see the lane buffer chapter
      - live
    * - 0x018
      - LANE1_CTRL
@@ -449,6 +449,15 @@ next packet always returns the new value.
 The live fields (lane status, codes, DC estimates, bank status and discard
 counts) are sampled in the cycle in which the read takes its response entry.
 
+A register read takes two cycles inside the block. In the cycle in which the
+read takes its response entry, the register file decodes the address and
+registers the value, with the COMP_GAIN table and the other registers held
+apart. In the next cycle the link merges the two and registers the response.
+The read was split because the path from the header register through the
+address decode and the read select to the response register was the worst
+setup path of the last layout (-2.373 ns at ss). It moved the response of a
+register read from cycle ``n + 2`` to ``n + 3`` (see `Configuration ready`_).
+
 Responses
 ---------
 
@@ -513,7 +522,10 @@ Configuration ready
 - while ``core_rst_n`` is asserted, and in the first cycle after the core
   reset is released inside the block,
 - from the cycle after the header of a read is transferred until the read has
-  a free response entry (at least one cycle for every read),
+  a free response entry (at least one cycle for every read). A read whose
+  header is transferred in cycle ``n + 2`` of a register read, the first cycle
+  it can be, waits one more cycle, because the earlier response is pushed into
+  the queue in that cycle and does not yet count against the free entries,
 - while a tap write, tap read or accumulator read waits for its macro port or
   its read data,
 - while a bank swap completes.
@@ -532,7 +544,7 @@ cycle ``n`` and that meets no wait.
      - none
    * - Register read
      - cycle ``n + 1``
-     - cycle ``n + 2``
+     - cycle ``n + 3``
    * - Tap write
      - from ``n + 1`` until the cycle in which the port grants the write (``g``)
      - none
@@ -569,7 +581,7 @@ whose logic is in reset.
    * - Reset
      - Effect
    * - Core (``core_rst_n``)
-     - Every core register returns to its reset value and the output queue is emptied, so samples and responses not yet taken are lost. ``cfg_ready`` and ``out_valid`` are low during the reset, and ``cfg_ready`` also in the first cycle after it. The attenuator pins go to code 0. The tap macros are rewritten with the default taps of every state in the first 256 cycles after the reset, and tap accesses wait until then. The accumulator macros keep their contents. The lanes and the pass-through continue.
+     - Every core register returns to its reset value and the output queue is emptied, so samples and responses not yet taken are lost. ``cfg_ready`` and ``out_valid`` are low during the reset, and ``cfg_ready`` also in the first cycle after it. The attenuator pins go to code 0. The tap macros are rewritten with the default taps of every state in the first 256 cycles after the reset, and tap accesses wait until then. The accumulator macros keep their contents. The lanes and the pass-through continue, and each lane buffer restarts with ``start_edge`` 0 until you write back the stored setting (lane buffer chapter, Resets and a stopped lane clock).
    * - Lane 0 or lane 1 (``laneN_rst_n``)
      - The lane's capture flops and the write side of its buffer are reset. The core sees the lane as down: the antenna's raw samples are replaced by zeros, STATUS and LANEN_STATUS show the lane down, and the sticky down bit is set. When the lane returns, the buffer restarts at its start fill level of four words. The core, the other lane and the pass-through continue.
    * - Transmit (``tx_rst_n``)

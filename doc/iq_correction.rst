@@ -19,11 +19,12 @@ The unit is split into five modules.
    * - ``rxdfe_iq_corr``
      - stage strobes, per-sample flags, discard counter, macro access routing
    * - ``rxdfe_iq_filter``
-     - delay lines, ``ceil(2*TAPS/4)`` multipliers of 18 x 16 bits, output rounding
+     - delay lines, ``ceil(2*TAPS/4)`` multipliers of 18 x 16 bits, carry-save
+       running sum, output rounding
    * - ``rxdfe_lms``
      - operand histories, ``ceil(TAPS/2)`` gradient units that each form one
        gradient term per cycle from two products of about 10 x 10 bits, tap
-       deltas, pre-accumulators and flush buffer
+       deltas and their remainders, pre-accumulators and flush buffer
    * - ``rxdfe_tap_store``
      - working and standby tap sets, initialisation, prefetch, swap, write-back,
        configuration access to the tap macro
@@ -55,16 +56,32 @@ taps zero, which passes Q unchanged. The output of the sample that entered ``c``
 samples earlier appears ``8`` cycles after the capture cycle, so the latency
 from ``in_valid`` to ``out_valid`` for one sample is ``4*c + 8`` cycles (20 at
 ``TAPS = 6``, 24 at ``TAPS = 8``). The products are spread over the four cycles
-of a sample, one multiplier stage and one adder stage per cycle.
+of a sample, one group of ``ceil(2*TAPS/4)`` products per cycle.
 
-Each multiplier's operands are selected and registered one cycle ahead of its
-product, so only the multiply lies between two registers. In the cycle in which
-``acc`` is used, the running sum and the last products are reduced to a sum and a
-carry word with the rounding constant folded in, so that ``y`` and the gradient
-operand ``b(n)`` each take a single carry chain. The trainer also needs ``-b(n)``
-in that cycle, and takes it from the inverted sum: with
-``x + 2^21 = 2^22 v + r``, ``floor((~x + 2^21) / 2^22)`` is exactly ``-v``, so the
-negation costs no carry chain after the rounding.
+The datapath is pipelined to keep the logic between two registers to about 9.5
+ns at the slow corner, against the 11.111 ns period. Each multiplier's operands
+are selected and registered one cycle ahead of its product. The product itself
+is registered as two partial products, the tap times the upper nine sample bits
+and the tap times the lower nine, because the whole 18 x 16 bit multiply took up
+to 10.8 ns of logic at the slow corner in the placed design at ``TAPS = 4``. The
+running sum is kept as a sum word and a carry word, so the partial products of
+each group are added by a tree of carry-save adders without a carry chain. The
+whole sum is held in the cycle after the last group. In that cycle each rounding
+constant is folded into the two words, so ``out_q`` and the gradient operand
+``b(n)`` each take a single carry chain. The two roundings of Q' give exactly
+one rounding at ``2^16``, ``out_q = sat16((acc + 2^13 + 2^15) >>> 16)``, so the
+RTL never forms ``y``. The trainer also needs ``-b(n)`` in that cycle, and takes
+it from the inverted sum: with ``x + 2^21 = 2^22 v + r``,
+``floor((~x + 2^21) / 2^22)`` is exactly ``-v``, so the negation costs no carry
+chain after the rounding. These registers sit inside the four cycles of a
+sample, so the latency is the same as before they were added.
+
+The trainer and the flush are pipelined in the same way (see LMS rule and Blocks
+and flush). On the synthesised netlist, timed at the slow corner without wires,
+the longest path in the unit is now a partial product, 6.1 ns at ``TAPS = 4`` and
+6.3 ns at ``TAPS = 8``. The whole product took 8.1 ns there before, and 10.8 ns
+once placed. The unit has not been placed since, so its placed figures are still
+open.
 
 Every sample carries the state of the set used for it. The state of an output
 sample is the tag of its centre sample ``i[c]``.
@@ -93,27 +110,47 @@ wide, from four products:
    re(k) = a(n) a(n-k) - b(n) b(n-k)
    im(k) = a(n) b(n-k) + b(n) a(n-k)
 
-Each gradient unit registers its two products apart. Their sum is formed in the
-next cycle together with the pre-accumulator's addition, and with the rounding
-of the delta, each as one carry-save step ahead of a single carry chain. No sum
-of two products exceeds 20 bits, so the order of the additions does not change
-any result.
+Each gradient unit registers its two products apart. In the next cycle it
+registers their sum and, for the trained lags, their sum with the delta's
+remainder (see below). The pre-accumulator's addition and the delta's shift
+follow in the cycle after. The trained lags come first, so that their deltas
+are ready for the update. No sum of two products exceeds 20 bits, so the order of the
+additions does not change any result.
 
 Only the lags that have a tap on both sides of the centre are used for the
 update, ``k = 0..L-1`` with ``L = (TAPS-1)/2 + 1``. With ``s`` the step shift
-(``LMS_CTRL[7:4]``) the deltas are
+(``LMS_CTRL[7:4]``), each delta takes its term together with the low bits that
+the previous delta of the same lag and part shifted out:
 
 .. code-block:: text
 
-   d_re(k) = sat17((re(k) + 2^(s-1)) >>> s)      (re(k) itself when s = 0)
-   d_im(k) = sat17((im(k) + 2^(s-1)) >>> s)
+   v_re(k)  = re(k) + r_re(k)
+   d_re(k)  = sat17(v_re(k) >>> s)
+   r_re(k) <= v_re(k) mod 2^s                    (0 when s = 0)
 
-and for every tap index ``j`` with lag ``k = |j - c| < L``:
+and in the same way ``d_im(k)`` from ``im(k)`` and ``r_im(k)``. For every tap
+index ``j`` with lag ``k = |j - c| < L``:
 
 .. code-block:: text
 
    tap[j]        = sat16(tap[j] + d_re(k))
    tap[TAPS + j] = sat16(tap[TAPS + j] - d_im(k))
+
+The remainders ``r`` are unsigned, up to 15 bits wide, and zero after reset.
+They are updated for every sample, whether or not its delta is applied. They are
+not part of a tap set, so a swap carries them to the next state, which moves its
+taps by less than one LSB. Over many samples the taps move by exactly the sum of
+the terms shifted down by ``s``, as if they had ``s`` more fraction bits.
+
+The remainders replace a rounding of each delta on its own. A narrowband signal
+repeats the same rounding errors every period, so their mean does not vanish. In
+the directions that the signal cannot observe nothing pulls the taps back, and
+the taps followed that bias without limit. A balanced tone at +2 MHz moved the
+lag 3 taps by 1,333 LSB at ``TAPS = 7`` and 1,331 LSB at 8 in 60,000 samples.
+After 100,000
+samples of the testbench run's four tones the image rejection had fallen to
+23.4 dB at ``TAPS = 5`` and 19.0 dB at ``TAPS = 8`` (the model check below). With
+the remainders the same tone moves no tap by more than 9 LSB.
 
 For even ``TAPS`` the taps at index 0 (lag ``c``) have no partner on the other
 side of the centre. They are not trained and keep the value that you write.
@@ -138,8 +175,9 @@ Blocks and flush
 
 Samples are counted in blocks of eight from reset. The terms of a block are
 summed in 24-bit pre-accumulators (wrapping). Entry ``e < TAPS`` holds
-``re(e)``, entry ``e >= TAPS`` holds ``im(e - TAPS)``. When the eighth sample is
-added, the sums move to the flush buffer and the next block starts.
+``re(e)``, entry ``e >= TAPS`` holds ``im(e - TAPS)``. Each entry moves to the
+flush buffer when the eighth sample's term is added to it, and the next block
+starts.
 
 A block is kept only when all eight samples were corrected with the taps of
 their own state and no swap took place at the capture of samples two to eight.
@@ -148,11 +186,14 @@ at 65535).
 
 A kept block is flushed into the accumulator bank that was active in the cycle
 in which its first sample was pre-accumulated, at the state of the working set.
-The flush starts in the cycle after the eighth sample is added and handles two
-entries per four cycles: read ``e``, read ``e+1``, write ``e``, write ``e+1``.
-It takes ``4*TAPS`` cycles of the 32 in a block. The write data is the entry
-read from the macro plus the sign-extended 24-bit sum, with one 32-bit adder
-between the read register and the macro input. Entries wrap modulo ``2^32``.
+The flush starts in the cycle after the eighth sample's first terms are added
+and handles two entries per four cycles: read ``e``, read ``e+1``, write ``e``,
+write ``e+1``. It takes ``4*TAPS`` cycles of the 32 in a block, and it reads each
+entry of the buffer after the entry's last term has arrived. The write data is
+the entry read from the macro plus the sign-extended 24-bit sum. The sum is
+selected in the cycle that reads the entry and travels with the read, so one
+32-bit adder lies between the read register and the macro input. Entries wrap
+modulo ``2^32``.
 A block adds at most ``2^22`` in magnitude, so an entry cannot wrap within 512
 blocks (4096 samples).
 
@@ -329,40 +370,99 @@ restarted by ``in_valid``.
 Verification
 ------------
 
-The model check (``python3 model/iq_model.py``) trains on complex noise
-band-limited to 10.5 MHz at -18 dBFS per branch with a gain mismatch of 1.06
-and a phase mismatch of 4 degrees. The step shift is 10 for 20,000 samples, 13
-for 40,000 and 15 for 100,000. The taps are then frozen and the image rejection
-is measured with tones at 0.5, 2, 4, 6 and 8.5 MHz, taking the worst. A
-balanced tone at +2 MHz and -6 dBFS without mismatch is then trained from the
-default taps and the largest tap movement is recorded.
+The model check (``python3 model/iq_model.py``, run at the build's ``TAPS`` by
+``make model-check`` and at 4 to 8 by ``make model-check-all``) trains from the
+default taps in four cases and measures the image rejection with the taps frozen,
+taking the worst over its test tones:
+
+* complex noise band-limited to 10.5 MHz at -18 dBFS per branch, with a gain
+  mismatch of 1.06 and a phase mismatch of 4 degrees. The step shift is 10 for
+  20,000 samples, 13 for 40,000 and 15 for 100,000. The test tones are at 0.5,
+  2, 4, 6 and 8.5 MHz.
+* the four tones of the testbench run below at their levels at the corrector's
+  input (a tone of 500 LSB at the converter is 15,811 LSB there), with the same
+  mismatch, step shift 10 for 20,000 samples, 13 for 40,000 and 15 for 40,000.
+  The test tones are the four tones.
+* one-sided noise from 0.3 to 10.5 MHz, and in a second run from -10.5 to
+  -0.3 MHz, at -18 dBFS per branch with Q delayed by 1 ns and no other
+  mismatch, step shift 10 for 20,000 samples and 13 for 40,000. The test tones
+  are at 0.5 to 8.5 MHz on the signal's side of DC. The same tones on the empty
+  side are reported as a limit and not checked (see Known limits).
+* a balanced tone at +2 MHz and -6 dBFS without mismatch, step shift 14 for
+  60,000 samples, recording the largest tap movement.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - goal
-     - ``TAPS = 6``
-     - ``TAPS = 8``
-   * - image rejection before training
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - noise, before training
      - below 30 dB
      - 26.8 dB
      - 26.8 dB
-   * - image rejection after training
+     - 26.8 dB
+     - 26.8 dB
+     - 26.8 dB
+   * - noise, after training
      - at least 38 dB
-     - 39.5 dB
      - 45.6 dB
-   * - tap movement, balanced tone, step shift 14, 60,000 samples
+     - 44.1 dB
+     - 43.9 dB
+     - 43.3 dB
+     - 47.3 dB
+   * - four tones
+     - at least 38 dB
+     - 57.8 dB
+     - 44.2 dB
+     - 44.3 dB
+     - 55.9 dB
+     - 55.8 dB
+   * - 1 ns delay, signal above DC, signal side
+     - at least 38 dB
+     - 52.4 dB
+     - 52.9 dB
+     - 53.5 dB
+     - 60.2 dB
+     - 60.5 dB
+   * - 1 ns delay, signal below DC, signal side
+     - at least 38 dB
+     - 52.4 dB
+     - 53.4 dB
+     - 53.4 dB
+     - 59.0 dB
+     - 59.3 dB
+   * - 1 ns delay, empty side (both runs)
+     - limit
+     - 25.3 dB
+     - 25.3 dB
+     - 25.4 dB
+     - 25.4 dB
+     - 25.4 dB
+   * - tap movement, balanced tone
      - at most 48 LSB
-     - 27 LSB
-     - 1331 LSB (fails)
+     - 8 LSB
+     - 9 LSB
+     - 9 LSB
+     - 8 LSB
+     - 9 LSB
 
-The RTL is compared with the model sample by sample at ``TAPS = 6`` and 8 over
-2400 samples with training on and state changes that include a swap, a
-restarted prefetch and a cancelled prefetch, followed by tap and accumulator
-reads, a bank swap between unload reads, and configuration writes to the
-working set and to the prefetched set before its swap. Outputs, tap words,
-accumulator entries and the discard count all matched.
+Untrained, the 1 ns delay gives 31.5 dB at 8.5 MHz on either side. With each
+delta rounded on its own, the same check failed in the four-tone case (23.4 dB
+at ``TAPS = 5``, 19.0 dB at 8) and in the tap movement at ``TAPS = 8``
+(1,331 LSB), and with training disabled at ``TAPS = 4`` it failed in every image
+rejection case.
+
+The RTL of the unit is compared with the model sample by sample at ``TAPS = 4``
+to 8 over 1,600 samples of the mismatched noise, at step shifts 2, 8 and 13,
+with training on and state changes that include four swaps and a cancelled
+prefetch. After a bank swap every accumulator entry and every tap word of
+states 0 to 9 is read. Outputs, tap words, accumulator entries and the discard
+count all matched. This comparison does not cover configuration writes.
 
 Training in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,11 +475,11 @@ for 1,500, freezes the taps and takes the worst image of the four tones over
 450 samples. The figures below come from the model on the same samples, passed
 through the sample path, and are the lowest and the median over 32 start
 alignments (eight decimation phases, four start samples). The testbench
-requires the RTL to reach the lowest figure for its ``TAPS`` less 1 dB. The
-earlier schedule of step shift 10, 12 and 14 (3,000, 2,000 and 1,500 samples)
-reaches at most 34.2 dB at ``TAPS = 4``. Four tones leave directions that the
-criterion cannot see, so training longer at a small step on this signal loses
-rejection at ``TAPS = 5`` and 6 rather than gaining it.
+requires the RTL to reach the lowest figure for its ``TAPS`` less 1 dB. It
+still holds the lower figures of the deltas rounded one by one (41.1, 39.5,
+39.2, 42.3 and 42.5 dB). With those deltas, the earlier schedule of step shift
+10, 12 and 14 (3,000, 2,000 and 1,500 samples) reached at most 34.2 dB at
+``TAPS = 4``.
 
 .. list-table::
    :header-rows: 1
@@ -388,20 +488,20 @@ rejection at ``TAPS = 5`` and 6 rather than gaining it.
      - lowest
      - median
    * - 4
-     - 41.1 dB
-     - 45.7 dB
+     - 43.6 dB
+     - 44.7 dB
    * - 5
-     - 39.5 dB
-     - 42.2 dB
+     - 41.1 dB
+     - 42.6 dB
    * - 6
-     - 39.2 dB
-     - 42.2 dB
+     - 40.8 dB
+     - 41.8 dB
    * - 7
-     - 42.3 dB
-     - 46.2 dB
+     - 49.7 dB
+     - 51.2 dB
    * - 8
-     - 42.5 dB
-     - 45.9 dB
+     - 49.7 dB
+     - 51.7 dB
 
 Known limits and open points
 ----------------------------
@@ -409,14 +509,29 @@ Known limits and open points
 * The criterion uses second-order statistics only. A pure delay mismatch
   between I and Q cannot be seen when I and Q are independent with equal
   spectra, because the second-order statistics of such a signal do not change.
-* The imaginary part drives only the QI taps, so a delay mismatch on a
-  one-sided signal is corrected for one side of DC only.
-* With a strong narrowband signal the taps can move in directions that the
-  signal cannot observe, driven by the ripple of the per-sample update. The
-  movement scales with the square of the step, that is with
-  ``2^(-2s)`` times the fourth power of the amplitude. At ``TAPS = 8`` it is
-  still large at step shift 14 and -6 dBFS. You should train on narrowband
-  signals only with a large step shift or with training disabled.
+* A one-sided signal trains the image response at the frequencies that it
+  occupies and leaves the other side of DC free, whichever taps are trained,
+  because ``E[z(n) z(n-k)]`` of such a signal does not depend on the image
+  response on the empty side. With a 1 ns Q delay, a signal above DC (or below)
+  is trained to 52 dB or more on its own side, and the empty side is left at
+  about 25 dB, 6 dB below the untrained 31.5 dB, because the QI taps that cancel
+  the delay on one side double it on the other. Training the QQ taps from the
+  imaginary part as well cannot change this. The same delta on both sides of the
+  centre keeps the QQ taps symmetric, and a symmetric filter cannot form a delay.
+  Opposite deltas need a sign that depends on the side of DC, and on a two-sided
+  signal with equal spectra the antisymmetric direction is invisible, so nothing
+  holds the taps in it. In the model, an antisymmetric QQ term weighted by the
+  signal's own correlation, so that its sign follows the side of DC, left the
+  empty side at 29 to 33 dB and cost 2 to 4 dB on the trained side. The update
+  therefore stays as described under LMS rule (design review case S2). A delay
+  must be removed with information that the blind criterion lacks, for example a
+  calibration with known content on both sides of DC, or a delay trim set by
+  firmware.
+* With a strong narrowband signal the per-sample update ripples at twice the
+  signal frequency, and the taps follow that ripple in directions that the
+  signal cannot observe. Its mean is zero, and with the remainders the taps do
+  not drift, so a balanced tone at -6 dBFS and step shift 14 moves no tap by
+  more than 9 LSB.
 * The image rejection after training is limited by gradient noise and varies
   by a few dB with the noise record. The figures above are for one record
   each.

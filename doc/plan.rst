@@ -73,6 +73,14 @@ Gain compensation
 
 Each sample is multiplied by the gain of its state, COMP_GAIN[tag], an unsigned 16-bit value with 10 fraction bits. The result is ``sat18((x * gain + 512) >>> 10)``. The table is shared by both antennas. Its reset values are round(1024 x 10^(s/20)) for state s, which suits an attenuator of 1 dB steps.
 
+Compensation takes two cycles. Samples that leave DC removal in cycle k are compensated at the end of cycle k + 1, so a step still lands on exactly its sample. The first cycle multiplies the sample by the upper and by the lower byte of the gain and keeps the lower product from bit 8 up. The second cycle adds the two, rounds and saturates:
+
+``sat18((x * gain[15:8] + ((x * gain[7:0]) >>> 8) + 2) >>> 2)``
+
+This equals the formula above for every 13-bit sample and 16-bit gain, because the dropped bits cannot carry into bit 9 of the full product. The split was made because the whole multiply in one cycle took about 10.4 ns at ss on the placed database.
+
+The gains are selected beside the table, in the configuration block (``rxdfe_config``). Each chain sends the tags of the samples entering DC removal, one cycle ahead of compensation, and the configuration block registers the 16-bit gain of each tag in the cycle in which those samples leave DC removal. The power detector's gain is selected in the same place from the detector's own tag. Only the selected gains, three 16-bit words per antenna, travel back to the chains. The table used to be routed as a 512-bit bus to both antennas' compensation and power detectors. In the last layout that bus, with up to 650 fF on the table's outputs, caused the routing shorts, the DRC and LVS markers and most of the global-route overflow. A new COMP_GAIN value applies to the samples that leave DC removal from the cycle after the register holds it.
+
 Clocks
 ------
 
@@ -147,7 +155,7 @@ Each reset is active low, asserts asynchronously and is released through a two-f
 Crossings
 ---------
 
-The lane buffer's Gray write pointer, the lane toggle of the phase detector and the lane's running flag reach the core through two-flop synchronisers. The buffer's data words are read by the core only where the synchronised pointer shows them stable, so they are qualified data. These paths are bounded by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. No clock groups are declared between core and lanes. The transmit domain has no path to another clock.
+The lane buffer's Gray write pointer, the lane toggle of the phase detector (directly and through its delay line) and the lane's running flag reach the core through two-flop synchronisers. The buffer's data words are read by the core only where the synchronised pointer shows them stable, so they are qualified data. These paths are bounded by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``, except the delayed toggle, whose path is held between a minimum and a maximum delay (lane buffer chapter, Delay line). No clock groups are declared between core and lanes. The transmit domain has no path to another clock.
 
 Memories
 --------

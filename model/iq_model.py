@@ -79,8 +79,10 @@ class IqCorrection:
         self.i_history = [0] * taps
         self.q_history = [0] * taps
 
-        # pending updates by the frame that applies them
+        # pending updates by the frame that applies them, and the remainders of the last deltas
         self.pending = {}
+        self.remainder_re = [0] * trained_lags(taps)
+        self.remainder_im = [0] * trained_lags(taps)
         self.last_swap = -UPDATE_DELAY - 1
         self.frame = 0
 
@@ -129,6 +131,12 @@ class IqCorrection:
         for target in targets:
             target[2 * word] = low
             target[2 * word + 1] = high
+
+    def delta(self, term, remainder, lag):
+        """Step of one lag: the term and the last remainder, shifted down, keeping the low bits."""
+        value = term + remainder[lag]
+        remainder[lag] = value & ((1 << self.step_shift) - 1)
+        return saturate(value >> self.step_shift, DELTA_WIDTH)
 
     def drain(self):
         """Apply the updates still in flight after the last sample."""
@@ -199,11 +207,11 @@ class IqCorrection:
         grad_re = [op_i * self.i_history[k] - op_q * self.q_history[k] for k in range(taps)]
         grad_im = [op_i * self.q_history[k] + op_q * self.i_history[k] for k in range(taps)]
 
-        # tap deltas for the lags that have a tap on both sides of the centre
+        # tap deltas for the lags that have a tap on both sides of the centre, every sample
+        lags = range(trained_lags(taps))
+        delta_re = [self.delta(grad_re[k], self.remainder_re, k) for k in lags]
+        delta_im = [self.delta(grad_im[k], self.remainder_im, k) for k in lags]
         if own:
-            lags = range(trained_lags(taps))
-            delta_re = [saturate(round_shift(grad_re[k], self.step_shift), DELTA_WIDTH) for k in lags]
-            delta_im = [saturate(round_shift(grad_im[k], self.step_shift), DELTA_WIDTH) for k in lags]
             self.pending[frame + UPDATE_DELAY] = (delta_re, delta_im)
 
         # pre-accumulate over the block
@@ -267,19 +275,34 @@ class IqCorrection:
 
 # Signals for the checks
 
-def band_noise(count, bandwidth, rms, seed):
+def band_noise(count, low, high, rms, seed):
+    """Complex noise between two frequencies, periodic over the record."""
     rng = np.random.default_rng(seed)
     spectrum = rng.normal(size=count) + 1j * rng.normal(size=count)
     frequency = np.fft.fftfreq(count, 1 / SAMPLE_RATE)
-    spectrum[np.abs(frequency) > bandwidth] = 0
+    spectrum[(frequency < low) | (frequency > high)] = 0
     signal = np.fft.ifft(spectrum)
     return signal * rms / np.sqrt(np.mean(np.abs(signal) ** 2) / 2)
 
 
-def impair(signal, gain, phase_degrees):
+def tones(count, frequencies, amplitudes):
+    n = np.arange(count)
+    return sum(amplitude * np.exp(1j * (2 * np.pi * frequency / SAMPLE_RATE * n + 0.7 * index))
+               for index, (frequency, amplitude) in enumerate(zip(frequencies, amplitudes)))
+
+
+def delay(values, seconds):
+    """Delay a record that is periodic over its length."""
+    frequency = np.fft.rfftfreq(len(values), 1 / SAMPLE_RATE)
+    return np.fft.irfft(np.fft.rfft(values) * np.exp(-2j * np.pi * frequency * seconds), len(values))
+
+
+def impair(signal, gain, phase_degrees, q_delay=0.0):
     phase = np.radians(phase_degrees)
     i = signal.real
     q = gain * (signal.imag * np.cos(phase) + signal.real * np.sin(phase))
+    if q_delay:
+        q = delay(q, q_delay)
     return i, q
 
 
@@ -288,22 +311,38 @@ def quantise(values):
     return np.clip(np.round(values), -limit - 1, limit).astype(np.int64)
 
 
-def image_rejection(model, gain, phase_degrees, frequencies, count=4096):
-    """Worst image rejection over test tones, corrected with the model's taps frozen."""
-    worst = None
+def image_rejection(model, mismatch, frequencies, count=4096):
+    """Image rejection at each test tone, corrected with the model's taps frozen."""
+    results = []
     for frequency in frequencies:
         bin_index = int(round(frequency * count / SAMPLE_RATE))
-        tone = 0.25 * 2 ** 17 * np.exp(2j * np.pi * bin_index * np.arange(count + 64) / count)
-        i, q = impair(tone, gain, phase_degrees)
+        tone = 0.25 * 2 ** 17 * np.exp(2j * np.pi * bin_index * np.arange(count) / count)
+        i, q = impair(tone, *mismatch)
+        i = np.concatenate([i[-64:], i])
+        q = np.concatenate([q[-64:], q])
         probe = IqCorrection(model.taps, train=False)
         probe.working = list(model.working)
         out = probe.run(quantise(i), quantise(q))[64:]
         spectrum = np.fft.fft(out[:, 0] + 1j * out[:, 1])
         wanted = np.abs(spectrum[bin_index]) ** 2
         image = np.abs(spectrum[-bin_index]) ** 2
-        rejection = 10 * np.log10(wanted / max(image, 1e-3))
-        worst = rejection if worst is None else min(worst, rejection)
-    return worst
+        results.append(10 * np.log10(wanted / max(image, 1e-3)))
+    return results
+
+
+def train(taps, signal, mismatch, schedule):
+    """Train from the default taps, lowering the step as the taps settle."""
+    model = IqCorrection(taps)
+    i, q = impair(signal, *mismatch)
+    i = quantise(i)
+    q = quantise(q)
+    start = 0
+    for shift, count in schedule:
+        model.step_shift = shift
+        model.run(i[start:start + count], q[start:start + count])
+        start += count
+        print(f"  step shift {shift}, {count} samples", flush=True)
+    return model
 
 
 def main():
@@ -312,47 +351,67 @@ def main():
     arguments = parser.parse_args()
     failures = 0
     frequencies = (0.5e6, 2e6, 4e6, 6e6, 8.5e6)
-    gain = 1.06
-    phase_degrees = 4.0
+    both_sides = frequencies + tuple(-f for f in frequencies)
+    mismatch = (1.06, 4.0)
     schedule = ((10, 20000), (13, 40000), (15, 100000))
     rejection_goal = 38.0
     tone_shift = 14
     tone_count = 60000
     drift_limit = 48
+    four_tones = (0.9e6, 2.7e6, -4.3e6, 6.6e6)
+    four_amplitudes = tuple(level * 10 ** (30 / 20) for level in (500, 400, 400, 300))
+    four_schedule = ((10, 20000), (13, 40000), (15, 40000))
+    q_delay = 1e-9
+    delay_schedule = ((10, 20000), (13, 40000))
+    sides = (("above", 0.3e6, 10.5e6, frequencies, both_sides[5:]),
+             ("below", -10.5e6, -0.3e6, both_sides[5:], frequencies))
+
+    def verdict(passed):
+        nonlocal failures
+        failures += not passed
+        return "pass" if passed else "FAIL"
 
     for taps in arguments.taps:
         # mismatch on band noise, step shift lowered as the taps settle
-        print(f"TAPS={taps}: noise to 10.5 MHz, gain {gain}, phase {phase_degrees} deg", flush=True)
-        model = IqCorrection(taps)
-        before = image_rejection(model, gain, phase_degrees, frequencies)
-        noise = band_noise(sum(count for _, count in schedule), 10.5e6, 2 ** 17 / 8, seed=taps)
-        i, q = impair(noise, gain, phase_degrees)
-        i = quantise(i)
-        q = quantise(q)
-        start = 0
-        for shift, count in schedule:
-            model.step_shift = shift
-            model.run(i[start:start + count], q[start:start + count])
-            start += count
-            print(f"  step shift {shift}, {count} samples", flush=True)
-        after = image_rejection(model, gain, phase_degrees, frequencies)
-        verdict = "pass" if before < 30 and after >= rejection_goal else "FAIL"
-        failures += verdict != "pass"
-        print(f"  image rejection {before:.1f} dB before, {after:.1f} dB after (goal {rejection_goal:.0f} dB): {verdict}")
+        print(f"TAPS={taps}: noise to 10.5 MHz, gain {mismatch[0]}, phase {mismatch[1]} deg", flush=True)
+        before = min(image_rejection(IqCorrection(taps), mismatch, frequencies))
+        total = sum(count for _, count in schedule)
+        model = train(taps, band_noise(total, -10.5e6, 10.5e6, 2 ** 17 / 8, seed=taps), mismatch, schedule)
+        after = min(image_rejection(model, mismatch, frequencies))
+        passed = before < 30 and after >= rejection_goal
+        print(f"  image rejection {before:.1f} dB before, {after:.1f} dB after (goal {rejection_goal:.0f} dB): {verdict(passed)}")
         print(f"  taps QQ {model.working[:taps]} QI {model.working[taps:]}")
+
+        # the testbench's four tones, trained for as long as the noise
+        print(f"TAPS={taps}: four tones at 0.9, 2.7, -4.3 and 6.6 MHz, same mismatch", flush=True)
+        total = sum(count for _, count in four_schedule)
+        model = train(taps, tones(total, four_tones, four_amplitudes), mismatch, four_schedule)
+        after = min(image_rejection(model, mismatch, four_tones))
+        print(f"  image rejection {after:.1f} dB (goal {rejection_goal:.0f} dB): {verdict(after >= rejection_goal)}")
+
+        # 1 ns Q delay on a one-sided signal; the empty side is a limit of the criterion
+        for side, low, high, trained, empty in sides:
+            print(f"TAPS={taps}: noise {low / 1e6:g} to {high / 1e6:g} MHz, Q delayed by {q_delay * 1e9:g} ns", flush=True)
+            total = sum(count for _, count in delay_schedule)
+            signal = band_noise(total, low, high, 2 ** 17 / 8, seed=10 * taps + (side == "below"))
+            model = train(taps, signal, (1.0, 0.0, q_delay), delay_schedule)
+            before = min(image_rejection(IqCorrection(taps), (1.0, 0.0, q_delay), trained))
+            after = min(image_rejection(model, (1.0, 0.0, q_delay), trained))
+            other = min(image_rejection(model, (1.0, 0.0, q_delay), empty))
+            print(f"  signal side {before:.1f} dB before, {after:.1f} dB after (goal {rejection_goal:.0f} dB): "
+                  f"{verdict(after >= rejection_goal)}")
+            print(f"  empty side {other:.1f} dB after (limit, not checked)")
 
         # balanced tone at +2 MHz, -6 dBFS
         print(f"TAPS={taps}: balanced tone at +2 MHz, step shift {tone_shift}", flush=True)
         model = IqCorrection(taps, step_shift=tone_shift)
         start = default_taps(taps)
-        tone = 0.5 * 2 ** 17 * np.exp(2j * np.pi * 2e6 / SAMPLE_RATE * np.arange(tone_count))
+        tone = tones(tone_count, (2e6,), (0.5 * 2 ** 17,))
         drift = 0
         for index in range(0, tone_count, 1000):
             model.run(quantise(tone.real[index:index + 1000]), quantise(tone.imag[index:index + 1000]))
             drift = max(drift, max(abs(a - b) for a, b in zip(model.working, start)))
-        verdict = "pass" if drift <= drift_limit else "FAIL"
-        failures += verdict != "pass"
-        print(f"  largest tap drift {drift} LSB over {tone_count} samples (limit {drift_limit}): {verdict}")
+        print(f"  largest tap drift {drift} LSB over {tone_count} samples (limit {drift_limit}): {verdict(drift <= drift_limit)}")
 
     print("iq_model: " + ("PASS" if failures == 0 else f"FAIL ({failures})"))
     return 1 if failures else 0

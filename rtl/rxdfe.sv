@@ -61,6 +61,8 @@ module rxdfe #(
   logic signed [11:0] raw_q1 [2];
   logic [1:0]         phase_rise;
   logic [1:0]         phase_fall;
+  logic [1:0]         near_rise;
+  logic [1:0]         toggling;
   logic [1:0]         lane_up;
   logic [1:0]         lane_down_event;
 
@@ -80,7 +82,12 @@ module rxdfe #(
   logic [4:0]         manual_code1;
   logic               dc_enable;
   logic [3:0]         dc_shift;
-  logic [511:0]       gain_table;
+  logic [1:0][4:0]    comp_tag0;
+  logic [1:0][4:0]    comp_tag1;
+  logic [1:0][4:0]    detector_tag;
+  logic [1:0][15:0]   comp_gain0;
+  logic [1:0][15:0]   comp_gain1;
+  logic [1:0][15:0]   detector_gain;
   logic [1:0]         lms_train;
   logic [3:0]         lms_step_shift;
   logic               swap_request;
@@ -187,6 +194,8 @@ module rxdfe #(
     .raw_q1    (raw_q1[0]),
     .phase_rise(phase_rise[0]),
     .phase_fall(phase_fall[0]),
+    .near_rise (near_rise[0]),
+    .toggling  (toggling[0]),
     .lane_up   (lane_up[0]),
     .down_event(lane_down_event[0])
   );
@@ -206,6 +215,8 @@ module rxdfe #(
     .raw_q1    (raw_q1[1]),
     .phase_rise(phase_rise[1]),
     .phase_fall(phase_fall[1]),
+    .near_rise (near_rise[1]),
+    .toggling  (toggling[1]),
     .lane_up   (lane_up[1]),
     .down_event(lane_down_event[1])
   );
@@ -237,7 +248,12 @@ module rxdfe #(
       .manual_code    (antenna == 0 ? manual_code0 : manual_code1),
       .dc_enable      (dc_enable),
       .dc_shift       (dc_shift),
-      .gain_table     (gain_table),
+      .gain_tag0      (comp_tag0[antenna]),
+      .gain_tag1      (comp_tag1[antenna]),
+      .detector_tag   (detector_tag[antenna]),
+      .gain0          (comp_gain0[antenna]),
+      .gain1          (comp_gain1[antenna]),
+      .detector_gain  (detector_gain[antenna]),
       .train_enable   (lms_train[antenna]),
       .step_shift     (lms_step_shift),
       .swap_request   (swap_request),
@@ -279,6 +295,8 @@ module rxdfe #(
     .lane_down_event     (lane_down_event),
     .phase_rise          (phase_rise),
     .phase_fall          (phase_fall),
+    .near_rise           (near_rise),
+    .toggling            (toggling),
     .code0               (code[0]),
     .code1               (code[1]),
     .dc_estimates        ({dc_q[1], dc_i[1], dc_q[0], dc_i[0]}),
@@ -303,7 +321,12 @@ module rxdfe #(
     .manual_code1        (manual_code1),
     .dc_enable           (dc_enable),
     .dc_shift            (dc_shift),
-    .gain_table          (gain_table),
+    .comp_tag0           (comp_tag0),
+    .comp_tag1           (comp_tag1),
+    .detector_tag        (detector_tag),
+    .comp_gain0          (comp_gain0),
+    .comp_gain1          (comp_gain1),
+    .detector_gain       (detector_gain),
     .lms_train           (lms_train),
     .lms_step_shift      (lms_step_shift),
     .swap_request        (swap_request),

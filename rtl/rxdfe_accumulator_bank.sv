@@ -36,6 +36,8 @@ module rxdfe_accumulator_bank #(parameter int TAPS = 6) (
   logic [3:0] flush_entry;
   logic flush_write;
   logic signed [23:0] flush_term;
+  logic signed [23:0] flush_read_term;
+  logic signed [23:0] flush_write_term;
   logic [31:0] flush_sum;
 
   logic old_pending;
@@ -79,8 +81,14 @@ module rxdfe_accumulator_bank #(parameter int TAPS = 6) (
     end
   end
 
-  // one adder between the read register and the macro input
-  assign flush_sum = (flush_fresh ? macro_read_data[flush_bank] : 32'd0) + 32'(flush_term);
+  // Select each entry's sum in the cycle that reads the entry, and carry it along with the read,
+  // so that only the adder lies between the read register and the macro input.
+  always_ff @(posedge clk) begin
+    flush_read_term <= flush_term;
+    flush_write_term <= flush_read_term;
+  end
+
+  assign flush_sum = (flush_fresh ? macro_read_data[flush_bank] : 32'd0) + 32'(flush_write_term);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,6 +49,7 @@ module rxdfe_cfg_link (
     TAP_HIGH,
     TAP_LOW,
     RESERVE,
+    RESPOND,
     REQUEST,
     READ_WAIT,
     SWAP_START,
@@ -58,6 +59,7 @@ module rxdfe_cfg_link (
   state_t      state;
   state_t      state_next;
   logic        accept;
+  logic        entry_free;
   logic        header_load;
   logic        high_load;
   logic        payload_load;
@@ -85,21 +87,34 @@ module rxdfe_cfg_link (
   assign mem_write_data = {high_word, payload};
   assign mem_request = (state == REQUEST) ? {antenna, !antenna} : 2'b00;
 
+  function automatic state_t packet_start(input logic [3:0] header_opcode);
+    case (header_opcode)
+      OP_REGISTER_WRITE: return VALUE;
+      OP_TAP_WRITE:      return TAP_HIGH;
+      OP_REGISTER_READ,
+      OP_TAP_READ,
+      OP_UNLOAD:         return RESERVE;
+      default:           return HEADER;
+    endcase
+  endfunction
+
+  // The register file answers one cycle after the read takes its entry, so a
+  // register read responds from RESPOND, which already takes the next header.
+  // While that response is pushed, the queue's count does not show it yet, and a
+  // read that follows waits a cycle before it takes an entry.
+  assign entry_free = resp_free && !resp_valid;
+
   // advance the packet state
   always_comb begin
     state_next = state;
     case (state)
       HEADER: begin
         if (accept) begin
-          case (cfg_data[15:12])
-            OP_REGISTER_WRITE: state_next = VALUE;
-            OP_TAP_WRITE:      state_next = TAP_HIGH;
-            OP_REGISTER_READ,
-            OP_TAP_READ,
-            OP_UNLOAD:         state_next = RESERVE;
-            default:           state_next = HEADER;
-          endcase
+          state_next = packet_start(cfg_data[15:12]);
         end
+      end
+      RESPOND: begin
+        state_next = accept ? packet_start(cfg_data[15:12]) : HEADER;
       end
       VALUE: begin
         if (accept && (header[11:0] == ADDR_BANK_SWAP)) begin
@@ -119,9 +134,9 @@ module rxdfe_cfg_link (
         end
       end
       RESERVE: begin
-        if (resp_free && (opcode == OP_REGISTER_READ)) begin
-          state_next = HEADER;
-        end else if (resp_free) begin
+        if (entry_free && (opcode == OP_REGISTER_READ)) begin
+          state_next = RESPOND;
+        end else if (entry_free) begin
           state_next = REQUEST;
         end
       end
@@ -158,12 +173,13 @@ module rxdfe_cfg_link (
       cfg_ready <= 1'b0;
     end else begin
       state <= state_next;
-      cfg_ready <= (state_next == HEADER) || (state_next == VALUE) || (state_next == TAP_HIGH) || (state_next == TAP_LOW);
+      cfg_ready <= (state_next == HEADER) || (state_next == RESPOND) || (state_next == VALUE)
+                || (state_next == TAP_HIGH) || (state_next == TAP_LOW);
     end
   end
 
   // capture packet words
-  assign header_load = accept && (state == HEADER);
+  assign header_load = accept && ((state == HEADER) || (state == RESPOND));
   assign high_load = accept && (state == TAP_HIGH);
   assign payload_load = accept && ((state == VALUE) || (state == TAP_LOW));
 
@@ -211,7 +227,7 @@ module rxdfe_cfg_link (
 
   // form responses
   always_comb begin
-    if (state == RESERVE) begin
+    if (state == RESPOND) begin
       response_next = {header, register_read_data};
     end else if (antenna) begin
       response_next = mem_read_data1;
@@ -220,8 +236,7 @@ module rxdfe_cfg_link (
     end
   end
 
-  assign response_load = ((state == RESERVE) && resp_free && (opcode == OP_REGISTER_READ))
-                      || ((state == READ_WAIT) && mem_read_valid[antenna]);
+  assign response_load = (state == RESPOND) || ((state == READ_WAIT) && mem_read_valid[antenna]);
 
   rxdfe_clock_gate u_response_gate (
     .clk(clk), .enable(response_load), .test_enable(scan_en), .gated_clk(response_clk)

@@ -8,6 +8,7 @@ module rxdfe_config #(
   // status
   input  logic [1:0] lane_up, input logic [1:0] lane_down_event,
   input  logic [1:0] phase_rise, input logic [1:0] phase_fall,
+  input  logic [1:0] near_rise, input logic [1:0] toggling,
   input  logic [4:0] code0, input logic [4:0] code1,
   input  logic [47:0] dc_estimates,
   input  logic [1:0] drop_count_increment,
@@ -21,7 +22,9 @@ module rxdfe_config #(
   output logic [4:0] code_min, output logic [4:0] code_max, output logic [8:0] step_latency,
   output logic [4:0] manual_code0, output logic [4:0] manual_code1,
   output logic dc_enable, output logic [3:0] dc_shift,
-  output logic [511:0] gain_table,
+  // gain lookup, per antenna
+  input  logic [1:0][4:0] comp_tag0, input logic [1:0][4:0] comp_tag1, input logic [1:0][4:0] detector_tag,
+  output logic [1:0][15:0] comp_gain0, output logic [1:0][15:0] comp_gain1, output logic [1:0][15:0] detector_gain,
   output logic [1:0] lms_train, output logic [3:0] lms_step_shift,
   output logic swap_request,
   // macro access, per antenna
@@ -38,6 +41,7 @@ module rxdfe_config #(
   logic [11:0] register_address;
   logic [15:0] register_write_data;
   logic [15:0] register_read_data;
+  logic [511:0] gain_table;
 
   rxdfe_cfg_link u_link (
     .clk                (clk),
@@ -74,11 +78,13 @@ module rxdfe_config #(
     .write               (register_write),
     .address             (register_address),
     .write_data          (register_write_data),
-    .read_data           (register_read_data),
+    .read_value          (register_read_data),
     .lane_up             (lane_up),
     .lane_down_event     (lane_down_event),
     .phase_rise          (phase_rise),
     .phase_fall          (phase_fall),
+    .near_rise           (near_rise),
+    .toggling            (toggling),
     .code0               (code0),
     .code1               (code1),
     .dc_estimates        (dc_estimates),
@@ -107,5 +113,45 @@ module rxdfe_config #(
     .lms_step_shift      (lms_step_shift),
     .swap_request        (swap_request)
   );
+
+  // Select every gain beside the table, so that only the selected 16 bits travel to
+  // each antenna. The compensation tags are those of the samples entering DC removal,
+  // so each gain is registered in the cycle its samples leave it. The selection is a
+  // tree of 4:1 steps on tag[1:0], then tag[3:2], then tag[4], which maps into about
+  // a tenth less logic than an indexed part-select.
+  function automatic logic [15:0] table_entry(input logic [511:0] table_bits, input logic [4:0] tag);
+    logic [15:0] quarter [8];
+    logic [15:0] half [2];
+
+    // pick one of four neighbouring entries
+    for (int group = 0; group < 8; group++) begin
+      case (tag[1:0])
+        2'd0: quarter[group] = table_bits[64 * group +: 16];
+        2'd1: quarter[group] = table_bits[64 * group + 16 +: 16];
+        2'd2: quarter[group] = table_bits[64 * group + 32 +: 16];
+        default: quarter[group] = table_bits[64 * group + 48 +: 16];
+      endcase
+    end
+
+    // pick one of four groups in each half
+    for (int side = 0; side < 2; side++) begin
+      case (tag[3:2])
+        2'd0: half[side] = quarter[4 * side];
+        2'd1: half[side] = quarter[4 * side + 1];
+        2'd2: half[side] = quarter[4 * side + 2];
+        default: half[side] = quarter[4 * side + 3];
+      endcase
+    end
+
+    return tag[4] ? half[1] : half[0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      comp_gain0[antenna] <= table_entry(gain_table, comp_tag0[antenna]);
+      comp_gain1[antenna] <= table_entry(gain_table, comp_tag1[antenna]);
+      detector_gain[antenna] <= table_entry(gain_table, detector_tag[antenna]);
+    end
+  end
 
 endmodule

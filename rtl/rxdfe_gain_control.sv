@@ -13,7 +13,7 @@ module rxdfe_gain_control (
   input  logic [4:0] code_min, input logic [4:0] code_max,
   input  logic [8:0] step_latency,
   input  logic [4:0] manual_code,
-  input  logic [511:0] gain_table,
+  output logic [4:0] gain_tag, input logic [15:0] gain,
   output logic [4:0] atten_code,
   output logic [4:0] code
 );
@@ -162,7 +162,8 @@ module rxdfe_gain_control (
     .dec_i         (dec_i),
     .dec_q         (dec_q),
     .dec_tag       (dec_tag),
-    .gain_table    (gain_table),
+    .gain_tag      (gain_tag),
+    .gain          (gain),
     .high_threshold(high_threshold),
     .low_threshold (low_threshold),
     .code          (code),

@@ -12,9 +12,7 @@ module rxdfe_hb3
   localparam int ACC_WIDTH = 37;
   localparam int PAIRS = 9;
 
-  function automatic logic signed [17:0] saturate(input logic signed [ACC_WIDTH-1:0] acc);
-    logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled;
-    scaled = acc[ACC_WIDTH-1:COEFF_FRACTION];
+  function automatic logic signed [17:0] saturate(input logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled);
     if (scaled > 131071) return 18'sd131071;
     if (scaled < -131072) return -18'sd131072;
     return scaled[17:0];
@@ -64,18 +62,141 @@ module rxdfe_hb3
 
   localparam logic [ACC_WIDTH-1:0] OFFSET = offset();
 
-  // quarter of the sum that takes each row, dealing the rows out in turn
-  function automatic logic [PAIRS*COEFF_WIDTH-1:0][1:0] quarters();
+  // Rows of the sum, every nonzero digit of every pair and then the centre sample. Row n
+  // goes to group n % GROUPS, as term n / GROUPS of that group.
+  localparam int GROUPS = 2;
+
+  function automatic int row_count();
+    row_count = 1;
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++)
+        if (digit(coefficient(k), p) != 0) row_count++;
+  endfunction
+
+  localparam int ROWS = row_count();
+  localparam int TERMS = (ROWS + GROUPS - 1) / GROUPS;
+
+  // row number of each digit
+  function automatic logic [PAIRS*COEFF_WIDTH-1:0][7:0] row_numbers();
     int rows;
     rows = 0;
     for (int k = 0; k < PAIRS; k++)
       for (int p = 0; p < COEFF_WIDTH; p++) begin
-        quarters[k * COEFF_WIDTH + p] = 2'(rows % 4);
+        row_numbers[k * COEFF_WIDTH + p] = 8'(rows);
         if (digit(coefficient(k), p) != 0) rows++;
       end
   endfunction
 
-  localparam logic [PAIRS*COEFF_WIDTH-1:0][1:0] QUARTER = quarters();
+  localparam logic [PAIRS*COEFF_WIDTH-1:0][7:0] ROW_NUMBER = row_numbers();
+
+  function automatic int row_number(input int k, input int p);
+    return int'(ROW_NUMBER[k * COEFF_WIDTH + p]);
+  endfunction
+
+  // Reduce a list of terms to two with layers of full adders, three terms at a time.
+  // With possible set, OR stands in for XOR, so that the result marks every bit that
+  // can be one.
+  function automatic logic [1:0][ACC_WIDTH-1:0] compress(
+    input logic [TERMS-1:0][ACC_WIDTH-1:0] terms,
+    input int count,
+    input logic possible
+  );
+    logic [TERMS-1:0][ACC_WIDTH-1:0] next;
+    logic [ACC_WIDTH-1:0] a, b, c;
+    int used;
+    for (int layer = 0; layer < TERMS; layer++) begin
+      if (count > 2) begin
+        next = '0;
+        used = 0;
+        for (int i = 0; i < TERMS; i += 3) begin
+          if (i + 2 < count) begin
+            a = terms[i];
+            b = terms[i + 1];
+            c = terms[i + 2];
+            next[used] = possible ? (a | b | c) : (a ^ b ^ c);
+            next[used + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            used += 2;
+          end else begin
+            for (int j = i; j < i + 3; j++)
+              if (j < count) begin
+                next[used] = terms[j];
+                used++;
+              end
+          end
+        end
+        terms = next;
+        count = used;
+      end
+    end
+    return terms[1:0];
+  endfunction
+
+  // row n of the sum, for the masks below
+  function automatic logic [ACC_WIDTH-1:0] row_mask(input int n);
+    for (int k = 0; k < PAIRS; k++)
+      for (int p = 0; p < COEFF_WIDTH; p++)
+        if (digit(coefficient(k), p) != 0 && row_number(k, p) == n) return ((ACC_WIDTH'(1) << 19) - 1) << p;
+    return ((ACC_WIDTH'(1) << 18) - 1) << 16;
+  endfunction
+
+  // largest total of a group's rows, which are all unsigned
+  function automatic longint group_largest(input int group);
+    group_largest = 0;
+    for (int n = group; n < ROWS; n += GROUPS) group_largest += longint'(row_mask(n));
+  endfunction
+
+  // Clear the bits of both words at and above the bit length of largest. The words add
+  // up to no more than largest, and neither is negative.
+  function automatic logic [1:0][ACC_WIDTH-1:0] below(input logic [1:0][ACC_WIDTH-1:0] bits, input longint largest);
+    for (int w = 0; w < 2; w++)
+      for (int i = 0; i < ACC_WIDTH; i++)
+        if ((largest >>> i) == 0) bits[w][i] = 1'b0;
+    return bits;
+  endfunction
+
+  // bits of a group's two words that can be one
+  function automatic logic [1:0][ACC_WIDTH-1:0] group_bits(input int group);
+    logic [TERMS-1:0][ACC_WIDTH-1:0] terms;
+    terms = '0;
+    for (int n = group; n < ROWS; n += GROUPS) terms[n / GROUPS] = row_mask(n);
+    return below(compress(terms, (ROWS - group + GROUPS - 1) / GROUPS, 1'b1), group_largest(group));
+  endfunction
+
+  function automatic logic [GROUPS-1:0][1:0][ACC_WIDTH-1:0] all_group_bits();
+    for (int g = 0; g < GROUPS; g++) all_group_bits[g] = group_bits(g);
+  endfunction
+
+  localparam logic [GROUPS-1:0][1:0][ACC_WIDTH-1:0] GROUP_BITS = all_group_bits();
+
+  // bits of the two words of all groups together
+  function automatic logic [1:0][ACC_WIDTH-1:0] total_bits();
+    logic [TERMS-1:0][ACC_WIDTH-1:0] terms;
+    longint largest;
+    terms = '0;
+    largest = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      terms[2 * g +: 2] = GROUP_BITS[g];
+      largest += group_largest(g);
+    end
+    return below(compress(terms, 2 * GROUPS, 1'b1), largest);
+  endfunction
+
+  function automatic int top_bit(input logic [ACC_WIDTH-1:0] bits);
+    top_bit = 0;
+    for (int i = 0; i < ACC_WIDTH; i++)
+      if (bits[i]) top_bit = i;
+  endfunction
+
+  function automatic int bottom_bit(input logic [ACC_WIDTH-1:0] bits);
+    bottom_bit = ACC_WIDTH - 1;
+    for (int i = ACC_WIDTH - 1; i >= 0; i--)
+      if (bits[i]) bottom_bit = i;
+  endfunction
+
+  // pair as a row of the sum, in offset binary or its complement
+  function automatic logic [18:0] row_of(input logic [18:0] pair, input logic negative);
+    return negative ? ~{!pair[18], pair[17:0]} : {!pair[18], pair[17:0]};
+  endfunction
 
   // input parity and line load
   logic parity;
@@ -85,8 +206,8 @@ module rxdfe_hb3
   assign line_load = in_valid && parity;
 
   // Cycle k after a line load raises since_load[k-1]. The lines hold still for four
-  // cycles, and the results must not change before out_valid, so I is pre-added in
-  // the second cycle and Q in the third.
+  // cycles. I is pre-added in the first cycle and Q in the second, and the results
+  // must not change before out_valid.
   logic [5:0] since_load;
   logic [3:0] loads;
   logic [6:0] pending;
@@ -162,7 +283,7 @@ module rxdfe_hb3
     assign line_q[LOW +: BITS] = stored;
   end
 
-  // Select a branch and pre-add, I in the second cycle and Q in the third. The newest
+  // Select a branch and pre-add, I in the first cycle and Q in the second. The newest
   // odd sample sits at offset +17, so the pair of offset 2k+1 is odd[8-k] and odd[9+k].
   // The select is copied once per pair and for the centre because a single flop would
   // drive about 340 muxes. Each copy is set and cleared from its own state rather than
@@ -173,7 +294,7 @@ module rxdfe_hb3
     if (!rst_n) begin
       select_i <= '0;
     end else begin
-      for (int k = 0; k <= PAIRS; k++) select_i[k] <= since_load[0] || (select_i[k] && !since_load[1]);
+      for (int k = 0; k <= PAIRS; k++) select_i[k] <= line_load || (select_i[k] && !since_load[0]);
     end
   end
 
@@ -187,33 +308,67 @@ module rxdfe_hb3
     centre_p <= select_i[PAIRS] ? $signed(even_i[8]) : $signed(even_q[8]);
   end
 
-  // Sum the shifted pairs in four quarters, taking the rows in turn, with the centre
-  // and the offset in the first quarter.
-  logic [3:0][ACC_WIDTH-1:0] quarter_sum;
-  logic [18:0] row, flipped;
+  // Reduce each group of rows to two words and register the bits that can change. A
+  // constant or repeated flop would be removed or merged by synthesis, and the
+  // sign-off's register match could then not pair it. The working words are local to
+  // the blocks, so that no net named outside them carries a register's output.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int SUM_TOP = top_bit(GROUP_BITS[g][0]);
+    localparam int SUM_BOTTOM = bottom_bit(GROUP_BITS[g][0]);
+    localparam int CARRY_TOP = top_bit(GROUP_BITS[g][1]);
+    localparam int CARRY_BOTTOM = bottom_bit(GROUP_BITS[g][1]);
 
-  always_comb begin
-    quarter_sum = '0;
-    quarter_sum[0] = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
-    for (int k = 0; k < PAIRS; k++)
-      for (int p = 0; p < COEFF_WIDTH; p++) begin
-        row = {!pre[k][18], pre[k][17:0]};
-        flipped = ~row;
-        if (digit(coefficient(k), p) > 0)
-          quarter_sum[QUARTER[k * COEFF_WIDTH + p]] += (ACC_WIDTH'(row) << p);
-        if (digit(coefficient(k), p) < 0)
-          quarter_sum[QUARTER[k * COEFF_WIDTH + p]] += (ACC_WIDTH'(flipped) << p);
-      end
+    logic [SUM_TOP:SUM_BOTTOM] partial_sum;
+    logic [CARRY_TOP:CARRY_BOTTOM] partial_carry;
+
+    always_ff @(posedge clk) begin : reduce
+      logic [TERMS-1:0][ACC_WIDTH-1:0] terms;
+      logic [1:0][ACC_WIDTH-1:0] words;
+      terms = '0;
+      for (int k = 0; k < PAIRS; k++)
+        for (int p = 0; p < COEFF_WIDTH; p++)
+          if (digit(coefficient(k), p) != 0 && row_number(k, p) % GROUPS == g)
+            terms[row_number(k, p) / GROUPS] = ACC_WIDTH'(row_of(pre[k], digit(coefficient(k), p) < 0)) << p;
+      if ((ROWS - 1) % GROUPS == g)
+        terms[(ROWS - 1) / GROUPS] = ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16;
+      words = compress(terms, (ROWS - g + GROUPS - 1) / GROUPS, 1'b0);
+      partial_sum <= words[0][SUM_TOP:SUM_BOTTOM];
+      partial_carry <= words[1][CARRY_TOP:CARRY_BOTTOM];
+    end
   end
 
-  // register the quarters, then their sum
-  logic [3:0][ACC_WIDTH-1:0] quarter_q;
-  logic [ACC_WIDTH-1:0] sum;
+  // Combine the two groups into two words, then add them and the offset. Only the bits
+  // above the fraction are kept.
+  localparam logic [1:0][ACC_WIDTH-1:0] TOTAL_BITS = total_bits();
+  localparam int TOTAL_SUM_TOP = top_bit(TOTAL_BITS[0]);
+  localparam int TOTAL_CARRY_TOP = top_bit(TOTAL_BITS[1]);
+  localparam int TOTAL_CARRY_BOTTOM = bottom_bit(TOTAL_BITS[1]);
+
+  // Sum bits below the carry word and below the offset's lowest one cannot carry, and
+  // the fraction is dropped, so they are not registered.
+  localparam int TOTAL_SUM_BOTTOM = (bottom_bit(TOTAL_BITS[0]) > bottom_bit(OFFSET)) ? bottom_bit(TOTAL_BITS[0])
+                                  : (bottom_bit(OFFSET) < TOTAL_CARRY_BOTTOM) ? bottom_bit(OFFSET) : TOTAL_CARRY_BOTTOM;
+
+  logic [TOTAL_SUM_TOP:TOTAL_SUM_BOTTOM] total_sum;
+  logic [TOTAL_CARRY_TOP:TOTAL_CARRY_BOTTOM] total_carry;
+  logic [ACC_WIDTH-1:COEFF_FRACTION] sum;
   logic [4:0] tag_p;
 
-  always_ff @(posedge clk) begin
-    quarter_q <= quarter_sum;
-    sum <= (quarter_q[0] + quarter_q[1]) + (quarter_q[2] + quarter_q[3]);
+  always_ff @(posedge clk) begin : combine
+    logic [TERMS-1:0][ACC_WIDTH-1:0] terms;
+    logic [1:0][ACC_WIDTH-1:0] words;
+    logic [ACC_WIDTH-1:0] total;
+    terms = '0;
+    terms[0] = ACC_WIDTH'(g_group[0].partial_sum) << bottom_bit(GROUP_BITS[0][0]);
+    terms[1] = ACC_WIDTH'(g_group[0].partial_carry) << bottom_bit(GROUP_BITS[0][1]);
+    terms[2] = ACC_WIDTH'(g_group[1].partial_sum) << bottom_bit(GROUP_BITS[1][0]);
+    terms[3] = ACC_WIDTH'(g_group[1].partial_carry) << bottom_bit(GROUP_BITS[1][1]);
+    words = compress(terms, 2 * GROUPS, 1'b0);
+    total_sum <= words[0][TOTAL_SUM_TOP:TOTAL_SUM_BOTTOM];
+    total_carry <= words[1][TOTAL_CARRY_TOP:TOTAL_CARRY_BOTTOM];
+
+    total = (ACC_WIDTH'(total_sum) << TOTAL_SUM_BOTTOM) + (ACC_WIDTH'(total_carry) << TOTAL_CARRY_BOTTOM) + OFFSET;
+    sum <= total[ACC_WIDTH-1:COEFF_FRACTION];
     tag_p <= even_tag[8];
   end
 

@@ -21,7 +21,7 @@ module rxdfe_iq_corr #(parameter int TAPS = 6) (
   output logic [31:0] mem_read_data
 );
 
-  logic [12:1] stage;
+  logic [13:1] stage;
   logic [12:1] own_stage;
   logic [12:1] new_set_stage;
   logic [12:1] live_stage;
@@ -56,7 +56,7 @@ module rxdfe_iq_corr #(parameter int TAPS = 6) (
       new_set_stage <= '0;
       live_stage <= '0;
     end else begin
-      stage <= {stage[11:1], in_valid};
+      stage <= {stage[12:1], in_valid};
       own_stage <= {own_stage[11:1], in_valid && own};
       new_set_stage <= {new_set_stage[11:1], in_valid && swap};
       live_stage <= {live_stage[11:1] & {11{!swap}}, in_valid && own};
@@ -86,7 +86,7 @@ module rxdfe_iq_corr #(parameter int TAPS = 6) (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .stage         (stage[12:5]),
+    .stage         (stage[13:7]),
     .own           (own_stage[10]),
     .same_set      (!new_set_stage[10]),
     .update_allowed(live_stage[12] && !swap),

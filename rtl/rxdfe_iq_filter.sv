@@ -25,8 +25,12 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   localparam int SLOTS = 4 * MULTIPLIERS;
   localparam int PRODUCT_WIDTH = DATA_WIDTH + TAP_WIDTH;
   localparam int ACC_WIDTH = PRODUCT_WIDTH + 4;
+  localparam int LOW_BITS = 9;
+  localparam int PART_WIDTH = TAP_WIDTH + LOW_BITS;
+  localparam int TERMS = 2 + 2 * MULTIPLIERS;
+  localparam int LEVELS = 6;
 
-  typedef logic signed [PRODUCT_WIDTH-1:0] product_t;
+  typedef logic [ACC_WIDTH-1:0] word_t;
 
   logic signed [17:0] q_line [TAPS];
   logic signed [17:0] i_line [TAPS];
@@ -34,23 +38,20 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   logic signed [17:0] i_centre;
   logic signed [15:0] tap_slot [SLOTS];
   logic signed [17:0] sample_slot [SLOTS];
-  product_t [MULTIPLIERS-1:0] product;
-  logic signed [ACC_WIDTH-1:0] product_sum;
-  logic signed [ACC_WIDTH-1:0] acc;
-  logic signed [ACC_WIDTH-1:0] product_rest;
-  logic signed [ACC_WIDTH-1:0] total_sum;
-  logic signed [ACC_WIDTH-1:0] total_carry;
-  logic signed [ACC_WIDTH-1:0] rounded_sum;
-  logic signed [ACC_WIDTH-1:0] rounded_carry;
-  logic signed [ACC_WIDTH-1:0] operand_sum;
-  logic signed [ACC_WIDTH-1:0] operand_carry;
-  logic signed [ACC_WIDTH-1:0] negated_sum;
-  logic signed [ACC_WIDTH-1:0] negated_carry;
+  logic signed [PART_WIDTH-1:0] high_part [MULTIPLIERS];
+  logic signed [PART_WIDTH-1:0] low_part [MULTIPLIERS];
+  logic [LEVELS:0][TERMS-1:0][ACC_WIDTH-1:0] tree;
+  word_t acc_sum;
+  word_t acc_carry;
+  word_t rounded_sum;
+  word_t rounded_carry;
+  word_t operand_sum;
+  word_t operand_carry;
+  word_t negated_sum;
+  word_t negated_carry;
   logic signed [ACC_WIDTH-1:0] acc_rounded;
   logic signed [ACC_WIDTH-1:0] acc_operand;
   logic signed [ACC_WIDTH-1:0] acc_operand_negated;
-  logic signed [17:0] y;
-  logic signed [18:0] y_rounded;
   logic signed [18:0] i_rounded;
   logic signed [10:0] i_operand;
 
@@ -114,8 +115,9 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   end
 
   // Each multiplier takes one slot group per cycle. The operands are selected and registered in
-  // stages 1 to 4, so only the multiply remains in the product path, and the last group is added
-  // to the running sum in stage 6, the cycle in which the sum is used.
+  // stages 1 to 4. The product is registered as two partial products, the tap times the upper
+  // nine sample bits and the tap times the lower nine, because the whole 18 x 16 multiply does
+  // not fit one core cycle at the slow corner. Group g is added in stage g + 3.
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     logic signed [15:0] tap_next;
     logic signed [17:0] sample_next;
@@ -139,59 +141,77 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
     end
 
     always_ff @(posedge clk) begin
-      product[m] <= tap_operand * sample_operand;
+      high_part[m] <= tap_operand * $signed(sample_operand[17:LOW_BITS]);
+      low_part[m] <= tap_operand * $signed({1'b0, sample_operand[LOW_BITS-1:0]});
     end
+
+    assign tree[0][2+2*m] = ACC_WIDTH'(high_part[m]) << LOW_BITS;
+    assign tree[0][3+2*m] = ACC_WIDTH'(low_part[m]);
   end
 
-  // sum the groups
-  always_comb begin
-    product_sum = '0;
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      product_sum = product_sum + ACC_WIDTH'(product[m]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    acc <= (stage[3] ? '0 : acc) + product_sum;
-  end
-
-  // Reduce the running sum and the last products to a sum and a carry word, and fold each
-  // rounding constant in the same way. Each result then takes a single carry chain, and the
-  // three run side by side.
-  function automatic logic [2*ACC_WIDTH-1:0] compress(input logic [ACC_WIDTH-1:0] a,
-                                                      input logic [ACC_WIDTH-1:0] b,
-                                                      input logic [ACC_WIDTH-1:0] c);
+  // Reduce three words to a sum and a carry word.
+  function automatic logic [2*ACC_WIDTH-1:0] compress(input word_t a, input word_t b, input word_t c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  always_comb begin
-    product_rest = '0;
-    for (int m = 0; m < MULTIPLIERS - 1; m++) begin
-      product_rest = product_rest + ACC_WIDTH'(product[m]);
+  function automatic int words_after(input int count, input int levels);
+    int left;
+    left = count;
+    for (int level = 0; level < levels; level++) begin
+      left = (left > 2) ? left - left / 3 : left;
+    end
+    return left;
+  endfunction
+
+  // The running sum is kept as a sum and a carry word, so the loop holds no carry chain. It is
+  // cleared in stage 3 and holds the whole sum in stage 7.
+  assign tree[0][0] = stage[3] ? '0 : acc_sum;
+  assign tree[0][1] = stage[3] ? '0 : acc_carry;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_tree
+    localparam int COUNT = words_after(TERMS, level);
+    localparam int NEXT = words_after(TERMS, level + 1);
+
+    for (genvar j = 0; j < TERMS; j++) begin : g_word
+      if (COUNT > 2 && j < COUNT / 3) begin : g_compress
+        assign {tree[level+1][2*j+1], tree[level+1][2*j]} = compress(tree[level][3*j], tree[level][3*j+1],
+                                                                     tree[level][3*j+2]);
+      end
+      if (COUNT > 2 && j >= 3 * (COUNT / 3) && j < COUNT) begin : g_pass
+        assign tree[level+1][j - COUNT / 3] = tree[level][j];
+      end
+      if (COUNT <= 2 && j < COUNT) begin : g_keep
+        assign tree[level+1][j] = tree[level][j];
+      end
+      if (j >= NEXT) begin : g_zero
+        assign tree[level+1][j] = '0;
+      end
     end
   end
 
-  assign {total_carry, total_sum} = compress(acc, product_rest, ACC_WIDTH'(product[MULTIPLIERS-1]));
-  assign {rounded_carry, rounded_sum} = compress(total_sum, total_carry, ACC_WIDTH'(1) <<< (TAP_FRACTION - 1));
-  assign {operand_carry, operand_sum} = compress(total_sum, total_carry, ACC_WIDTH'(1) <<< 21);
+  logic acc_clk;
+
+  rxdfe_clock_gate u_acc_gate (.clk(clk), .enable(|stage[6:3]), .test_enable(scan_en), .gated_clk(acc_clk));
+
+  always_ff @(posedge acc_clk) begin
+    acc_sum <= tree[LEVELS][0];
+    acc_carry <= tree[LEVELS][1];
+  end
+
+  // Fold each rounding constant into the sum and carry words, so that each result takes a single
+  // carry chain in stage 7. Rounding at 2^14 to 18 bits and then at 2^2 gives exactly one
+  // rounding at 2^16 with both halves added, and the 18-bit saturation cannot change the result
+  // after the 16-bit one, so Q' goes straight to 16 bits.
+  assign {rounded_carry, rounded_sum} = compress(acc_sum, acc_carry, word_t'((1 << 13) + (1 << 15)));
+  assign {operand_carry, operand_sum} = compress(acc_sum, acc_carry, word_t'(1 << 21));
 
   // The negated operand comes from the inverted sum, so that no carry chain follows the
   // rounding. With x + 2^21 = 2^22 v + r, ~x + 2^21 = -2^22 v + (2^22 - 1 - r), so its floor
   // is exactly -v, and ~x = ~sum + ~carry + 1.
-  assign {negated_carry, negated_sum} = compress(~total_sum, ~total_carry, (ACC_WIDTH'(1) <<< 21) + ACC_WIDTH'(1));
+  assign {negated_carry, negated_sum} = compress(~acc_sum, ~acc_carry, word_t'((1 << 21) + 1));
 
-  // corrected Q, 18 bits
-  assign acc_rounded = (rounded_sum + rounded_carry) >>> TAP_FRACTION;
-
-  always_ff @(posedge clk) begin
-    if (acc_rounded > 131071) begin
-      y <= 18'sd131071;
-    end else if (acc_rounded < -131072) begin
-      y <= -18'sd131072;
-    end else begin
-      y <= acc_rounded[17:0];
-    end
-  end
+  // corrected Q, 16 bits
+  assign acc_rounded = $signed(rounded_sum + rounded_carry) >>> 16;
 
   // I of the centre sample, held for the output and the trainer
   logic centre_clk;
@@ -203,12 +223,11 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   end
 
   // output rounding
-  assign y_rounded = (19'(y) + 19'sd2) >>> 2;
   assign i_rounded = (19'(i_centre) + 19'sd2) >>> 2;
 
   always_ff @(posedge clk) begin
     out_i <= (i_rounded > 32767) ? 16'sd32767 : (i_rounded < -32768) ? -16'sd32768 : i_rounded[15:0];
-    out_q <= (y_rounded > 32767) ? 16'sd32767 : (y_rounded < -32768) ? -16'sd32768 : y_rounded[15:0];
+    out_q <= (acc_rounded > 32767) ? 16'sd32767 : (acc_rounded < -32768) ? -16'sd32768 : acc_rounded[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,15 +238,15 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
     end
   end
 
-  // gradient operands, 10 bits
+  // gradient operands, 10 bits, valid in stage 7
   assign i_operand = 11'((19'(i_centre) + 19'sd128) >>> 8);
   assign operand_i = (i_operand > 511) ? 10'sd511 : (i_operand < -512) ? -10'sd512 : i_operand[9:0];
 
-  assign acc_operand = (operand_sum + operand_carry) >>> 22;
+  assign acc_operand = $signed(operand_sum + operand_carry) >>> 22;
   assign operand_q = (acc_operand > 511) ? 10'sd511 : (acc_operand < -512) ? -10'sd512 : acc_operand[9:0];
 
   // negated operand for the trainer's real terms
-  assign acc_operand_negated = (negated_sum + negated_carry) >>> 22;
+  assign acc_operand_negated = $signed(negated_sum + negated_carry) >>> 22;
   assign operand_q_negated = (acc_operand_negated > 512) ? 11'sd512 : (acc_operand_negated < -511) ? -11'sd511 : acc_operand_negated[10:0];
 
 endmodule

@@ -14,6 +14,8 @@ module rxdfe_lane_buffer (
   output logic signed [11:0] raw_q1,
   output logic               phase_rise,
   output logic               phase_fall,
+  output logic               near_rise,
+  output logic               toggling,
   output logic               lane_up,
   output logic               down_event
 );
@@ -56,7 +58,9 @@ module rxdfe_lane_buffer (
     .rst_n     (rst_n),
     .toggle    (toggle),
     .phase_rise(phase_rise),
-    .phase_fall(phase_fall)
+    .phase_fall(phase_fall),
+    .near_rise (near_rise),
+    .toggling  (toggling)
   );
 
   // synchronise the write pointer on both core edges

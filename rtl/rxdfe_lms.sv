@@ -3,7 +3,7 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [12:5] stage,
+  input  logic [13:7] stage,
   input  logic own,                   // stage 10: the sample used its own state's taps
   input  logic same_set,              // stage 10: no swap at this sample's capture
   input  logic update_allowed,        // stage 12: no swap since the sample's capture
@@ -36,34 +36,35 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   logic signed [9:0] q_history [TAPS];
   gradient_t [UNITS-1:0] term_i;
   gradient_t [UNITS-1:0] term_q;
+  logic signed [GRADIENT_WIDTH:0] term [UNITS];
   logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
   preacc_t [2*TAPS-1:0] preacc;
   delta_t [LAGS-1:0] delta_re;
   delta_t [LAGS-1:0] delta_im;
-  logic signed [GRADIENT_WIDTH:0] half;
+  logic [14:0] mask;
   logic [2:0] position;
   logic block_clean;
   logic block_last;
   logic [3:0] shift;
 
-  // The step shift is static configuration, so it is registered here, with its rounding half, to
-  // start the delta shifter from local flops. The extra cycle changes a delta only in the cycle
-  // of a write.
+  // The step shift is static configuration, so it is registered here, with its remainder mask,
+  // to start the delta shifter from local flops. The extra cycle changes a delta only in the
+  // cycle of a write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= '0;
-      half <= '0;
+      mask <= '0;
     end else begin
       shift <= step_shift;
-      half <= (step_shift == 0) ? '0 : ((GRADIENT_WIDTH+1)'(1) <<< (step_shift - 1));
+      mask <= 15'((16'd1 << step_shift) - 16'd1);
     end
   end
 
-  // operand histories, newest first, both loaded in stage 6
+  // operand histories, newest first, both loaded in stage 7
   for (genvar k = 0; k < TAPS; k++) begin : g_history
     logic history_clk;
 
-    rxdfe_clock_gate u_gate (.clk(clk), .enable(stage[6]), .test_enable(scan_en), .gated_clk(history_clk));
+    rxdfe_clock_gate u_gate (.clk(clk), .enable(stage[7]), .test_enable(scan_en), .gated_clk(history_clk));
 
     always_ff @(posedge history_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -77,40 +78,42 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   end
 
   // Reduce three words to a sum and a carry word.
-  function automatic logic [2*PREACC_WIDTH-1:0] compress(input logic [PREACC_WIDTH-1:0] a,
-                                                         input logic [PREACC_WIDTH-1:0] b,
-                                                         input logic [PREACC_WIDTH-1:0] c);
+  function automatic logic [2*(GRADIENT_WIDTH+2)-1:0] compress(input logic [GRADIENT_WIDTH+1:0] a,
+                                                               input logic [GRADIENT_WIDTH+1:0] b,
+                                                               input logic [GRADIENT_WIDTH+1:0] c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // Each unit forms one gradient term per cycle in stages 7 to 10: real parts of the upper lags,
-  // imaginary parts of the upper lags, then both parts of the trained lags so that their deltas
-  // are still held when the update is applied in stage 12. The operands are selected and
-  // registered one cycle ahead, in stages 6 to 9, so only the products remain in the term path.
-  // In stage 6 they are taken from the values the histories load in the same cycle.
+  // Each unit forms one gradient term per cycle in stages 8 to 11: real and imaginary parts of
+  // the trained lags first, so that their deltas are ready for the update in stage 12, then both
+  // parts of the upper lags. The operands are selected and registered one cycle ahead, in stages
+  // 7 to 10, so only the products remain in the term path. In stage 7 they are taken from the
+  // values the histories load in the same cycle. The newest Q' operand arrives late in that
+  // cycle, so it bypasses the lag selection and enters at the last multiplexer.
   logic signed [9:0] i_next [TAPS];
   logic signed [9:0] q_next [TAPS];
   logic [3:0] next_group;
   logic next_imaginary;
+  logic next_upper;
   logic signed [10:0] q_signed;
   logic signed [10:0] q_negated;
   logic operand_clk;
 
   for (genvar k = 0; k < TAPS; k++) begin : g_next
-    assign i_next[k] = stage[6] ? ((k == 0) ? operand_i : i_history[(k == 0) ? 0 : k - 1]) : i_history[k];
-    assign q_next[k] = stage[6] ? ((k == 0) ? operand_q : q_history[(k == 0) ? 0 : k - 1]) : q_history[k];
+    assign i_next[k] = stage[7] ? ((k == 0) ? operand_i : i_history[(k == 0) ? 0 : k - 1]) : i_history[k];
+    assign q_next[k] = (stage[7] && k > 0) ? q_history[(k == 0) ? 0 : k - 1] : q_history[k];
   end
 
-  assign next_group = stage[9:6];
+  assign next_group = stage[10:7];
   assign next_imaginary = next_group[1] || next_group[3];
+  assign next_upper = next_group[2] || next_group[3];
 
   rxdfe_clock_gate u_operand_gate (.clk(clk), .enable(|next_group), .test_enable(scan_en), .gated_clk(operand_clk));
 
-  // Take the negated newest operand from the filter in stage 6, where it arrives late.
-  assign q_negated = stage[6] ? operand_q_negated : -11'(q_history[0]);
+  assign q_negated = next_imaginary ? 11'(q_history[0]) : -11'(q_history[0]);
 
   always_ff @(posedge operand_clk) begin
-    q_signed <= next_imaginary ? 11'(q_next[0]) : q_negated;
+    q_signed <= stage[7] ? operand_q_negated : q_negated;
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
@@ -121,55 +124,107 @@ module rxdfe_lms #(parameter int TAPS = 6) (
     logic signed [9:0] q_lag;
     logic signed [9:0] left;
     logic signed [9:0] right;
+    logic signed [PREACC_WIDTH-1:0] preacc_next;
     logic signed [PREACC_WIDTH-1:0] preacc_base;
-    logic signed [PREACC_WIDTH-1:0] preacc_partial;
-    logic signed [PREACC_WIDTH-1:0] preacc_carry;
+    logic block_start;
     logic unit_operand_clk;
     logic term_clk;
+    logic sum_clk;
 
-    assign i_lag = (next_group[0] || next_group[1]) ? (HIGH_USED ? i_next[HIGH] : 10'sd0) : i_next[LOW];
-    assign q_lag = (next_group[0] || next_group[1]) ? (HIGH_USED ? q_next[HIGH] : 10'sd0) : q_next[LOW];
+    assign i_lag = next_upper ? (HIGH_USED ? i_next[HIGH] : 10'sd0) : i_next[LOW];
+    assign q_lag = next_upper ? (HIGH_USED ? q_next[HIGH] : 10'sd0) : q_next[LOW];
 
     rxdfe_clock_gate u_operand_gate (.clk(clk), .enable(|next_group), .test_enable(scan_en), .gated_clk(unit_operand_clk));
 
     always_ff @(posedge unit_operand_clk) begin
       left <= next_imaginary ? q_lag : i_lag;
-      right <= next_imaginary ? i_lag : q_lag;
+      right <= (u == 0 && stage[7]) ? operand_q : next_imaginary ? i_lag : q_lag;
     end
 
     // Real part I(n)I(n-k) - Q'(n)Q'(n-k), imaginary part I(n)Q'(n-k) + Q'(n)I(n-k). The two
-    // products are registered apart and summed by the pre-accumulator's adder, because the
-    // multiplies and a third carry chain do not fit one core cycle at the slow corner.
-    rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|stage[10:7]), .test_enable(scan_en), .gated_clk(term_clk));
+    // products are registered apart and summed in the next cycle, and that sum is registered
+    // again ahead of the delta and the pre-accumulator, because the multiplies, the sum and the
+    // delta shifter do not fit one or two core cycles at the slow corner.
+    rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|stage[11:8]), .test_enable(scan_en), .gated_clk(term_clk));
+    rxdfe_clock_gate u_sum_gate (.clk(clk), .enable(|stage[12:9]), .test_enable(scan_en), .gated_clk(sum_clk));
 
     always_ff @(posedge term_clk) begin
       term_i[u] <= GRADIENT_WIDTH'(i_history[0] * left);
       term_q[u] <= GRADIENT_WIDTH'(q_signed * right);
     end
 
-    // pre-accumulation, one entry per unit and cycle in stages 8 to 11
-    assign preacc_base = (position == 3'd0) ? '0 : (stage[8] ? preacc[HIGH]
-                                                 : stage[9] ? preacc[TAPS + HIGH]
-                                                 : stage[10] ? preacc[LOW]
-                                                 : preacc[TAPS + LOW]);
-    assign {preacc_carry, preacc_partial} = compress(preacc_base, PREACC_WIDTH'(term_i[u]), PREACC_WIDTH'(term_q[u]));
-    assign preacc_sum[u] = preacc_partial + preacc_carry;
+    always_ff @(posedge sum_clk) begin
+      term[u] <= (GRADIENT_WIDTH+1)'(term_i[u]) + (GRADIENT_WIDTH+1)'(term_q[u]);
+    end
 
-    // deltas of the trained lags
+    // Pre-accumulation, one entry per unit and cycle in stages 10 to 13. Each entry to be added
+    // is selected and registered a cycle ahead, so that the adder starts from flops. The position
+    // steps at the end of stage 9, so in stage 9 it still counts the sample before.
+    assign block_start = stage[9] ? (position == 3'd7) : (position == 3'd0);
+    assign preacc_next = block_start ? '0 : (stage[9] ? preacc[LOW]
+                                          : stage[10] ? preacc[TAPS + LOW]
+                                          : stage[11] ? preacc[HIGH]
+                                          : preacc[TAPS + HIGH]);
+
+    always_ff @(posedge sum_clk) begin
+      preacc_base <= preacc_next;
+    end
+
+    assign preacc_sum[u] = preacc_base + PREACC_WIDTH'(term[u]);
+
+    // Deltas of the trained lags. Each delta takes the term and the low bits that the last
+    // delta of the same lag and part shifted out, so no rounding error builds up in the taps.
+    // Rounding each delta on its own left a bias that a narrowband signal repeats every period,
+    // and the taps followed it in the directions that the signal cannot observe. The remainder
+    // is added with the two products, a cycle ahead of the shifter.
     if (u < LAGS) begin : g_delta
-      logic signed [GRADIENT_WIDTH:0] shifted;
-      logic signed [PREACC_WIDTH-1:0] rounded_partial;
-      logic signed [PREACC_WIDTH-1:0] rounded_carry;
+      logic signed [GRADIENT_WIDTH+1:0] value;
+      logic [GRADIENT_WIDTH+1:0] value_partial;
+      logic [GRADIENT_WIDTH+1:0] value_carry;
+      logic signed [GRADIENT_WIDTH+1:0] shifted;
       logic signed [DELTA_WIDTH-1:0] delta;
+      logic [14:0] remainder;
+      logic [14:0] remainder_next;
+      logic remainder_clk;
+      logic remainder_next_clk;
       logic delta_re_clk;
       logic delta_im_clk;
 
-      assign {rounded_carry, rounded_partial} = compress(PREACC_WIDTH'(term_i[u]), PREACC_WIDTH'(term_q[u]), PREACC_WIDTH'(half));
-      assign shifted = (GRADIENT_WIDTH+1)'((rounded_partial + rounded_carry) >>> shift);
+      assign {value_carry, value_partial} = compress((GRADIENT_WIDTH+2)'(term_i[u]), (GRADIENT_WIDTH+2)'(term_q[u]),
+                                                     (GRADIENT_WIDTH+2)'(remainder));
+
+      always_ff @(posedge sum_clk) begin
+        value <= value_partial + value_carry;
+      end
+
+      assign shifted = value >>> shift;
       assign delta = (shifted > 65535) ? 17'sd65535 : (shifted < -65536) ? -17'sd65536 : shifted[16:0];
 
       rxdfe_clock_gate u_re_gate (.clk(clk), .enable(stage[10]), .test_enable(scan_en), .gated_clk(delta_re_clk));
       rxdfe_clock_gate u_im_gate (.clk(clk), .enable(stage[11]), .test_enable(scan_en), .gated_clk(delta_im_clk));
+      rxdfe_clock_gate u_remainder_gate (.clk(clk), .enable(stage[9] || stage[11]), .test_enable(scan_en),
+                                         .gated_clk(remainder_clk));
+      rxdfe_clock_gate u_remainder_next_gate (.clk(clk), .enable(stage[10] || stage[11]), .test_enable(scan_en),
+                                              .gated_clk(remainder_next_clk));
+
+      // The real and imaginary remainders take turns in one pair of registers, so that the sum
+      // always starts from the same flops. The real one is used in stage 9 and the imaginary one
+      // in stage 10, and the new ones are kept in stages 10 and 11.
+      always_ff @(posedge remainder_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          remainder <= '0;
+        end else begin
+          remainder <= remainder_next;
+        end
+      end
+
+      always_ff @(posedge remainder_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          remainder_next <= '0;
+        end else begin
+          remainder_next <= value[14:0] & mask;
+        end
+      end
 
       always_ff @(posedge delta_re_clk) begin
         delta_re[u] <= delta;
@@ -185,14 +240,14 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   for (genvar e = 0; e < 2 * TAPS; e++) begin : g_entry
     localparam int LAG = e % TAPS;
     localparam int UNIT = (LAG < UNITS) ? LAG : LAG - UNITS;
-    localparam int STAGE = (LAG < UNITS) ? ((e < TAPS) ? 10 : 11) : ((e < TAPS) ? 8 : 9);
+    localparam int STAGE = (LAG < UNITS) ? ((e < TAPS) ? 10 : 11) : ((e < TAPS) ? 12 : 13);
     logic preacc_clk;
     logic flush_clk;
 
     rxdfe_clock_gate u_preacc_gate (.clk(clk), .enable(stage[STAGE]), .test_enable(scan_en), .gated_clk(preacc_clk));
     logic flush_load;
 
-    assign flush_load = (STAGE == 11) ? (stage[11] && (position == 3'd7)) : block_last;
+    assign flush_load = stage[STAGE] && (position == 3'd7);
 
     rxdfe_clock_gate u_flush_gate (.clk(clk), .enable(flush_load), .test_enable(scan_en), .gated_clk(flush_clk));
 
@@ -200,11 +255,11 @@ module rxdfe_lms #(parameter int TAPS = 6) (
       preacc[e] <= preacc_sum[UNIT];
     end
 
-    // Load the buffer no earlier than stage 10 of the last sample, because a flush of 4*TAPS = 32
-    // cycles reads its last entries up to then. The last group is loaded in stage 11, well before
-    // the flush reaches it.
+    // Load each entry of the buffer with its last term, in stages 10 to 13 of the last sample. The
+    // flush starts in stage 11 and reaches the entries of the later stages after they are loaded,
+    // and it has read every entry before the next block loads it.
     always_ff @(posedge flush_clk) begin
-      flush_data[24*e +: 24] <= (STAGE >= 10) ? preacc_sum[UNIT] : preacc[e];
+      flush_data[24*e +: 24] <= preacc_sum[UNIT];
     end
   end
 
@@ -227,19 +282,20 @@ module rxdfe_lms #(parameter int TAPS = 6) (
 
   assign update = stage[12] && update_allowed && train_enable;
 
-  // block position and cleanliness
+  // Block position and cleanliness. The position steps in stage 9 of each sample and starts at
+  // 7, so the first sample after reset is the first of a block.
   assign block_first = stage[10] && (position == 3'd0);
   assign block_last = stage[10] && (position == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position <= 3'd0;
+      position <= 3'd7;
       block_clean <= 1'b0;
     end else begin
       if (stage[10]) begin
         block_clean <= block_first ? own : (block_clean && own && same_set);
       end
-      if (stage[11]) begin
+      if (stage[9]) begin
         position <= position + 3'd1;
       end
     end

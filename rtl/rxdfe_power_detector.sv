@@ -6,7 +6,8 @@ module rxdfe_power_detector (
   input  logic signed [17:0] dec_i,
   input  logic signed [17:0] dec_q,
   input  logic [4:0]         dec_tag,
-  input  logic [511:0]       gain_table,
+  output logic [4:0]         gain_tag,
+  input  logic [15:0]        gain,
   input  logic [15:0]        high_threshold,
   input  logic [15:0]        low_threshold,
   input  logic [4:0]         code,
@@ -34,14 +35,13 @@ module rxdfe_power_detector (
   logic        writeback_stage;
 
   logic signed [17:0] operand_a;
-  logic signed [17:0] operand_b;
+  logic [15:0]        operand_b;
   logic signed [35:0] product;
 
   logic [39:0] power_sum;
   logic [3:0]  sample_count;
   logic        window_done;
 
-  logic [15:0] gain;
   logic [2:0]  job;
   logic [2:0]  writeback_job;
   logic [31:0] gain_square;
@@ -89,44 +89,51 @@ module rxdfe_power_detector (
     end
   end
 
-  // Select the operands
+  // Select the operands. They load in every cycle, because a flop with an enable is
+  // about 0.4 ns slower from clock to output at ss than a plain one. Only the three
+  // products of each sample are read, so the extra loads do no harm.
+  always_ff @(posedge clk) begin
+    if (dec_valid) held_q <= dec_q;
+  end
+
   always_ff @(posedge clk) begin
     if (dec_valid) begin
       operand_a <= dec_i;
-      operand_b <= dec_i;
-      held_q <= dec_q;
+      operand_b <= dec_i[15:0];
     end else if (square_i_stage) begin
       operand_a <= held_q;
-      operand_b <= held_q;
-    end else if (square_q_stage) begin
+      operand_b <= held_q[15:0];
+    end else begin
       case (job)
         JOB_GAIN_SQUARE: begin
           operand_a <= {2'b00, gain};
-          operand_b <= {2'b00, gain};
+          operand_b <= gain;
         end
         JOB_HIGH_LOW_HALF: begin
           operand_a <= {2'b00, high_threshold};
-          operand_b <= {2'b00, gain_square[15:0]};
+          operand_b <= gain_square[15:0];
         end
         JOB_HIGH_HIGH_HALF: begin
           operand_a <= {2'b00, high_threshold};
-          operand_b <= {2'b00, gain_square[31:16]};
+          operand_b <= gain_square[31:16];
         end
         JOB_LOW_LOW_HALF: begin
           operand_a <= {2'b00, low_threshold};
-          operand_b <= {2'b00, gain_square[15:0]};
+          operand_b <= gain_square[15:0];
         end
         default: begin
           operand_a <= {2'b00, low_threshold};
-          operand_b <= {2'b00, gain_square[31:16]};
+          operand_b <= gain_square[31:16];
         end
       endcase
     end
   end
 
-  // Multiply
+  // Multiply. The upper two bits of both operands are always equal, so they are held
+  // once, in operand_a. Synthesis would merge a second copy, and the sign-off's
+  // register match could then not pair it.
   always_ff @(posedge clk) begin
-    product <= operand_a * operand_b;
+    product <= operand_a * $signed({operand_a[17:16], operand_b});
   end
 
   // Accumulate I^2 and Q^2 over the window
@@ -158,10 +165,8 @@ module rxdfe_power_detector (
     end
   end
 
-  // Look up the gain of the window's tag
-  always_ff @(posedge clk) begin
-    gain <= gain_table[16 * window_tag +: 16];
-  end
+  // The configuration block registers the gain of the window's tag.
+  assign gain_tag = window_tag;
 
   // Scale both thresholds by the gain squared, one product per sample
   // The sequence restarts with the average, so both thresholds belong to the window's tag before its first compare.

@@ -10,13 +10,15 @@ module rxdfe_regs #(
   input  logic         write,
   input  logic [11:0]  address,
   input  logic [15:0]  write_data,
-  output logic [15:0]  read_data,
+  output logic [15:0]  read_value,
 
   // status
   input  logic [1:0]   lane_up,
   input  logic [1:0]   lane_down_event,
   input  logic [1:0]   phase_rise,
   input  logic [1:0]   phase_fall,
+  input  logic [1:0]   near_rise,
+  input  logic [1:0]   toggling,
   input  logic [4:0]   code0,
   input  logic [4:0]   code1,
   input  logic [47:0]  dc_estimates,
@@ -98,6 +100,10 @@ module rxdfe_regs #(
   logic [4:0]  dc_ctrl;
   logic [5:0]  lms_ctrl;
   logic [3:0]  gc_ctrl;
+  logic [15:0] read_data;
+  logic        read_table;
+  logic [15:0] table_value;
+  logic [15:0] field_value;
 
   // decode writes
   always_comb begin
@@ -233,7 +239,7 @@ module rxdfe_regs #(
   always_comb begin
     read_data = '0;
     if (address[11:5] == ADDR_COMP_GAIN[11:5]) begin
-      read_data = gain_table[16*address[4:0] +: 16];
+      read_data = '0;
     end else begin
       case (address)
         ADDR_ID:              read_data = ID_VALUE;
@@ -241,9 +247,9 @@ module rxdfe_regs #(
         ADDR_DROP_COUNT:      read_data = drop_count;
         ADDR_CAPABILITY:      read_data = 16'(TAPS);
         ADDR_LANE0_CTRL:      read_data = {15'd0, start_edge[0]};
-        ADDR_LANE0_STATUS:    read_data = {13'd0, lane_up[0], phase_fall[0], phase_rise[0]};
+        ADDR_LANE0_STATUS:    read_data = {11'd0, toggling[0], near_rise[0], lane_up[0], phase_fall[0], phase_rise[0]};
         ADDR_LANE1_CTRL:      read_data = {15'd0, start_edge[1]};
-        ADDR_LANE1_STATUS:    read_data = {13'd0, lane_up[1], phase_fall[1], phase_rise[1]};
+        ADDR_LANE1_STATUS:    read_data = {11'd0, toggling[1], near_rise[1], lane_up[1], phase_fall[1], phase_rise[1]};
         ADDR_GC_CTRL:         read_data = {12'd0, gc_ctrl};
         ADDR_GC_BLOCK:        read_data = {5'd0, block_threshold};
         ADDR_GC_ATTACK_STEP:  read_data = {11'd0, attack_step};
@@ -269,5 +275,15 @@ module rxdfe_regs #(
       endcase
     end
   end
+
+  // Register the table entry and the other fields apart, and merge them in the next
+  // cycle. The address decode and the table select then have a cycle of their own.
+  always_ff @(posedge clk) begin
+    read_table <= address[11:5] == ADDR_COMP_GAIN[11:5];
+    table_value <= gain_table[16*address[4:0] +: 16];
+    field_value <= read_data;
+  end
+
+  assign read_value = read_table ? table_value : field_value;
 
 endmodule

@@ -28,10 +28,17 @@ module rxdfe_rx_chain #(
   input  logic [4:0]         manual_code,
   input  logic               dc_enable,
   input  logic [3:0]         dc_shift,
-  input  logic [511:0]       gain_table,
   input  logic               train_enable,
   input  logic [3:0]         step_shift,
   input  logic               swap_request,
+
+  // gain lookup in the configuration block
+  output logic [4:0]         gain_tag0,
+  output logic [4:0]         gain_tag1,
+  output logic [4:0]         detector_tag,
+  input  logic [15:0]        gain0,
+  input  logic [15:0]        gain1,
+  input  logic [15:0]        detector_gain,
 
   // status
   output logic [4:0]         atten_code,
@@ -111,10 +118,14 @@ module rxdfe_rx_chain #(
     .code_max       (code_max),
     .step_latency   (step_latency),
     .manual_code    (manual_code),
-    .gain_table     (gain_table),
+    .gain_tag       (detector_tag),
+    .gain           (detector_gain),
     .atten_code     (atten_code),
     .code           (code)
   );
+
+  assign gain_tag0 = raw_tag0;
+  assign gain_tag1 = raw_tag1;
 
   // converter offset
   rxdfe_dc_loop u_dc_loop (
@@ -143,7 +154,8 @@ module rxdfe_rx_chain #(
   rxdfe_gain_comp u_gain_comp (
     .clk       (clk),
     .rst_n     (rst_n),
-    .gain_table(gain_table),
+    .gain0     (gain0),
+    .gain1     (gain1),
     .in_i0     (dc_i0),
     .in_q0     (dc_q0),
     .in_i1     (dc_i1),

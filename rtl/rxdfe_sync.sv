@@ -1,4 +1,5 @@
 // Two-flop synchroniser
+
 module rxdfe_sync #(
   parameter int WIDTH = 1
 ) (
@@ -10,6 +11,47 @@ module rxdfe_sync #(
 
   logic [WIDTH-1:0] meta;
 
+`ifdef RXDFE_SYNC_MODEL
+  // Simulation samples exactly at the edge, where a real first stage may resolve either
+  // way. The model therefore takes the old or the new value at random for every bit that
+  // changes within the window before or after the sampling edge.
+  logic [WIDTH-1:0] in_before;
+  int unsigned      state;
+
+  function automatic int unsigned next_state(input int unsigned value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  initial rxdfe_sim_pkg::sync_model = 1'b1;
+
+  // input as it was one window ago
+  always @(in) in_before <= #(rxdfe_sim_pkg::window_ps * 1ps) in;
+
+  // resolve a change just before the edge
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+      out <= '0;
+    end else begin
+      // take the seed at the first edge
+      if (state == 0) state = rxdfe_sim_pkg::seed | 1;
+      state = next_state(state);
+      meta <= in ^ ((in ^ in_before) & WIDTH'(state));
+      out <= meta;
+    end
+  end
+
+  // Resolve a change just after the edge in a process of its own, so that a reset
+  // during the window still acts at once.
+  always @(posedge clk) begin
+    #(rxdfe_sim_pkg::window_ps * 1ps);
+    state = next_state(state);
+    if (rst_n) meta <= meta ^ ((in ^ meta) & WIDTH'(state >> 8));
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= '0;
@@ -19,5 +61,6 @@ module rxdfe_sync #(
       out <= meta;
     end
   end
+`endif
 
 endmodule

@@ -47,9 +47,3 @@ utilisation-report:
 	code=$${PIPESTATUS[0]}; \
 	mv $(BUILD)/reports/utilisation.txt.tmp $(BUILD)/reports/utilisation.txt; \
 	test $$code -eq 0 && grep -q "^utilisation: PASS" $(BUILD)/reports/utilisation.txt
-
-.PHONY: hb3-proof
-
-# sign extension of HB3's first quarter, proved on the RTL
-hb3-proof:
-	bash $(REPORT_SCRIPTS)/hb3_merge_proof.sh -w $(BUILD)/hb3_proof

@@ -49,6 +49,7 @@ module rxdfe_tb;
   localparam int GAIN_CYCLES = 1024;
   localparam int GAIN_OUTPUTS = 2 * GAIN_CYCLES / 8;
   localparam int PHASES = 8;
+  localparam int ONE_SIDED_SAMPLES [3] = '{1000, 600, 400};
   localparam real PI = 3.14159265358979;
 
   // half-band tap sums
@@ -60,7 +61,7 @@ module rxdfe_tb;
   localparam int SOURCE_ZERO = 0;
   localparam int SOURCE_SCENE = 1;
   localparam int SOURCE_VECTOR = 2;
-  localparam int TONES = 4;
+  localparam int TONES = 12;
 
   // pins
   logic         core_clk;
@@ -224,6 +225,7 @@ module rxdfe_tb;
   longint tone_stop [2][TONES];
   real    q_gain [2];
   real    q_phase [2];
+  real    q_delay [2];
   real    offset_i [2];
   real    offset_q [2];
   real    noise [2];
@@ -288,6 +290,8 @@ module rxdfe_tb;
     real    scale;
     real    value_i;
     real    value_q;
+    real    real_late;
+    real    imag_late;
     longint index;
     lane_sample_now[antenna] = sample;
 
@@ -307,21 +311,36 @@ module rxdfe_tb;
 
     real_part = 0.0;
     imag_part = 0.0;
+    real_late = 0.0;
+    imag_late = 0.0;
     for (int t = 0; t < TONES; t++) begin
       if (tone_amplitude[antenna][t] != 0.0 && sample >= tone_start[antenna][t] && sample < tone_stop[antenna][t]) begin
         angle = 2.0 * PI * tone_frequency[antenna][t] * real'(sample) + tone_phase[antenna][t];
         real_part += tone_amplitude[antenna][t] * $cos(angle);
         imag_part += tone_amplitude[antenna][t] * $sin(angle);
+
+        // Q converter sampling late
+        if (q_delay[antenna] != 0.0) begin
+          angle -= 2.0 * PI * tone_frequency[antenna][t] * q_delay[antenna];
+          real_late += tone_amplitude[antenna][t] * $cos(angle);
+          imag_late += tone_amplitude[antenna][t] * $sin(angle);
+        end
       end
+    end
+    if (q_delay[antenna] == 0.0) begin
+      real_late = real_part;
+      imag_late = imag_part;
     end
     if (sample == impulse_sample[antenna]) begin
       real_part += impulse_i[antenna];
       imag_part += impulse_q[antenna];
+      real_late += impulse_i[antenna];
+      imag_late += impulse_q[antenna];
     end
 
     scale = attenuation(converter_code[antenna]);
     value_i = real_part * scale + offset_i[antenna];
-    value_q = q_gain[antenna] * (imag_part * $cos(q_phase[antenna]) + real_part * $sin(q_phase[antenna])) * scale;
+    value_q = q_gain[antenna] * (imag_late * $cos(q_phase[antenna]) + real_late * $sin(q_phase[antenna])) * scale;
     value_q += offset_q[antenna];
     if (noise[antenna] != 0.0) begin
       value_i += noise[antenna] * noise_sample(antenna);
@@ -372,6 +391,7 @@ module rxdfe_tb;
     end
     q_gain[antenna] = 1.0;
     q_phase[antenna] = 0.0;
+    q_delay[antenna] = 0.0;
     offset_i[antenna] = 0.0;
     offset_q[antenna] = 0.0;
     noise[antenna] = 0.0;
@@ -669,7 +689,7 @@ module rxdfe_tb;
     for (int a = 0; a < 2; a++) begin
       lane_rst_n[a] = 1;
       lane_running[a] = 1;
-      lane_phase_ps[a] = period_ps * 3 / 10;
+      lane_phase_ps[a] = period_ps * 55 / 100;
       lane_source[a] = SOURCE_ZERO;
       lane_delay[a] = 7;
       lane_edge[a] = 0;
@@ -717,9 +737,38 @@ module rxdfe_tb;
 
   // Lane start
 
-  // Firmware takes start edge 0 for a lane phase between T/4 and 3T/4, else 1.
-  function automatic int expected_edge(input longint phase_ps);
-    return (phase_ps >= period_ps / 4 && phase_ps <= period_ps * 3 / 4) ? 0 : 1;
+  // Delay line and synchroniser window of the simulation models, or none in a netlist
+  function automatic longint model_delay_ps();
+    return rxdfe_sim_pkg::delay_model ? longint'(rxdfe_sim_pkg::delay_ps) : 0;
+  endfunction
+
+  function automatic longint model_window_ps();
+    return rxdfe_sim_pkg::sync_model ? longint'(rxdfe_sim_pkg::window_ps) : 0;
+  endfunction
+
+  // Distance between two points of the cycle
+  function automatic longint cycle_distance(input longint first_ps, input longint second_ps);
+    longint difference;
+    difference = ((first_ps - second_ps) % period_ps + period_ps) % period_ps;
+    return difference < period_ps - difference ? difference : period_ps - difference;
+  endfunction
+
+  // near_rise reads 1 for a lane phase below T/2 - D or above T - D, and -1 means either value
+  function automatic int expected_near_rise(input longint phase_ps);
+    longint first;
+    longint second;
+    first = period_ps / 2 - model_delay_ps();
+    second = period_ps - model_delay_ps();
+    if (cycle_distance(phase_ps, first) <= model_window_ps() || cycle_distance(phase_ps, second) <= model_window_ps())
+      return -1;
+    return (phase_ps < first || phase_ps > second) ? 1 : 0;
+  endfunction
+
+  // phase_rise XOR phase_fall reads 1 for a lane phase below T/2
+  function automatic int expected_half(input longint phase_ps);
+    if (cycle_distance(phase_ps, 0) <= model_window_ps() || cycle_distance(phase_ps, period_ps / 2) <= model_window_ps())
+      return -1;
+    return phase_ps < period_ps / 2 ? 1 : 0;
   endfunction
 
   // Lane word k reaches stage A in cycle k + N.
@@ -728,13 +777,54 @@ module rxdfe_tb;
     return 7;
   endfunction
 
+  // Read LANE_STATUS eight times and choose as firmware does: the majority of near_rise over the reads
+  // with toggling set, and N from phase_rise XOR phase_fall at start edge 1
+  task automatic read_lane_phase(input int lane, output int edge_select, output int firmware_n, output int toggles,
+                                 output int near_votes, output int half_votes);
+    logic [31:0] word;
+    logic [11:0] lane_status;
+    lane_status = lane ? LANE1_STATUS : LANE0_STATUS;
+    for (int r = 0; r < 8; r++) cfg_send({OP_READ, lane_status});
+    toggles = 0;
+    near_votes = 0;
+    half_votes = 0;
+    for (int r = 0; r < 8; r++) begin
+      take_response(word);
+      check(word[31:16] == {OP_READ, lane_status}, $sformatf("lane status read answered with header %h", word[31:16]));
+      if (word[4]) begin
+        toggles++;
+        if (word[3]) near_votes++;
+        if (word[0] != word[1]) half_votes++;
+      end
+    end
+    edge_select = 2 * near_votes >= toggles && toggles > 0 ? 1 : 0;
+    firmware_n = (edge_select == 1 && 2 * half_votes >= toggles) ? 6 : 7;
+  endtask
+
+  // Check the detector's reading against the lane phase
+  task automatic check_lane_phase(input int lane, input int toggles, input int near_votes, input int half_votes,
+                                  input string what);
+    int expected;
+    check(toggles >= 2, $sformatf("%s: lane %0d toggling set in %0d of 8 reads", what, lane, toggles));
+    expected = expected_near_rise(lane_phase_ps[lane]);
+    if (expected >= 0 && toggles > 0)
+      check(near_votes == expected * toggles, $sformatf("%s: lane %0d near_rise 1 in %0d of %0d reads, expected %0d", what,
+                                                       lane, near_votes, toggles, expected));
+    expected = expected_half(lane_phase_ps[lane]);
+    if (expected >= 0 && toggles > 0)
+      check(half_votes == expected * toggles, $sformatf("%s: lane %0d phase_rise XOR phase_fall 1 in %0d of %0d reads, expected %0d",
+                                                       what, lane, half_votes, toggles, expected));
+  endtask
+
   task automatic lane_start(input int lane, input bit use_detector = 1);
     logic [15:0] status;
     logic [11:0] control;
-    logic [11:0] lane_status;
     int          edge_select;
+    int          firmware_n;
+    int          toggles;
+    int          near_votes;
+    int          half_votes;
     control = lane ? LANE1_CTRL : LANE0_CTRL;
-    lane_status = lane ? LANE1_STATUS : LANE0_STATUS;
 
     // restart the lane and read the phase detector
     lane_rst_n[lane] = 0;
@@ -743,17 +833,13 @@ module rxdfe_tb;
     lane_rst_n[lane] = 1;
     wait_cycles(16);
     if (use_detector) begin
-      reg_read(lane_status, status);
-      if (lane_phase_ps[lane] > period_ps / 8 && lane_phase_ps[lane] < period_ps * 3 / 8)
-        check(status[0] != status[1], $sformatf("lane %0d phase detector reads %b at phase %0d ps", lane, status[1:0],
-                                                lane_phase_ps[lane]));
-      if (lane_phase_ps[lane] > period_ps * 5 / 8 && lane_phase_ps[lane] < period_ps * 7 / 8)
-        check(status[0] == status[1], $sformatf("lane %0d phase detector reads %b at phase %0d ps", lane, status[1:0],
-                                                lane_phase_ps[lane]));
+      read_lane_phase(lane, edge_select, firmware_n, toggles, near_votes, half_votes);
+      check_lane_phase(lane, toggles, near_votes, half_votes, "lane start");
+    end else begin
+      edge_select = expected_near_rise(lane_phase_ps[lane]) == 1 ? 1 : 0;
     end
 
-    // choose the start edge; a change restarts the buffer
-    edge_select = expected_edge(lane_phase_ps[lane]);
+    // a change of the start edge restarts the buffer
     if (edge_select != lane_edge[lane]) begin
       lane_edge[lane] = edge_select;
       lane_delay[lane] = stage_a_delay(lane_phase_ps[lane], edge_select);
@@ -761,7 +847,7 @@ module rxdfe_tb;
       wait_cycles(16);
     end
     if (use_detector) begin
-      reg_read(lane_status, status);
+      reg_read(lane ? LANE1_STATUS : LANE0_STATUS, status);
       check(status[2] === 1'b1, $sformatf("lane %0d not up after start (status %h)", lane, status));
     end
   endtask
@@ -1658,122 +1744,214 @@ module rxdfe_tb;
     lane_source[1] = SOURCE_ZERO;
   endtask
 
-  // Lane restarts, phases and a stopped clock
+  // Lane phases, start edges and restarts
 
-  // Output phase of the 5 MHz tone corrected for the stated buffer latency
-  function automatic real latency_phase(input int antenna, input longint from_cycle, input longint to_cycle);
-    return tone_phase_at(antenna, from_cycle, to_cycle, 5.0) + 2.0 * PI * 5.0 / 90.0 * real'(lane_delay[antenna]);
+  // Clock insertions of the routed layout. The flops see ideal clocks in RTL, so a phase at the flops
+  // stands for the pin phase delayed by the lane insertion less the core insertion.
+  longint lane_insertion_ps = 2600;
+  longint core_insertion_ps = 5200;
+
+  function automatic longint pin_phase(input longint flop_phase_ps);
+    return ((flop_phase_ps - lane_insertion_ps + core_insertion_ps) % period_ps + period_ps) % period_ps;
   endfunction
 
-  task automatic test_lanes();
-    real         fractions [10];
-    real         reference [2];
-    real         measured;
+  // Send a sample over the blocker threshold in one lane word of both lanes and return the cycles from
+  // that word to stage A, taken four cycles ahead of the attack at the pins
+  task automatic blocker_latency(output longint latency [2]);
+    longint word;
+    int     changes [2];
+    word = (lane_sample_now[0] > lane_sample_now[1] ? lane_sample_now[0] : lane_sample_now[1]) / 2 + 3;
+    for (int a = 0; a < 2; a++) begin
+      changes[a] = pin_changes[a];
+      impulse_sample[a] = 2 * word;
+      impulse_i[a] = 2000.0;
+    end
+    wait ((pin_changes[0] > changes[0] && pin_changes[1] > changes[1]) || core_cycle > word + 24);
+    for (int a = 0; a < 2; a++) begin
+      latency[a] = pin_changes[a] > changes[a] ? pin_change_cycle[a][changes[a] % 256] - 4 - word : -1;
+      impulse_sample[a] = -1;
+    end
+  endtask
+
+  // Settings that a core reset clears: attacks of one code, and the stored start edges with their step latency
+  task automatic write_lane_settings();
+    reg_write(GC_BLOCK_THRESHOLD, 16'd800);
+    reg_write(GC_ATTACK_STEP, 16'd1);
+    reg_write(LANE0_CTRL, 16'(lane_edge[0]));
+    reg_write(LANE1_CTRL, 16'(lane_edge[1]));
+    reg_write(GC_STEP_LATENCY, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_CTRL, 16'h0007);
+  endtask
+
+  // Compare the latency of both lanes with the stated N
+  task automatic check_latency(input string what, input longint expected [2], inout longint first [2]);
+    longint latency [2];
+    blocker_latency(latency);
+    for (int a = 0; a < 2; a++) begin
+      check(latency[a] == expected[a], $sformatf("%s: lane %0d word at stage A %0d cycles later, N = %0d", what, a,
+                                                 latency[a], expected[a]));
+      if (first[a] < 0) first[a] = latency[a];
+      check(latency[a] == first[a], $sformatf("%s: lane %0d latency %0d, %0d after the first start", what, a,
+                                              latency[a], first[a]));
+    end
+  endtask
+
+  // Start both lanes at one phase, choose the start edge from LANE_STATUS, then restart by lane
+  // and core resets and require the same latency every time
+  task automatic lane_point(input longint phase_ps, input int delay_ps, input bit stop_clock);
+    int          edge_select [2];
+    int          firmware_n [2];
+    int          toggles;
+    int          near_votes;
+    int          half_votes;
+    longint      expected [2];
+    longint      first [2];
+    longint      margin;
+    longint      distance;
     logic [15:0] value;
-    longint      mark;
-    int          worst;
+    string       what;
 
-    fractions = '{0.05, 0.15, 0.24, 0.30, 0.45, 0.55, 0.70, 0.76, 0.85, 0.95};
-    same_tone_on_both(5.0, 1200.0);
-    write_identity_taps(0, 0, 0);
-    write_identity_taps(1, 0, 0);
+    what = $sformatf("phase %0d ps (pin %0d ps), D %0d ps", phase_ps, pin_phase(phase_ps), delay_ps);
+    rxdfe_sim_pkg::delay_ps = delay_ps;
+    reg_write(GC_CTRL, 16'h0000);
+    lane_rst_n[0] = 0;
+    lane_rst_n[1] = 0;
+    lane_phase_ps[0] = phase_ps;
+    lane_phase_ps[1] = phase_ps;
+    wait_cycles(4);
+    lane_rst_n[0] = 1;
+    lane_rst_n[1] = 1;
+    wait_cycles(12);
 
-    foreach (fractions[f]) begin
+    // choose the edge as firmware does
+    for (int a = 0; a < 2; a++) begin
+      read_lane_phase(a, edge_select[a], firmware_n[a], toggles, near_votes, half_votes);
+      check_lane_phase(a, toggles, near_votes, half_votes, what);
+      lane_edge[a] = edge_select[a];
+      lane_delay[a] = stage_a_delay(phase_ps, edge_select[a]);
+      expected[a] = lane_delay[a];
+      first[a] = -1;
+      if (edge_select[a] == 1 && expected_half(phase_ps) >= 0)
+        check(firmware_n[a] == lane_delay[a], $sformatf("%s: lane %0d status gives N = %0d, expected %0d", what, a,
+                                                        firmware_n[a], lane_delay[a]));
+    end
+    check(edge_select[0] == edge_select[1], $sformatf("%s: lanes chose start edges %0d and %0d", what, edge_select[0],
+                                                      edge_select[1]));
+
+    // the chosen sampling edge must keep its distance from the lane edge
+    distance = edge_select[0] ? cycle_distance(phase_ps, period_ps / 2) : cycle_distance(phase_ps, 0);
+    margin = model_delay_ps() < period_ps / 2 - model_delay_ps() ? model_delay_ps() : period_ps / 2 - model_delay_ps();
+    if (rxdfe_sim_pkg::delay_model)
+      check(distance >= margin - 300, $sformatf("%s: start edge %0d lies %0d ps from the lane edge, margin %0d ps", what,
+                                                edge_select[0], distance, margin));
+    $display("lanes: %s, start edge %0d, N = %0d, sampling edge %0d ps from the lane edge", what, edge_select[0],
+             lane_delay[0], distance);
+    reg_write(LANE0_CTRL, 16'(lane_edge[0]));
+    reg_write(LANE1_CTRL, 16'(lane_edge[1]));
+    reg_write(GC_STEP_LATENCY, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_BLOCK_THRESHOLD, 16'd800);
+    reg_write(GC_ATTACK_STEP, 16'd1);
+    reg_write(GC_CTRL, 16'h0007);
+    wait_cycles(12);
+    check_latency({what, ", first start"}, expected, first);
+
+    // restart by lane resets
+    for (int n = 0; n < 3; n++) begin
       lane_rst_n[0] = 0;
       lane_rst_n[1] = 0;
-      wait_cycles(2);
-      for (int a = 0; a < 2; a++) lane_phase_ps[a] = longint'(fractions[f] * real'(period_ps));
-      $display("lanes: phase %0.2f T, start edge %0d, N = %0d", fractions[f], expected_edge(lane_phase_ps[0]),
-               stage_a_delay(lane_phase_ps[0], expected_edge(lane_phase_ps[0])));
-      lane_start(0);
-      lane_start(1);
-      wait_cycles(300);
-      mark = core_cycle;
-      wait_cycles(160);
-      compare_antennas(mark, core_cycle, 2, $sformatf("phase %0.2f T", fractions[f]), worst);
-      for (int a = 0; a < 2; a++) begin
-        measured = latency_phase(a, mark, core_cycle);
-        if (f == 0) reference[a] = measured;
-        check(phase_close(measured, reference[a]),
-              $sformatf("lane %0d at phase %0.2f T: latency differs from the stated N = %0d (phase error %f rad)", a,
-                        fractions[f], lane_delay[a], phase_difference(measured, reference[a])));
-      end
-
-      // restart lane 0 alone at the same phase
-      lane_rst_n[0] = 0;
-      wait_cycles(6);
+      wait_cycles(3);
       lane_rst_n[0] = 1;
-      wait_cycles(12);
-      reg_read(LANE0_STATUS, value);
-      check(value[2] == 1'b1, $sformatf("lane 0 not up 16 cycles after a restart at phase %0.2f T", fractions[f]));
-      wait_cycles(260);
-      mark = core_cycle;
-      wait_cycles(160);
-      measured = latency_phase(0, mark, core_cycle);
-      check(phase_close(measured, reference[0]),
-            $sformatf("lane 0 restart at phase %0.2f T took another latency (phase error %f rad)", fractions[f],
-                      phase_difference(measured, reference[0])));
-      compare_antennas(mark, core_cycle, 2, $sformatf("lane 0 restart at phase %0.2f T", fractions[f]), worst);
-
-      // At start edge 1 below T/2 the pointer copy arrives a cycle ahead of the running flag.
-      if (f == 1) begin
-        $display("lanes: both lanes restart together at phase %0.2f T", fractions[f]);
-        lane_rst_n[0] = 0;
-        lane_rst_n[1] = 0;
-        wait_cycles(100);
-        lane_rst_n[0] = 1;
-        lane_rst_n[1] = 1;
-        mark = core_cycle;
-        wait_cycles(200);
-        compare_antennas(mark, core_cycle, 2, $sformatf("both lanes restarted together at phase %0.2f T", fractions[f]),
-                         worst);
-      end
-
-      // restart through a core reset at two phases
-      if (f == 1 || f == 6) begin
-        core_reset(8);
-        write_identity_taps(0, 0, 0);
-        write_identity_taps(1, 0, 0);
-        for (int a = 0; a < 2; a++) begin
-          if (expected_edge(lane_phase_ps[a]) != 0) begin
-            lane_edge[a] = 1;
-            lane_delay[a] = stage_a_delay(lane_phase_ps[a], 1);
-            reg_write(a ? LANE1_CTRL : LANE0_CTRL, 16'h0001);
-          end
-        end
-        wait_cycles(300);
-        mark = core_cycle;
-        wait_cycles(160);
-        for (int a = 0; a < 2; a++) begin
-          measured = latency_phase(a, mark, core_cycle);
-          check(phase_close(measured, reference[a]),
-                $sformatf("lane %0d after core reset at phase %0.2f T took another latency (phase error %f rad)", a,
-                          fractions[f], phase_difference(measured, reference[a])));
-        end
-      end
+      lane_rst_n[1] = 1;
+      check_latency($sformatf("%s, lane restart %0d", what, n + 1), expected, first);
     end
 
-    $display("lanes: lane 0 clock stopped for 20 cycles");
-    reg_write(STATUS, 16'h001f);
-    wait_cycles(20);
+    // restart by core resets, writing back the stored setting
+    for (int n = 0; n < 2; n++) begin
+      core_reset(4);
+      for (int a = 0; a < 2; a++) begin
+        lane_edge[a] = edge_select[a];
+        lane_delay[a] = expected[a];
+      end
+      write_lane_settings();
+      wait_cycles(4);
+      check_latency($sformatf("%s, core reset %0d", what, n + 1), expected, first);
+    end
+
+    // stop the lane 0 clock for 20 cycles
+    if (stop_clock) begin
+      reg_write(STATUS, 16'h001f);
+      lane_running[0] = 0;
+      wait_cycles(10);
+      reg_read(STATUS, value);
+      check(value[0] == 1'b0 && value[2] == 1'b1 && value[1] == 1'b1,
+            $sformatf("%s: STATUS %h with the lane 0 clock stopped", what, value));
+      wait_cycles(10);
+      lane_running[0] = 1;
+      wait_cycles(12);
+      reg_read(STATUS, value);
+      check(value[1:0] == 2'b11, $sformatf("%s: STATUS %h after the lane 0 clock returned", what, value));
+      check_latency({what, ", after a clock stop"}, expected, first);
+    end
+  endtask
+
+  task automatic test_lanes();
+    longint      phases [$];
+    int          delays [2];
+    longint      delay;
+    longint      mark;
+    int          worst;
+    longint      half;
+
+    void'($value$plusargs("lane_insertion_ps=%d", lane_insertion_ps));
+    void'($value$plusargs("core_insertion_ps=%d", core_insertion_ps));
+    half = period_ps / 2;
+    $display("lanes: lane insertion %0d ps, core insertion %0d ps, window %0d ps", lane_insertion_ps, core_insertion_ps,
+             model_window_ps());
+    for (int a = 0; a < 2; a++) clear_scene(a);
+    lane_source[0] = SOURCE_SCENE;
+    lane_source[1] = SOURCE_SCENE;
+
+    // 0.3 ns after the rising edge and 0.36 ns before the falling edge, with a clock stop
+    lane_point(300, 1800, 1);
+    lane_point(half - 360, 1800, 1);
+
+    // sweep the cycle at both bounds of the delay line
+    delays = '{920, 4500};
+    foreach (delays[d]) begin
+      delay = delays[d];
+      phases.delete();
+      for (int k = 0; k < 16; k++) phases.push_back(period_ps / 32 + k * period_ps / 16);
+      for (int step = 100; step <= 300; step += 100) begin
+        phases.push_back(step);
+        phases.push_back(period_ps - step);
+        phases.push_back(half - step);
+        phases.push_back(half + step);
+      end
+      phases.push_back(half - delay - 400);
+      phases.push_back(half - delay + 400);
+      phases.push_back(period_ps - delay - 400);
+      phases.push_back(period_ps - delay + 400);
+      foreach (phases[p]) lane_point(phases[p], delays[d], 0);
+    end
+    rxdfe_sim_pkg::delay_ps = 1800;
+
+    // At start edge 1 below T/2 the pointer copy arrives a cycle ahead of the running flag.
+    $display("lanes: both lanes restart together at phase 0.15 T");
+    reg_write(GC_CTRL, 16'h0000);
+    write_identity_taps(0, 0, 0);
+    write_identity_taps(1, 0, 0);
+    same_tone_on_both(5.0, 600.0);
+    lane_point(period_ps * 15 / 100, 1800, 0);
+    reg_write(GC_CTRL, 16'h0000);
+    wait_cycles(200);
+    lane_rst_n[0] = 0;
+    lane_rst_n[1] = 0;
+    wait_cycles(100);
+    lane_rst_n[0] = 1;
+    lane_rst_n[1] = 1;
     mark = core_cycle;
-    lane_running[0] = 0;
-    wait_cycles(10);
-    reg_read(STATUS, value);
-    check(value[0] == 1'b0 && value[2] == 1'b1, $sformatf("STATUS %h with lane 0 clock stopped", value));
-    wait_until((mark + 20) * period_ps + period_ps / 2);
-    lane_running[0] = 1;
-    wait_cycles(10);
-    reg_read(STATUS, value);
-    check(value[1:0] == 2'b11, $sformatf("STATUS %h ten cycles after the lane 0 clock returned", value));
-    check_cadence(1, mark - 100, core_cycle, "lane 1 while lane 0 clock stopped");
-    wait_cycles(300);
-    mark = core_cycle;
-    wait_cycles(160);
-    compare_antennas(mark, core_cycle, 2, "after the lane 0 clock stop", worst);
-    measured = latency_phase(0, mark, core_cycle);
-    check(phase_close(measured, reference[0]), $sformatf("lane 0 latency moved after its clock stopped (%f rad)",
-                                                         phase_difference(measured, reference[0])));
+    wait_cycles(200);
+    compare_antennas(mark, core_cycle, 2, "both lanes restarted together at phase 0.15 T", worst);
   endtask
 
 
@@ -2420,6 +2598,87 @@ module rxdfe_tb;
     end
   endtask
 
+  // Scene for the one-sided runs at state 29, with Q sampled 1 ns late: above DC on antenna 0 and below
+  // DC on antenna 1. Training takes twelve tones from 0.7 to 10.3 MHz at -18 dBFS per branch at the
+  // corrector. The test tones lie at 0.5 to 8.5 MHz on the signal's side and at 1 to 9 MHz on the other.
+  task automatic one_sided_scene(input bit training);
+    real training_tones [12];
+    real test_tones [10];
+    real side;
+    training_tones = '{0.7, 1.5, 2.6, 3.3, 4.4, 5.2, 6.1, 7.0, 7.7, 8.8, 9.6, 10.3};
+    test_tones = '{0.5, 2.0, 4.0, 6.0, 8.5, -1.0, -3.0, -5.0, -7.0, -9.0};
+    for (int a = 0; a < 2; a++) begin
+      side = a ? -1.0 : 1.0;
+      clear_scene(a);
+      q_delay[a] = 2000.0 / real'(period_ps);
+      if (training)
+        for (int t = 0; t < 12; t++)
+          set_tone(a, t, side * training_tones[t], 239.0 * $pow(10.0, 29.0 / 20.0), PI * real'(t * t) / 12.0);
+      else
+        for (int t = 0; t < 10; t++)
+          set_tone(a, t, side * test_tones[t], 200.0 * $pow(10.0, 29.0 / 20.0), PI * real'(t * t) / 10.0);
+      lane_source[a] = SOURCE_SCENE;
+    end
+  endtask
+
+  // Worst image rejection of the test tones on each side of DC, over 180 samples, which hold a whole
+  // number of periods of every test tone
+  task automatic one_sided_rejection(input int antenna, output real signal_side, output real other_side);
+    real test_tones [10];
+    real rejection;
+    int  first;
+    test_tones = '{0.5, 2.0, 4.0, 6.0, 8.5, -1.0, -3.0, -5.0, -7.0, -9.0};
+    first = first_output_after(antenna, core_cycle - 4 * 180 - 40);
+    signal_side = 1000.0;
+    other_side = 1000.0;
+    for (int t = 0; t < 10; t++) begin
+      rejection = image_rejection(antenna, first, 180, (antenna ? -1.0 : 1.0) * test_tones[t]);
+      if (t < 5 && rejection < signal_side) signal_side = rejection;
+      if (t >= 5 && rejection < other_side) other_side = rejection;
+    end
+  endtask
+
+  task automatic one_sided_delay();
+    real signal_side [2];
+    real other_side [2];
+    real untrained [2];
+
+    $display("lms: 1 ns Q delay, one-sided signals above DC on antenna 0 and below DC on antenna 1, state 29");
+    reg_write(GC_MANUAL_CODE0, 16'd29);
+    reg_write(GC_MANUAL_CODE1, 16'd29);
+    one_sided_scene(0);
+    wait_cycles(1000);
+    for (int a = 0; a < 2; a++) begin
+      one_sided_rejection(a, untrained[a], other_side[a]);
+      $display("lms: antenna %0d before training, image rejection %0.1f dB on the signal's side, %0.1f dB on the other",
+               a, untrained[a], other_side[a]);
+      check(untrained[a] < 35.0, $sformatf("antenna %0d: image rejection %0.1f dB before training, the delay should give below 35",
+                                        a, untrained[a]));
+    end
+
+    $display("lms: train both antennas, step shift 8, 10, then 12");
+    one_sided_scene(1);
+    wait_cycles(100);
+    reg_write(LMS_CTRL, 16'h0083);
+    wait_cycles(4 * ONE_SIDED_SAMPLES[0]);
+    reg_write(LMS_CTRL, 16'h00a3);
+    wait_cycles(4 * ONE_SIDED_SAMPLES[1]);
+    reg_write(LMS_CTRL, 16'h00c3);
+    wait_cycles(4 * ONE_SIDED_SAMPLES[2]);
+    reg_write(LMS_CTRL, 16'h00c0);
+    one_sided_scene(0);
+    wait_cycles(1000);
+
+    // The other side of DC is a stated limit of the criterion, so it is only reported.
+    for (int a = 0; a < 2; a++) begin
+      one_sided_rejection(a, signal_side[a], other_side[a]);
+      $display("lms: antenna %0d after training, image rejection %0.1f dB on the signal's side, %0.1f dB on the other",
+               a, signal_side[a], other_side[a]);
+      check(signal_side[a] >= 38.0, $sformatf("antenna %0d: image rejection %0.1f dB on the signal's side after training, at least 38 dB required",
+                                              a, signal_side[a]));
+    end
+  endtask
+
   task automatic test_lms();
     real         tones [4];
     real         amplitudes [4];
@@ -2491,6 +2750,8 @@ module rxdfe_tb;
     end
     $display("lms: largest tap movement %0d LSB", movement);
     check(movement <= 48, $sformatf("balanced tone moved a tap by %0d LSB, at most 48 allowed", movement));
+
+    one_sided_delay();
   endtask
 
   // Threshold in units of 256 LSB squared for a complex tone of a raw amplitude
@@ -2506,6 +2767,122 @@ module rxdfe_tb;
     previous = pin_changes[antenna];
     wait_cycles(cycles);
     changes = pin_changes[antenna] - previous;
+  endtask
+
+  // Write the high threshold a set number of cycles after a core reset and return the cycle in which
+  // the value word was taken and each antenna's first code change
+  task automatic threshold_step_after_reset(input int offset, input logic [15:0] threshold, output longint write_cycle,
+                                            output longint step_cycle [2]);
+    int changes [2];
+    core_reset(8);
+    reg_write(GC_HOLD, 16'd16);
+    reg_write(GC_CTRL, 16'h000b);
+    for (int a = 0; a < 2; a++) changes[a] = pin_changes[a];
+    while (core_cycle < core_release_cycle + offset) @(negedge core_clk);
+    cfg_word_now({OP_WRITE, GC_HIGH_THRESHOLD});
+    cfg_word_now(threshold);
+    cfg_valid = 0;
+    write_cycle = core_cycle;
+
+    // wait for both antennas, at most two blocks past the bound
+    wait ((pin_changes[0] > changes[0] && pin_changes[1] > changes[1]) || core_cycle > write_cycle + 260);
+    wait_cycles(1);
+    for (int a = 0; a < 2; a++) begin
+      step_cycle[a] = pin_changes[a] > changes[a] ? pin_change_cycle[a][changes[a] % 256] : -1;
+      check(pin_changes[a] == changes[a] + 1 && pin_code[a] == 1,
+            $sformatf("threshold written %0d cycles after reset: antenna %0d made %0d code changes to code %0d, expected one to 1",
+                      offset, a, pin_changes[a] - changes[a], pin_code[a]));
+    end
+  endtask
+
+  // Both antennas carry the same tone and leave the same core reset, so their detectors take the same
+  // blocks. A threshold written at any sample of a block must then step both antennas in the same cycle,
+  // and within the 10 samples that the write may take plus one block of 16 samples and the hold time.
+  task automatic threshold_write_sweep();
+    longint write_cycle;
+    longint step_cycle [2];
+    longint previous;
+    longint delay;
+    int     first;
+    int     count;
+    int     shortest;
+    int     longest;
+    int     late;
+    string  pattern;
+
+    $display("gain: high threshold written at each sample of a block, both antennas");
+    for (int a = 0; a < 2; a++) begin
+      clear_scene(a);
+      set_tone(a, 0, 1.9, 1000.0);
+      lane_source[a] = SOURCE_SCENE;
+    end
+    first = 246;
+    count = 16;
+    previous = 0;
+    shortest = 100000;
+    longest = 0;
+    late = 0;
+    pattern = "";
+    for (int n = 0; n < count; n++) begin
+      threshold_step_after_reset(first + 4 * n, dec_threshold_for(1000.0 * $pow(10.0, -3.0 / 20.0)), write_cycle,
+                                 step_cycle);
+      delay = step_cycle[1] - write_cycle;
+      pattern = {pattern, $sformatf(" %0d", delay)};
+      check(step_cycle[0] == step_cycle[1],
+            $sformatf("threshold written %0d cycles after reset: antenna 0 stepped in cycle %0d, antenna 1 in cycle %0d",
+                      first + 4 * n, step_cycle[0], step_cycle[1]));
+      if (step_cycle[0] != step_cycle[1]) late++;
+      check(delay > 16 && delay <= 40 + 64 + 7 + 16,
+            $sformatf("threshold written %0d cycles after reset: step %0d cycles after the write", first + 4 * n, delay));
+      if (delay < shortest) shortest = delay;
+      if (delay > longest) longest = delay;
+      check(n == 0 || step_cycle[1] - core_release_cycle >= previous,
+            $sformatf("threshold written %0d cycles after reset stepped before one written earlier", first + 4 * n));
+      previous = step_cycle[1] - core_release_cycle;
+    end
+    $display("gain: cycles from threshold write to step:%s", pattern);
+    $display("gain: %0d of %0d writes stepped the antennas in different cycles", late, count);
+  endtask
+
+  // Hold one state in manual mode, with the tone at 1000 LSB at the converter and thresholds 1.5 dB
+  // either side of its power, then let the decimated detector run. Neither antenna may step.
+  task automatic detector_state_between(input int state);
+    int  changes [2];
+    for (int a = 0; a < 2; a++) set_tone(a, 0, 1.9, 1000.0 / attenuation(state));
+    reg_write(GC_MANUAL_CODE0, 16'(state));
+    reg_write(GC_MANUAL_CODE1, 16'(state));
+    reg_write(GC_HIGH_THRESHOLD, dec_threshold_for(1000.0 * $pow(10.0, 1.5 / 20.0)));
+    reg_write(GC_LOW_THRESHOLD, dec_threshold_for(1000.0 * $pow(10.0, -1.5 / 20.0)));
+    wait_cycles(300);
+    reg_write(GC_CTRL, 16'h000b);
+    changes[0] = pin_changes[0];
+    changes[1] = pin_changes[1];
+    wait_cycles(600);
+    for (int a = 0; a < 2; a++)
+      check(pin_changes[a] == changes[a] && pin_code[a] == state,
+            $sformatf("state %0d between its scaled thresholds: antenna %0d made %0d code changes to code %0d",
+                      state, a, pin_changes[a] - changes[a], pin_code[a]));
+    reg_write(GC_CTRL, 16'h0000);
+  endtask
+
+  // States 0, 5, 16 and 21 get a gain of 1024 and every other state 768. Thresholds scaled by any other
+  // entry's gain then lie 1 dB below the converter power, and by an entry that mixes bits of both gains
+  // (1792) well above it, so a detector that reads the wrong entry steps. The four states cover both
+  // values of tag bits 2 and 4 of the selection tree.
+  task automatic detector_gain_lookup();
+    int state;
+    $display("gain: detector thresholds scaled by the gain of their own state, both antennas");
+    state = 0;
+    while (state < 32) begin
+      reg_write(COMP_GAIN + 12'(state), (state == 0 || state == 5 || state == 16 || state == 21) ? 16'd1024 : 16'd768);
+      state++;
+    end
+    reg_write(GC_CTRL, 16'h0000);
+    reg_write(GC_HOLD, 16'd16);
+    detector_state_between(0);
+    detector_state_between(5);
+    detector_state_between(16);
+    detector_state_between(21);
   endtask
 
   task automatic test_gain();
@@ -2648,6 +3025,9 @@ module rxdfe_tb;
     wait (pin_changes[1] > changes || core_cycle > start + 1500);
     check(pin_changes[1] > changes && pin_code[1] == 1,
           $sformatf("in-band tone above the high threshold stepped antenna 1 to code %0d", pin_code[1]));
+
+    threshold_write_sweep();
+    detector_gain_lookup();
   endtask
 
   // Limits, saturation and rounding

@@ -160,3 +160,17 @@ set_false_path -hold -from [get_clocks {lane0_clk lane1_clk}] -to $running_sync
 set_max_delay -ignore_clock_latency 11.111 -from $buffer_words -to [get_clocks core_clk]
 # A word is held for several cycles before it is read, so no hold check applies.
 set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
+
+# lane phase delay lines
+# Firmware's choice of start edge flips where the delayed toggle crosses a core edge, so
+# the path from the lane clock through the delay cells to the delayed first stages is held
+# in a window at every corner, without clock latency. The timer takes the flop's hold and
+# setup time into the bounds, which leaves an arrival of at least 1.30 ns at ff and at most
+# 5.21 ns at ss (lane buffer chapter, Delay line). The stages are named apart from
+# u_*_sync, so the toggle's one-period bound and false hold path above do not reach them.
+set delayed_sync [get_pins u_lane*/u_phase/u_delayed_*/meta*/D]
+
+# Hold the delay line's shortest path above 1.35 ns, which sets the margin at ff.
+set_min_delay -ignore_clock_latency 1.35 -from [get_clocks {lane0_clk lane1_clk}] -to $delayed_sync
+# Hold its longest path below 5.9 ns, which sets the margin at ss.
+set_max_delay -ignore_clock_latency 5.9 -from [get_clocks {lane0_clk lane1_clk}] -to $delayed_sync

@@ -58,3 +58,8 @@ set functional_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter 
 if {[llength $functional_data_pins]} {
     set_false_path -to $functional_data_pins
 }
+
+# lane phase delay lines
+# The delay lines in the phase detectors end only at the functional data inputs of their
+# first stages, which the false path above takes out of shift mode, and no chain passes
+# through them. They get no bound here, and their window is timed in functional mode.

@@ -14,7 +14,27 @@ proc open_stage {input {clock_tree_built 0}} {
     read_db $input
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # Keep the lane phase delay lines as drawn. The SDC bounds their delay, and a resized or
+    # removed cell would move the phase detector's decision points.
+    set ::delay_cells [get_cells -quiet u_lane*/u_phase/u_delay/*]
+    if {[llength $::delay_cells] != 6} {
+        error "expected 6 phase detector delay cells, found [llength $::delay_cells]"
+    }
+    keep_delay_lines
     puts "open_stage: [llength [get_cells *]] instances from [file tail $input]"
+}
+
+# A cell or net kept as drawn takes no new connection, so the stages that connect supplies
+# or scan pins free the delay lines while they do so.
+proc keep_delay_lines {} {
+    set_dont_touch $::delay_cells
+    set_dont_touch [get_nets -of_objects $::delay_cells]
+}
+
+proc free_delay_lines {} {
+    unset_dont_touch $::delay_cells
+    unset_dont_touch [get_nets -of_objects $::delay_cells]
 }
 
 # Write the stage's database, through a temporary name so that make never sees half a file.

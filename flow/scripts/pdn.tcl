@@ -10,7 +10,10 @@ add_global_connection -net VPWR -pin_pattern {^vccd1$}
 add_global_connection -net VGND -pin_pattern {^VGND$} -ground
 add_global_connection -net VGND -pin_pattern {^VNB$}
 add_global_connection -net VGND -pin_pattern {^vssd1$}
+
+free_delay_lines
 global_connect
+keep_delay_lines
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # Cell rails on met1 and stripes on met4. The met5 straps sit at the chip grid's pitch

@@ -5,6 +5,7 @@ open_stage $::env(BUILD)/db/2_5_pdn.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
+free_delay_lines
 
 # Swap each flop for the scan flop of the same function and drive, keeping its name and nets.
 # The scan enable goes to scan_en, and each scan input loops back from the flop's own output
@@ -37,6 +38,7 @@ foreach inst [$block getInsts] {
     dict incr swapped [$scan_master getName]
 }
 global_connect
+keep_delay_lines
 
 # report and check that no plain flop is left
 dict for {master count} $swapped {

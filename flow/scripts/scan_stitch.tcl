@@ -5,6 +5,9 @@ open_stage $::env(BUILD)/db/3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The lane toggle's flop has its scan input on the toggle net, which feeds a delay line.
+free_delay_lines
+
 set chain_count 8
 set domain_order {core_clk lane0_clk lane1_clk tx_clk}
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
@@ -510,6 +513,7 @@ check_placement
 file mkdir $::env(BUILD)/reports
 set report [open $::env(BUILD)/reports/chains.txt w]
 puts $report "# scan chains of [$block getName], scan_in to scan_out"
+keep_delay_lines
 puts $report [join $report_lines "\n"]
 close $report
 set total_wire 0.0
