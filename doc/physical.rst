@@ -29,6 +29,8 @@ Target             Result
 ``cts``            clock trees, balanced and repaired, then shift-mode hold repair
 ``grt``            global route
 ``route``          detailed route
+``antenna``        diodes for what the detailed route leaves over the antenna
+                   ratio, on the route's own wires
 ``final``          antenna and timing ECO, fill, ``final/rxdfe.odb``, DEF and netlist
 ``gds``            ``final/rxdfe.gds``
 ``signoff``        the flow to GDS, ``signoff run`` and the project's report scripts
@@ -166,9 +168,40 @@ placed report gives the delay of every capture path on its ``lane`` lines.
 Global placement
 ----------------
 
-``flow/scripts/place.tcl`` runs timing-driven global placement at a target density of
-``PLACE_DENSITY``, repairs slew, capacitance and fanout, and legalises. Routability-driven
+``flow/scripts/place.tcl`` runs global placement at a target density of ``PLACE_DENSITY``
+(0.42 unless set), repairs slew, capacitance and fanout, and legalises. Routability-driven
 placement is off, since its inflation rounds repeat the late part of the placement.
+
+The target density is set by the west band. Its cells cover 439,600 um\ :sup:`2` of its
+1,666,500 um\ :sup:`2` of rows (26%), or 35% with the placer's padding of one site each
+side, and across the die the padded cells take 39% of the free area, which is the lowest
+target the placer accepts (GPL-1004). At 0.5 the placer needs only about 70% of the band
+for the front end. It then keeps the front end in a round cluster about the lanes and
+the configuration gain table, the band's corners stay empty, and the gain table's fan-out
+into both antennas' gain compensation meets the configuration registers at full density.
+That spot, 400 to 800 um east and 800 to 1,100 um north, held 440 of the 451 overflowing
+edges of the second route's global route. A target of 0.42 (the die's 0.39 and 3 points
+for legalisation) makes the placer spread the front end over the whole band.
+
+The density was chosen from global placements of the same floorplan database, each
+followed by a global route of ten passes without repair or clock trees:
+
+=======  ==================  ===============  ==================  ================
+Density  Overflowing edges   At the hot spot  Elsewhere           Wire length
+=======  ==================  ===============  ==================  ================
+0.50     1,782               1,056            726                 6.95 m
+0.46     1,789               472              1,317               7.16 m
+0.42     165                 69               95                  7.05 m
+=======  ==================  ===============  ==================  ================
+
+At 0.46 most of the overflow moved to the pins of the tap macros, 1,300 to 1,600 um east.
+The wider spread costs setup: after the placement's repair, core_clk misses by 1.79 ns
+(TNS -222.5 ns) against 1.14 ns (TNS -199.2 ns) at 0.5.
+
+The placement's wire estimate runs short of the routed wire (the second route's global
+route drew 7.66 m against 4.20 m of half-perimeter after legalisation), so
+``repair_design`` works to a slew and capacitance margin of 30%. The stage prints the pins
+over their limits at the slow corner before and after the repair.
 
 The scan enables are taken off ``scan_en`` for the whole of global placement and repair.
 Functional mode holds ``scan_en`` at 0, so no timed path is lost. Left on, its net of
@@ -271,58 +304,223 @@ chain back from its output port before it saves, so that a stitching fault stops
 Clock trees
 -----------
 
-``flow/scripts/cts.tcl`` builds the clock trees in this order.
+``flow/scripts/cts.tcl`` builds the core clock's trees itself, from the ``core_clk`` pin
+down to every register and SRAM clock pin, in this order.
 
-1. The core clock's sinks are sorted into four zones by position: front end north and south
-   of the middle, and the east band's upper and lower channels. Each zone tap is placed at
-   the centre of its sinks, the east taps on their channel's mid-line.
-2. The test clock mux (sized to ``mux2_4``) is placed at the ``core_clk`` pin, so that the
-   port drives a short wire. The trunk is built from ``clkinv_16`` inverters, which take about
-   half the delay of a ``clkbuf_16``: a driver beside the mux, the root on the centre line
-   20 um west of the bus column, a branch driver beside the root for each zone, and the zone
-   tap. Every branch has the same two stages, and four inversions keep the clock's sense.
-   The trunk nets get a rule of double width and spacing on met3 and met4.
-3. Every clock gate drives its own registers. Gates with more than eight loads are sized
-   to ``sdlclkp_4``. A gated net whose registers span more than 150 um (half perimeter) is
-   given to the tree builder, which buffers it below the gate, and the others are driven by
-   the gate alone.
-4. The tree builder builds each zone from its tap, and local trees for both lanes and the
-   transmit stages from their clock muxes.
-5. ``flow/scripts/balance.tcl`` groups the core clock's register and macro clock pins by the
-   net that clocks them, takes the 95th percentile of the group latencies at the slow corner
-   as the target, and delays each group that is more than 0.15 ns early with a
-   ``clkbuf_4`` on its own pins, one per round, for up to six rounds.
-   Each buffer stands at the group's first pin. A group whose registers spread wide then
-   hangs on one ``clkbuf_4`` through a long net: on the second layout a configuration gain
-   register's group of seven spans 398 um, carries 0.51 pF of routed wire and gives 1.73 ns
-   of clock slew at tt. The ECO stage splits such nets on the routed layout; the step
-   itself does not yet split wide groups.
+1. Every core_clk clock gate that is not FIRM is sized to ``sdlclkp_4`` and cloned by
+   position (``flow/scripts/clock_gates.tcl``). Its registers are halved across the longer
+   side of their spread until each group is within the gate load below, and each group
+   gets its own copy of the gate at its centre. A copy takes its ``GATE`` and ``SCE`` pins
+   from the gate's own nets, so enables, scan and the order of ``reports/chains.txt`` are
+   unchanged. On the trial build below, 297 gates got 1,317 copies.
+2. The core clock's sinks are sorted into six zones by position: front end north and south
+   of the middle, and the west and east halves of the east band's upper and lower channels.
+3. The test clock mux (sized to ``mux2_4``) is placed at the ``core_clk`` pin. A
+   ``clkinv_16`` beside it drives one ``clkinv_16`` branch driver for each zone, and each
+   branch has a ``clkinv_16`` repeater halfway along its route and a ``clkinv_16`` tap,
+   four inversions in all. The trunk nets get a rule of double width and spacing on met3
+   and met4, and the stage prints each tap's arrival before any sink hangs on it
+   (``cts: trunk`` lines).
+4. Each zone's tree is built from the leaves up. Gate copies and the lane inverters
+   (sized to ``clkinv_4``) are leaves. Free registers are grouped by position under a
+   ``clkbuf_4``, with a synchroniser's two stages (``meta`` with ``out`` or ``held``)
+   kept in one group, and every SRAM gets a ``clkbuf_4`` of its own at its ``clk0`` pin.
+   Levels of ``clkinv_16`` then each drive one group of the level below, in pairs to keep
+   the clock's sense, until at most three groups are left. Each group gets a tap at its
+   centre on the repeater's output (``cts: zone`` lines).
+5. The lane and transmit trees are still built by the tree builder from their muxes, in
+   one ``clock_tree_synthesis`` call. Their gates with more than eight loads are sized to
+   ``sdlclkp_4``, and a gated net whose registers span more than 150 um gets a tree below
+   its gate.
 6. The constraints are read again with ``clock_tree_built`` set, so that the clocks are
-   propagated and the port budgets count from the mean clock arrival, and setup and hold are
-   repaired. A separate stage (``flow/scripts/shift_hold.tcl``) then repairs slew and
-   capacitance on the scan enable and test mode trees, with their case analysis lifted
-   because the resizer skips a constant net, and repairs hold with the shift constraints.
+   propagated and the port budgets count from the mean clock arrival. A group of core
+   sinks on one net that runs early against its zone's median group gets a ``clkbuf_8``
+   at its centre (at the pin for an SRAM). For up to two rounds, an early zone gets a
+   ``clkbuf_8`` beside each of its taps.
+7. Slew, capacitance, setup and hold are repaired. A separate stage
+   (``flow/scripts/shift_hold.tcl``) then repairs slew and capacitance on the scan enable
+   and test mode trees, with their case analysis lifted because the resizer skips a
+   constant net, balances the scan clock (below) and repairs hold with the shift
+   constraints.
+
+The sizes come from the 150 ps slew target at tt and from the slow corner's delays. Wire
+is estimated at 0.215 fF/um over each group's spanning tree.
+
+=====================  ================  ================================================
+Item                   Limit             Derivation
+=====================  ================  ================================================
+gate copy group        40 fF, 31 flops   ``sdlclkp_4`` reaches 150 ps at tt with about
+                                         47 fF, less a margin (10 to 16 flops).
+free register leaf     ``clkbuf_4``,     The gate copy's load, so that a free register
+                       40 fF             sees about a gate's delay (0.41 against 0.47 ns).
+SRAM leaf              own ``clkbuf_4``  Shared leaves gave ``clk0`` 0.28 to 0.30 ns.
+synchroniser pair      one leaf          Both stages see the same edge. The builder's
+                                         leaves split 3 of the 26 pairs.
+inner level            ``clkinv_16``,    0.19 ns of transition at tt and 0.30 ns of delay.
+                       0.26 pF           At 0.20 pF the north zone spread to 0.65 ns.
+taps per zone          3, 0.4 pF each    One more group costs two levels (0.45 ns).
+early group pad        0.15 ns           Ahead of the zone's median group.
+zone pad               0.55 ns, 50 ps    A ``clkbuf_8`` adds 0.30 to 0.33 ns, so a zone
+                                         starting this far ahead of the latest sink is
+                                         padded only if it stays within 50 ps of it.
+=====================  ================  ================================================
+
+An earlier version gave the zones to the tree builder as well. Its ``clkbuf_16`` levels
+cost 0.35 to 0.5 ns each at ss, against 0.2 to 0.3 ns for a ``clkinv_16`` level, and on
+the new netlist it gave 4.092 ns of insertion and 0.716 ns of skew at ss at the stage,
+against 3.375 and 0.537 ns now. The builder balances only a clock that starts at the
+tree's root net (CTS-0179), a second call in one session stops with CTS-0065, so every
+tree must go in one call, and its macro clustering options crashed on the gates of
+``lane0_clk``.
+
+The figures here come from a trial build of the new RTL with placement parasitics at the
+stage and global-route parasitics after global route, not from a routed layout. The SRAM
+figures are estimates, since the SRAMs have only a typical model. At global route:
+
+=======================================================  =====================
+Figure                                                   Value
+=======================================================  =====================
+core_clk insertion at ss and ff                          3.268 and 1.340 ns
+core_clk skew at ss and ff                               0.487 and 0.216 ns
+SRAM ``clk0`` latency at ss                              2.842 to 3.047 ns
+core_clk register and SRAM clock pins over 150 ps at tt  none (worst 0.130 ns)
+clock network pins over 150 ps at tt                     1,517 of 16,563
+=======================================================  =====================
+
+Of the pins over 150 ps, about 510 are inner pins of the core tree, where a level drives
+up to 0.26 pF, and 992 are register clock pins on the lane and transmit trees. The
+falling edge reaches the leaves up to 0.35 ns later than the rising edge (the ``mux2_4``
+falls 0.18 ns slower), which bears on the lane inverters' falling-edge flops and on the
+lockup latches. One synchroniser pair (``u_lane1/u_phase/u_delayed_rise``) straddles the
+north and south zones, and the grouping works within a zone, so its stages still sit on
+two leaf nets.
+
+Scan clock in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_clk`` reaches every register through the four test clock muxes. The
+transmit and lane trees are a third to a half as deep as the core's, and the chains begin
+and end at their registers, which also drive the transmit outputs. The port registers
+then saw the scan clock up to 3.57 ns ahead of the mean arrival at ss, against the 1.2 ns
+(3% of the 40 ns period) that sign-off allows. The path from the last transmit register
+of chain 7 to ``scan_out[7]`` missed hold by 1.9 ns before repair, because that register
+launched so far ahead of the edge that the port budget counts from.
+
+The shift stage therefore delays ``scan_clk`` at the test input (``A1`` of ``u_cell``) of
+``u_tx_clock_mux``, ``u_lane0_clock_mux`` and ``u_lane1_clock_mux``, with a chain of
+delay cells placed by the mux. Functional mode selects ``A0`` and never sees the chain. The
+stage measures the mean arrival of the core's registers and of each mux's registers at ss
+on the built tree. In each round it makes, for every group, the move that brings the group
+nearest the core by the steps measured so far: a ``clkdlybuf4s50_2`` (about 0.9 ns), a
+``clkbuf_2`` (about 0.2 ns) or taking off the last cell. A move must gain 50 ps, so that
+the rounds settle, and each round is legalised and measured again, because the legal
+places add wire that the weak delay cells feel. A first version that sized each chain
+before legalising overshot by up to 0.9 ns, and one that preferred the large cell
+alternated between adding and removing it. Since the chain is sized on the tree as built,
+it follows the core's insertion when the tree changes. On the second route's tree, with
+placement parasitics, four rounds gave:
+
+==============================================  ===================  ===================
+Figure at ss                                    Before               After
+==============================================  ===================  ===================
+core registers, mean scan_clk arrival           5.488 ns             5.488 ns
+transmit registers                              2.188 ns             5.672 ns (4 cells)
+lane 0 registers                                3.312 ns             5.399 ns (4 cells)
+lane 1 registers                                2.909 ns             5.494 ns (3 cells)
+port registers against the mean                 -3.568 to +0.504 ns  -0.493 to +0.381 ns
+port registers more than 1.2 ns from the mean   246 of 2,787         none
+shift hold before repair                        -1.909 ns            -0.05 ns
+shift hold after repair (ss, ff)                +0.207, +0.051 ns    +0.212, +0.051 ns
+==============================================  ===================  ===================
+
+The port registers are those at the end of a timed path from an input and at the start of
+one to an output. Routing adds to the core's deeper branches, so check the figures again
+on the routed layout.
 
 Routing
 -------
 
-Signals are routed on met1 to met4, clocks on met3 and met4. Only the trunk keeps its rule
-of double width and spacing. The tree builder gives one to the root net of every tree it
-builds, 232 of them below the gated nets, and the global router drops such a rule net by
-net where it overflows and starts its passes again each time, so the other rules are taken
-off first.
+Signals are routed on met1 to met4, clocks on met3 and met4. Global routing derates met1 by
+0.45, met2 by 0.35 and met3 and met4 by 0.1. A derate of 0.6 on met1 and 0.45 on met2 was
+tried on the first layout, and the global router had not settled after 37 minutes, against 4
+to 8 minutes with the derates above.
 
-Global routing derates met1 by 0.45, met2 by 0.35 and met3 and met4 by 0.1, and leaves the
-last overflowing edges to the detailed router. They lie west of the middle, between 250
-and 750 um east of the core's edge and 1,000 to 1,500 um up, where the configuration
-registers meet antenna 0's gain compensation and DC loop. A derate of 0.6 on met1 and 0.45
-on met2 was tried on the first layout, and the global router had not settled after 37
-minutes, against 4 to 8 minutes with the derates above.
+Only the trunk nets keep a rule of double width and spacing. The tree builder gives one to
+the root net of every tree it builds, and the clock stage takes those off, because the
+global router drops such a rule net by net where it overflows and starts its passes again
+each time. The global router takes every clock net that drives no register ahead of the
+signals, so the trunk and the upper levels of each tree are routed first. In a trial on the
+placement at 0.42 with every tree root keeping its rule (536 nets), the first route ended
+without overflow in 16 passes (5.9 minutes at 3 threads) and every rule held. On the second
+route's placement, with the hot spot described under global placement, the router dropped
+a rule five times in 48 passes of 10.
+
+The stage must end without overflow. ``flow/scripts/grt.tcl`` runs up to 50 congestion
+passes, reads the total overflow from the router's final report after each route, and
+stops with an error after the repairs if any is left, saving ``5_1_grt_failed.odb`` to be
+looked at. The congestion report file is no measure here, since it lists the congested
+edges of the router's two-dimensional pass (64 at 0.42, against a total overflow of 0
+after layer assignment).
+
+With global-route parasitics the stage then repairs, each time followed by legalisation and
+an incremental route of the changed nets:
+
+1. antennas, with diodes on every net over the ratio (``repair_antennas -iterations 5
+   -ratio_margin 30``). The SRAMs' run-time LEFs give each input pin a gate area, so their
+   nets are judged too. The stage then connects the diodes to the supplies and legalises,
+2. slew and capacitance, at a margin of 10% (``repair_design``), so that the detailed
+   route's detours stay within the limits,
+3. hold, with at most 2% of the cells as buffers. Setup is repaired after the tree and
+   by the ECO on the extracted route, not here: on global-route parasitics the setup repair
+   at 0.42 (1,220 endpoints, -3.18 ns) had not finished after 33 minutes at 3 threads.
+
+At 0.42 the five rounds of the antenna repair found 1,850, 332, 136, 57 and 31 nets over
+the ratio with the margin, and put in 703 jumpers and 7,143 diodes. Three nets were left
+over the ratio itself. The reroute after the first round (2,947 nets) met overflow at the
+configuration gain registers, dropped the rule of one of their clock nets (GRT-0273),
+started its passes again and took 11 minutes. It ran with the 50 passes of the route
+before it, so the repair's reroute and the incremental routes now take five. The diodes'
+load raised the pins over the slew limit from 69 to 723 (and 6 over their capacitance
+limit), so the antenna repair now comes ahead of the slew repair. The incremental routes
+left an overflow of 74, and the trial stopped on it as it should. The stage in its present
+order, with five incremental passes and the full route at the end, has not yet run.
+
+The incremental routes leave some overflow that they do not work off, so where any is left
+the stage routes every net again with the full passes and checks the antennas on that
+route. Run on the trial's database, that route cleared the overflow of 74 in 8 minutes, but
+539 nets were then over the antenna ratio, since the diodes had been placed for the routes
+before it. The order of the last route and the antenna repair is therefore still open. The
+stage reports the clock skew and the pins over their slew and capacitance
+limits at ss after the first route and after each repair.
+
+=============================================  ======================  =====================
+Figure at ss, global-route parasitics          Density 0.5             Density 0.42
+=============================================  ======================  =====================
+overflow after the first route                 543 (10 passes)         0 (16 passes)
+pins over the slew limit, after routing        4,887                   403
+pins over the capacitance limit                86                      15
+the same after ``repair_design``               296, 6                  69, 0
+core_clk register latency                      3.80 to 6.00 ns         3.94 to 5.26 ns
+core_clk setup WNS, TNS after routing          -3.17 ns, -981.9 ns     -3.18 ns, -961.6 ns
+hold WNS after routing                         -0.35 ns                +0.01 ns
+=============================================  ======================  =====================
+
+The column at 0.5 is the second route's placement, routed by the same stage with the rules
+taken off all but the trunk and ten passes, and stopped in its setup repair.
 
 The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
-passes (40 unless set), so that a route that stalls still saves its database. Repairing
-antennas and timing after global routing was tried first, but each round rerouted a few
-thousand nets incrementally, and one round had not finished after 30 minutes.
+passes (40 unless set), so that a route that stalls still saves its database.
+
+``flow/scripts/antenna.tcl`` is the stage for what the detailed route leaves over the
+antenna ratio (``make antenna``, ``5_2_1_antenna.odb``). It keeps the route's own wires and
+never starts the route over from the guides. In each of up to three rounds it checks the
+drawn wires, puts diodes on the nets over the ratio (``repair_antennas -diode_only``)
+inside an incremental global route, legalises only the diodes (every other cell is locked
+meanwhile), removes the wires of the nets that took a diode or whose pins moved, and routes
+those nets again. Where the router stops on a pin of an untouched net that has lost its
+access point (DRT-1231), that net's wires are removed too and the route runs again. A
+rerouted net can break the rule again, hence the rounds. The stage has not yet run on a
+routed layout.
 
 ``flow/scripts/eco.tcl`` is the scripted ECO on the routed database, and repairs antennas
 and timing in one round. It reads the route's parasitics and, inside an incremental global

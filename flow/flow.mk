@@ -5,7 +5,7 @@ include $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/config.m
 THREADS ?= 8
 DIE_WIDTH ?= 2569.56
 DIE_HEIGHT ?= 1982.88
-PLACE_DENSITY ?= 0.5
+PLACE_DENSITY ?= 0.42
 PLACE_TIMING_DRIVEN ?= 0
 ROUTE_ITERATIONS ?= 40
 
@@ -26,7 +26,7 @@ OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
 
-.PHONY: synth floorplan place place-check place-report stitch cts grt route final gds layout-picture FORCE
+.PHONY: synth floorplan place place-check place-report stitch cts grt route antenna final gds layout-picture FORCE
 
 # SRAM views without the pin slew limit and with antenna gate areas
 $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro_views.tcl
@@ -76,7 +76,7 @@ $(eval $(call stage,lanes,2_8_lanes,$(DB)/2_7_trunk.odb))
 $(eval $(call stage,place,3_place,$(DB)/2_8_lanes.odb))
 $(eval $(call stage,scan_stitch,3_1_stitch,$(DB)/3_place.odb))
 $(eval $(call stage,cts,4_cts,$(DB)/3_1_stitch.odb))
-$(DB)/4_cts.odb: $(SUMS)/scripts+balance.tcl.md5
+$(DB)/4_cts.odb: $(SUMS)/scripts+clock_gates.tcl.md5
 
 # Shift mode's hold repair runs in a session of its own with the shift constraints.
 $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/constraints+rxdfe_shift.sdc.md5 $(SUMS)/scripts+open.tcl.md5
@@ -88,12 +88,15 @@ $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/
 	test $$status -eq 0
 $(eval $(call stage,grt,5_1_grt,$(DB)/4_1_shift.odb))
 $(eval $(call stage,route,5_2_route,$(DB)/5_1_grt.odb))
+# Diodes for what the detailed route leaves over the antenna ratio, routed on the route's own
+# wires.
+$(eval $(call stage,antenna,5_2_1_antenna,$(DB)/5_2_route.odb))
 # The ECO reads the route's parasitics, extracted in a session of their own.
-$(BUILD)/eco/routed.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
+$(BUILD)/eco/routed.spef: $(DB)/5_2_1_antenna.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
 	@mkdir -p $(@D) $(BUILD)/logs
 	SDC_FILE=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract.log; \
 	test $${PIPESTATUS[0]} -eq 0
-$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
+$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_1_antenna.odb))
 $(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5
 $(eval $(call stage,final,6_final,$(DB)/5_3_eco.odb))
 
@@ -102,6 +105,7 @@ stitch: $(DB)/3_1_stitch.odb
 cts: $(DB)/4_cts.odb
 grt: $(DB)/5_1_grt.odb
 route: $(DB)/5_2_route.odb
+antenna: $(DB)/5_2_1_antenna.odb
 final: $(BUILD)/final/rxdfe.odb
 gds: $(BUILD)/final/rxdfe.gds
 

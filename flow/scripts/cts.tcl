@@ -1,6 +1,7 @@
 # Clock trees
 
 source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/clock_gates.tcl
 open_stage $::env(BUILD)/db/3_1_stitch.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,6 +52,81 @@ proc centre {inst} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# An SRAM's clock pin lies on its edge, some 500 um from its centre, so a macro sink is
+# placed at its pin.
+proc pin_centre {iterm} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [centre $inst]
+    }
+    set box [$iterm getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# latest arrival of the clock's rising edge at a pin, for each corner
+proc rise_arrivals {name clock} {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set arrivals {}
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\d+ (\\S+) .* $clock \\^ \\(clock prop\\)" [$path tag] -> corner]} {
+                set arrival [expr {[$path arrival] * 1e9}]
+                if {![dict exists $arrivals $corner] || $arrival > [dict get $arrivals $corner]} {
+                    dict set arrivals $corner $arrival
+                }
+            }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+# Register and macro clock pins below a net, through buffers, inverters and clock gates,
+# grouped by the net that drives them. Each group holds its latest latency at the slow
+# corner, its earliest, and its members as {x y pin}.
+proc sink_groups {net clock} {
+    global register_pins
+    if {![info exists register_pins]} {
+        foreach pin [all_registers -clock_pins] {
+            set register_pins([sta::sta_to_db_pin $pin]) $pin
+        }
+    }
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set groups {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(inv|buf)_|__s?dlclkp_} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+                continue
+            }
+            if {![info exists register_pins($iterm)]} continue
+            set pin $register_pins($iterm)
+            set rise [get_property $pin arrival_max_rise]
+            set fall [get_property $pin arrival_max_fall]
+            set latency [expr {$rise <= $fall ? $rise : $rise - $half}]
+            set name [$net getName]
+            if {![dict exists $groups $name]} {
+                dict set groups $name [list $latency $latency {}]
+            }
+            lassign [dict get $groups $name] late early members
+            lappend members [list {*}[pin_centre $iterm] $pin]
+            dict set groups $name [list [expr {max($late, $latency)}] [expr {min($early, $latency)}] $members]
+        }
+    }
+    return $groups
+}
+
 proc add_buffer {master name input x y} {
     global block
     set inst [odb::dbInst_create $block $master $name]
@@ -93,10 +169,18 @@ set upper_y [expr {($middle_y1 + $north_y0) / 2.0}]
 set lower_y [expr {($south_y1 + $middle_y0) / 2.0}]
 set bus_middle [expr {($bus_x0 + $band_x0) / 2.0}]
 
-# Take every sink off the core clock root and sort it into its zone by position: the front
-# end north and south of the middle, and the east band's upper and lower channels.
+# Clone the core clock's gates by position, so that each copy drives one local group of
+# registers. A sdlclkp_4 reaches 150 ps of slew at tt with about 47 fF, so a group may carry
+# 40 fF of pins and wire (0.215 fF/um, the clock wire estimate), which is 10 to 16 flops.
 set root_net [mux_output u_core_clock_mux]
-set zones {north south upper lower}
+set gate_load 0.040
+clone_clock_gates $root_net sky130_fd_sc_hd__sdlclkp_4 $gate_load 31 0.215e-3
+
+# Take every sink off the core clock root and sort it into its zone by position: the front
+# end north and south of the middle, and the west and east halves of the east band's upper
+# and lower channels. Whole channels as zones gave trees 0.65 ns slower than the front end's.
+set zones {north south upper lower upper_east lower_east}
+set east_split [expr {($band_x0 + [um [$core xMax]]) / 2.0}]
 foreach zone $zones {
     set sinks($zone) {}
 }
@@ -107,6 +191,9 @@ foreach iterm [$root_net getITerms] {
         set zone [expr {$y >= $middle ? "north" : "south"}]
     } else {
         set zone [expr {$y >= $middle ? "upper" : "lower"}]
+        if {$x >= $east_split} {
+            set zone ${zone}_east
+        }
     }
     lappend sinks($zone) [list $x $y $iterm]
 }
@@ -126,20 +213,15 @@ foreach zone $zones {
     set count [llength $sinks($zone)]
     set tap($zone) [list [expr {$x / $count}] [expr {$y / $count}]]
 }
-lset tap(upper) 1 $upper_y
-lset tap(lower) 1 $lower_y
-
-# Put the root on the centre line just west of the bus column.
-set root_x [expr {$bus_x0 - 20.0}]
-set root_y $middle
-foreach zone $zones {
-    lassign $tap($zone) x y
-    set length($zone) [expr {abs($y - $root_y) + abs($x - $root_x)}]
+foreach zone {upper upper_east} {
+    lset tap($zone) 1 $upper_y
+}
+foreach zone {lower lower_east} {
+    lset tap($zone) 1 $lower_y
 }
 
 # Move the test clock mux to the core_clk pin, so that the port drives a short wire and the
-# mux sees a sharp edge. At the root, 830 um from the pin, the port and mux took 1.07 ns at
-# the slow corner.
+# mux sees a sharp edge.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set mux [[sta::sta_to_db_pin [get_pins u_core_clock_mux/u_cell/X]] getInst]
@@ -151,29 +233,39 @@ foreach iterm [$root_net getITerms] {
     }
 }
 
-# Build the trunk from inverters, which take half the delay of a clock buffer of the same
-# drive: one at the pin, the root, a branch driver beside the root for each zone, and the
-# zone's tap. Four inversions keep the clock's sense.
+# Build the trunk from clkinv_16 stages: a driver beside the mux, a branch driver for each
+# zone beside it, a repeater halfway along the branch and the zone's tap, four inversions on
+# every branch. The branches part at the pin, so that no stage drives another zone's wire.
+# The west branches run along the centre line and then up or down to the tap; the east ones
+# run up or down at the pin and then east along their channel's mid-line.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set drive_net [add_buffer $trunk_master core_clock_drive $root_net [expr {$core_x0 + 14.0}] $pin_y]
-set trunk_net [add_buffer $trunk_master core_clock_root $drive_net $root_x $root_y]
-set trunk_nets [list $drive_net $trunk_net]
+set drive_x [expr {$core_x0 + 14.0}]
+set drive_net [add_buffer $trunk_master core_clock_drive $root_net $drive_x $pin_y]
+set trunk_nets [list $drive_net]
 set tap_nets {}
-set offset 0
+set offset -2.5
 foreach zone $zones {
     lassign $tap($zone) tap_x tap_y
-    set step [expr {$tap_y > $root_y ? 6.0 : -6.0}]
-    set branch_y [expr {$root_y + $step * (1 + $offset % 2)}]
-    set branch_net [add_buffer $trunk_master core_clock_${zone}_branch $trunk_net $root_x $branch_y]
-    lappend trunk_nets $branch_net
-    set net [add_buffer $trunk_master core_clock_${zone}_tap $branch_net $tap_x $tap_y]
-    foreach sink $sinks($zone) {
-        [lindex $sink 2] connect $net
+    set branch_x [expr {$drive_x + 16.0}]
+    set branch_y [expr {$pin_y + 2 * 2.72 * $offset}]
+    set branch_net [add_buffer $trunk_master core_clock_${zone}_branch $drive_net $branch_x $branch_y]
+    set rise [expr {abs($tap_y - $branch_y)}]
+    set run [expr {abs($tap_x - $branch_x)}]
+    set half [expr {($rise + $run) / 2.0}]
+    set step_y [expr {$tap_y > $branch_y ? 1.0 : -1.0}]
+    if {$zone in {north south}} {
+        set repeater_x [expr {$branch_x + min($half, $run)}]
+        set repeater_y [expr {$branch_y + $step_y * max(0.0, $half - $run)}]
+    } else {
+        set repeater_x [expr {$branch_x + max(0.0, $half - $rise)}]
+        set repeater_y [expr {$branch_y + $step_y * min($half, $rise)}]
     }
-    lappend tap_nets $net
-    incr offset
-    puts [format "cts: zone %-5s %5d sinks, tap at (%.0f, %.0f), branch %.0f um" \
-        $zone [llength $sinks($zone)] $tap_x $tap_y $length($zone)]
+    set repeater_net [add_buffer $trunk_master core_clock_${zone}_repeater $branch_net $repeater_x $repeater_y]
+    lappend trunk_nets $branch_net $repeater_net
+    lappend tap_nets [add_buffer $trunk_master core_clock_${zone}_tap $repeater_net $tap_x $tap_y]
+    puts [format "cts: zone %-5s %5d sinks, tap at (%.0f, %.0f), repeater at (%.0f, %.0f), branch %.0f um" \
+        $zone [llength $sinks($zone)] $tap_x $tap_y $repeater_x $repeater_y [expr {$rise + $run}]]
+    set offset [expr {$offset + 1.0}]
 }
 
 # Route the trunk at double width and spacing.
@@ -186,51 +278,246 @@ foreach net $trunk_nets {
 detailed_placement
 global_connect
 
-# Make each clock gate the leaf driver of its registers. Every gate with more than eight
-# loads is sized up, because a small gate with 16 registers gave 1.28 ns of slew at the slow
-# corner. The tree builder buffers a gated net only where its registers spread wider than
-# a leaf cluster, which it would otherwise do below every gate.
+# Report the trunk alone, before the taps take their sinks, with the core clock propagated.
+# Unloaded, each tap reads a little early.
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mux_arrival [rise_arrivals u_core_clock_mux/u_cell/X core_clk]
+puts [format "cts: trunk mux output %.3f ns slow, %.3f ns fast" [dict get $mux_arrival slow] [dict get $mux_arrival fast]]
+foreach zone $zones {
+    set arrival [rise_arrivals core_clock_${zone}_tap/Y core_clk]
+    puts [format "cts: trunk zone %-5s tap %.3f ns slow, %.3f ns fast, %.3f ns after the mux at slow" \
+        $zone [dict get $arrival slow] [dict get $arrival fast] \
+        [expr {[dict get $arrival slow] - [dict get $mux_arrival slow]}]]
+}
+
+# Keep each synchroniser's two stages together, as one member of the leaf grouping, so that
+# both hang on the same leaf net. A first stage is named meta and its second stage out or held.
+proc pair_synchronisers {members} {
+    set by_name {}
+    foreach member $members {
+        dict set by_name [[[lindex $member 3 0] getInst] getName] $member
+    }
+    set pairs 0
+    dict for {name member} $by_name {
+        if {![regexp {^(.*)/meta(.*)$} $name -> prefix suffix]} continue
+        foreach stage {out held} {
+            set partner $prefix/$stage$suffix
+            if {![dict exists $by_name $partner]} continue
+            lassign $member x1 y1 cap1 pins1
+            lassign [dict get $by_name $partner] x2 y2 cap2 pins2
+            dict set by_name $name [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] \
+                [expr {$cap1 + $cap2}] [concat $pins1 $pins2]]
+            dict unset by_name $partner
+            incr pairs
+            break
+        }
+    }
+    return [list $pairs [dict values $by_name]]
+}
+
+proc add_driver {master_name name x y} {
+    global block db
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst getFirstOutput] connect $net
+    $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] [dbu [expr {$y - [um [$master getHeight]] / 2.0}]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Build one zone's tree below its tap. Registers and SRAM clock pins are grouped by position
+# under a clkbuf_4 each, within the same load as a gate copy, so that a free register sees
+# about the delay of a gate (0.41 against 0.47 ns at 40 fF, slow corner). The gate copies and
+# the lane inverters are leaves in their own right. Above the leaves, levels of clkinv_16
+# each drive one group of the level below within the inner load, until the tap can drive
+# what is left. The levels must come in pairs, since the tap's output has the clock's sense.
+proc build_zone_tree {zone tap_net sinks} {
+    global db leaf_master leaf_load inner_master inner_load tap_load max_taps wire_capacitance zone_taps block
+    set direct {}
+    set buffered {}
+    set macros {}
+    foreach sink $sinks {
+        lassign $sink x y iterm
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [list {*}[pin_centre $iterm] [pin_capacitance $iterm] [list $iterm]]
+        } elseif {[regexp {__s?dlclkp_|__(clk)?inv_} $master]} {
+            lappend direct [list $x $y [pin_capacitance $iterm] [list $iterm]]
+        } else {
+            lappend buffered [list $x $y [pin_capacitance $iterm] [list $iterm]]
+        }
+    }
+    lassign [pair_synchronisers $buffered] pairs buffered
+
+    # leaf buffers
+    set items $direct
+    set index 0
+    set leaf_groups [split_group $buffered $leaf_load 31 $wire_capacitance]
+    foreach macro $macros {
+        lappend leaf_groups [list $macro]
+    }
+    set leaf_pin [pin_capacitance_of $leaf_master A]
+    foreach group $leaf_groups {
+        lassign [group_centre $group] x y
+        set inst [add_driver $leaf_master core_clock_${zone}_leaf$index $x $y]
+        foreach member $group {
+            foreach iterm [lindex $member 3] {
+                $iterm disconnect
+                $iterm connect [[$inst getFirstOutput] getNet]
+            }
+        }
+        lappend items [list $x $y $leaf_pin [list [$inst findITerm A]]]
+        incr index
+    }
+
+    # inverter levels
+    set inner_pin [pin_capacitance_of $inner_master A]
+    set level 0
+    set counts {}
+    while 1 {
+        if {$level % 2 == 0} {
+            set tap_groups [split_group $items $tap_load 1000 $wire_capacitance]
+            if {[llength $tap_groups] <= $max_taps} break
+        }
+        incr level
+        if {$level > 12} {
+            error "zone $zone tree did not converge"
+        }
+        set next {}
+        set index 0
+        set groups [split_group $items $inner_load 1000 $wire_capacitance]
+
+        # Allow the tap's load where no two items fit the inner load, as near the top of a
+        # wide zone, since the loop would otherwise add a level of single inverters forever.
+        if {[llength $groups] == [llength $items]} {
+            set groups [split_group $items $tap_load 1000 $wire_capacitance]
+        }
+        foreach group $groups {
+            lassign [group_centre $group] x y
+            set inst [add_driver $inner_master core_clock_${zone}_level${level}_$index $x $y]
+            foreach member $group {
+                foreach iterm [lindex $member 3] {
+                    $iterm disconnect
+                    $iterm connect [[$inst getFirstOutput] getNet]
+                }
+            }
+            lappend next [list $x $y $inner_pin [list [$inst findITerm A]]]
+            incr index
+        }
+        lappend counts [llength $next]
+        set items $next
+    }
+
+    # Hang each top group on a tap of its own at the group's centre, all on the branch's last
+    # net. Two more levels for one more group would cost about 0.45 ns at the slow corner.
+    set tap [$block findInst core_clock_${zone}_tap]
+    set branch_net [[$tap findITerm A] getNet]
+    set zone_taps($zone) {}
+    set index 0
+    foreach group $tap_groups {
+        lassign [group_centre $group] x y
+        if {$index == 0} {
+            set master [$tap getMaster]
+            $tap setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] [dbu [expr {$y - [um [$master getHeight]] / 2.0}]]
+            set net $tap_net
+        } else {
+            set inst [add_driver $inner_master core_clock_${zone}_tap$index $x $y]
+            [$inst findITerm A] connect $branch_net
+            set tap $inst
+            set net [[$inst getFirstOutput] getNet]
+        }
+        lappend zone_taps($zone) [$tap getName]
+        foreach item $group {
+            foreach iterm [lindex $item 3] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        incr index
+    }
+    puts [format "cts: zone %-5s tree: %d gate and inverter leaves, %d leaf buffers, %d synchroniser pairs kept, inverter levels %s, %d taps" \
+        $zone [llength $direct] [llength $leaf_groups] $pairs $counts [llength $tap_groups]]
+}
+
+proc pin_capacitance_of {master_name pin_name} {
+    set capacitance 0.0
+    foreach lib_cell [get_lib_cells -quiet */$master_name] {
+        foreach port [get_lib_pins -quiet -of_objects $lib_cell] {
+            if {[get_name $port] eq $pin_name} {
+                set capacitance [expr {max($capacitance, [get_property $port capacitance])}]
+            }
+        }
+    }
+    return $capacitance
+}
+
+# Size the lane inverters among the sinks, which clock the falling-edge pointer and phase
+# flops, before they are counted as leaves.
+foreach zone $zones {
+    foreach sink $sinks($zone) {
+        set inst [[lindex $sink 2] getInst]
+        if {[regexp {__(clk)?inv_} [[$inst getMaster] getName]]} {
+            $inst swapMaster [$db findMaster sky130_fd_sc_hd__clkinv_4]
+        }
+    }
+}
+
+# Build the zone trees. The leaf load is the gate copies' limit. An inner clkinv_16 drives up
+# to 0.26 pF (0.19 ns of transition at tt, 0.30 ns of delay at the slow corner) and a tap
+# up to 0.4 pF, on inner pins only, so that a front-end zone needs four levels and not six.
+set leaf_master sky130_fd_sc_hd__clkbuf_4
+set leaf_load 0.040
+set inner_master sky130_fd_sc_hd__clkinv_16
+set inner_load 0.260
+set tap_load 0.400
+set max_taps 3
+set wire_capacitance 0.215e-3
+foreach zone $zones net $tap_nets {
+    build_zone_tree $zone $net $sinks($zone)
+}
+
+# Keep the lane and transmit trees as they were: gates with more than eight loads are sized
+# up, and a gated net whose registers span more than 150 um is given to the tree builder.
+set local_trees {}
+foreach mux {u_lane0_clock_mux u_lane1_clock_mux u_tx_clock_mux} {
+    lappend local_trees {*}[clock_nets [mux_output $mux]]
+}
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set local_nets {}
-set resized 0
-set wide 0
-foreach inst [$block getInsts] {
-    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] > 8 && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
-        $inst swapMaster $gate_master
-        incr resized
-    }
-    set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
-    set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 150.0} {
-        incr wide
-    } else {
-        lappend local_nets [$net getName]
+foreach net $local_trees {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set loads [lmap load [$gated getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] > 8 && [$inst getMaster] ne $gate_master} {
+            $inst swapMaster $gate_master
+        }
+        set xs [lmap load $loads {lindex [centre [$load getInst]] 0}]
+        set ys [lmap load $loads {lindex [centre [$load getInst]] 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= 150.0} {
+            lappend local_nets [$gated getName]
+        }
     }
 }
-puts "cts: [expr {[llength $local_nets] + $wide}] clock gates as leaf drivers, $resized sized up, $wide with wide loads"
+set local_trees [lsort -unique [lmap net $local_trees {$net getName}]]
+set local_trees [lmap name $local_trees {expr {$name in $local_nets ? [continue] : $name}}]
 
-# Build the zone trees from the taps, and local trees for the lanes and the transmit stages
-# from their clock muxes, with every inverted net below them.
-set tree_nets {}
-foreach net $tap_nets {
-    lappend tree_nets {*}[clock_nets $net]
-}
-foreach mux {u_lane0_clock_mux u_lane1_clock_mux u_tx_clock_mux} {
-    lappend tree_nets {*}[clock_nets [mux_output $mux]]
-}
-set tree_nets [lsort -unique [lmap net $tree_nets {$net getName}]]
-set tree_nets [lmap name $tree_nets {expr {$name in $local_nets ? [continue] : $name}}]
-puts "cts: [llength $tree_nets] clock nets for the tree builder"
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+# Build the lane and transmit trees with the tree builder.
+set tree_slew 225e-12
+configure_cts_characterization -max_slew $tree_slew
+clock_tree_synthesis -clk_nets [join $local_trees " "] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 100
-
+    -sink_clustering_size 20 -sink_clustering_max_diameter 60
 puts "cts: trees built after [elapsed $start]"
 
 # Legalise, then re-read the constraints with the tree in place, so that the port budgets
@@ -240,15 +527,76 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-report_clock_latency -clock core_clk
 
-# Balance the core clock's leaf groups to a common insertion. The tree builder balances
-# neither the gated groups against the free ones nor one zone against another.
-source $::env(FLOW_DIR)/scripts/balance.tcl
-balance_clock core_clk 0.95 0.15 6
+# sink groups and latency span of a zone, over all its taps
+proc zone_groups {zone} {
+    global zone_taps block
+    set groups {}
+    foreach name $zone_taps($zone) {
+        set groups [dict merge $groups [sink_groups [[[$block findInst $name] getFirstOutput] getNet] core_clk]]
+    }
+    return $groups
+}
+
+proc zone_span {zone} {
+    set groups [dict values [zone_groups $zone]]
+    return [list [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 1}]] \
+        [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 0}]]]
+}
+
+# Delay each sink group that runs early, mostly the leaves of a lightly loaded branch and the
+# SRAMs' own leaf buffers. A group more than 0.15 ns ahead of its zone's median group gets a
+# clkbuf_8 at its centre, which then drives the group.
+set levelled 0
+foreach zone $zones {
+    set groups [zone_groups $zone]
+    set latencies [lsort -real [lmap group [dict values $groups] {lindex $group 0}]]
+    set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+    dict for {name group} $groups {
+        lassign $group late early members
+        if {$median - $late < 0.15} continue
+        lassign [group_centre $members] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap member $members {lindex $member 2}] \
+            -location [list $x $y] -buffer_name core_clock_level_$levelled -net_name core_clock_level_net_$levelled
+        incr levelled
+    }
+    puts [format "cts: zone %-5s %d groups, median %.3f ns (slow)" $zone [llength $latencies] $median]
+}
+puts "cts: $levelled early groups delayed"
 detailed_placement
-global_connect
 estimate_parasitics -placement
+
+# Even out the zones. A zone whose earliest sink lies more than 0.55 ns before the latest
+# sink of any zone gets a clkbuf_8 beside each of its taps (0.30 to 0.33 ns at the slow
+# corner with one tap as its load), as long as its own latest sink then stays within 50 ps
+# of the overall latest. One buffer for two taps took 0.42 ns, as it drives both branches.
+for {set round 1} {$round <= 2} {incr round} {
+    set latest -1e9
+    foreach zone $zones {
+        set zone_span($zone) [zone_span $zone]
+        set latest [expr {max($latest, [lindex $zone_span($zone) 1])}]
+    }
+    set count 0
+    foreach zone $zones {
+        lassign $zone_span($zone) early late
+        puts [format "cts: round %d zone %-5s sinks %.3f to %.3f ns (slow)" $round $zone $early $late]
+        if {$latest - $early < 0.55 || $late + 0.31 > $latest + 0.05} continue
+        foreach name $zone_taps($zone) {
+            lassign [centre [$block findInst $name]] x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $name/A] \
+                -location [list [expr {$x - 12.0}] $y] -buffer_name ${name}_delay$round \
+                -net_name ${name}_delay${round}_net
+        }
+        incr count
+    }
+    if {!$count} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach zone $zones {
+    lassign [zone_span $zone] early late
+    puts [format "cts: zone %-5s sinks %.3f to %.3f ns (slow)" $zone $early $late]
+}
 report_clock_skew -setup
 report_clock_latency -clock core_clk
 puts "cts: core clock balanced after [elapsed $start]"

@@ -2,7 +2,7 @@
 # judged on extracted wires, then a detailed route again from the guides
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_route.odb 1
+open_stage $::env(BUILD)/db/5_2_1_antenna.odb 1
 set block [ord::get_db_block]
 
 proc elapsed {start} {
@@ -99,7 +99,9 @@ foreach inst [$block getInsts] {
 # only adds diodes (-diode_only), so that no drawn wire is rewritten with jumpers; a net
 # whose wire changes all the same is routed again below.
 check_antennas
+free_delay_lines
 repair_antennas -iterations 1 -ratio_margin 10 -diode_only
+keep_delay_lines
 puts "eco: antenna repair done after [elapsed $start]"
 
 detailed_placement

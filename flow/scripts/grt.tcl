@@ -9,6 +9,29 @@ proc elapsed {start} {
 }
 set start [clock seconds]
 
+# pins over their slew and capacitance limits at the slow corner
+proc electrical {stage} {
+    foreach check {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -$check -violators -scenes slow -max_count 1000000
+        set count($check) [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    }
+    puts "grt: $count(max_slew) slew and $count(max_capacitance) capacitance violations at ss $stage"
+}
+
+# Route, and return the total overflow of the router's final congestion report. The report
+# file lists the congested edges of the router's two-dimensional pass, which the layer
+# assignment can still clear, so the count is read from the report that it prints.
+proc route {args} {
+    utl::teeStringBegin
+    global_route {*}$args -allow_congestion -verbose
+    set text [utl::teeStringEnd]
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        error "global route printed no congestion report"
+    }
+    return $overflow
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -22,7 +45,8 @@ set_global_routing_layer_adjustment met4 0.1
 
 # Take the tree builder's rule off the nets it built, so that only the trunk keeps double
 # width and spacing. The router drops a rule net by net where it overflows and starts its
-# passes again each time, and the root net of every buffered gated tree carries one.
+# passes again each time. It takes every clock net that drives no register ahead of the
+# signals, so the trunk and the upper levels of each tree are routed first.
 set trunk_names {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
@@ -34,19 +58,87 @@ foreach net [$block getNets] {
 }
 puts "grt: [llength $trunk_names] trunk nets keep their rule"
 
-# Leave the last few overflowing edges to the detailed router. On this floorplan they lie at
-# the transmit pins on the south edge. Clearing them took 29 extra passes of about 25 s, and
-# the incremental route after the antenna repair ran for over half an hour.
-global_route -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file $::env(BUILD)/reports/congestion.rpt -verbose
-puts "grt: routed after [elapsed $start]"
+# Route with the router's full congestion passes. Overflow that remains stops the stage at
+# the end, after the repairs, so that its database can be looked at.
+set report $::env(BUILD)/reports/congestion.rpt
+file mkdir [file dirname $report]
+set overflow [route -congestion_iterations 50 -congestion_report_file $report]
+puts "grt: routed after [elapsed $start], overflow $overflow"
 
-# Antennas and timing are repaired on the routed database. Repaired here, every round
-# rerouted a few thousand nets incrementally, and one round of antenna repair had not
-# finished after 30 minutes.
+# clock skew and timing on the global route
 estimate_parasitics -global_routing
+report_clock_skew -setup -scenes slow
+report_clock_latency -clock core_clk -scenes slow
+electrical "after routing"
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair slew and capacitance on the routed wires. The margins cover the detailed route's
+# detours over the global route's.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental -congestion_iterations 5
+detailed_placement
+set overflow [route -end_incremental -congestion_iterations 5 -congestion_report_file $report]
+estimate_parasitics -global_routing
+electrical "after design repair"
+puts "grt: design repaired after [elapsed $start], overflow $overflow"
+
+# Repair hold on the routed wires. Setup is left to the tree's repair before and the ECO on
+# the extracted route after, because on global-route parasitics the setup repair of 1,220
+# endpoints had not finished after 33 minutes.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+global_route -start_incremental -congestion_iterations 5
+detailed_placement
+set overflow [route -end_incremental -congestion_iterations 5 -congestion_report_file $report]
+estimate_parasitics -global_routing
+electrical "after timing repair"
+puts "grt: timing repaired after [elapsed $start], overflow $overflow"
+
+# Put diodes on the nets over the antenna ratio ahead of the detailed route, where they cost
+# only an incremental global route. The SRAMs' run-time LEFs give each input pin a gate
+# area, so their nets are judged too. The margin of 30% leaves room for the detailed
+# router's detours, since one diode for each SRAM pin was not enough. The repair comes after
+# the slew and hold repairs: a slew repair after it stopped on inconsistent parasitics
+# (EST-0104), with the delay lines' nets freed for the diodes and kept again. Repaired
+# before the slew repair in an earlier trial, the diodes' load raised the pins over the slew
+# limit from 69 to 723, which the ECO stage now has to repair.
+# The repair's own reroute, and every incremental route below, takes five passes. With the
+# 50 of the first route, the reroute after the first round of diodes met overflow at the
+# configuration gain registers, dropped a clock rule, started its passes again and took
+# 11 minutes. The full route at the end clears what the incremental routes leave.
+grt::set_congestion_iterations 5
+free_delay_lines
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
+global_connect
+keep_delay_lines
+global_route -start_incremental -congestion_iterations 5
+detailed_placement
+check_placement
+set overflow [route -end_incremental -congestion_iterations 5 -congestion_report_file $report]
+estimate_parasitics -global_routing
+electrical "after antenna repair"
+puts "grt: antennas repaired after [elapsed $start], overflow $overflow"
+
+# Route every net again with the full passes where the incremental routes left overflow (74
+# at a density of 0.42), and check the antennas on the final route. On that trial the full
+# route cleared the overflow but left 539 nets over the antenna ratio, because the diodes
+# were placed for the routes before it.
+if {$overflow} {
+    set overflow [route -congestion_iterations 50 -congestion_report_file $report]
+    puts "grt: routed again after [elapsed $start], overflow $overflow"
+}
+check_antennas
+
+estimate_parasitics -global_routing
+electrical "at the end"
+report_clock_skew -setup -scenes slow
 report_tns
 report_wns
 report_worst_slack -min
 report_design_area
+if {$overflow} {
+    save_stage $::env(BUILD)/db/5_1_grt_failed.odb
+    error "global route leaves an overflow of $overflow"
+}
 save_stage $::env(BUILD)/db/5_1_grt.odb

@@ -140,9 +140,22 @@ dict for {branch groups} $branches {
 }
 puts "place: scan enable tree of [dict size $branches] branches and $leaves leaves"
 
-# repair slew, capacitance and fanout, and connect the new buffers to the supplies
+# pins over their slew and capacitance limits at the slow corner
+proc electrical {stage} {
+    foreach check {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -$check -violators -scenes slow -max_count 1000000
+        set count($check) [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    }
+    puts "place: $count(max_slew) slew and $count(max_capacitance) capacitance violations at ss $stage"
+}
+
+# Repair slew, capacitance and fanout, and connect the new buffers to the supplies. The
+# placement's wire estimate runs short of the routed wire, so the repair keeps 30% in hand.
 estimate_parasitics -placement
-repair_design
+electrical "before repair"
+repair_design -slew_margin 30 -cap_margin 30
+electrical "after repair"
 puts "place: design repair done after [elapsed $start]"
 
 # Repair setup against ideal clocks, so that the tree's repair starts from short paths.
@@ -173,6 +186,7 @@ foreach blockage [$block getBlockages] {
 detailed_placement
 check_placement
 estimate_parasitics -placement
+electrical "after legalisation"
 report_design_area
 puts "place: legalised after [elapsed $start]"
 
