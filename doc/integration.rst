@@ -1,73 +1,305 @@
-Integration notes
-=================
+Integration
+===========
 
-This chapter is for the owner of the chip that places the block. The block sits between the converter macros to the west and the baseband to the east, and the transmit bus crosses it from north to south.
+The block is placed between the converter macros to the west and the baseband to the east,
+and the 128-bit transmit bus crosses it from north to south. It is one flat sky130hd block
+of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
+VPWR and VGND through met5 straps that are its supply pins.
+
+The layout is not signed off. The views described here were built from the second routed
+layout (build ``p3r``, see the second route record), which misses setup and hold timing and
+still has routing shorts, DRC markers and LVS shorts. They serve to set up the chip's own
+flow now. The release will build them again from the final layout, so every figure below
+names the run that gave it and will change.
 
 Views
 -----
 
-``make handoff`` builds the views below into ``build/rxdfe/handoff``. Until the block is signed off, the README states which of them come from a layout that still has open items.
+``make handoff`` builds the views from the final database into ``BUILD/handoff`` and reads
+each of them back (``make handoff-check``). The hand-off views record gives what was read
+and compared.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - Layout
      - ``rxdfe.gds``
+     - cells, SRAMs and fill merged, top cell ``rxdfe``, a label on every pin
    * - Abstract
      - ``rxdfe.lef``
-   * - Timing models, one per corner
-     - ``rxdfe_ss_100C_1v60.lib``, ``rxdfe_ff_n40C_1v95.lib``
-   * - Netlist
-     - ``rxdfe.v``
+     - outline, signal pins, VPWR and VGND as the met5 straps, obstructions
+   * - Timing models
+     - ``rxdfe_slow.lib``, ``rxdfe_fast.lib``
+     - functional mode at ss 100 C 1.60 V and ff -40 C 1.95 V, area and leakage
+   * - Netlists
+     - ``rxdfe.v``, ``rxdfe_power.v``
+     - without supply pins, fill and tap cells, and with every cell and the supply pins
    * - Parasitics
-     - ``rxdfe_ss_100C_1v60.spef``, ``rxdfe_ff_n40C_1v95.spef``
+     - ``rxdfe_slow.spef``, ``rxdfe_fast.spef``
+     - every routed signal net
    * - Constraints
      - ``rxdfe_func.sdc``, ``rxdfe_shift.sdc``
-   * - Pin order
-     - ``rxdfe_pins.csv`` (edge, order, layer and position of every pin)
+     - the block's clocks, port delays and exceptions, naming only its ports
+   * - Pin table
+     - ``rxdfe_pins.csv``
+     - name, direction, layer, centre, edge and order along the edge of every signal pin
 
-Each timing model is written in a session with only its own corner loaded, because a session with several corners gives the fast view the slow clock-to-output delays and hides hold misses at the chip level.
+Each timing model is written in a session that holds only its own corner's cell views and
+parasitics, so that no delay of the other corner enters it.
 
-Pins
-----
+Outline and pins
+----------------
+
+The outline is 2,569.56 x 1,982.88 um with its origin at the lower left. The core sits
+10.12 um inside the left and right edges and 10.88 um inside the bottom and top edges.
+Every signal pin touches the die edge. The pin table lists the pins edge by edge in the
+order that the neighbour sees them, the west and east edges from north to south and the
+north and south edges from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Pins, in order
+     - Layer and step
    * - West, north half
-     - ``lane0_clk`` in the middle of ``lane0_data[23:0]``, ``lane0_rst_n``, then ``atten0_code[4:0]``
+     - ``lane0_rst_n``, ``lane0_data[23:12]``, ``lane0_clk``, ``lane0_data[11:0]``,
+       ``atten0_code[4:0]``, from y 1,504.50 to 1,459.62 um
+     - met3, 1.36 um
    * - West, mid-height
-     - ``core_clk``, ``core_rst_n``
+     - ``core_clk`` at y 991.78 um, ``core_rst_n`` at 990.42 um
+     - met3
    * - West, south half
-     - Mirror of the north half for lane 1 and ``atten1_code[4:0]``
-   * - North, west end of the middle third
-     - ``tx_clk``, ``tx_rst_n``, ``tx_in_data[127:0]`` (bit 0 westmost), ``tx_in_valid``
-   * - South, same x as the north pins
-     - ``tx_out_data[127:0]`` (bit 0 westmost), ``tx_out_valid``
+     - ``atten1_code[0:4]``, ``lane1_data[0:11]``, ``lane1_clk``, ``lane1_data[12:23]``,
+       ``lane1_rst_n``, from y 523.26 to 478.38 um (the mirror of lane 0)
+     - met3, 1.36 um
+   * - North
+     - ``tx_clk``, ``tx_rst_n``, ``tx_in_data[0:127]``, ``tx_in_valid``, from x 859.74 to
+       979.34 um
+     - met4 and met2 in turn, 0.92 um
+   * - South, under the north pins
+     - ``tx_out_data[0:127]``, ``tx_out_valid``, each at the x of its input
+     - met4 and met2 in turn, 0.92 um
    * - South, west third
-     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``, from
+       x 401.58 to 467.82 um
+     - met4, 3.68 um
    * - East, mid-height
-     - ``cfg_data[15:0]``, ``cfg_valid``, ``cfg_ready``, ``out_data[31:0]``, ``out_tag[1:0]``, ``out_valid``, ``out_ready``
+     - ``cfg_data[15:0]``, ``cfg_valid``, ``cfg_ready``, ``out_data[31:0]``,
+       ``out_tag[1:0]``, ``out_valid``, ``out_ready``, from y 1,028.50 to 953.70 um
+     - met3, 1.36 um
 
-The transmit pins keep the neighbours' order so that the bus runs straight through. Signal pins use met2 and met4 only.
+The transmit pins keep the same order on both edges, so that the bus runs straight through
+the block at the chip's own pitch. The lane clock sits in the middle of its data pins, and
+each attenuator code sits between its lane and the middle of the west edge.
 
-Power
------
+Keep-outs and power grid
+------------------------
 
-The block's supply pins are its met5 straps, at the chip's strap pitch, for ``VPWR`` and ``VGND``. The chip's own met5 straps must land on them. Signals stay on met1 to met4. The memories' supplies (``vccd1``, ``vssd1``) are tied to ``VPWR`` and ``VGND`` inside the block through met4 rings.
+The abstract covers nwell, pwell, li1 and met1 to met4 over the whole outline, so your
+router reaches the block only at its pin shapes on the edges. Metal 5 is left open apart
+from the supply straps, and you can route across the block there.
 
-The requirement allows a static drop of 3% on each rail, each memory taken at 6 mW. The drop is measured from the block's met5 pins, so the chip's grid above them must take its own share of the supply tolerance on top of that figure.
+The supply pins are the block's met5 straps. They run east to west from x 10.12 to
+2,559.44 um, 3.2 um wide. VGND has 33 straps, centred at y = 40.88 + 60k um, and VPWR 32,
+centred at y = 70.88 + 60k um, so the straps of one net are 60 um apart and the two nets
+alternate every 30 um. Your met5 grid must land on these straps with the same pitch and
+offset, because the block's met4 stripes (1.6 um wide every 27.14 um) reach the chip only
+through them. The SRAMs' own supplies (vccd1, vssd1) are joined to VPWR and VGND inside the
+block.
 
-Clocks and resets at the boundary
----------------------------------
+Clocks
+------
 
-``core_clk`` and the lane clocks must come from the same source at 90 MHz. The lane clocks may have any fixed phase to ``core_clk``, but firmware must choose the lane buffer's start edge for that phase (see the lane buffer chapter). ``tx_clk`` is asynchronous to the others. Each reset may be asserted at any time, alone, and must be held for at least two cycles of its clock. After a core reset, the baseband must start a new configuration packet with a header.
+.. list-table::
+   :header-rows: 1
 
-Chip-level timing
+   * - Clock
+     - Frequency
+     - Relation
+   * - ``core_clk``
+     - 90 MHz (11.111 ns)
+     - reference of the block
+   * - ``lane0_clk``, ``lane1_clk``
+     - 90 MHz, both edges used
+     - from the source of ``core_clk``, at any fixed phase, which is not known
+   * - ``tx_clk``
+     - 100 MHz (10.0 ns)
+     - asynchronous to every other clock
+   * - ``scan_clk``
+     - 25 MHz (40.0 ns)
+     - shift mode only, selected for every domain while ``test_mode`` is high
+
+The lane clocks need not keep a known phase to ``core_clk``. Firmware reads the phase
+detector once the lane runs and sets LANE_CTRL ``start_edge`` to ``near_rise``, and keeps
+that setting through lane resets and lane clock stops (see the lane buffer chapter). No
+path at the block's ports joins two clocks, so you need no clock groups between them at
+the chip level.
+
+The block's clock trees start at its clock pins. In the hand-off views run the register
+that the port budgets are counted from saw ``core_clk`` 4.42 ns after the pin at ss and
+1.58 ns at ff, and ``tx_clk`` 3.08 ns and 1.08 ns. The timing models hold these insertions
+in their setup, hold and output arcs, so you time the block from the clock at its pins.
+The models carry no clock tree arcs, so when you balance the chip's clock trees, count each
+of the block's clock pins as a sink with the insertion given here.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released through a two-flop
+synchroniser in its own domain, which ``test_mode`` bypasses. No order is required between
+the resets. Each can be asserted and released alone at any time, and the other domains
+carry on. At power-up, start the clocks, hold every reset low and then release them in any
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Every core register returns to its reset value and the output queue is emptied.
+       ``cfg_ready`` and ``out_valid`` are low during the reset and ``cfg_ready`` also in the
+       first cycle after it. The attenuator pins go to code 0. The tap macros are rewritten
+       with the default taps in the first 256 cycles after the release. The first word then
+       taken on the configuration link is a header, so a packet cut by the reset must be sent
+       again in full. LANE_CTRL and GC_STEP_LATENCY return to their reset values, so write
+       back the stored settings, after which the lanes keep their latency from before.
+   * - ``lane0_rst_n``, ``lane1_rst_n``
+     - The lane's capture flops and the write side of its buffer are reset. The antenna's
+       samples become zeros within three core cycles and the sticky lane-down bit is set.
+       The lane is up again within nine core cycles of the release, at the same latency.
+   * - ``tx_rst_n``
+     - ``tx_out_valid`` is low during the reset and until a valid word has passed both
+       stages after it. The stages take data from the third ``tx_clk`` edge after the
+       release. The data flops are not reset.
+
+Port timing
+-----------
+
+In functional mode the lane data are timed at the pins against the lane clock pin, and every
+other port against the mean clock arrival at the block's registers. ``rxdfe_func.sdc`` gives
+the latter at the pins, with the insertion of the register that the block counts from added.
+A maximum delay takes the corner that is worse for setup and a minimum delay the corner
+that is worse for hold, so one file holds at ss and ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - In ``rxdfe_func.sdc`` (min, max)
+   * - ``lane0_data``, ``lane1_data``
+     - lane clock, both edges
+     - valid 1.8 ns either side of each edge at the pins
+     - input 1.8, 3.756 ns after each edge
+   * - ``cfg_data``, ``cfg_valid``, ``out_ready``
+     - ``core_clk``
+     - input 5.0 ns after the mean arrival
+     - 6.583, 9.421 ns
+   * - ``cfg_ready``, ``out_data``, ``out_tag``, ``out_valid``
+     - ``core_clk``
+     - output 5.0 ns before the mean arrival
+     - 0.579, 3.417 ns
+   * - ``atten0_code``, ``atten1_code``
+     - ``core_clk``
+     - output 4.4 ns before the mean arrival
+     - -0.021, 2.817 ns
+   * - ``tx_in_data``, ``tx_in_valid``
+     - ``tx_clk``
+     - input 5.0 ns after the mean arrival
+     - 6.080, 8.079 ns
+   * - ``tx_out_data``, ``tx_out_valid``
+     - ``tx_clk``
+     - output 5.0 ns before the mean arrival
+     - 1.921, 3.920 ns
+
+The reset pins carry recovery arcs in the models and no hold check. ``scan_in`` and
+``scan_out`` are not sampled in functional mode, and the file bounds paths to
+``scan_out`` to 10 ns. The block's internal exceptions (its crossings, reset synchronisers
+and scan data pins) stay inside the models and are left out of the file.
+
+The timing models give these figures at the pins, read back from each model in a chip top
+(hand-off views run, ns). A setup or hold figure is the time that the data must be stable
+before or after the clock edge at the pin, and an output figure is the delay from the
+clock edge at the pin into a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - ss
+     - ff
+   * - ``lane0_data``, ``lane1_data``
+     - setup, hold at the rising edge
+     - -0.860, 1.343
+     - -0.391, 0.519
+   * - ``lane0_data``, ``lane1_data``
+     - setup, hold at the falling edge
+     - 0.165, 0.706
+     - -0.051, 0.256
+   * - ``tx_in_data``, ``tx_in_valid``
+     - setup, hold
+     - -0.595, 1.723
+     - -0.251, 0.659
+   * - ``cfg_data``, ``cfg_valid``, ``out_ready``
+     - setup, hold
+     - 0.844, 3.587
+     - -0.022, 1.447
+   * - ``cfg_ready``, ``out_*``
+     - clock to output, latest and earliest
+     - 5.842, 4.896
+     - 2.334, 1.905
+   * - ``atten0_code``, ``atten1_code``
+     - clock to output, latest and earliest
+     - 5.285, 5.075
+     - 2.038, 1.973
+   * - ``tx_out_data``, ``tx_out_valid``
+     - clock to output, latest and earliest
+     - 3.796, 3.052
+     - 1.436, 1.132
+
+A negative setup figure means that the data may arrive after the clock edge at the pin,
+because the clock reaches the registers later than the data. The worse of the two lanes is
+given. The figures agree with the routed block without derates within 11 ps.
+
+The models leave out the block's on-chip variation derates (5% on cells and nets), which
+the block's own timing applies. Against the routed block with its derates the models are
+optimistic by up to 0.42 ns at ss (the link inputs' setup) and 0.16 ns at ff, so apply your
+own derate to the block's arcs, checks included (``set_timing_derate -cell_check``), or
+keep that margin on these ports.
+
+In shift mode ``rxdfe_shift.sdc`` holds ``test_mode`` and ``scan_en`` at 1 and gives every
+port against the mean ``scan_clk`` arrival: ``scan_in`` 0 to 8.0 ns, ``scan_out`` 0 to
+16.0 ns, the functional ports 16.0 ns and the resets 8.0 ns. The file gives them at the
+pins with the ``scan_clk`` insertion of 2.00 ns at ff and 5.44 ns at ss added (hand-off
+views run). The models are for functional mode only, so shift mode is timed from that file
+and the netlist with its parasitics.
+
+Power and IR drop
 -----------------
 
-Port budgets are given against the mean clock arrival at the block's registers: 5.0 ns on the east links and on the transmit bus, 4.4 ns on the attenuator codes. The lane data window is given at the pins against the lane clock pin, on both edges. Read each mode's SDC from the hand-off views with the chip's clocks.
+The whole sign-off run on the second layout gave 164.4 mW at tt on its simulated workload
+at 90 MHz, with parasitics. Of this 74.0 mW is internal, 54.3 mW switching and 0.09 mW
+leakage, and the clock network takes 38.6 mW. The six SRAMs account for 49.5 mW, of which
+36.0 mW is the given figure of 6 mW for each and 13.5 mW their own typical view. The
+models carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
+
+The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
+0.06% (1.16 mV) on VPWR and on VGND, with each SRAM at 6 mW and the supplies fed at the
+block's met5 straps. Your grid above the straps must keep its own drop within what is left
+of the chip's supply tolerance.
+
+Estimates
+---------
+
+The SRAMs have a typical timing and power view only. These figures therefore rest on it
+and are estimates: the timing of every path into or out of an SRAM (derated by 10% in the
+block's constraints), the SRAM share of the power, the SRAM leakage in both timing models,
+and the IR drop. The SPEF files of the two corners carry the same RC, because the kit's
+extraction rules hold one process model.

@@ -11,7 +11,7 @@ CLOCK_TREE_BUILT ?= 1
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins \
         scan-shift xcheck-netlist
 
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins
+handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-pins handoff-check
 
 handoff-gds: $(HANDOFF)/rxdfe.gds
 handoff-lef: $(HANDOFF)/rxdfe.lef
@@ -44,17 +44,23 @@ $(HANDOFF)/rxdfe.v $(HANDOFF)/rxdfe_power.v &: $(FINAL_DB) $(SUMS)/scripts+hando
 $(HANDOFF)/rxdfe_pins.csv: $(FINAL_DB) $(SUMS)/scripts+handoff_pins.tcl.md5
 	$(HANDOFF_SESSION) $(OPENROAD) $(FLOW_DIR)/scripts/handoff_pins.tcl 2>&1 | tee $(BUILD)/logs/handoff_pins.log
 
-# Each mode's constraints are written from a session and then read back by OpenSTA on the
-# written netlist, where any object not found shows as a warning after the reading line.
-$(HANDOFF)/rxdfe_%.sdc: $(FINAL_DB) $(FLOW_DIR)/constraints/rxdfe_%.sdc $(HANDOFF)/rxdfe.v $(SLOW_LIB_FILES) \
+# Each mode's constraints are written from a session on the final database with both
+# corners' parasitics, at the block's ports alone, and then read back by OpenSTA on an
+# empty shell of the block, where any object not found shows as a warning after the reading line.
+SDC_CLOCKS_func = core_clk lane0_clk lane1_clk tx_clk
+SDC_CLOCKS_shift = scan_clk
+
+$(HANDOFF)/rxdfe_%.sdc: $(FINAL_DB) $(FLOW_DIR)/constraints/rxdfe_%.sdc $(HANDOFF)/rxdfe.v \
+                        $(HANDOFF)/rxdfe_slow.spef $(HANDOFF)/rxdfe_fast.spef $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
                         $(SUMS)/scripts+handoff_sdc.tcl.md5 $(SUMS)/scripts+handoff_sdc_check.tcl.md5
 	$(HANDOFF_SESSION) OUTPUT=$@.new SDC_FILE=$(FLOW_DIR)/constraints/rxdfe_$*.sdc \
+	  SLOW_SPEF=$(HANDOFF)/rxdfe_slow.spef FAST_SPEF=$(HANDOFF)/rxdfe_fast.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_sdc_$*.log
-	set -o pipefail; NETLIST=$(HANDOFF)/rxdfe.v SDC_FILE=$@.new sta -no_init -exit -threads $(THREADS) \
-	  $(FLOW_DIR)/scripts/handoff_sdc_check.tcl 2>&1 \
+	set -o pipefail; NETLIST=$(HANDOFF)/rxdfe.v SDC_FILE=$@.new CLOCKS="$(SDC_CLOCKS_$*)" \
+	  sta -no_init -exit -threads $(THREADS) $(FLOW_DIR)/scripts/handoff_sdc_check.tcl 2>&1 \
 	  | tee $(BUILD)/logs/handoff_sdc_check_$*.log
 	@if sed -n '/^handoff: reading/,$$p' $(BUILD)/logs/handoff_sdc_check_$*.log | grep -i -E "^(warning|error)"; then \
-	  echo "handoff: $(@F) does not read cleanly on $(HANDOFF)/rxdfe.v"; rm -f $@.new; exit 1; \
+	  echo "handoff: $(@F) does not read cleanly on the ports of rxdfe"; rm -f $@.new; exit 1; \
 	fi
 	mv $@.new $@
 
@@ -81,6 +87,59 @@ $(HANDOFF)/rxdfe_$(1).lib: $(FINAL_DB) $(HANDOFF)/rxdfe_$(1).spef $(HANDOFF_WORK
 endef
 $(eval $(call handoff_corner,slow,$(SLOW_LIB_FILES)))
 $(eval $(call handoff_corner,fast,$(FAST_LIB_FILES)))
+
+# Read every view back with the tool that the chip uses: KLayout for the layout, OpenROAD
+# for the abstract, the pin table and the models, and OpenSTA for a chip top that holds the
+# block's model. Each model's port figures are compared with the routed block's at the same
+# corner. The logs go to logs/handoff_check_*.log.
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+STRAP_PITCH ?= 60.0
+TIMING_TOLERANCE ?= 0.010
+TOP_CASE = $(REPO_DIR)/tests/cases/handoff_top
+HANDOFF_VIEWS = $(HANDOFF)/rxdfe.gds $(HANDOFF)/rxdfe.lef $(HANDOFF)/rxdfe_pins.csv $(HANDOFF)/rxdfe.v \
+                $(HANDOFF)/rxdfe_slow.lib $(HANDOFF)/rxdfe_fast.lib $(HANDOFF)/rxdfe_func.sdc
+CHECK_LOG = set -o pipefail; mkdir -p $(BUILD)/logs $(HANDOFF_WORK);
+
+.PHONY: handoff-check handoff-check-gds handoff-check-views handoff-check-top handoff-check-slow handoff-check-fast
+
+handoff-check: handoff-check-gds handoff-check-views handoff-check-top handoff-check-slow handoff-check-fast
+	@echo "handoff-check: passed"
+
+handoff-check-gds: $(HANDOFF)/rxdfe.gds $(HANDOFF)/rxdfe.lef
+	$(CHECK_LOG) klayout -zz -rd gds=$(HANDOFF)/rxdfe.gds -rd lef=$(HANDOFF)/rxdfe.lef -rd macro_lefs="$(ADDITIONAL_LEFS)" \
+	  -r $(FLOW_DIR)/scripts/handoff_gds.py 2>&1 | tee $(BUILD)/logs/handoff_check_gds.log
+
+handoff-check-views: $(HANDOFF_VIEWS)
+	$(CHECK_LOG) TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF)/rxdfe.lef PIN_TABLE=$(HANDOFF)/rxdfe_pins.csv \
+	  MODELS="$(HANDOFF)/rxdfe_slow.lib $(HANDOFF)/rxdfe_fast.lib" DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+	  STRAP_PITCH=$(STRAP_PITCH) openroad -no_init -exit -threads $(THREADS) $(FLOW_DIR)/scripts/handoff_readback.tcl 2>&1 \
+	  | tee $(BUILD)/logs/handoff_check_views.log
+
+# The top in tests/cases must be what its generator makes from this pin table.
+handoff-check-top: $(HANDOFF_VIEWS)
+	$(CHECK_LOG) $(PYTHON) $(TOP_CASE).py $(HANDOFF)/rxdfe_pins.csv $(HANDOFF_WORK)
+	diff $(TOP_CASE).v $(HANDOFF_WORK)/handoff_top.v
+	diff $(TOP_CASE).sdc $(HANDOFF_WORK)/handoff_top.sdc
+	$(CHECK_LOG) for corner in slow fast; do \
+	  NETLIST=$(TOP_CASE).v LIB_FILES=$(HANDOFF)/rxdfe_$$corner.lib TOP_SDC=$(TOP_CASE).sdc \
+	    sta -no_init -exit -threads $(THREADS) $(FLOW_DIR)/scripts/handoff_chip.tcl 2>&1 \
+	    | tee $(BUILD)/logs/handoff_check_top_$$corner.log || exit 1; \
+	done
+
+define handoff_check_corner
+handoff-check-$(1): $$(HANDOFF_VIEWS) $(HANDOFF)/rxdfe_$(1).spef
+	$$(CHECK_LOG) DESIGN=block TOP=rxdfe NETLIST=$(HANDOFF)/rxdfe.v SPEF=$(HANDOFF)/rxdfe_$(1).spef \
+	  LIB_FILES="$(2)" SDC_FILE=$(HANDOFF)/rxdfe_func.sdc FIGURES=$(HANDOFF_WORK)/timing_block_$(1).csv \
+	  sta -no_init -exit -threads $$(THREADS) $(FLOW_DIR)/scripts/handoff_timing.tcl 2>&1 \
+	  | tee $(BUILD)/logs/handoff_check_block_$(1).log
+	$$(CHECK_LOG) DESIGN=top TOP=chip NETLIST=$(TOP_CASE).v LIB_FILES=$(HANDOFF)/rxdfe_$(1).lib \
+	  SDC_FILE=$(HANDOFF)/rxdfe_func.sdc FIGURES=$(HANDOFF_WORK)/timing_model_$(1).csv \
+	  COMPARE=$(HANDOFF_WORK)/timing_block_$(1).csv TOLERANCE=$(TIMING_TOLERANCE) \
+	  sta -no_init -exit -threads $$(THREADS) $(FLOW_DIR)/scripts/handoff_timing.tcl 2>&1 \
+	  | tee $(BUILD)/logs/handoff_check_model_$(1).log
+endef
+$(eval $(call handoff_check_corner,slow,$(SLOW_LIB_FILES)))
+$(eval $(call handoff_check_corner,fast,$(FAST_LIB_FILES)))
 
 # scan shift through every chain of the final netlist
 scan-shift: $(HANDOFF)/rxdfe.v $(CHAINS)

@@ -90,6 +90,37 @@ foreach {name type level} $supplies {
 if {![regsub {\n([ ]*)(lu_table_template)} $text "\n$maps\n\\1\\2" text]} {
     error "model has no table template"
 }
+
+# The model gives the sum of the cell areas without a closing semicolon. Write the outline's
+# area in its place, which is what the chip reserves, and the leakage at this corner. The
+# SRAMs' leakage comes from their typical view at every corner.
+set die [$block getDieArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [expr {double([$die dx]) * [$die dy] / $units / $units}]
+sta::redirect_string_begin
+report_power
+set power [sta::redirect_string_end]
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $power -> leakage]} {
+    error "no leakage in the power report"
+}
+if {![regexp {leakage_power_unit\s*:\s*1pW\s*;} $text]} {
+    error "model's leakage unit is not 1pW"
+}
+set figures "area : [format %.3f $area];\n\\1cell_leakage_power : [format %.1f [expr {$leakage * 1e12}]];"
+if {![regsub {\n([ ]*)area : [0-9.]+[ ]*;?[ ]*\n} $text "\n\\1$figures\n" text]} {
+    error "model has no area"
+}
+puts [format "handoff: %s model area %.0f um2, leakage %.3f mW" $corner $area [expr {$leakage * 1e3}]]
+
+# Take out the clock tree arcs. The check and output arcs already hold the clock insertion,
+# and OpenSTA takes the tree arcs off the clock's arrival at the pin once more. A chip top
+# then saw every input's hold and every output's delay better by the insertion.
+set tree {\n      timing\(\) \{\n        timing_sense : \w+;\n        timing_type : (?:min|max)_clock_tree_path;(?:\n        [^\n]*)*\n      \}}
+set trees [regsub -all $tree $text "" text]
+if {[regexp {clock_tree_path} $text]} {
+    error "clock tree arcs left in the model"
+}
+puts "handoff: $corner model without its $trees clock tree arcs"
 set channel [open $output.tmp w]
 puts -nonewline $channel $text
 close $channel

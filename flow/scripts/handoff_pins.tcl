@@ -47,16 +47,34 @@ if {![llength $rows]} {
     error "no signal pins in the block"
 }
 
-# Write the table in name order.
+# Order each edge as its neighbour sees it: the west and east edges from north to south,
+# the north and south edges from west to east.
+proc along {edge row} {
+    lassign $row name direction layer x y
+    return [expr {$edge in {west east} ? -$y : $x}]
+}
+set ordered {}
+foreach edge {west north east south} {
+    set pins {}
+    foreach row [lsearch -all -inline -index 5 $rows $edge] {
+        lappend pins [list [along $edge $row] $row]
+    }
+    set order 0
+    foreach pair [lsort -real -index 0 $pins] {
+        lappend ordered [concat [lindex $pair 1] [incr order]]
+    }
+}
+
+# Write the table edge by edge.
 set output $::env(OUTPUT)
 set channel [open $output.tmp w]
-puts $channel "name,direction,layer,x_um,y_um,side"
-foreach row [lsort -dictionary -index 0 $rows] {
+puts $channel "name,direction,layer,x_um,y_um,side,order"
+foreach row $ordered {
     puts $channel [join $row ,]
 }
 close $channel
 file rename -force $output.tmp $output
-foreach edge {west east south north} {
+foreach edge {west north east south} {
     lappend counts "$edge [llength [lsearch -all -index 5 $rows $edge]]"
 }
 puts "handoff: [llength $rows] signal pins ([join $counts {, }]), $supplies supply ports left out"
