@@ -6,7 +6,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS, from a clean checkout of commit 175d7b7, completed with `SIGNOFF FAIL`: 20 checks pass, among them the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, routing (74 markers and 26 shorts in the congested middle of the front end), DRC (21 markers, at the same place), LVS (12 shorts from the same place, against 3,222 on the first layout) and the RTL match's one HB3 register stay open, and crossings fails on a `[[crossing]]` pattern that took nothing and a stale pending row, both mended since. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
 
-The RTL is frozen at commit 5bc86e8: 110,058 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells). At 46% starting utilisation and an aspect of 1.3 the core is 2,549.32 x 1,961.12 um (5.000 mm2) and the die 2,569.56 x 1,982.88 um (5.095 mm2). Later fixes go through the flow and the ECO stage.
+The RTL is frozen again at commit 1f6a835, after the closure batch (gain lookup beside the table, pipelined paths, the phase detector's delayed sample, LMS delta remainders, HB3 without its duplicate register; see [runs/closure-rtl.rst](runs/closure-rtl.rst)): 112,057 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline. The die is fixed at 2,569.56 x 1,982.88 um (5.095 mm2), the outline of the first freeze (5bc86e8, 110,058 logic cells) at 46% and an aspect of 1.3. The layout figures below are from the first freeze's netlist until a routed pass of the new netlist replaces them.
 
 ## Targets and measured results
 
@@ -24,13 +24,14 @@ Figures come from the runs named in the last column; the run records are in [run
 | Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles | testbench run `test=attack`, commit 5bc86e8 |
 | Compensation on the exact sample | exact | no step error at the output after each attack | `test=attack`, commit 5bc86e8 |
 | Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit 5bc86e8 |
-| Size | about 37,000 cells (estimate) | 110,058 logic cells at TAPS = 4 | [fourth placement](runs/fourth-placement.rst), commit 5bc86e8 |
+| Size | about 37,000 cells (estimate) | 112,057 logic cells at TAPS = 4 | [closure batch](runs/closure-rtl.rst), commit 1f6a835 |
 | Starting utilisation, aspect | 46%, 1.3 | 45.98%, 1.2999 (core 2,549.3 x 1,961.1 um) | second route, utilisation report |
 | Signal layers, DRC | met1 to met4, no markers | met1 to met4; 74 routing markers and 26 shorts between nets after eight router passes, 21 DRC markers at the same place (not met) | second route, whole `signoff run` of 175d7b7 |
 | Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.06% on VPWR and on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | second route, `signoff run` |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,563 to 1,564 flops each), `scan_en` high at every shift edge | second route, `make scan-shift` |
 | No control output unknown after each reset, final netlist | none unknown | passes (Icarus) | second route, `make xcheck-netlist` |
-| Line and branch coverage | 90% | 99.8% lines, 99.0% branches | `signoff run --only lock,design,bench,mutants,coverage`, commit 3a07b85 |
+| Line and branch coverage | 90% | 99.8% lines, 99.1% branches | `signoff run --only lock,design,bench,mutants,coverage -j 8`, commit 1f6a835 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 15, 25 change only shift mode, 104 changes no port | same run, commit 1f6a835 |
 
 ## Known misses and open points
 
@@ -39,12 +40,11 @@ Figures come from the runs named in the last column; the run records are in [run
 - In shift mode the transmit stage and lane capture registers sit at the scan ports up to 3.53 ns before the mean clock arrival (limit 1.2 ns), because their trees are much shorter than the core's.
 - DRC of the second layout gives 21 markers (8,616 on the first) and LVS 12 shorts, all from the routing shorts where the gain compensation meets the configuration registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
-- The sign-off's RTL match cannot pair HB3's `quarter_q[36]` in antenna 1, which synthesis merges into `quarter_q[35]` in both antennas, though both antennas' HB3 netlists are the same (equivalence with the synthesised netlist passes). This stays open as a tool item, and `make hb3-proof` proves the two bits equal on the RTL by induction and stands in for it.
+- The sign-off's RTL match could not pair HB3's `quarter_q[36]` in antenna 1 on the second routed layout. HB3 is now written without that duplicate register; the match has not yet been run on a layout of the new RTL, so the tool row stays open until it is.
 - The cell count is three times the plan's estimate. Gain compensation and the power detector have not been reworked for size.
-- IQ training at TAPS = 8 moves the taps by 1,331 LSB on a balanced tone, against 48 (`make model-check-all` fails for that reason). TAPS = 4, the chosen setting, passes.
-- Two findings of the design review stay open: the phase detector cannot tell which core edge is safe for every lane phase, and the LMS criterion cannot see a pure I/Q delay on some signals (rows S1 and S2 of the review table).
+- Review case S1 is fixed by a delayed third sample in the phase detector; `test=lanes` sweeps the lane phase over the whole cycle. Case S2 stands as a stated limit: with a 1 ns Q delay, training reaches 38 dB on a one-sided signal's side and leaves about 25 dB on its empty side, which no update rule can see (IQ correction chapter, Known limits).
 - The output keeps 16 bits of an 18-bit path (a gain of 1/4 at state 0), so a full-scale converter tone leaves at -36 dBFS and one output step equals four converter steps.
-- One mutant of 30 survives the testbench (number 13, the power detector's threshold schedule, see the verification chapter).
+- Four mutants survive the testbench: 7, 15 and 25 change only what happens while `scan_en` is high, and 104 changes no port (verification chapter, Mutants).
 
 ## Building and testing
 
@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, the HB3 proof, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of commit 642c91e took 43 minutes with four jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of commit 642c91e took 43 minutes with four jobs.
 
 | Target | What it does |
 |---|---|
@@ -67,14 +67,13 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make floorplan-check` | Utilisation, aspect, keep-outs, pin sides, macro orientation, scan flops, routing layers |
 | `make place-report` | Placed timing of both modes at the slow corner |
 | `make xcheck` | Four-state simulation in which no control output may be unknown after each reset |
-| `make model-check-all` | IQ training at every accepted TAPS, including the listed miss at TAPS = 8 |
+| `make model-check-all` | IQ training at every accepted TAPS |
 | `make cts`, `grt`, `route`, `final`, `gds` | Clock trees, global and detailed routing, antenna repair, timing ECO and fill, GDS |
 | `make signoff` | The flow to GDS, the whole `signoff run`, and the lane, clock and utilisation reports |
 | `make lane-report`, `clock-report`, `utilisation-report` | The project's own reports on the final (or placed) database |
 | `make layout-picture` | A picture of the routed layout |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC of each mode and a pin table in `handoff/` |
 | `make scan-shift`, `make xcheck-netlist` | Scan shift through every chain, and the four-state reset check, on the final netlist |
-| `make hb3-proof` | Induction proof that HB3's `quarter_q[36]` equals `quarter_q[35]`, which the RTL match relies on |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
