@@ -511,34 +511,36 @@ taken off all but the trunk and ten passes, and stopped in its setup repair.
 The detailed router routes along the stored guides and stops after ``ROUTE_ITERATIONS``
 passes (40 unless set), so that a route that stalls still saves its database.
 
-``flow/scripts/antenna.tcl`` is the stage for what the detailed route leaves over the
-antenna ratio (``make antenna``, ``5_2_1_antenna.odb``). It keeps the route's own wires and
-never starts the route over from the guides. In each of up to three rounds it checks the
-drawn wires, puts diodes on the nets over the ratio (``repair_antennas -diode_only``)
-inside an incremental global route, legalises only the diodes (every other cell is locked
-meanwhile), removes the wires of the nets that took a diode or whose pins moved, and routes
-those nets again. Where the router stops on a pin of an untouched net that has lost its
-access point (DRT-1231), that net's wires are removed too and the route runs again. A
-rerouted net can break the rule again, hence the rounds. The stage has not yet run on a
-routed layout.
-
-``flow/scripts/eco.tcl`` is the scripted ECO on the routed database, and repairs antennas
-and timing in one round. It reads the route's parasitics and, inside an incremental global
+``flow/scripts/eco.tcl`` is the scripted ECO on the routed database, and repairs timing and
+antennas in one round. It reads the route's parasitics and, inside an incremental global
 route, splits the clock leaf nets whose registers lie far apart (``flow/scripts/clock_split.tcl``)
 and repairs slew and capacitance, setup and hold. It then locks every cell that these steps
 left alone, puts diodes at the gates of the nets over the antenna ratio on the drawn wires
 (``repair_antennas -diode_only``), legalises the new and resized cells, ends the incremental
-global route, which gives the changed nets new guides, and routes every net again from its
-guide.
+global route, which gives the changed nets new guides, removes the wires of the changed nets
+and routes them again (``flow/scripts/reroute.tcl``). Every other net keeps its drawn wires.
 
-Two forms of the last step failed first. The parasitics come from ``flow/scripts/extract.tcl``,
-a session of its own that saves only the SPEF: extraction rewrites the router's wires (it
-drops the patches), and with the extraction in the ECO's session the detailed router
-stopped on diagonal segments of 91 nets that no repair had touched (DRT-1010). With only
-the changed nets' wires removed, the router still made a first pass over the whole die
-(17,385 violations at 30% of it, against 13,673 in the route's own first pass) and stopped
-17 minutes into it on a reset pin of an untouched flop that had no access point left
-(DRT-1231). So the stage costs a detailed route.
+The parasitics come from ``flow/scripts/extract.tcl``, a session of its own that saves only
+the SPEF: extraction rewrites the router's wires (it drops the patches), and with the
+extraction in the ECO's session the detailed router stopped on diagonal segments of 91 nets
+that no repair had touched (DRT-1010). On the first netlist, with 6,567 changed nets, the
+route of the changed nets alone made a first pass over the whole die (17,385 violations at
+30% of it, against 13,673 in the route's own first pass) and stopped 17 minutes into it on
+a reset pin of an untouched flop that had no access point left (DRT-1231). The stage then
+routed every net again from its guide, and that route did not converge. The repairs at
+placement, clock tree and global route now leave the ECO less to change, and where the
+router stops on DRT-1231 the blocked net's wires are removed too and the route runs again,
+at most four times. A route of the changed nets still costs the router's passes over the
+whole die, so the stage costs about a detailed route.
+
+``flow/scripts/antenna.tcl`` is the stage for what the ECO leaves over the antenna ratio
+(``make antenna``, ``5_4_antenna.odb``). It keeps the drawn wires and never starts the route
+over from the guides. In each of up to three rounds it checks the drawn wires, puts diodes
+on the nets over the ratio inside an incremental global route, legalises only the diodes
+(every other cell is locked meanwhile), removes the wires of the nets that took a diode or
+whose pins moved, and routes those nets again as the ECO does. A rerouted net can break the
+rule again, hence the rounds. Where the ECO leaves no net over the ratio, the stage saves the
+database unchanged.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.

@@ -88,24 +88,25 @@ $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/
 	test $$status -eq 0
 $(eval $(call stage,grt,5_1_grt,$(DB)/4_1_shift.odb))
 $(eval $(call stage,route,5_2_route,$(DB)/5_1_grt.odb))
-# Diodes for what the detailed route leaves over the antenna ratio, routed on the route's own
-# wires.
-$(eval $(call stage,antenna,5_2_1_antenna,$(DB)/5_2_route.odb))
 # The ECO reads the route's parasitics, extracted in a session of their own.
-$(BUILD)/eco/routed.spef: $(DB)/5_2_1_antenna.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
+$(BUILD)/eco/routed.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
 	@mkdir -p $(@D) $(BUILD)/logs
 	SDC_FILE=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract.log; \
 	test $${PIPESTATUS[0]} -eq 0
-$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_1_antenna.odb))
-$(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5
-$(eval $(call stage,final,6_final,$(DB)/5_3_eco.odb))
+$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
+$(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5 $(SUMS)/scripts+reroute.tcl.md5
+# Diodes for what the route and the ECO leave over the antenna ratio, routed on the drawn
+# wires of every other net.
+$(eval $(call stage,antenna,5_4_antenna,$(DB)/5_3_eco.odb))
+$(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
+$(eval $(call stage,final,6_final,$(DB)/5_4_antenna.odb))
 
 floorplan: $(DB)/2_8_lanes.odb
 stitch: $(DB)/3_1_stitch.odb
 cts: $(DB)/4_cts.odb
 grt: $(DB)/5_1_grt.odb
 route: $(DB)/5_2_route.odb
-antenna: $(DB)/5_2_1_antenna.odb
+antenna: $(DB)/5_4_antenna.odb
 final: $(BUILD)/final/rxdfe.odb
 gds: $(BUILD)/final/rxdfe.gds
 

@@ -1,7 +1,8 @@
-# Antenna repair on the routed database
+# Antenna repair on the routed database, after the ECO, so that it judges the final wires
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_route.odb 1
+open_stage $::env(BUILD)/db/5_3_eco.odb 1
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set block [ord::get_db_block]
 
 proc elapsed {start} {
@@ -18,13 +19,6 @@ proc net_pins {net} {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     return [lsort $pins]
-}
-
-proc destroy_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
 }
 
 # Each round puts diodes on the nets that the drawn wires leave over the ratio, and routes
@@ -90,33 +84,11 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -end_incremental
     puts "antenna: $changed nets to route again after [elapsed $start]"
 
-    # Route the changed nets. The router can stop on a pin of an untouched net that has lost
-    # its access point (DRT-1231), so that net's wires are removed too and the route runs again.
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(BUILD)/reports/antenna_drc_$round.rpt \
-                -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} break
-        if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
-            error $message
-        }
-        set blocked {}
-        foreach name [regexp -all -inline {[^\s:,()]+/[^\s:,()]+} $message] {
-            set pin [get_pins -quiet $name]
-            if {[llength $pin] != 1} continue
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$net ne "NULL"} {
-                destroy_wire $net
-                lappend blocked [$net getName]
-            }
-        }
-        if {![llength $blocked]} {
-            error $message
-        }
-        puts "antenna: wires of [join $blocked { }] removed after DRT-1231"
-    }
+    route_changed antenna_$round
     puts "antenna: round $round routed after [elapsed $start]"
 }
 
 check_antennas -report_file $::env(BUILD)/reports/antenna.rpt
 set remaining [ant::antenna_violation_count]
 puts "antenna: $remaining nets over the ratio after [elapsed $start]"
-save_stage $::env(BUILD)/db/5_2_1_antenna.odb
+save_stage $::env(BUILD)/db/5_4_antenna.odb

@@ -1,8 +1,9 @@
 # ECO on the routed database: slew, capacitance, setup and hold repair and antenna diodes,
-# judged on extracted wires, then a detailed route again from the guides
+# judged on extracted wires, then a detailed route of the changed nets
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_1_antenna.odb 1
+open_stage $::env(BUILD)/db/5_2_route.odb 1
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set block [ord::get_db_block]
 
 proc elapsed {start} {
@@ -111,8 +112,12 @@ foreach name $locked {
 check_placement
 global_connect
 
-# Drop the wires of every net whose cells, pins or drawn wires changed, so that they are
-# routed again.
+# Drop the wires of every net whose cells, pins or drawn wires changed, and route those
+# nets again. The rest keep their drawn wires. On the first netlist this stage removed every
+# wire and routed the block again from its guides, after a route of the changed nets alone
+# had stopped on DRT-1231; with 6,567 changed nets that route did not converge. The repairs
+# before routing now leave the ECO little to change, and route_changed mends DRT-1231 by
+# routing the blocked net again.
 set touched {}
 foreach inst [$block getInsts] {
     if {[unchanged $inst]} continue
@@ -130,24 +135,13 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+dict for {name net} $touched {
+    destroy_wire $net
+}
 puts "eco: [dict size $touched] nets changed after [elapsed $start]"
 global_route -end_incremental
-
-# Route every net again from its guide: the changed nets from the incremental global route,
-# the others from the detailed router's own. With only the changed nets' wires removed, the
-# router still made a first pass over the whole die and then stopped 17 minutes into it on a
-# reset pin of an untouched flop that had lost its access point (DRT-1231).
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: every signal wire removed after [elapsed $start]"
 puts "eco: global route done after [elapsed $start]"
-detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+route_changed eco
 puts "eco: detailed route done after [elapsed $start]"
 check_antennas
 

@@ -5,7 +5,7 @@
 # database is extracted in a session of its own, which saves nothing but the SPEF.
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_1_antenna.odb 1
+open_stage $::env(BUILD)/db/5_2_route.odb 1
 
 set spef $::env(BUILD)/eco/routed.spef
 file mkdir [file dirname $spef]

@@ -77,16 +77,23 @@ report_worst_slack -min
 # Repair slew and capacitance on the routed wires. The margins cover the detailed route's
 # detours over the global route's.
 repair_design -slew_margin 10 -cap_margin 10
+# Setup on the routed wires, bounded to a few passes: the placement and tree stages left few
+# failing endpoints on this netlist, and most of the loss at global route comes from the
+# routed clock and the long nets that the slew repair has just buffered. What remains goes to
+# the ECO on the extracted route.
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_passes 3
+report_tns
+report_wns
 global_route -start_incremental -congestion_iterations 5
 detailed_placement
 set overflow [route -end_incremental -congestion_iterations 5 -congestion_report_file $report]
 estimate_parasitics -global_routing
 electrical "after design repair"
-puts "grt: design repaired after [elapsed $start], overflow $overflow"
+puts "grt: design and setup repaired after [elapsed $start], overflow $overflow"
 
-# Repair hold on the routed wires. Setup is left to the tree's repair before and the ECO on
-# the extracted route after, because on global-route parasitics the setup repair of 1,220
-# endpoints had not finished after 33 minutes.
+# Repair hold on the routed wires. The setup repair above is held to three passes, because
+# on the first netlist's global route a full repair of 1,220 endpoints had not finished
+# after 33 minutes.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 global_route -start_incremental -congestion_iterations 5
 detailed_placement
