@@ -64,7 +64,7 @@ Findings on the first plan
      - One gate over 384 pre-accumulator flops needs two tree levels under it, about 1 ns later than a free flop, against 0.6 ns of skew. Port registers behind gates broke the port skew rule.
      - Serious
      - No clock gate drives more than 32 flops. Larger groups have one gate per slice in the RTL. Gated nets are built and balanced with their zone.
-     - Clock report skew over all sinks, and the sign-off port skew item (*planned*); gate fan-out held by ``scripts/check_floorplan.tcl``
+     - Clock report skew over all sinks, and the sign-off port skew item (*planned*); gate fan-out held by ``scripts/clock_report.tcl`` on the tree's database, after the clock-tree stage clones the gates into groups of at most 31 flops
    * - R11
      - A swap followed by unload reads could read the old bank before the swap took effect, and at TAPS = 8 the flush fills every cycle, so no boundary is free.
      - Minor

@@ -53,7 +53,15 @@ and prints one line for each item::
 
 With one accumulator macro turned to MX, the check reports that its port 0 faces up where
 down is wanted and exits with 1. With a database missing, it exits with 1 before it judges
-anything.
+anything. The lane item follows each capture flop's output through the buffers that
+placement's repair may add, since it counts the buffer entries as the flops' loads.
+
+The clock gate fan-out limit of 32 flops is judged by the clock report
+(``scripts/clock_report.tcl``) on the database after the clock tree, because the clock-tree
+stage clones the core clock's gates by position into groups of at most 31 flops. The placed
+netlist of the closure batch has 12 gates over 32 (at most 37 flops), which the report
+fails when it reads the placed database, and none after the tree (at most 32 flops, a
+transmit stage gate).
 
 Synthesis settings
 ------------------

@@ -303,12 +303,27 @@ foreach lane {0 1} {
             lappend captures $flop
             lassign [centre_of $flop] x y
             lappend distances [expr {abs($x - [pin $name x]) + abs($y - [pin $name y])}]
-            foreach load [[[$flop findITerm Q] getNet] getITerms] {
-                if {[[$load getMTerm] getName] eq "D"} {
-                    lappend entries [$load getInst]
-                    set gate [driver_of [[$load getInst] findITerm CLK]]
-                    if {$gate ne ""} {
-                        dict set gates [$gate getName] $gate
+            # Placement's repair may buffer a capture flop's output, so follow buffers.
+            set nets [list [[$flop findITerm Q] getNet]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load_inst [$load getInst]
+                    if {[regexp {__(buf|clkbuf)_\d+$} [[$load_inst getMaster] getName]]} {
+                        set output [[$load_inst getFirstOutput] getNet]
+                        if {$output ne "NULL"} {
+                            lappend nets $output
+                        }
+                        continue
+                    }
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        lappend entries $load_inst
+                        set gate [driver_of [$load_inst findITerm CLK]]
+                        if {$gate ne ""} {
+                            dict set gates [$gate getName] $gate
+                        }
                     }
                 }
             }
@@ -354,31 +369,6 @@ foreach inst [$block getInsts] {
 result [expr {$plain == 0 && $scan > 0}] "flops replaced by scan flops" "$scan scan flops, $plain plain flops"
 result [expr {$enabled == $scan}] "scan enables connected" "$enabled of $scan"
 
-# Clock gates: none drives more than 32 flops, so each stays a leaf driver of its zone.
-set gates 0
-set largest 0
-set oversized {}
-foreach inst [$block getInsts] {
-    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    incr gates
-    set flops 0
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[regexp {__s?e?df[a-z]+_\d+$} [[[$iterm getInst] getMaster] getName]]} {
-                incr flops
-            }
-        }
-    }
-    set largest [expr {max($largest, $flops)}]
-    if {$flops > 32} {
-        lappend oversized [$inst getName]
-    }
-}
-result [expr {$gates > 0 && [llength $oversized] == 0}] "clock gate fan-out" \
-    "$gates gates, largest drives $largest flops, [llength $oversized] over 32"
 
 # Routing layers: signal pins on met2 to met4, and met5 only in supply nets.
 set high_pins {}

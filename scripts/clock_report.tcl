@@ -250,6 +250,32 @@ if {![dict exists $groups "stage 1"] || ![dict exists $groups "stage 2"]} {
     figure tx_clk "stage 1 to stage 2 skew" [format "%.3f ns" $between] "$tx_skew_limit ns" [judge $between $tx_skew_limit]
 }
 
+# Clock gates: none drives more than 32 flops, so that each stays a leaf driver of its zone.
+# The clock-tree stage clones the core clock's gates by position into groups of at most 31
+# flops, so this is judged on the tree's database rather than on the placed one.
+set gates 0
+set largest 0
+set oversized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    set flops 0
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[regexp {__s?e?df[a-z]+_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+    }
+    set largest [expr {max($largest, $flops)}]
+    if {$flops > 32} {
+        incr oversized
+    }
+}
+figure gates "clock gate fan-out, $gates gates" "$largest flops" "32 flops" \
+    [expr {$gates > 0 && $oversized == 0 ? "PASS" : "FAIL"}]
+
 puts ""
 if {$misses} {
     puts "clock_report: FAIL, $misses misses at the $corner corner"
