@@ -528,6 +528,75 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Move each lane buffer gate up its lane's tree. The tree builder balances the gates' clock
+# pins against the 48 capture flops, so the gated word registers switch a gate's delay
+# (0.51 to 0.55 ns at the slow corner) after the capture flops, and the write side's skew was
+# 0.525 ns against the 0.5 ns limit at this stage and 0.601 ns after routing. Each gate goes
+# to the tree net, among those that a clock buffer drives, whose arrival plus the gate's own
+# delay comes nearest the capture flops' median arrival (wire counted at 0.5 ps per um),
+# which took the skew to 0.263 ns on the placement's estimate.
+proc retap_lane_gates {lane} {
+    global block
+    set captures [lsort -real [lmap pin [get_pins u_lane${lane}/u_capture/rise_sample*/CLK] {
+        get_property $pin arrival_max_rise}]]
+    set target [lindex $captures [expr {[llength $captures] / 2}]]
+    set nets {}
+    set todo [list [mux_output u_lane${lane}_clock_mux]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend nets [list [$output getNet] [get_property [get_pins [$inst getName]/X] arrival_max_rise] [centre $inst]]
+            lappend todo [$output getNet]
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match u_lane${lane}/u_capture/* [$inst getName]] ||
+            ![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
+        set clk [$inst findITerm CLK]
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL" || [$clk getNet] eq "NULL"} continue
+        set arrival_in [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        set arrival_out ""
+        foreach load [$gated getITerms] {
+            if {[$load isInputSignal]} {
+                set arrival_out [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+                break
+            }
+        }
+        if {$arrival_out eq ""} continue
+        set want [expr {$target - ($arrival_out - $arrival_in)}]
+        lassign [centre $inst] x y
+        set best ""
+        set best_cost 1e9
+        foreach candidate $nets {
+            lassign $candidate net arrival at
+            set distance [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
+            set cost [expr {abs($arrival + 0.0005 * $distance - $want)}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best ne "" && $best ne [$clk getNet]} {
+            $clk disconnect
+            $clk connect $best
+            incr moved
+        }
+    }
+    return $moved
+}
+foreach lane {0 1} {
+    puts "cts: lane $lane, [retap_lane_gates $lane] buffer gates moved up the tree"
+}
+estimate_parasitics -placement
+
 # sink groups and latency span of a zone, over all its taps
 proc zone_groups {zone} {
     global zone_taps block

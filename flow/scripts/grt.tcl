@@ -77,11 +77,14 @@ report_worst_slack -min
 # Repair slew and capacitance on the routed wires. The margins cover the detailed route's
 # detours over the global route's.
 repair_design -slew_margin 10 -cap_margin 10
-# Setup on the routed wires, bounded to a few passes: the placement and tree stages left few
-# failing endpoints on this netlist, and most of the loss at global route comes from the
-# routed clock and the long nets that the slew repair has just buffered. What remains goes to
+# Setup on the routed wires, held to three passes. On the first netlist a full repair of
+# 1,220 endpoints had not finished its first pass after 33 minutes. On the global route of
+# the closure batch's netlist, before the core reset had its own tree, three passes took 685
+# failing endpoints to 192 in 77 s at four threads (TNS -318 to -73 ns). What remains goes to
 # the ECO on the extracted route.
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_passes 3
+puts "grt: setup repaired after [elapsed $start]"
 report_tns
 report_wns
 global_route -start_incremental -congestion_iterations 5
@@ -91,9 +94,7 @@ estimate_parasitics -global_routing
 electrical "after design repair"
 puts "grt: design and setup repaired after [elapsed $start], overflow $overflow"
 
-# Repair hold on the routed wires. The setup repair above is held to three passes, because
-# on the first netlist's global route a full repair of 1,220 endpoints had not finished
-# after 33 minutes.
+# Repair hold on the routed wires.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 global_route -start_incremental -congestion_iterations 5
 detailed_placement

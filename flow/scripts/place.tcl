@@ -41,8 +41,7 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$timing_args -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 puts "place: global placement done after [elapsed $start]"
 
-# Build the scan enable tree: one buf_4 for each cluster of up to 32 enables in a 100 um
-# grid, one buf_8 for each 800 um square of those, all driven from the pin.
+# Helpers for the scan enable and core reset trees below.
 proc um_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -105,40 +104,62 @@ foreach inst [$block getInsts] {
 }
 puts "place: $clones clock gates cloned"
 
-set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
-set branch_master [$db findMaster sky130_fd_sc_hd__buf_8]
-set bins {}
-foreach iterm $enables {
-    lassign [um_point $iterm] x y
-    dict lappend bins [list [expr {int($x / 100.0)}] [expr {int($y / 100.0)}]] [list $x $y $iterm]
-}
-set branches {}
-set leaves 0
-dict for {bin members} $bins {
-    set members [lsort -real -index 0 $members]
-    for {set first 0} {$first < [llength $members]} {incr first 32} {
-        set group [lrange $members $first [expr {$first + 31}]]
-        lassign [centroid $group] x y
-        set branch [list [expr {int($x / 800.0)}] [expr {int($y / 800.0)}]]
-        dict lappend branches $branch [list $x $y $group]
+# Build a buffer tree below a net for the given input pins, which are off the net: one buf_4
+# for each cluster of up to 32 pins in a 100 um grid, one buf_8 for each 800 um square of
+# those, all driven from the net. Returns the number of branches and leaves.
+proc build_buffer_tree {source members prefix} {
+    global db
+    set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
+    set branch_master [$db findMaster sky130_fd_sc_hd__buf_8]
+    set bins {}
+    foreach iterm $members {
+        lassign [um_point $iterm] x y
+        dict lappend bins [list [expr {int($x / 100.0)}] [expr {int($y / 100.0)}]] [list $x $y $iterm]
     }
-}
-dict for {branch groups} $branches {
-    lassign [centroid $groups] x y
-    set name scan_enable_branch_[join $branch _]
-    set branch_inst [add_buffer $branch_master $name $scan_enable $x $y]
-    set branch_net [[$branch_inst findITerm X] getNet]
-    foreach group $groups {
-        lassign $group x y members
-        set leaf [add_buffer $leaf_master scan_enable_leaf_$leaves $branch_net $x $y]
-        set leaf_net [[$leaf findITerm X] getNet]
-        foreach member $members {
-            [lindex $member 2] connect $leaf_net
+    set branches {}
+    dict for {bin pins} $bins {
+        set pins [lsort -real -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 32} {
+            set group [lrange $pins $first [expr {$first + 31}]]
+            lassign [centroid $group] x y
+            set branch [list [expr {int($x / 800.0)}] [expr {int($y / 800.0)}]]
+            dict lappend branches $branch [list $x $y $group]
         }
-        incr leaves
     }
+    set leaves 0
+    dict for {branch groups} $branches {
+        lassign [centroid $groups] x y
+        set branch_inst [add_buffer $branch_master ${prefix}_branch_[join $branch _] $source $x $y]
+        set branch_net [[$branch_inst findITerm X] getNet]
+        foreach group $groups {
+            lassign $group x y pins
+            set leaf [add_buffer $leaf_master ${prefix}_leaf_$leaves $branch_net $x $y]
+            set leaf_net [[$leaf findITerm X] getNet]
+            foreach pin $pins {
+                [lindex $pin 2] connect $leaf_net
+            }
+            incr leaves
+        }
+    }
+    return [list [dict size $branches] $leaves]
 }
-puts "place: scan enable tree of [dict size $branches] branches and $leaves leaves"
+
+lassign [build_buffer_tree $scan_enable $enables scan_enable] branch_count leaf_count
+puts "place: scan enable tree of $branch_count branches and $leaf_count leaves"
+
+# The same tree for the core reset. Left to the resizer, its 2,638 reset pins were fed by a
+# chain of 30 buffers across the die, 10.6 ns from the synchroniser to the last flop at the
+# slow corner, which missed recovery at about 250 flops at global route.
+set reset_net [$block findNet core_reset_n]
+if {$reset_net eq "NULL"} {
+    error "no core_reset_n net"
+}
+set resets [lmap iterm [$reset_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $resets {
+    $iterm disconnect
+}
+lassign [build_buffer_tree $reset_net $resets core_reset] branch_count leaf_count
+puts "place: core reset tree of $branch_count branches and $leaf_count leaves for [llength $resets] pins"
 
 # pins over their slew and capacitance limits at the slow corner
 proc electrical {stage} {
