@@ -69,6 +69,9 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/scripts/clock_split.tcl
 split_wide_clock_nets 150.0 80.0 sky130_fd_sc_hd__clkbuf_8
 puts "eco: clock nets split after [elapsed $start]"
+# Bring the core clock's earliest register groups within 0.5 ns of its latest sink.
+delay_early_clock_groups core_clk 0.5 sky130_fd_sc_hd__clkbuf_4
+puts "eco: early clock groups delayed after [elapsed $start]"
 
 repair_design
 puts "eco: design repair done after [elapsed $start]"

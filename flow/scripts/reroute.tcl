@@ -14,15 +14,19 @@ proc destroy_wire {net} {
 # removed too and the route runs again, at most four times.
 proc route_changed {tag} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(BUILD)/reports/${tag}_drc.rpt \
-                -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+        # The router names the blocked pin in its log, not in the error it raises.
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(BUILD)/reports/${tag}_drc.rpt \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
-        if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
+        if {$attempt == 4 || ![regexp {DRT-1231} "$message $text"]} {
             error $message
         }
         set blocked {}
-        foreach name [regexp -all -inline {[^\s:,()]+/[^\s:,()]+} $message] {
+        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
             set pin [get_pins -quiet $name]
             if {[llength $pin] != 1} continue
             set net [[sta::sta_to_db_pin $pin] getNet]
@@ -32,8 +36,8 @@ proc route_changed {tag} {
             }
         }
         if {![llength $blocked]} {
-            error $message
+            error "$message: no blocked pin found in the router's log"
         }
-        puts "$tag: wires of [join $blocked { }] removed after DRT-1231"
+        puts "$tag: wires of [join [lsort -unique $blocked] { }] removed after DRT-1231"
     }
 }
