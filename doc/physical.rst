@@ -219,6 +219,14 @@ script builds the scan enable tree: a ``buf_4`` for each group of up to 32 enabl
 100 um grid, and a ``buf_8`` for each 800 um square of those, driven from the pin.
 ``repair_design`` then sizes and buffers the tree with the rest of the design.
 
+The core reset gets the same tree. Its net, behind the reset synchroniser and the test
+mode bypass, reaches 2,638 reset pins. Left to ``repair_design``, it became a chain of 30
+buffers across the die, 10.6 ns from the synchroniser to the last flop at ss, and recovery
+failed at about 250 flops at global route (worst -0.52 ns). The script takes the pins off
+the net after global placement and hangs them on a tree of 198 ``buf_4`` leaves and 8
+``buf_8`` branches driven from the net, after which the whole asynchronous group meets
+its checks at global route with at least 0.28 ns to spare.
+
 The timing-driven placer runs ``repair_design`` and a full rebuffering of the netlist at
 each timing point, and these take most of the placement time. The script asks for one
 timing point, at 30% overflow, in place of the default two (64% and 20%). On the trimmed
@@ -339,7 +347,15 @@ down to every register and SRAM clock pin, in this order.
 5. The lane and transmit trees are still built by the tree builder from their muxes, in
    one ``clock_tree_synthesis`` call. Their gates with more than eight loads are sized to
    ``sdlclkp_4``, and a gated net whose registers span more than 150 um gets a tree below
-   its gate.
+   its gate. The builder balances each lane buffer gate's clock pin against the 48
+   capture flops, so the gated word registers switch a gate's delay later (0.51 to
+   0.55 ns at ss), and the lane write side's skew was 0.525 ns at this stage and
+   0.574 ns after routing, against 0.5 ns. Each of the 16 gates of a lane is therefore
+   moved to the lane tree net, among those that a clock buffer drives, whose arrival plus
+   the gate's own delay comes nearest the capture flops' median arrival, wire counted at
+   0.5 ps per um. All 32 gates took the tree's first buffered net, and the write side's
+   skew fell to 0.260 and 0.268 ns at ss at the stage, with hold at the rising-edge
+   capture flops at +0.20 ns at ss.
 6. The constraints are read again with ``clock_tree_built`` set, so that the clocks are
    propagated and the port budgets count from the mean clock arrival. A group of core
    sinks on one net that runs early against its zone's median group gets a ``clkbuf_8``
@@ -473,31 +489,38 @@ after layer assignment).
 With global-route parasitics the stage then repairs, each time followed by legalisation and
 an incremental route of the changed nets:
 
-1. antennas, with diodes on every net over the ratio (``repair_antennas -iterations 5
-   -ratio_margin 30``). The SRAMs' run-time LEFs give each input pin a gate area, so their
-   nets are judged too. The stage then connects the diodes to the supplies and legalises,
-2. slew and capacitance, at a margin of 10% (``repair_design``), so that the detailed
-   route's detours stay within the limits,
-3. hold, with at most 2% of the cells as buffers. Setup is repaired after the tree and
-   by the ECO on the extracted route, not here: on global-route parasitics the setup repair
-   at 0.42 (1,220 endpoints, -3.18 ns) had not finished after 33 minutes at 3 threads.
+1. slew and capacitance, at a margin of 10% (``repair_design``), so that the detailed
+   route's detours stay within the limits, and then setup, held to three passes
+   (``repair_timing -setup -max_passes 3``),
+2. hold, with at most 2% of the cells as buffers,
+3. antennas, with diodes only on every net over the ratio (``repair_antennas -iterations 5
+   -ratio_margin 30 -diode_only``). The SRAMs' run-time LEFs give each input pin a gate
+   area, so their nets are judged too. The delay lines are freed for the diodes and kept
+   again. A slew repair after the antenna repair stopped on inconsistent parasitics
+   (EST-0104), so the antennas come last.
 
-At 0.42 the five rounds of the antenna repair found 1,850, 332, 136, 57 and 31 nets over
-the ratio with the margin, and put in 703 jumpers and 7,143 diodes. Three nets were left
-over the ratio itself. The reroute after the first round (2,947 nets) met overflow at the
-configuration gain registers, dropped the rule of one of their clock nets (GRT-0273),
-started its passes again and took 11 minutes. It ran with the 50 passes of the route
-before it, so the repair's reroute and the incremental routes now take five. The diodes'
-load raised the pins over the slew limit from 69 to 723 (and 6 over their capacitance
-limit), so the antenna repair now comes ahead of the slew repair. The incremental routes
-left an overflow of 74, and the trial stopped on it as it should. The stage in its present
-order, with five incremental passes and the full route at the end, has not yet run.
+On the first netlist the setup repair at 0.42 (1,220 endpoints, -3.18 ns) had not finished
+its first pass after 33 minutes at 3 threads, and the stage left setup to the ECO. On the
+closure batch's global route, before the core reset had its tree, three passes took 685
+failing endpoints to 192 in 77 s, so the repair now runs every time.
+
+On the closure batch's route (build ``rxdfe`` of commit fb6eafa, 8 threads), the first
+route ended without overflow in 3.9 minutes, with 658 pins over the slew limit and 21 over
+their capacitance limit at ss; setup stood at -1.59 ns (TNS -272.3 ns). The slew repair
+left 286 and 2, and the setup repair -1.29 ns (TNS -74.2 ns). The antenna rounds found
+1,910, 400, 169, 60 and 36 nets over the ratio with the margin and put in 5,289, 1,863 and
+756 diodes in the first three. Their incremental route left an overflow of 1, the full
+route cleared it in about 4 minutes, and 359 nets were then over the ratio on that route,
+which the ECO and antenna stages after the detailed route take up. The stage ended at
+-1.30 ns (TNS -87.1 ns), hold +0.05 ns, with 555 pins over the slew limit at ss, most of
+them at diodes. It took 17 minutes.
 
 The incremental routes leave some overflow that they do not work off, so where any is left
 the stage routes every net again with the full passes and checks the antennas on that
 route. Run on the trial's database, that route cleared the overflow of 74 in 8 minutes, but
 539 nets were then over the antenna ratio, since the diodes had been placed for the routes
-before it. The order of the last route and the antenna repair is therefore still open. The
+before it. The nets that the full route leaves over the ratio are repaired after the
+detailed route, by the ECO and antenna stages, on the drawn wires. The
 stage reports the clock skew and the pins over their slew and capacitance
 limits at ss after the first route and after each repair.
 
@@ -521,8 +544,14 @@ passes (40 unless set), so that a route that stalls still saves its database.
 
 ``flow/scripts/eco.tcl`` is the scripted ECO on the routed database, and repairs timing and
 antennas in one round. It reads the route's parasitics and, inside an incremental global
-route, splits the clock leaf nets whose registers lie far apart (``flow/scripts/clock_split.tcl``)
-and repairs slew and capacitance, setup and hold. It then locks every cell that these steps
+route, delays the core clock's register groups that switch more than 0.5 ns before its
+latest sink with a ``clkbuf_4`` each (``delay_early_clock_groups`` in
+``flow/scripts/clock_split.tcl``), judged on the extracted route before any other edit, and
+repairs slew and
+capacitance, setup and hold. The split of wide clock leaf nets in the same file, which the
+first tree needed, is no longer run: the clock stage now groups registers within 40 fF, and
+on the closure batch's second route the split's 85 buffers on 25 nets made their own sinks
+the latest, after which 1,370 groups counted as early. It then locks every cell that these steps
 left alone, puts diodes at the gates of the nets over the antenna ratio on the drawn wires
 (``repair_antennas -diode_only``), legalises the new and resized cells, ends the incremental
 global route, which gives the changed nets new guides, removes the wires of the changed nets

@@ -106,3 +106,43 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 39,722 router violations after the fifth pass
      - 110,058
      - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-rtl` (build ``p6``)
+     - RTL batch, committed as 1f6a835
+     - Synthesis and placement at density 0.42
+     - -0.763 ns (placement)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`clock-tree-redesign` (third form, build ``p5``)
+     - RTL batch before the last gain compensation change; flow committed as 58ebe81
+     - Clock tree and global route
+     - -1.885 ns (global route)
+     - -361.4 ns
+     - +0.063 ns (ff)
+     - 63 edges
+     - not routed
+     - about 112,000
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`placement-density-and-routing` (density 0.42, trial builds of the frozen netlist)
+     - 5bc86e8; flow committed as 58ebe81
+     - Global route with hold and antenna repair
+     - -3.18 ns (global route, before repair)
+     - -961.6 ns
+     - +0.01 ns
+     - 0 after the first route, 74 after the antenna rounds
+     - not routed
+     - 110,058
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`handoff-views`
+     - 5bc86e8 (views of the second route, ``p3r``)
+     - Hand-off views built and read back
+     - as second route
+     - as second route
+     - as second route
+     - as second route
+     - as second route
+     - 110,058
+     - 2,549.3 x 1,961.1 um

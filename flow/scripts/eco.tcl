@@ -65,11 +65,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Split the clock leaf nets whose registers lie far apart, before the repairs judge them.
+# Bring the core clock's earliest register groups within 0.5 ns of its latest sink, judged
+# on the extracted route before any other edit, since a new net has no parasitics. The
+# split of wide clock leaf nets (flow/scripts/clock_split.tcl), which the first tree needed,
+# is left out: the clock stage now groups registers within 40 fF, and on the closure batch's
+# second route the split's 85 buffers on 25 nets made their sinks the latest, after which
+# 1,370 groups counted as early, where the route itself held every sink within 0.564 ns.
 source $::env(FLOW_DIR)/scripts/clock_split.tcl
-split_wide_clock_nets 150.0 80.0 sky130_fd_sc_hd__clkbuf_8
-puts "eco: clock nets split after [elapsed $start]"
-# Bring the core clock's earliest register groups within 0.5 ns of its latest sink.
 delay_early_clock_groups core_clk 0.5 sky130_fd_sc_hd__clkbuf_4
 puts "eco: early clock groups delayed after [elapsed $start]"
 

@@ -1,0 +1,157 @@
+Closure route
+=============
+
+The netlist of the closure batch (RTL frozen at commit 1f6a835, 112,057 logic cells at
+TAPS = 4) was taken through the flow twice in this record. The first pass, build ``A``, is
+a trial that found the causes that the second pass, build ``rxdfe``, fixes. Both ran at 8
+threads.
+
+Build A: the first route of the closure batch
+---------------------------------------------
+
+Build ``A`` ran the flow of commit ec87c8c from synthesis to global route with ``make grt``,
+with a working-tree form of the global route stage that skipped its setup repair above 400
+failing endpoints, and its detailed route, extraction, ECO, antenna and fill stages
+outside make, in a folder of its own, with the scripts as they stood when each stage
+started. Stage times: placement 7.9 minutes, clock trees 3.3, shift 2.7, global route 8.4,
+detailed route 43.
+
+Global route ended without overflow at -1.57 ns (TNS -317.8 ns, 685 failing endpoints,
+hold +0.06 ns). Reading the paths showed three causes::
+
+    Endpoint: g_antenna[1].u_chain/u_iq_corr/u_lms/q_history[38]$_DFF_PN0_
+              (recovery check against rising-edge clock core_clk)
+       10    0.103    0.196    0.350    4.616 ^ wire2521/X (sky130_fd_sc_hd__buf_12)
+       20    0.109    0.277    0.416    5.032 ^ wire2520/X (sky130_fd_sc_hd__buf_8)
+       ...   (28 more buffers in a chain)
+       19    0.098    0.172    0.365   14.406 ^ load_slew2396/X (sky130_fd_sc_hd__buf_16)
+                                        -0.519   slack (VIOLATED)
+
+* The core reset (2,638 reset pins) was fed by a chain of 30 buffers that the resizer
+  built across the die, 10.6 ns from the synchroniser to the last flop, and about 250
+  flops missed recovery. The placement stage now builds the reset a tree like the scan
+  enable's.
+* The lane buffer gates put the gated word registers a gate delay (0.51 to 0.55 ns) after
+  the capture flops: the write side's skew was 0.525 ns at the clock stage. The clock stage
+  now moves each gate up its lane's tree.
+* Setup repair at global route was skipped. Run on this database in a separate session, it
+  took 685 failing endpoints to 192 in 77 s (TNS -73.0 ns), so the stage now runs it every
+  time.
+
+The detailed route converged in 11 passes to no violation (67,876, 32,905, 29,454, 4,850,
+902, 320, 133, 37, 36, 30 and 0) and left 123 nets over the antenna ratio. On the route's
+extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss (hold at ss and ff), extracted route of build A
+     - Value
+     - Limit
+   * - Setup WNS, TNS
+     - -0.77 ns, -16.57 ns
+     - 0
+   * - Hold WNS
+     - +0.01 ns
+     - 0
+   * - core_clk insertion and skew, ss
+     - 3.135 and 0.618 ns
+     - 3.5 and 0.6 ns
+   * - core_clk insertion and skew, ff
+     - 1.302 and 0.265 ns
+     - 3.5 and 0.6 ns
+   * - SRAM ``clk0`` latency at ss (estimate)
+     - 2.521 to 2.902 ns
+     -
+   * - tx_clk stage-to-stage skew, ss and ff
+     - 0.452 and 0.189 ns
+     - 0.6 ns
+   * - Lane write-side skew at ss, lanes 0 and 1
+     - 0.574 and 0.542 ns
+     - 0.5 ns
+   * - Lane capture insertion at ss
+     - 1.827 ns
+     - 3.0 ns
+
+The core clock's earliest sinks were HB3's product registers (2.517 ns) and its latest the
+tap store's registers (3.135 ns). The ECO stage now delays every register group more than
+0.5 ns before the latest sink with a ``clkbuf_4``: on this layout 157 groups, which gave
+0.500 ns on the route's parasitics before the new nets were routed.
+
+The ECO's first run stopped on DRT-1231 (a reset pin of ``u_filter/q_line[64]`` without an
+access point), because the router raises the error with its code alone and the retry
+found no pin name in it. The stage now reads the pin from the router's log; on the second
+run it removed the wires of that net and routed again.
+
+Build rxdfe: the second route of the closure batch
+--------------------------------------------------
+
+Build ``rxdfe`` ran ``make route`` and then ``make gds`` with the flow of commit fb6eafa
+through the detailed route, and of commit c446aaf from the extraction on, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 2.8 min
+     - 112,057 logic cells, 115,862 in all, 13,345 flops, 327 clock gates; 46.27% starting
+       utilisation in the fixed outline
+   * - Global placement
+     - 7.6 min
+     - core reset tree of 8 branches and 198 leaves for 2,638 pins; 615 pins over the slew
+       limit at ss after legalisation, none over capacitance; setup -0.729 ns, TNS
+       -22.3 ns, 30 failing endpoints with ideal clocks, all in the DC loop's one-cycle
+       update
+   * - Clock trees
+     - 3.3 min
+     - trunk taps 1.377 to 1.809 ns at ss; 32 lane buffer gates moved up their trees;
+       after repair setup -0.53 ns, TNS -6.79 ns, hold +0.05 ns (placement parasitics)
+   * - Shift stage
+     - 3.1 min
+     - ``scan_clk`` mean arrival at ss: core 4.178 ns, transmit mux 4.170 ns, lane muxes
+       4.226 and 4.366 ns after 3, 3 and 2 delay cells
+   * - Global route
+     - 17.2 min
+     - no overflow; -1.30 ns, TNS -87.1 ns, hold +0.05 ns; 359 nets over the antenna ratio
+       after the full route that cleared the antenna rounds' overflow of 1
+   * - Detailed route
+     - 47.3 min
+     - 9 passes (67,434, 32,130, 27,716, 4,720, 480, 52, 20, 20 and 0 violations); 375
+       nets over the antenna ratio
+
+At the clock stage, on placement parasitics, the clock report and the lane report gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the clock stage
+     - ss
+     - ff
+     - Limit
+   * - core_clk insertion and skew, 12,210 sinks
+     - 3.308 and 0.559 ns
+     - 1.377 and 0.264 ns
+     - 3.5 and 0.6 ns
+   * - SRAM ``clk0`` latency (estimate)
+     - 2.800 to 3.165 ns
+     - 1.158 to 1.340 ns
+     -
+   * - tx_clk stage-to-stage skew
+     - 0.370 ns
+     - 0.146 ns
+     - 0.6 ns
+   * - Lane write-side skew, lanes 0 and 1
+     - 0.260 and 0.268 ns
+     - 0.072 and 0.076 ns
+     - 0.5 ns
+   * - Lane capture insertion
+     - 1.952 and 1.960 ns
+     - 0.690 and 0.694 ns
+     - 3.0 ns
+   * - Clock gate fan-out
+     - 32 flops (1,919 gates)
+     -
+     - 32 flops
