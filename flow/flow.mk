@@ -22,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
            DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) \
            PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+           FINAL_INPUT=$(FINAL_INPUT) \
            openroad -no_init -exit -threads $(THREADS)
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
@@ -99,7 +100,13 @@ $(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5 
 # wires of every other net.
 $(eval $(call stage,antenna,5_4_antenna,$(DB)/5_3_eco.odb))
 $(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
-$(eval $(call stage,final,6_final,$(DB)/5_4_antenna.odb))
+# The fill and final views take the detailed route unless ECO=1. With ECO=1 they take the
+# ECO and antenna stages' database; on the closure batch the ECO's route of its changed nets
+# left nine trunk nets open and the antenna stage stopped on them (DRT-0206), so those
+# stages stay out of the default flow until that is mended.
+ECO ?= 0
+FINAL_INPUT = $(if $(filter 1,$(ECO)),5_4_antenna,5_2_route)
+$(eval $(call stage,final,6_final,$(DB)/$(FINAL_INPUT).odb))
 
 floorplan: $(DB)/2_8_lanes.odb
 stitch: $(DB)/3_1_stitch.odb

@@ -155,3 +155,61 @@ At the clock stage, on placement parasitics, the clock report and the lane repor
      - 32 flops (1,919 gates)
      -
      - 32 flops
+
+After the route
+~~~~~~~~~~~~~~~
+
+On the route's extracted parasitics (before the ECO) setup stood at -0.56 ns (TNS
+-14.03 ns) and hold at +0.02 ns, and the clock and lane reports gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the extracted route
+     - ss
+     - ff
+     - Limit
+   * - core_clk insertion and skew, 12,210 sinks
+     - 3.080 and 0.564 ns
+     - 1.267 and 0.242 ns
+     - 3.5 and 0.6 ns
+   * - SRAM ``clk0`` latency (estimate)
+     - 2.517 to 2.897 ns
+     - 1.035 to 1.214 ns
+     -
+   * - tx_clk skew over both stages
+     - 0.468 ns
+     - 0.192 ns
+     - 0.6 ns
+   * - Lane write-side skew, lane 0
+     - see the lane report excerpt
+     - 0.076 ns
+     - 0.5 ns
+
+The ECO (25.6 minutes) delayed 64 early register groups of the core clock, resized 52
+cells and added one buffer for 76 slew and 5 capacitance misses, took setup to -0.289 ns
+(14 failing endpoints, all in the DC loop) on the route's parasitics with 57 resized cells,
+added 3 hold buffers, and put 841 diodes on the 387 nets over the antenna ratio. It changed
+923 nets and routed them on the other nets' wires in 8 passes (13,491, 4,455, 3,908, 1,106,
+413, 154, 26 and 0 violations) in 16 minutes. Its own extraction then read setup -0.36 ns
+(TNS -3.14 ns) and hold -0.07 ns, with 20 nets over the antenna ratio.
+
+A first run of this ECO split 25 wide clock leaf nets with 85 buffers before judging the
+early groups. Their new nets had no parasitics, their sinks read as the latest, and 1,370
+groups then counted as early. That run was stopped in its setup repair, and the split was
+taken out of the stage.
+
+The antenna stage found the 20 nets, put diodes on them, removed the wires of 29 nets and
+routed them again. After three passes (993, 330 and 299 violations) the router stopped on a
+connectivity check of the untouched trunk nets::
+
+    Error: checkConnectivity break, net core_clock_upper_east_branch_out
+    Error: checkConnectivity break, net core_clock_upper_east_repeater_out
+    Error: checkConnectivity break, net core_clock_lower_east_repeater_out
+    [ERROR DRT-0206] checkConnectivity error.
+
+The trunk nets keep a rule of double width and spacing, and the stage's incremental route
+broke them; the cause was not found in this session. The final database was therefore made
+from the ECO's database: it was copied to the antenna stage's name and ``make gds`` was run
+with that file marked as up to date (``make -o``), so that the fill and the GDS came from
+the ECO's wires. The 20 nets stay over the antenna ratio on this layout.

@@ -1,7 +1,8 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_4_antenna.odb 1
+# the detailed route, or the antenna stage's database with ECO=1 (flow/flow.mk)
+open_stage $::env(BUILD)/db/$::env(FINAL_INPUT).odb 1
 
 # fill the empty sites and connect the fill to the rails
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
