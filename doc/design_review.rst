@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a case that failed on the plan, its severity, the fix now in this specification (or the reason for none), and the testbench run or flow run that covers it. Testbench runs are named by their plusargs (``test=NAME``) and are described in the verification chapter. Runs marked *planned* belong to the first full pass through routing and sign-off and have not been run yet.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row gives a case that failed on the plan, its severity, the fix now in this specification (or the reason for none), and the testbench run or flow run that covers it. Testbench runs are named by their plusargs (``test=NAME``) and are described in the verification chapter.
 
 Findings on the first plan
 --------------------------
@@ -39,7 +39,7 @@ Findings on the first plan
      - Clock groups between core, lanes and transmit removed the bound that sign-off requires on crossings, and the buffer data words were left out of the crossing list.
      - Serious
      - No clock groups between core and lanes. Pointer, toggle, running flag and buffer words get ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``, each with a reason. The transmit domain has no path to other clocks.
-     - ``signoff run --early`` in CI; crossings check in the first full sign-off run (*planned*)
+     - ``signoff run --early`` in CI; crossings check of the whole sign-off (passed on the second route and on the closure route, run ``B0rec``)
    * - R6
      - Driving E[I(n)Q'(n-k)] to zero moved correct taps for a clean off-centre tone (E[I(n)Q(n-1)] = -0.265 A² at +2 MHz) and created the image it should remove.
      - Serious
@@ -59,12 +59,12 @@ Findings on the first plan
      - Core clock insertion with a clock-buffer trunk, two tree levels, a gate and a buffer under it came to 3.86 ns at ss (4.05 ns derated) against 3.5 ns.
      - Serious
      - Stage budget (mux 0.6, trunk 0.8, zone tree 1.0, gate 0.6, margin 0.5 ns). The trunk uses strong inverter pairs on single-width wire. Clock gates are leaf drivers.
-     - Clock report at both corners after the tree, and a trunk-only timing report before the zones are built (*planned*)
+     - Clock report at both corners after the tree and on the extracted closure route, and the clock stage's trunk-only report
    * - R10
      - One gate over 384 pre-accumulator flops needs two tree levels under it, about 1 ns later than a free flop, against 0.6 ns of skew. Port registers behind gates broke the port skew rule.
      - Serious
      - No clock gate drives more than 32 flops. Larger groups have one gate per slice in the RTL. Gated nets are built and balanced with their zone.
-     - Clock report skew over all sinks, and the sign-off port skew item (*planned*); gate fan-out held by ``scripts/clock_report.tcl`` on the tree's database, after the clock-tree stage clones the gates into groups of at most 31 flops
+     - Clock report skew over all sinks and the sign-off port skew item, both met on the closure route; gate fan-out held by ``scripts/clock_report.tcl`` on the tree's database, after the clock-tree stage clones the gates into groups of at most 31 flops
    * - R11
      - A swap followed by unload reads could read the old bank before the swap took effect, and at TAPS = 8 the flush fills every cycle, so no boundary is free.
      - Minor
@@ -89,7 +89,7 @@ Findings on the first plan
      - The sign-off tool's clock figures average over every clock's registers in every mode and leave out macro clock pins, so they do not measure item 7.
      - Not adopted
      - The project's own clock script measures insertion and skew of each clock over all its sinks at both corners.
-     - Clock report (*planned*)
+     - Clock report on the extracted closure route
    * - R16
      - Drivers, loads and scan port budgets are not in the requirements.
      - Not adopted
@@ -169,7 +169,7 @@ The changes for S1, S2 and the core clock tree were reviewed before they were bu
      - The proposed minimum delay would be overridden by the toggle's false hold path, the one-period bound would win over the maximum, and the resizer could change the chain.
      - Fixed
      - The delayed first stages are named apart from the existing synchronisers, so their own minimum (1.35 ns) and maximum (5.9 ns) bounds apply. The bounds are derived from the kit's delay cells at ss and ff. Every flow stage keeps the delay cells and their nets as drawn.
-     - Sign-off timing of the functional mode on the routed layout (not yet run on a layout with the delay line)
+     - Sign-off timing of the functional mode on the closure route (run ``B0rec``): the maximum bound met with 0.106 ns to spare at ss and the minimum bound with 0.161 ns at ff
    * - S10
      - In zero-delay simulation a first stage always resolves the same way, so a sweep near the core edges passes with the rule correct, inverted or fixed.
      - Fixed
@@ -219,7 +219,7 @@ The changes for S1, S2 and the core clock tree were reviewed before they were bu
      - The size of a cloned clock gate's group was not derived from the 150 ps slew target at tt.
      - Fixed
      - A group is limited to 40 fF of pins and estimated wire, from the tt table of ``sdlclkp_4``, and to 31 flops.
-     - Clock slew at tt in sign-off
+     - Clock slew at tt in sign-off: 1,028 clock pins over 150 ps on the closure route, the worst on the transmit tree (run ``B0rec``); how many are core gate groups was not counted
    * - S20
      - The 0.8 ns trunk budget assumed about 1.95 mm of trunk, but the outline gives 2.2 to 2.5 mm.
      - Open
@@ -229,12 +229,12 @@ The changes for S1, S2 and the core clock tree were reviewed before they were bu
      - Cloning every clock gate would reach the FIRM lane gates and the transmit gates, and would leave far loads on the enable and test enable nets.
      - Fixed
      - Only core clock gates that are not FIRM are cloned, and each copy keeps the gate's enable and test enable nets. Equivalence of the netlist with the copies is judged by sign-off's equivalence check of the routed netlist.
-     - Sign-off ``equiv`` on the routed netlist (not yet run on a layout with the copies)
+     - Sign-off ``equiv`` on the routed netlist of the closure route (run ``B0rec``): every register's clock proved equal to the synthesised netlist
    * - S22
      - A non-default rule on every clock net adds load on met3 and met4 where routing already overflows.
      - Fixed
      - The rule stays on the trunk nets only.
-     - Global route overflow of each pass
+     - Global route overflow of each pass (none on the closure route)
    * - S23
      - Shift mode has no target for ``scan_clk`` once the core insertion falls, and the lane and transmit domains arrive far earlier than the core.
      - Fixed

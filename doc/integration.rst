@@ -284,14 +284,15 @@ and the netlist with its parasitics.
 Power and IR drop
 -----------------
 
-The whole sign-off run on the second layout gave 164.4 mW at tt on its simulated workload
-at 90 MHz, with parasitics. Of this 74.0 mW is internal, 54.3 mW switching and 0.09 mW
-leakage, and the clock network takes 38.6 mW. The six SRAMs account for 49.5 mW, of which
-36.0 mW is the given figure of 6 mW for each and 13.5 mW their own typical view. The
-models carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
+The whole sign-off run on the closure route (build ``B0``, run ``B0rec``) gave 173.1 mW at
+tt on its simulated workload at 90 MHz, with parasitics. Of this 75.5 mW is internal,
+61.5 mW switching and 0.09 mW leakage, and the clock network takes 37.1 mW. The six SRAMs
+account for 49.5 mW, with 6 mW for each from the given figure and the rest from their own
+typical view (estimate). On the second layout the same run gave 164.4 mW. The models of the
+second layout carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
 
 The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
-0.06% (1.16 mV) on VPWR and on VGND, with each SRAM at 6 mW and the supplies fed at the
+0.065% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
 block's met5 straps. Your grid above the straps must keep its own drop within what is left
 of the chip's supply tolerance.
 

@@ -261,6 +261,8 @@ Mutants
 
 The last column is from the command given under Results, on this batch of RTL. The two before it are earlier mutant runs on the RTL before this batch, the first before ``test=limits``, the swap reads of ``test=taps``, the clock correction and the held offset estimates in ``test=attack`` were added, and the second after. In those runs the sign-off set aside by rule, without proof, the mutants that change only a memory's idle pins or scan mode, and drew others in their place. In the runs on this batch it tried no survivor for equivalence or for differences that no output uses, because the model that its prover reads holds memory cells (``$mem_v2``). Yosys infers them from arrays in ``rxdfe_iq_filter`` and ``rxdfe_lms``, so the packed arrays of ``rxdfe_gain_comp`` did not remove them. The draw of this batch numbers the detector's product schedule 14, which the earlier draws numbered 13.
 
+With the LMS trainer's gradient terms declared as a packed array (commit e95489c, taken back in the next commit because the laid-out netlist was synthesised from the unpacked form), the prover's model held no memory cell, and the same command with four cores (``--only lock,design,bench,coverage,mutants``) set aside 7, 15 and 25 (all modules) and 104 (control logic) by rule, without proof, as changes of scan mode or a memory's idle pins, drew others in their place, and caught 30 of 30 and 20 of 20. Coverage was unchanged (99.8% of lines, 99.1% of branches). The figures in the table are those of the RTL as it stands.
+
 Before the detector lookup check was added, the same command left five survivors: 7, 15, 24, 25 and 104. Their answers are in the second table below. Survivors 7, 15 and 25 change only what happens while ``scan_en`` is high, which no functional run can show, and 104 changes no port at all.
 
 .. list-table::

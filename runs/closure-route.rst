@@ -213,3 +213,55 @@ broke them; the cause was not found in this session. The final database was ther
 from the ECO's database: it was copied to the antenna stage's name and ``make gds`` was run
 with that file marked as up to date (``make -o``), so that the fill and the GDS came from
 the ECO's wires. The 20 nets stay over the antenna ratio on this layout.
+
+Build B0: the route filled and streamed
+---------------------------------------
+
+Build ``B0`` is the detailed route of build ``rxdfe`` (``5_2_route.odb``), filled by
+``flow/scripts/final.tcl`` and streamed as ``flow/flow.mk`` streams the GDS, both run outside
+make in a folder of their own; the default flow now does the same (``ECO`` unset). The whole
+``signoff run`` on it (``-D build=B0``, run ``B0rec``, commit de3e334) ended ``SIGNOFF FAIL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result on build ``B0``
+   * - DRC, LVS, routing
+     - no marker; LVS clean over 528,683 instances and 125,903 nets; no router violation,
+       open or short
+   * - Equivalence, gate-level runs, structure, crossings
+     - pass: every register, output and macro input of the routed netlist proved equal to
+       the synthesised netlist; all 12 bench runs pass on both netlists
+   * - Setup
+     - -0.802 ns at ss, 154 of 29,234 endpoints, TNS -40.0 ns; +1.435 ns at tt, +1.477 ns
+       at ff (open)
+   * - Hold, recovery, removal, shift mode
+     - met at every corner: func hold +0.195 ns at ss and +0.026 ns at ff, shift hold
+       +0.394 ns at ss and +0.037 ns at ff
+   * - Port skew
+     - core 0.200, lanes 0.188 and 0.200, transmit 0.425 ns at ss (0.5 ns);
+       ``scan_clk`` 0.418 ns (1.2 ns)
+   * - Clock slew at tt
+     - 368.7 ps at the transmit stage registers, 1,028 of 13,348 clock pins over 150 ps
+       (open)
+   * - Pin slew and capacitance
+     - 791 pins over 1.0 ns at ss (worst 2.728 ns at configuration logic inputs), 9 over
+       their capacitance limit (gain table registers, up to 570.4 fF); 218 ports meet
+       logic without a buffer (open)
+   * - Antennas
+     - 375 nets over the ratio (open)
+   * - RTL match
+     - does not run: its reader cannot map the LMS trainer's multi-clock array (open)
+   * - Power, IR drop
+     - 173.1 mW at tt on ``test=workload``, 49.5 mW in the SRAMs (estimate); 0.065% drop
+       on VPWR, 0.057% on VGND
+   * - Size, utilisation
+     - 112,049 logic cells; 52.8% of the core after the flow
+
+The project's own reports on build ``B0``, with the sign-off's parasitics at ss and ff,
+pass at both corners (excerpt in ``runs/closure-route-reports.txt``): core clock insertion
+3.210 ns and skew 0.594 ns at ss (1.223 and 0.212 ns at ff), transmit stage-to-stage skew
+0.486 ns, and for each lane a window margin of at least +1.199 ns (setup) and +0.195 ns
+(hold), a data delay spread of at most 0.088 ns, capture insertion of at most 1.964 ns and
+write-side skew of at most 0.276 ns at ss.

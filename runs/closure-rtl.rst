@@ -113,3 +113,18 @@ files.
 With three cores the bench simulated for 53 to 63 s in all, against about 38 s before; the
 run with eight cores above took 29.7 s. Most of the rise
 comes from the synchroniser and delay line models.
+
+After the freeze
+----------------
+
+The sign-off's RTL match stopped on the closure route: its RTL reader inferred a memory from
+the LMS trainer's unpacked array of gradient terms, which each unit writes from its own
+gated clock, and could not map it (``$mem_v2``); its second reader stopped on the simulation
+package's variables. Commit e95489c declared the terms as a packed array and changed
+nothing else. ``signoff run --only lock,design,bench,coverage,mutants -j 4`` passed on it
+with the same bench results, and ``--only rtl`` on build ``B0`` then read the RTL, but
+found the 88 term registers and the 768 pre-accumulator and flush registers that they feed
+to differ from the laid-out netlist, which was synthesised from the unpacked form and names
+the term registers per element. The next commit took the change back, so that the RTL of
+record is the one that was synthesised; the packed form waits for the next synthesis and
+layout, and the RTL match stays open.

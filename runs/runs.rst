@@ -146,3 +146,33 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - as second route
      - 110,058
      - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-route` (build ``A``)
+     - 1f6a835 (flow ec87c8c with a working-tree global route stage)
+     - Detailed route, 11 passes; ECO stopped on DRT-1231, run again, not finished
+     - -0.77 ns (extracted route)
+     - -16.57 ns
+     - +0.01 ns
+     - none
+     - 0 router violations
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-route` (build ``rxdfe``)
+     - 1f6a835 (flow fb6eafa, ECO of fe83317)
+     - Detailed route, 9 passes; ECO; antenna stage stopped on DRT-0206
+     - -0.56 ns (extracted route), -0.36 ns after the ECO
+     - -14.03 ns, -3.14 ns after the ECO
+     - +0.02 ns, -0.07 ns after the ECO
+     - none
+     - 0 router violations; nine trunk nets open after the ECO
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-route` (build ``B0``, run ``B0rec``)
+     - 1f6a835 (flow fb6eafa); sign-off at 9fa4578
+     - The route of build ``rxdfe`` filled and streamed; whole ``signoff run``
+     - -0.802 ns (sign-off)
+     - -40.0 ns
+     - +0.026 ns (ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 112,049 (sign-off count)
+     - 2,549.3 x 1,961.1 um
