@@ -4,47 +4,51 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-The block is not signed off. The second routed pass placed the frozen netlist of commit 5bc86e8 again and took it to a GDS with the flow of commit 024f3f8 (build `p3r`, see [runs/second-route.rst](runs/second-route.rst)): a core clock trunk of inverters from the pin, buffered wide gated nets, bounded scan constraints and a detailed route that converges (141 violations after eight passes). The antenna and timing ECO stages were not run on it. The whole `signoff run` on that GDS, from a clean checkout of commit 175d7b7, completed with `SIGNOFF FAIL`: 20 checks pass, among them the bench, coverage, mutants, netlist simulations, equivalence, power and IR drop, constraints and exceptions. Timing, slew, clocks, antennas, routing (74 markers and 26 shorts in the congested middle of the front end), DRC (21 markers, at the same place), LVS (12 shorts from the same place, against 3,222 on the first layout) and the RTL match's one HB3 register stay open, and crossings fails on a `[[crossing]]` pattern that took nothing and a stale pending row, both mended since. Each miss stands in [signoff/pending](signoff/pending) with its figure. The first pass is in [runs/first-route.rst](runs/first-route.rst).
+The block is not signed off. The closure route took the RTL frozen at commit 1f6a835 through the flow of commit fb6eafa to a detailed route without violations (build `rxdfe`), and that route was filled and streamed as build `B0`; see [runs/closure-route.rst](runs/closure-route.rst). The whole `signoff run` on it (run `B0rec`, at commit de3e334) ended `SIGNOFF FAIL`: DRC (no marker), LVS (clean), routing, equivalence with the synthesised netlist, crossings, gate-level simulation, power and IR drop, the bench, coverage and mutants pass, and five items stay open, each with its figure in [signoff/pending](signoff/pending): setup at ss (-0.802 ns, 154 endpoints), clock slew at tt at the transmit stage registers, pin slew and capacitance, 375 nets over the antenna ratio, and the RTL match, which cannot read the RTL (below). The ECO and antenna stages that repair the last two classes ran on the same route but left nine clock trunk nets open, so the default flow goes from the detailed route to fill (`ECO=1` runs them).
 
-The RTL is frozen again at commit 1f6a835, after the closure batch (gain lookup beside the table, pipelined paths, the phase detector's delayed sample, LMS delta remainders, HB3 without its duplicate register; see [runs/closure-rtl.rst](runs/closure-rtl.rst)): 112,057 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline. The die is fixed at 2,569.56 x 1,982.88 um (5.095 mm2), the outline of the first freeze (5bc86e8, 110,058 logic cells) at 46% and an aspect of 1.3. The layout figures below are from the first freeze's netlist until a routed pass of the new netlist replaces them.
+The RTL is frozen at commit 1f6a835, after the closure batch (gain lookup beside the table, pipelined paths, the phase detector's delayed sample, LMS delta remainders, HB3 without its duplicate register; see [runs/closure-rtl.rst](runs/closure-rtl.rst)): 112,057 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). The sign-off's RTL match cannot read this RTL: it infers a memory from the LMS trainer's unpacked array of gradient terms, written from several gated clocks, and cannot map it. A packed declaration of that array (commit e95489c) lets it read the RTL but no longer pairs the laid-out registers, so it was taken back and waits for the next synthesis.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column; the run records are in [runs/](runs/). Figures that rest on the SRAMs' typical-only model are estimates.
+Figures come from the runs named in the last column; the run records are in [runs/](runs/). Sign-off figures are from the whole `signoff run` on build `B0` (run `B0rec`). Figures that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -2.373 ns, TNS -475.3 ns, 906 of 26,028 endpoints (not met, no timing ECO). First route: -2.867 ns | [second route](runs/second-route.rst), build `p3r` of 5bc86e8 with flow 024f3f8 |
-| Hold, every mode and corner | met | func -0.824 ns at ss, -0.260 ns at ff; shift -1.108 ns at ss, all at the configuration gain registers (not met) | second route |
-| Lane window, every capture flop, ss and ff | setup and hold met | worst setup +1.140 ns, hold +0.334 ns | second route, lane report |
-| Lane pin-to-capture delay spread | within 0.4 ns | 0.062 ns at ss, 0.018 ns at ff | second route, lane report |
-| Lane clock insertion and skew | 3.0 ns, 0.5 ns | 1.867 ns; write-side skew 0.601 ns at ss (not met), 0.207 ns at ff | second route, lane report |
-| core_clk insertion and skew | 3.5 ns, 0.6 ns | 6.672 ns and 2.506 ns at ss, 2.525 ns and 0.962 ns at ff (not met). First route: 7.596 and 2.719 ns at ss | second route, clock report |
-| tx_clk balance between the stages | 0.6 ns | 0.735 ns at ss (not met), 0.255 ns at ff | second route, clock report |
-| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles | testbench run `test=attack`, commit 5bc86e8 |
-| Compensation on the exact sample | exact | no step error at the output after each attack | `test=attack`, commit 5bc86e8 |
-| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit 5bc86e8 |
-| Size | about 37,000 cells (estimate) | 112,057 logic cells at TAPS = 4 | [closure batch](runs/closure-rtl.rst), commit 1f6a835 |
-| Starting utilisation, aspect | 46%, 1.3 | 45.98%, 1.2999 (core 2,549.3 x 1,961.1 um) | second route, utilisation report |
-| Signal layers, DRC | met1 to met4, no markers | met1 to met4; 74 routing markers and 26 shorts between nets after eight router passes, 21 DRC markers at the same place (not met) | second route, whole `signoff run` of 175d7b7 |
-| Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.06% on VPWR and on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | second route, `signoff run` |
-| Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,563 to 1,564 flops each), `scan_en` high at every shift edge | second route, `make scan-shift` |
-| No control output unknown after each reset, final netlist | none unknown | passes (Icarus) | second route, `make xcheck-netlist` |
+| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -0.802 ns, TNS -40.0 ns, 154 of 29,234 endpoints (not met); +1.435 ns at tt, +1.477 ns at ff | `B0rec`, build `B0` of 1f6a835 with flow fb6eafa |
+| Hold, every mode and corner | met | func +0.195 ns at ss, +0.026 ns at ff; shift +0.394 ns at ss, +0.037 ns at ff | `B0rec` |
+| Lane window, every capture flop, ss and ff | setup and hold met | worst setup +1.199 ns, hold +0.195 ns at ss | `make lane-report` on build `B0`, sign-off parasitics ([excerpt](runs/closure-route-reports.txt)) |
+| Lane pin-to-capture delay spread | within 0.4 ns | 0.088 ns at ss (falling edge) | same |
+| Lane clock insertion and skew | 3.0 ns, 0.5 ns | 1.964 ns; write-side skew 0.276 ns at ss, 0.089 ns at ff | same |
+| core_clk insertion and skew | 3.5 ns, 0.6 ns | 3.210 ns and 0.594 ns at ss, 1.223 and 0.212 ns at ff; SRAM `clk0` 2.619 to 3.027 ns at ss (estimate) | `make clock-report` on build `B0`, sign-off parasitics |
+| tx_clk balance between the stages | 0.6 ns | 0.486 ns at ss, 0.183 ns at ff | same |
+| Port skew, every mode | 0.5 ns (func), 1.2 ns (shift) | core 0.200, lanes 0.188 and 0.200, tx 0.425 ns at ss; `scan_clk` 0.418 ns | `B0rec` |
+| Clock slew at tt | 150 ps | 368.7 ps at the transmit stage registers, 1,028 of 13,348 clock pins over (not met) | `B0rec` |
+| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles | testbench run `test=attack`, commit 1f6a835 |
+| Compensation on the exact sample | exact | antennas within 5 LSB through every attack and step (limit 10) | `test=attack`, commit 1f6a835 |
+| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | `test=workload`, commit 1f6a835 |
+| Size | about 37,000 cells (estimate) | 112,049 logic cells in the sign-off's count (112,057 in synthesis) at TAPS = 4 | `B0rec`; [closure batch](runs/closure-rtl.rst) |
+| Starting utilisation, aspect | 46%, 1.3 | 46.27%, 1.2999 (core 2,549.3 x 1,961.1 um); 52.8% after the flow | floorplan check, build `rxdfe`; `B0rec` |
+| Signal layers, DRC | met1 to met4, no markers | met1 to met4; no router violation, no DRC marker, LVS clean | `B0rec` |
+| Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.065% on VPWR, 0.057% on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | `B0rec` |
+| Power at the workload | (no limit) | 173.1 mW at tt, of which 49.5 mW in the SRAMs (estimate) | `B0rec` |
+| Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,668 or 1,669 flops each), `scan_en` high at all 1,927 shift edges | scan shift simulation of `make scan-shift` on build `B0` |
+| No control output unknown after each reset, final netlist | none unknown | passes: no unknown sample on any control output after each reset (Icarus) | `make xcheck-netlist` on build `B0` |
 | Line and branch coverage | 90% | 99.8% lines, 99.1% branches | `signoff run --only lock,design,bench,mutants,coverage -j 8`, commit 1f6a835 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 15, 25 change only shift mode, 104 changes no port | same run, commit 1f6a835 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 15, 25 (shift mode only) and 104 (no port) | same run, commit 1f6a835 |
 
 ## Known misses and open points
 
-- Timing is not met on the second routed layout: setup misses by 2.373 ns at ss and hold by up to 1.108 ns (see the table and [signoff/pending](signoff/pending)). The ECO stage was not run on it, so 6,329 pins stay over the slew limit at ss and 1,114 nets over the antenna ratio. The ECO stage now repairs antennas and timing in one round and routes the block again from the guides, because the detailed router would not keep the untouched nets' wires; its first run ([runs/second-route-eco.rst](runs/second-route-eco.rst)) repaired every slew and hold miss at its own extraction and left setup at -1.633 ns, but its route converged much more slowly than the route it repairs (39,722 violations after five passes, against 2,299) and was stopped, so the stage has no routed result yet. A global route of the changed nets alone after the same edits left 3,822 to 4,124 overflowing edges (546 in the route's own global route), so their new guides, not the clock split, are the likelier cause.
-- The core clock tree misses its budget: 6.7 ns of insertion and 2.5 ns of skew at ss after routing, against 3.5 and 0.6 ns. The trunk now reaches the zone taps in about 1.6 ns, but the zone trees add four or five buffer levels, balancing to the 95th percentile adds more, and routing added about 2 ns to the latest branches over the placement estimate. The latest sinks are the configuration gain registers, whose late clock also causes the hold misses: a register's 16 flops lie up to 400 um apart near their loads, and the balancing step put one `clkbuf_4` at the first flop of a group of seven spread over 398 um, whose routed net carries 0.51 pF (1.73 ns of clock slew at tt). The ECO stage now splits every clock leaf net wider than 150 um into groups with a buffer each (277 nets and 941 buffers on the second route's database); the tree stage itself does not yet avoid such groups.
-- In shift mode the transmit stage and lane capture registers sit at the scan ports up to 3.53 ns before the mean clock arrival (limit 1.2 ns), because their trees are much shorter than the core's.
-- DRC of the second layout gives 21 markers (8,616 on the first) and LVS 12 shorts, all from the routing shorts where the gain compensation meets the configuration registers.
+- Setup misses by 0.802 ns at ss on 154 endpoints (TNS -40.0 ns). The worst path runs from the configuration link's header register to the enable of a tap store clock gate copy, whose early gate clock shortens the cycle; next come the DC loop's one-cycle update (about 10.4 ns of cells at ss through a 30-bit subtract, a variable shift and a 30-bit add), gain compensation and the power detector's products. The ECO on the same route took setup to -0.36 ns but left nine trunk nets open (below), so the layout of record has no ECO. The DC loop needs an RTL change to close; the specification holds its update to one cycle.
+- The ECO and antenna stages (`ECO=1`) reroute only the nets that they change, on the other nets' wires. On the closure route the ECO's route ended without violations, but nine clock trunk nets, which keep a rule of double width and spacing, were left open, and the antenna stage's router then stopped on them (DRT-0206). Until that is mended, the 375 nets over the antenna ratio and the 791 pins over the slew limit at ss (worst 2.728 ns, at configuration logic inputs) stay open.
+- The sign-off's RTL match does not run on this RTL (its reader cannot map the LMS trainer's array of gradient terms, written from several gated clocks, and its second reader stops on the simulation package's variables). Equivalence of the routed netlist with the synthesised one passes, and the gate-level runs of every bench test pass on both netlists; the match of the RTL with the synthesised netlist waits for the packed declaration and a new synthesis.
+- Clock slew at tt exceeds 150 ps at 1,028 register clock pins, worst 368.7 ps at the transmit stage registers. The core tree, built by the project's own clock stage, meets its insertion and skew targets; the transmit and lane trees are still built by the tree builder.
+- The core clock meets 0.6 ns of skew with 6 ps to spare at ss on the sign-off's parasitics (0.594 ns; 0.564 ns on the route's own extraction); on the first route of the same netlist it missed by 18 ps, which the ECO's early-group step would mend.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
-- The sign-off's RTL match could not pair HB3's `quarter_q[36]` in antenna 1 on the second routed layout. HB3 is now written without that duplicate register; the match has not yet been run on a layout of the new RTL, so the tool row stays open until it is.
-- The cell count is three times the plan's estimate. Gain compensation and the power detector have not been reworked for size.
+- The cell count is three times the plan's estimate. Gain compensation and the power detector were reworked in the closure batch; the size is within the locked ceiling of 220,000.
 - Review case S1 is fixed by a delayed third sample in the phase detector; `test=lanes` sweeps the lane phase over the whole cycle. Case S2 stands as a stated limit: with a 1 ns Q delay, training reaches 38 dB on a one-sided signal's side and leaves about 25 dB on its empty side, which no update rule can see (IQ correction chapter, Known limits).
 - The output keeps 16 bits of an 18-bit path (a gain of 1/4 at state 0), so a full-scale converter tone leaves at -36 dBFS and one output step equals four converter steps.
 - Four mutants survive the testbench: 7, 15 and 25 change only what happens while `scan_en` is high, and 104 changes no port (verification chapter, Mutants).
+- Release 1.0 is not made: the layout is not signed off, and no clean-checkout `make signoff` of a release commit has run.
 
 ## Building and testing
 
@@ -54,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of commit 642c91e took 43 minutes with four jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit fb6eafa passed in about 25 minutes with eight jobs.
 
 | Target | What it does |
 |---|---|
@@ -68,7 +72,7 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make place-report` | Placed timing of both modes at the slow corner |
 | `make xcheck` | Four-state simulation in which no control output may be unknown after each reset |
 | `make model-check-all` | IQ training at every accepted TAPS |
-| `make cts`, `grt`, `route`, `final`, `gds` | Clock trees, global and detailed routing, antenna repair, timing ECO and fill, GDS |
+| `make cts`, `grt`, `route`, `final`, `gds` | Clock trees, global and detailed routing, fill and GDS; with `ECO=1`, the timing ECO and antenna repair between the route and fill |
 | `make signoff` | The flow to GDS, the whole `signoff run`, and the lane, clock and utilisation reports |
 | `make lane-report`, `clock-report`, `utilisation-report` | The project's own reports on the final (or placed) database |
 | `make layout-picture` | A picture of the routed layout |
