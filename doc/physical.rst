@@ -579,6 +579,12 @@ whose pins moved, and routes those nets again as the ECO does. A rerouted net ca
 rule again, hence the rounds. Where the ECO leaves no net over the ratio, the stage saves the
 database unchanged.
 
+On the closure route the ECO's route of its 923 changed nets ended without violations, but
+nine trunk nets, which keep their rule of double width and spacing, were left open (the
+sign-off's extraction found them without parasitics), and the antenna stage's router then
+stopped on them (DRT-0206). The cause was not found, so the ECO and antenna stages run only
+with ``ECO=1``, and by default the fill takes the detailed route.
+
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.
 
