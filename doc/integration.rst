@@ -6,11 +6,12 @@ and the 128-bit transmit bus crosses it from north to south. It is one flat sky1
 of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
 VPWR and VGND through met5 straps that are its supply pins.
 
-The layout is not signed off. The views described here were built from the second routed
-layout (build ``p3r``, see the second route record), which misses setup and hold timing and
-still has routing shorts, DRC markers and LVS shorts. They serve to set up the chip's own
-flow now. The release will build them again from the final layout, so every figure below
-names the run that gave it and will change.
+The layout is not signed off. The views were last built and read back from the closure
+route (build ``B0``, see the closure route record), which misses setup at ss, clock slew at
+tt, pin slew and the antenna rule, and is otherwise clean in DRC, LVS and routing. Figures
+below that come from the second routed layout (build ``p3r``) say so. They serve to set up
+the chip's own flow now. The release will build them again from the final layout, so every
+figure below names the run that gave it and will change.
 
 Views
 -----

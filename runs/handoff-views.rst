@@ -383,3 +383,16 @@ What failed or went unchecked
   tried.
 * The SRAMs' share of the leakage comes from their typical view at both corners, and
   every SRAM figure is an estimate.
+
+Views of the closure route
+--------------------------
+
+``make handoff`` (with ``make -o`` on the final database, at 4 threads) built the views
+again from the closure route as filled and streamed (build ``B0``, netlist of commit
+1f6a835), and read them back. Every one of the 38 port figures that the check compares lay
+within the tolerance of 10 ps of the block's own routed timing (largest difference 3 ps, at
+the attenuator outputs), and the run ended with ``handoff-check: passed``; the miss of the
+second layout's fast link output is gone. The models give an area of 5,095,129 um2 (the
+outline) and a leakage of 0.777 mW at ss and 0.091 mW at ff. That layout is not signed off
+either (see the closure route record).
+

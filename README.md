@@ -33,6 +33,7 @@ Figures come from the runs named in the last column; the run records are in [run
 | Power at the workload | (no limit) | 173.1 mW at tt, of which 49.5 mW in the SRAMs (estimate) | `B0rec` |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,668 or 1,669 flops each), `scan_en` high at all 1,927 shift edges | scan shift simulation of `make scan-shift` on build `B0` |
 | No control output unknown after each reset, final netlist | none unknown | passes: no unknown sample on any control output after each reset (Icarus) | `make xcheck-netlist` on build `B0` |
+| Hand-off views read back | every view builds and reads back | LEF, Liberty at ss and ff, netlists, SPEF, SDC and pin table built; all 38 port figures of the models within 10 ps of the routed block | `make handoff` on build `B0` ([record](runs/handoff-views.rst)) |
 | Line and branch coverage | 90% | 99.8% lines, 99.1% branches | `signoff run --only lock,design,bench,mutants,coverage -j 8`, commit 1f6a835 |
 | Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors 7, 15, 25 (shift mode only) and 104 (no port) | same run, commit 1f6a835 |
 
