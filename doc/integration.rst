@@ -8,9 +8,9 @@ VPWR and VGND through met5 straps that are its supply pins.
 
 The layout is not signed off. The views were last built and read back from the closure
 route (build ``B0``, see the closure route record), which misses setup at ss, clock slew at
-tt, pin slew and the antenna rule, and is otherwise clean in DRC, LVS and routing. Figures
-below that come from the second routed layout (build ``p3r``) say so. They serve to set up
-the chip's own flow now. The release will build them again from the final layout, so every
+tt, pin slew and the antenna rule, whose RTL match does not run, and which is clean in DRC,
+LVS and routing. Figures below that come from the second routed layout (build ``p3r``) say
+so. They serve to set up the chip's own flow now. The release will build them again from the final layout, so every
 figure below names the run that gave it and will change.
 
 Views
