@@ -208,8 +208,14 @@ connectivity check of the untouched trunk nets::
     Error: checkConnectivity break, net core_clock_lower_east_repeater_out
     [ERROR DRT-0206] checkConnectivity error.
 
-The trunk nets keep a rule of double width and spacing, and the stage's incremental route
-broke them; the cause was not found in this session. The final database was therefore made
+The trunk nets keep a rule of double width and spacing. The sign-off's extraction of the
+ECO's database later found nine of them without complete parasitics, so the ECO's route,
+not the antenna stage, opened them. A comparison of the two databases shows that the ECO's
+router rewrote every trunk net that has the rule (the north repeater net went from 92 to
+158 wire entries, the upper east repeater net from 591 to 734), though none of them was
+among the changed nets, while the trunk's tap nets, which have no rule, kept their wires
+exactly. The router, repairing violations where the changed nets cross the trunk, reroutes
+the rule nets and does not join them again; why was not found in this session. The final database was therefore made
 from the ECO's database: it was copied to the antenna stage's name and ``make gds`` was run
 with that file marked as up to date (``make -o``), so that the fill and the GDS came from
 the ECO's wires. The 20 nets stay over the antenna ratio on this layout.
