@@ -212,8 +212,8 @@ The trunk nets keep a rule of double width and spacing. The sign-off's extractio
 ECO's database later found nine of them without complete parasitics, so the ECO's route,
 not the antenna stage, opened them. A comparison of the two databases shows that the ECO's
 router rewrote every trunk net that has the rule (the north repeater net went from 92 to
-158 wire entries, the upper east repeater net from 591 to 734), though none of them was
-among the changed nets, while the trunk's tap nets, which have no rule, kept their wires
+158 wire entries, the upper east repeater net from 591 to 734), though the ECO's repairs
+edit no trunk net (whether any was in the changed set was not checked), while the trunk's tap nets, which have no rule, kept their wires
 exactly. The router, repairing violations where the changed nets cross the trunk, reroutes
 the rule nets and does not join them again; why was not found in this session. The final database was therefore made
 from the ECO's database: it was copied to the antenna stage's name and ``make gds`` was run
