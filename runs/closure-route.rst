@@ -208,17 +208,19 @@ connectivity check of the untouched trunk nets::
     Error: checkConnectivity break, net core_clock_lower_east_repeater_out
     [ERROR DRT-0206] checkConnectivity error.
 
-The trunk nets keep a rule of double width and spacing. The sign-off's extraction of the
-ECO's database later found nine of them without complete parasitics, so the ECO's route,
-not the antenna stage, opened them. A comparison of the two databases shows that the ECO's
+Build ``rxdfe``'s final database was first made from the ECO's database: it was copied to
+the antenna stage's name and ``make gds`` was run with that file marked as up to date
+(``make -o``), so that the fill and the GDS came from the ECO's wires. The whole ``signoff
+run`` on it was stopped after its parasitics check, which found nine trunk nets without
+complete parasitics at every corner (``core_clock_north_repeater_out`` and eight more), so
+the ECO's route, not the antenna stage, had opened them. The trunk nets keep a rule of double
+width and spacing. A comparison of the route's and the ECO's databases shows that the ECO's
 router rewrote every trunk net that has the rule (the north repeater net went from 92 to
 158 wire entries, the upper east repeater net from 591 to 734), though the ECO's repairs
-edit no trunk net (whether any was in the changed set was not checked), while the trunk's tap nets, which have no rule, kept their wires
-exactly. The router, repairing violations where the changed nets cross the trunk, reroutes
-the rule nets and does not join them again; why was not found in this session. The final database was therefore made
-from the ECO's database: it was copied to the antenna stage's name and ``make gds`` was run
-with that file marked as up to date (``make -o``), so that the fill and the GDS came from
-the ECO's wires. The 20 nets stay over the antenna ratio on this layout.
+edit no trunk net (whether any was in the changed set was not checked), while the trunk's
+tap nets, which have no rule, kept their wires exactly. The router, repairing violations
+where the changed nets cross the trunk, reroutes the rule nets and does not join them
+again; why was not found in this session. That layout is not used further.
 
 Build B0: the route filled and streamed
 ---------------------------------------
