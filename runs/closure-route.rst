@@ -228,7 +228,8 @@ Build B0: the route filled and streamed
 Build ``B0`` is the detailed route of build ``rxdfe`` (``5_2_route.odb``), filled by
 ``flow/scripts/final.tcl`` and streamed as ``flow/flow.mk`` streams the GDS, both run outside
 make in a folder of their own; the default flow now does the same (``ECO`` unset). The whole
-``signoff run`` on it (``-D build=B0``, run ``B0rec``, commit de3e334) ended ``SIGNOFF FAIL``:
+``signoff run`` on it (``-D build=B0``, run ``B0rec``, commit de3e334) ended ``SIGNOFF OPEN``:
+24 checks passed, none failed, and the five open items are those of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
