@@ -4,7 +4,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-The block is not signed off. The closure route took the RTL frozen at commit 1f6a835 through the flow of commit fb6eafa to a detailed route without violations (build `rxdfe`), and that route was filled and streamed as build `B0`; see [runs/closure-route.rst](runs/closure-route.rst). The whole `signoff run` on it (run `B0rec`, at commit de3e334) ended `SIGNOFF OPEN` with 24 checks passed and no failed check: DRC (no marker), LVS (clean), routing, equivalence with the synthesised netlist, crossings, gate-level simulation, power and IR drop, the bench, coverage and mutants pass, and five items stay open, each with its figure in [signoff/pending](signoff/pending): setup at ss (-0.802 ns, 154 endpoints), clock slew at tt at the transmit stage registers, pin slew and capacitance, 375 nets over the antenna ratio, and the RTL match, which cannot read the RTL (below). The ECO and antenna stages that repair the last two classes ran on the same route but left nine clock trunk nets open, so the default flow goes from the detailed route to fill (`ECO=1` runs them).
+The block is not signed off. The closure route took the RTL frozen at commit 1f6a835 through the flow of commit fb6eafa to a detailed route without violations (build `rxdfe`), and that route was filled and streamed as build `B0`; see [runs/closure-route.rst](runs/closure-route.rst). The whole `signoff run` on it (run `B0rec`, at commit de3e334) ended `SIGNOFF OPEN` with 24 checks passed and no failed check: DRC (no marker), LVS (clean), routing, equivalence with the synthesised netlist, crossings, gate-level simulation, power and IR drop, the bench, coverage and mutants pass, and five items stay open, each with its figure in [signoff/pending](signoff/pending): setup at ss (-0.802 ns, 154 endpoints), clock slew at tt at the transmit stage registers, pin slew and capacitance, 375 nets over the antenna ratio, and the RTL match, which cannot read the RTL (below). The ECO and antenna stages, which repair antennas, pin slew and part of the setup miss, ran on the same route but left nine clock trunk nets open, so the default flow goes from the detailed route to fill (`ECO=1` runs them).
 
 The RTL is frozen at commit 1f6a835, after the closure batch (gain lookup beside the table, pipelined paths, the phase detector's delayed sample, LMS delta remainders, HB3 without its duplicate register; see [runs/closure-rtl.rst](runs/closure-rtl.rst)): 112,057 logic cells synthesised at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). The sign-off's RTL match cannot read this RTL: it infers a memory from the LMS trainer's unpacked array of gradient terms, written from several gated clocks, and cannot map it. A packed declaration of that array (commit e95489c) lets it read the RTL but no longer pairs the laid-out registers, so it was taken back and waits for the next synthesis.
 
