@@ -582,8 +582,14 @@ database unchanged.
 On the closure route the ECO's route of its 923 changed nets ended without violations, but
 nine trunk nets, which keep their rule of double width and spacing, were left open (the
 sign-off's extraction found them without parasitics), and the antenna stage's router then
-stopped on them (DRT-0206). The cause was not found, so the ECO and antenna stages run only
-with ``ECO=1``, and by default the fill takes the detailed route.
+stopped on them (DRT-0206). The router had rewritten every trunk net with the rule while it
+repaired violations where the changed nets cross the trunk, and had not joined them again.
+The ECO now takes the rule off every net before its route. On the same route (build ``C``)
+ten of the twelve trunk nets then kept their drawn wires and two were rewritten, the ECO's
+route and the antenna stage's both ended without violations, and no net was left over the
+antenna ratio. The ECO and antenna stages still run only with ``ECO=1``, and by default the
+fill takes the detailed route, until a whole sign-off of such a layout has passed its
+parasitics, routing and LVS checks.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.

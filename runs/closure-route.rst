@@ -274,3 +274,17 @@ pass at both corners (excerpt in ``runs/closure-route-reports.txt``): core clock
 0.486 ns, and for each lane a window margin of at least +1.199 ns (setup) and +0.195 ns
 (hold), a data delay spread of at most 0.088 ns, capture insertion of at most 1.964 ns and
 write-side skew of at most 0.276 ns at ss.
+
+Build C: the ECO without the trunk's rule
+-----------------------------------------
+
+Build ``C`` ran the ECO stage again on the route of build ``rxdfe``, in a folder of its own
+with a copy of the flow in which the ECO takes the rule off every net that has one before
+its route (now in ``flow/scripts/eco.tcl``), then the antenna stage and the fill with
+``ECO=1``, all at 8 threads. The ECO made the same repairs (64 early clock groups, 923
+changed nets) and routed them in 25.3 minutes to no violation. Of the twelve trunk nets that
+had the rule, ten kept their drawn wires exactly and two (the north branch and repeater
+nets) were rewritten. Its own extraction read setup -0.36 ns (TNS -2.90 ns) and hold
++0.02 ns. The antenna stage then found 23 nets over the ratio, put diodes on them, routed
+32 nets again in 10.9 minutes to no violation, without the connectivity error of build
+``rxdfe``, and left no net over the ratio.

@@ -146,6 +146,15 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets changed after [elapsed $start]"
 global_route -end_incremental
 puts "eco: global route done after [elapsed $start]"
+# Take the rule of double width and spacing off the trunk nets before the route. The router,
+# repairing violations where the changed nets cross the trunk, rewrote every rule net and
+# left nine of them open on the closure route; without the rule the trunk nets kept their
+# drawn wires but for two, and the antenna stage after this one routed clean (build C).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 route_changed eco
 puts "eco: detailed route done after [elapsed $start]"
 check_antennas
