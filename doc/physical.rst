@@ -587,9 +587,9 @@ repaired violations where the changed nets cross the trunk, and had not joined t
 The ECO now takes the rule off every net before its route. On the same route (build ``C``)
 ten of the twelve trunk nets then kept their drawn wires and two were rewritten, the ECO's
 route and the antenna stage's both ended without violations, and no net was left over the
-antenna ratio. The ECO and antenna stages still run only with ``ECO=1``, and by default the
-fill takes the detailed route, until a whole sign-off of such a layout has passed its
-parasitics, routing and LVS checks.
+antenna ratio, but the sign-off's extraction found the two rewritten nets open. The ECO and
+antenna stages therefore still run only with ``ECO=1``, and by default the fill takes the
+detailed route.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.

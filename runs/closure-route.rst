@@ -288,3 +288,12 @@ nets) were rewritten. Its own extraction read setup -0.36 ns (TNS -2.90 ns) and 
 +0.02 ns. The antenna stage then found 23 nets over the ratio, put diodes on them, routed
 32 nets again in 10.9 minutes to no violation, without the connectivity error of build
 ``rxdfe``, and left no net over the ratio.
+
+The whole ``signoff run`` on build ``C`` (``-D build=C``, commit 5bca436) found the two
+rewritten trunk nets, ``core_clock_north_branch_out`` and ``core_clock_north_repeater_out``,
+without complete parasitics at every corner, so the router still leaves open a rule net that
+it rewrites, though no longer the ones it does not. On the same run the antenna check had no
+net over the ratio, setup at ss was -0.520 ns on 57 endpoints (TNS -10.5 ns, worst in the
+power detector's product), and 494 pins were over the slew limit at ss. Build ``C`` is not
+a layout of record. Keeping the router off the trunk nets altogether, or routing them again
+as a whole where they were rewritten, is the next step.

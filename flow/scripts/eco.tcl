@@ -148,8 +148,9 @@ global_route -end_incremental
 puts "eco: global route done after [elapsed $start]"
 # Take the rule of double width and spacing off the trunk nets before the route. The router,
 # repairing violations where the changed nets cross the trunk, rewrote every rule net and
-# left nine of them open on the closure route; without the rule the trunk nets kept their
-# drawn wires but for two, and the antenna stage after this one routed clean (build C).
+# left nine of them open on the closure route. Without the rule ten of the twelve kept their
+# drawn wires (build C), but the two that it rewrote were still left open, so the stage
+# stays behind ECO=1 (flow/flow.mk).
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
