@@ -176,3 +176,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations, 0 DRC markers, LVS clean
      - 112,049 (sign-off count)
      - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-route` (build ``C``)
+     - 1f6a835 (flow fb6eafa, ECO of 5bca436)
+     - ECO without the trunk's rule, antenna stage, fill; whole ``signoff run``
+     - -0.520 ns (sign-off)
+     - -10.5 ns
+     - not read
+     - none
+     - two trunk nets open (sign-off parasitics check)
+     - 112,057
+     - 2,549.3 x 1,961.1 um

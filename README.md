@@ -40,7 +40,7 @@ Figures come from the runs named in the last column; the run records are in [run
 ## Known misses and open points
 
 - Setup misses by 0.802 ns at ss on 154 endpoints (TNS -40.0 ns). The worst path runs from the configuration link's header register to the enable of a tap store clock gate copy, whose early gate clock shortens the cycle; next come the DC loop's one-cycle update (about 10.4 ns of cells at ss through a 30-bit subtract, a variable shift and a 30-bit add), gain compensation and the power detector's products. The ECO on the same route took setup to -0.36 ns but left nine trunk nets open (below), so the layout of record has no ECO. The DC loop needs an RTL change to close; the specification holds its update to one cycle.
-- The ECO and antenna stages (`ECO=1`) reroute only the nets that they change, on the other nets' wires. On the closure route the ECO's route ended without violations, but nine clock trunk nets, which keep a rule of double width and spacing, were left open, and the antenna stage's router then stopped on them (DRT-0206). Until that is mended, the 375 nets over the antenna ratio and the 791 pins over the slew limit at ss (worst 2.728 ns, at configuration logic inputs) stay open.
+- The ECO and antenna stages (`ECO=1`) reroute only the nets that they change, on the other nets' wires. On the closure route the ECO's route ended without violations, but nine clock trunk nets, which keep a rule of double width and spacing, were left open, and the antenna stage's router then stopped on them (DRT-0206). With the rule taken off before the ECO's route (build `C`), the antenna stage left no net over the ratio and the sign-off read setup -0.520 ns on 57 endpoints, but the two trunk nets that the router rewrote were still open, so that layout is not one of record either. Until that is mended, the 375 nets over the antenna ratio and the 791 pins over the slew limit at ss (worst 2.728 ns, at configuration logic inputs) stay open.
 - The sign-off's RTL match does not run on this RTL (its reader cannot map the LMS trainer's array of gradient terms, written from several gated clocks, and its second reader stops on the simulation package's variables). Equivalence of the routed netlist with the synthesised one passes, and the gate-level runs of every bench test pass on both netlists; the match of the RTL with the synthesised netlist waits for the packed declaration and a new synthesis.
 - Clock slew at tt exceeds 150 ps at 1,028 register clock pins, worst 368.7 ps at the transmit stage registers. The core tree, built by the project's own clock stage, meets its insertion and skew targets; the transmit and lane trees are still built by the tree builder.
 - The core clock meets 0.6 ns of skew with 6 ps to spare at ss on the sign-off's parasitics (0.594 ns; 0.564 ns on the route's own extraction); on the first route of the same netlist it missed by 18 ps, which the ECO's early-group step would mend.
