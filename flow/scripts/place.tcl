@@ -41,7 +41,7 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 global_placement {*}$timing_args -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 puts "place: global placement done after [elapsed $start]"
 
-# Helpers for the scan enable and core reset trees below.
+# Procedures for the scan enable and core reset trees below.
 proc um_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
