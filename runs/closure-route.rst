@@ -291,8 +291,14 @@ nets) were rewritten. Its own extraction read setup -0.36 ns (TNS -2.90 ns) and 
 
 The whole ``signoff run`` on build ``C`` (``-D build=C``, commit 5bca436) found the two
 rewritten trunk nets, ``core_clock_north_branch_out`` and ``core_clock_north_repeater_out``,
-without complete parasitics at every corner, so the router still leaves open a rule net that
-it rewrites, though no longer the ones it does not. On the same run the antenna check had no
+without complete parasitics at every corner, and its routing and LVS checks found each of
+them in two pieces, the wire no longer reaching the driving ``clkinv_16``'s output pin::
+
+    fail opens: 2 of 125737 signal nets open: core_clock_north_branch_out (core_clock_north_branch/Y
+      on li1 at 50.373 981.258 um does not reach core_clock_north_repeater/A), ...
+
+So the router still leaves open a trunk net that it rewrites, at its driver's pin, though no
+longer the ones it does not. On the same run the antenna check had no
 net over the ratio, setup at ss was -0.520 ns on 57 endpoints (TNS -10.5 ns, worst in the
 power detector's product), and 494 pins were over the slew limit at ss. Build ``C`` is not
 a layout of record. Keeping the router off the trunk nets altogether, or routing them again
