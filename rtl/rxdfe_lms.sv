@@ -29,6 +29,9 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   localparam int PREACC_WIDTH = 24;
 
   typedef logic signed [GRADIENT_WIDTH-1:0] gradient_t;
+  // Packed, as every unit writes its term from its own gated clock, which a tool that infers
+  // a memory from an unpacked array cannot map.
+  typedef logic signed [GRADIENT_WIDTH:0] term_t;
   typedef logic signed [PREACC_WIDTH-1:0] preacc_t;
   typedef logic signed [DELTA_WIDTH-1:0] delta_t;
 
@@ -36,7 +39,7 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   logic signed [9:0] q_history [TAPS];
   gradient_t [UNITS-1:0] term_i;
   gradient_t [UNITS-1:0] term_q;
-  logic signed [GRADIENT_WIDTH:0] term [UNITS];
+  term_t [UNITS-1:0] term;
   logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
   preacc_t [2*TAPS-1:0] preacc;
   delta_t [LAGS-1:0] delta_re;
