@@ -42,9 +42,12 @@ xcheck:
 # runs even when an earlier one fails, and the target fails if any part failed.
 SIGNOFF_PARTS = signoff-run lane-report clock-report utilisation-report scan-shift xcheck-netlist handoff
 
+# The lane and clock reports read the sign-off's own parasitics of the slow and fast corners.
+SIGNOFF_SPEF = build/signoff/rxdfe/parasitics
+
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k $(SIGNOFF_PARTS)
+	$(MAKE) -k $(SIGNOFF_PARTS) SPEF_SLOW=$(SIGNOFF_SPEF)/ss_100C_1v60.spef SPEF_FAST=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef
 
 signoff-run: $(BUILD)/final/rxdfe.gds
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/rxdfe

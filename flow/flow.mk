@@ -100,11 +100,9 @@ $(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5 
 # wires of every other net.
 $(eval $(call stage,antenna,5_4_antenna,$(DB)/5_3_eco.odb))
 $(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
-# The fill and final views take the detailed route unless ECO=1. With ECO=1 they take the
-# ECO and antenna stages' database; on the closure batch the ECO's route of its changed nets
-# left nine trunk nets open and the antenna stage stopped on them (DRT-0206), so those
-# stages stay out of the default flow until that is mended.
-ECO ?= 0
+# The fill and final views take the ECO and antenna stages' database. ECO=0 takes the
+# detailed route instead, to judge a route without them.
+ECO ?= 1
 FINAL_INPUT = $(if $(filter 1,$(ECO)),5_4_antenna,5_2_route)
 $(eval $(call stage,final,6_final,$(DB)/$(FINAL_INPUT).odb))
 

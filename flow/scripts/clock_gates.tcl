@@ -93,16 +93,17 @@ proc split_group {members load_limit flop_limit wire_capacitance} {
 
 # Clone every clock gate on a clock net so that each copy drives one local group of its
 # registers and stands at the group's centre. Copies take the gate's other inputs (GATE and
-# SCE) from the same nets. A FIRM gate, placed with the lane arrays, is left alone. Returns
-# the number of gates and of copies.
-proc clone_clock_gates {clock_net master_name load_limit flop_limit wire_capacitance} {
+# SCE) from the same nets. A FIRM gate, placed with the lane arrays, is left alone unless
+# asked for, and then it and its copies are legalised beside the array. Returns the number
+# of gates and of copies.
+proc clone_clock_gates {clock_net master_name load_limit flop_limit wire_capacitance {firm 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set gates {}
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
                 && [regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]
-                && [[$iterm getInst] getPlacementStatus] ne "FIRM"} {
+                && ($firm || [[$iterm getInst] getPlacementStatus] ne "FIRM")} {
             lappend gates [$iterm getInst]
         }
     }
@@ -146,9 +147,9 @@ proc clone_clock_gates {clock_net master_name load_limit flop_limit wire_capacit
                 incr copies
             }
             lassign [group_centre $group] x y
+            $inst setPlacementStatus PLACED
             $inst setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] \
                 [dbu [expr {$y - [um [$master getHeight]] / 2.0}]]
-            $inst setPlacementStatus PLACED
             set largest [expr {max($largest, [llength $group])}]
             set heaviest [expr {max($heaviest, [group_load $group $wire_capacitance])}]
             incr index

@@ -176,6 +176,12 @@ set root_net [mux_output u_core_clock_mux]
 set gate_load 0.040
 clone_clock_gates $root_net sky130_fd_sc_hd__sdlclkp_4 $gate_load 31 0.215e-3
 
+# Clone the transmit and lane gates the same way. Uncloned, a gate drove 32 transmit or 24
+# capture flops at up to 369 ps of clock slew at tt on the closure route.
+foreach mux {u_tx_clock_mux u_lane0_clock_mux u_lane1_clock_mux} {
+    clone_clock_gates [mux_output $mux] sky130_fd_sc_hd__sdlclkp_4 $gate_load 31 0.215e-3 1
+}
+
 # Take every sink off the core clock root and sort it into its zone by position: the front
 # end north and south of the middle, and the west and east halves of the east band's upper
 # and lower channels. Whole channels as zones gave trees 0.65 ns slower than the front end's.
@@ -241,7 +247,6 @@ foreach iterm [$root_net getITerms] {
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set drive_x [expr {$core_x0 + 14.0}]
 set drive_net [add_buffer $trunk_master core_clock_drive $root_net $drive_x $pin_y]
-set trunk_nets [list $drive_net]
 set tap_nets {}
 set offset -2.5
 foreach zone $zones {
@@ -261,17 +266,10 @@ foreach zone $zones {
         set repeater_y [expr {$branch_y + $step_y * min($half, $rise)}]
     }
     set repeater_net [add_buffer $trunk_master core_clock_${zone}_repeater $branch_net $repeater_x $repeater_y]
-    lappend trunk_nets $branch_net $repeater_net
     lappend tap_nets [add_buffer $trunk_master core_clock_${zone}_tap $repeater_net $tap_x $tap_y]
     puts [format "cts: zone %-5s %5d sinks, tap at (%.0f, %.0f), repeater at (%.0f, %.0f), branch %.0f um" \
         $zone [llength $sinks($zone)] $tap_x $tap_y $repeater_x $repeater_y [expr {$rise + $run}]]
     set offset [expr {$offset + 1.0}]
-}
-
-# Route the trunk at double width and spacing.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Legalise the trunk before the zone trees are built, so that they start from the final taps.
@@ -294,6 +292,7 @@ foreach zone $zones {
 
 # Keep each synchroniser's two stages together, as one member of the leaf grouping, so that
 # both hang on the same leaf net. A first stage is named meta and its second stage out or held.
+# Stages placed far apart stay separate, because one leaf for both then drove 300 um of wire.
 proc pair_synchronisers {members} {
     set by_name {}
     foreach member $members {
@@ -307,6 +306,7 @@ proc pair_synchronisers {members} {
             if {![dict exists $by_name $partner]} continue
             lassign $member x1 y1 cap1 pins1
             lassign [dict get $by_name $partner] x2 y2 cap2 pins2
+            if {abs($x1 - $x2) + abs($y1 - $y2) > 40.0} continue
             dict set by_name $name [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] \
                 [expr {$cap1 + $cap2}] [concat $pins1 $pins2]]
             dict unset by_name $partner
@@ -336,7 +336,7 @@ proc add_driver {master_name name x y} {
 # each drive one group of the level below within the inner load, until the tap can drive
 # what is left. The levels must come in pairs, since the tap's output has the clock's sense.
 proc build_zone_tree {zone tap_net sinks} {
-    global db leaf_master leaf_load inner_master inner_load tap_load max_taps wire_capacitance zone_taps block
+    global db leaf_master leaf_load inner_master inner_load first_load tap_load max_taps wire_capacitance zone_taps block
     set direct {}
     set buffered {}
     set macros {}
@@ -390,7 +390,7 @@ proc build_zone_tree {zone tap_net sinks} {
         }
         set next {}
         set index 0
-        set groups [split_group $items $inner_load 1000 $wire_capacitance]
+        set groups [split_group $items [expr {$level == 1 ? $first_load : $inner_load}] 1000 $wire_capacitance]
 
         # Allow the tap's load where no two items fit the inner load, as near the top of a
         # wide zone, since the loop would otherwise add a level of single inverters forever.
@@ -470,10 +470,13 @@ foreach zone $zones {
 # Build the zone trees. The leaf load is the gate copies' limit. An inner clkinv_16 drives up
 # to 0.26 pF (0.19 ns of transition at tt, 0.30 ns of delay at the slow corner) and a tap
 # up to 0.4 pF, on inner pins only, so that a front-end zone needs four levels and not six.
+# The first level, whose leaves spread widest, takes 0.22 pF, since its nets reached 150 to
+# 161 ps of clock slew at tt on the closure route with 0.26.
 set leaf_master sky130_fd_sc_hd__clkbuf_4
 set leaf_load 0.040
 set inner_master sky130_fd_sc_hd__clkinv_16
 set inner_load 0.260
+set first_load 0.220
 set tap_load 0.400
 set max_taps 3
 set wire_capacitance 0.215e-3
@@ -592,9 +595,66 @@ proc retap_lane_gates {lane} {
     }
     return $moved
 }
-foreach lane {0 1} {
-    puts "cts: lane $lane, [retap_lane_gates $lane] buffer gates moved up the tree"
+# Retap once more on the arrivals that the first pass leaves, since the moved gates load
+# their new nets.
+foreach pass {1 2} {
+    foreach lane {0 1} {
+        puts "cts: lane $lane, pass $pass, [retap_lane_gates $lane] buffer gates moved up the tree"
+    }
+    estimate_parasitics -placement
 }
+
+# Share each lane tree net that took more than eight loads among copies of its buffer, each
+# at the centre of its own group. With the gates cloned, the upper nets took up to 19 gates
+# and reached 223 ps of clock slew at tt on the placement, and a limit on the gates a net may
+# take moved the gates onto later nets, which took the write-side skew to 0.62 ns.
+proc split_tree_net {inst limit} {
+    global block
+    set net [[$inst getFirstOutput] getNet]
+    set members {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend members [list $x $y 0.0 $iterm]
+    }
+    if {[llength $members] <= $limit} {
+        return 0
+    }
+    set input [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    set index 0
+    foreach group [split_group $members 1.0 $limit 0.0] {
+        lassign [group_centre $group] x y
+        if {$index > 0} {
+            set copy [odb::dbInst_create $block $master "[$inst getName]_split$index"]
+            [$copy findITerm A] connect $input
+            set output [odb::dbNet_create $block "[$net getName]_split$index"]
+            $output setSigType CLOCK
+            [$copy getFirstOutput] connect $output
+            foreach member $group {
+                set iterm [lindex $member 3]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $copy setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] \
+                [dbu [expr {$y - [um [$master getHeight]] / 2.0}]]
+            $copy setPlacementStatus PLACED
+        }
+        incr index
+    }
+    return [expr {$index - 1}]
+}
+foreach mux {u_lane0_clock_mux u_lane1_clock_mux} {
+    set copies 0
+    foreach net [clock_nets [mux_output $mux]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} continue
+        incr copies [split_tree_net [$driver getInst] 8]
+    }
+    puts "cts: $mux tree, $copies buffer copies share its widest nets"
+}
+detailed_placement
+estimate_parasitics -placement
 estimate_parasitics -placement
 
 # sink groups and latency span of a zone, over all its taps

@@ -140,22 +140,23 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# A database routed with the clock trunk's rule of double width and spacing (the clock stage
+# no longer sets it) has its trunk nets routed again from their guides without the rule. The
+# router, repairing violations where the changed nets cross the trunk, rewrote the rule nets
+# and left them open at their drivers: nine on the closure route with the rule kept, two with
+# the rule taken off but the drawn wires kept (build C).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     destroy_wire $net
 }
 puts "eco: [dict size $touched] nets changed after [elapsed $start]"
 global_route -end_incremental
 puts "eco: global route done after [elapsed $start]"
-# Take the rule of double width and spacing off the trunk nets before the route. The router,
-# repairing violations where the changed nets cross the trunk, rewrote every rule net and
-# left nine of them open on the closure route. Without the rule ten of the twelve kept their
-# drawn wires (build C), but the two that it rewrote were still left open, so the stage
-# stays behind ECO=1 (flow/flow.mk).
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 route_changed eco
 puts "eco: detailed route done after [elapsed $start]"
 check_antennas

@@ -43,20 +43,16 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Take the tree builder's rule off the nets it built, so that only the trunk keeps double
-# width and spacing. The router drops a rule net by net where it overflows and starts its
-# passes again each time. It takes every clock net that drives no register ahead of the
-# signals, so the trunk and the upper levels of each tree are routed first.
-set trunk_names {}
+# Take the tree builder's rule of double width and spacing off every clock net. The router
+# drops a rule net by net where it overflows and starts its passes again each time, and an
+# ECO's router left rule nets of the trunk open at their drivers. It takes every clock net
+# that drives no register ahead of the signals, so the trunk and the upper levels of each
+# tree are routed first.
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    if {[regexp {^core_clock_.*_out$} [$net getName]]} {
-        lappend trunk_names [$net getName]
-    } else {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
-puts "grt: [llength $trunk_names] trunk nets keep their rule"
 
 # Route with the router's full congestion passes. Overflow that remains stops the stage at
 # the end, after the repairs, so that its database can be looked at.
