@@ -328,19 +328,22 @@ down to every register and SRAM clock pin, in this order.
    side of their spread until each group is within the gate load below, and each group
    gets its own copy of the gate at its centre. A copy takes its ``GATE`` and ``SCE`` pins
    from the gate's own nets, so enables, scan and the order of ``reports/chains.txt`` are
-   unchanged. On the trial build below, 297 gates got 1,317 copies.
+   unchanged. On the trial build below, 297 gates got 1,317 copies. The transmit and lane
+   gates are cloned the same way, the lane gates too though they are placed FIRM with the
+   capture arrays, since uncloned they drove 32 and 24 flops at up to 369 and 199 ps of
+   clock slew at tt on the closure route.
 2. The core clock's sinks are sorted into six zones by position: front end north and south
    of the middle, and the west and east halves of the east band's upper and lower channels.
 3. The test clock mux (sized to ``mux2_4``) is placed at the ``core_clk`` pin. A
    ``clkinv_16`` beside it drives one ``clkinv_16`` branch driver for each zone, and each
    branch has a ``clkinv_16`` repeater halfway along its route and a ``clkinv_16`` tap,
-   four inversions in all. The trunk nets get a rule of double width and spacing on met3
-   and met4, and the stage prints each tap's arrival before any sink hangs on it
-   (``cts: trunk`` lines).
+   four inversions in all. The stage prints each tap's arrival before any sink hangs on it
+   (``cts: trunk`` lines). The trunk nets have no rule of double width and spacing, since
+   the ECO's router left such nets open at their drivers.
 4. Each zone's tree is built from the leaves up. Gate copies and the lane inverters
    (sized to ``clkinv_4``) are leaves. Free registers are grouped by position under a
    ``clkbuf_4``, with a synchroniser's two stages (``meta`` with ``out`` or ``held``)
-   kept in one group, and every SRAM gets a ``clkbuf_4`` of its own at its ``clk0`` pin.
+   kept in one group unless they are placed more than 40 um apart, and every SRAM gets a ``clkbuf_4`` of its own at its ``clk0`` pin.
    Levels of ``clkinv_16`` then each drive one group of the level below, in pairs to keep
    the clock's sense, until at most three groups are left. Each group gets a tap at its
    centre on the repeater's output (``cts: zone`` lines).
@@ -353,9 +356,11 @@ down to every register and SRAM clock pin, in this order.
    0.574 ns after routing, against 0.5 ns. Each of the 16 gates of a lane is therefore
    moved to the lane tree net, among those that a clock buffer drives, whose arrival plus
    the gate's own delay comes nearest the capture flops' median arrival, wire counted at
-   0.5 ps per um. All 32 gates took the tree's first buffered net, and the write side's
-   skew fell to 0.260 and 0.268 ns at ss at the stage, with hold at the rising-edge
-   capture flops at +0.20 ns at ss.
+   0.5 ps per um. With the gates uncloned, all 32 took the tree's first buffered net, and
+   the write side's skew fell to 0.260 and 0.268 ns at ss at the stage. With the copies,
+   64 gates a lane, the retap runs twice, and each lane tree net left with more than eight
+   loads is shared among copies of its buffer at the centres of its groups, which kept the
+   write side's skew at 0.41 and 0.29 ns at ss at the stage (see the clock slew trials).
 6. The constraints are read again with ``clock_tree_built`` set, so that the clocks are
    propagated and the port budgets count from the mean clock arrival. A group of core
    sinks on one net that runs early against its zone's median group gets a ``clkbuf_8``
@@ -382,6 +387,8 @@ synchroniser pair      one leaf          Both stages see the same edge. The buil
                                          leaves split 3 of the 26 pairs.
 inner level            ``clkinv_16``,    0.19 ns of transition at tt and 0.30 ns of delay.
                        0.26 pF           At 0.20 pF the north zone spread to 0.65 ns.
+first level            ``clkinv_16``,    Its leaves spread widest. At 0.26 pF ten of its
+                       0.22 pF           nets reached 150 to 161 ps at tt on the route.
 taps per zone          3, 0.4 pF each    One more group costs two levels (0.45 ns).
 early group pad        0.15 ns           Ahead of the zone's median group.
 zone pad               0.55 ns, 50 ps    A ``clkbuf_8`` adds 0.30 to 0.33 ns, so a zone
@@ -469,10 +476,12 @@ Signals are routed on met1 to met4, clocks on met3 and met4. Global routing dera
 tried on the first layout, and the global router had not settled after 37 minutes, against 4
 to 8 minutes with the derates above.
 
-Only the trunk nets keep a rule of double width and spacing. The tree builder gives one to
-the root net of every tree it builds, and the clock stage takes those off, because the
-global router drops such a rule net by net where it overflows and starts its passes again
-each time. The global router takes every clock net that drives no register ahead of the
+No net keeps a rule of double width and spacing. The tree builder gives one to the root net
+of every tree it builds, and the global-route stage takes those off, because the global
+router drops such a rule net by net where it overflows and starts its passes again each
+time. The trunk kept its rule on the closure route, and the ECO's router left rule nets open
+(below). By met4's sheet resistance (0.047 ohm) and about 0.2 fF/um, a trunk segment of 1,000 um
+has about 16 ps of wire delay at the default width against about 10 ps at double width. The global router takes every clock net that drives no register ahead of the
 signals, so the trunk and the upper levels of each tree are routed first. In a trial on the
 placement at 0.42 with every tree root keeping its rule (536 nets), the first route ended
 without overflow in 16 passes (5.9 minutes at 3 threads) and every rule held. On the second

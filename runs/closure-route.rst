@@ -303,3 +303,57 @@ net over the ratio, setup at ss was -0.520 ns on 57 endpoints (TNS -10.5 ns, wor
 power detector's product), and 494 pins were over the slew limit at ss. Build ``C`` is not
 a layout of record. Keeping the router off the trunk nets altogether, or routing them again
 as a whole where they were rewritten, is the next step.
+
+Build D: the ECO with the trunk routed again
+--------------------------------------------
+
+Build ``D`` ran the ECO stage of commit a9cd26b on the route of build ``rxdfe``, in a folder
+of its own with a copy of the flow, then the antenna stage, the fill and the GDS, all at 8
+threads. The ECO now takes the rule off every net that has one and removes those nets'
+wires with the changed nets', so that the twelve trunk nets are routed again from their
+guides at the default width. It made the same repairs as before (64 early clock groups,
+52 resized cells, 3 hold buffers, 841 diodes) and routed 936 nets, the stage taking 25.1
+minutes. The router's passes went from 12,825 violations to 7, held 7 for two passes and
+ended at 0. Its own extraction read setup -0.36 ns (TNS -3.05 ns) and hold +0.03 ns. The antenna
+stage found 22 nets over the ratio, routed 29 nets again in 9.5 minutes to no violation, and
+left none over the ratio.
+
+A ``signoff run`` of the parasitics, routing, LVS, antenna, slack, clock and electrical
+checks on build ``D`` (run ``Dsub``, commit a9cd26b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Build ``C``
+     - Build ``D``
+   * - Parasitics
+     - two trunk nets without complete parasitics
+     - pass
+   * - Routing, LVS
+     - two trunk nets open at their drivers
+     - pass (no open, short or violation; LVS clean)
+   * - Antenna
+     - no net over the ratio
+     - no net over the ratio (the check fails only on its pending row, which it asks to
+       remove)
+   * - Setup at ss
+     - -0.520 ns, 57 endpoints
+     - -0.561 ns, 54 endpoints, TNS -9.93 ns, worst in the power detector's product
+   * - Pin slew at ss
+     - 494 pins over 1.0 ns
+     - 494 pins over 1.0 ns, worst 2.16 ns on a gain table write data net
+   * - Clock slew at tt
+     - not run
+     - 368.4 ps, 1,028 register clock pins over 150 ps (the clock stage of this route is
+       the closure flow's)
+
+So a trunk net that the ECO routes from its guides is joined at its driver, and the ECO and
+antenna stages now run by default. Build ``D`` keeps the closure batch's netlist, whose RTL
+the RTL match cannot read, so it is not the release layout.
+
+The pin slew misses at ss group by driver: scan enable leaf buffers (``buf_4``, up to 41
+loads each), whose net the resizer passes over while the SDC holds ``scan_en`` at 0, and
+long nets across the gain table, such as write data bit 14, which a ``buf_16`` drives over
+0.626 pF of wire to 27 registers spread over 480 by 280 um (0.727 ns at the buffer, 2.16 ns
+at the far registers).
