@@ -75,7 +75,10 @@ source $::env(FLOW_DIR)/scripts/clock_split.tcl
 delay_early_clock_groups core_clk 0.5 sky130_fd_sc_hd__clkbuf_4
 puts "eco: early clock groups delayed after [elapsed $start]"
 
+# Free scan_en from its case value for the repair, which passes over a constant net.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: design repair done after [elapsed $start]"
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_passes 4
 puts "eco: setup repair done after [elapsed $start]"
@@ -168,5 +171,6 @@ report_tns
 report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
-puts [format "eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns, after %s" $setup_before \
-    [sta::worst_slack_cmd max] $hold_before [sta::worst_slack_cmd min] [elapsed $start]]
+puts [format "eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns, after %s" [expr {$setup_before * 1e9}] \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {$hold_before * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]

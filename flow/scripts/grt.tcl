@@ -71,8 +71,19 @@ report_wns
 report_worst_slack -min
 
 # Repair slew and capacitance on the routed wires. The margins cover the detailed route's
-# detours over the global route's.
-repair_design -slew_margin 10 -cap_margin 10
+# detours over the global route's. The resizer passes over every net held at a constant, so
+# scan_en is freed from the SDC's case value for the repair: its leaf buffers drive up to 41
+# scan enables each and left 266 pins over the limit. Wires over 1,000 um are buffered
+# whatever their slew, since the resizer's wire model passed the 3.4 mm wire from
+# scan_out_buffer_6 to its port at 1.34 ns, and a gain table write data net that it passed
+# with 0.63 pF of routed wire reached 2.16 ns at ss after the detailed route.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000
+    set_case_analysis 0 [get_ports scan_en]
+}
+repair_electrical
+electrical "after slew repair"
 # Setup on the routed wires, held to three passes. On the first netlist a full repair of
 # 1,220 endpoints had not finished its first pass after 33 minutes. On the global route of
 # the closure batch's netlist, before the core reset had its own tree, three passes took 685
@@ -102,11 +113,9 @@ puts "grt: timing repaired after [elapsed $start], overflow $overflow"
 # Put diodes on the nets over the antenna ratio ahead of the detailed route, where they cost
 # only an incremental global route. The SRAMs' run-time LEFs give each input pin a gate
 # area, so their nets are judged too. The margin of 30% leaves room for the detailed
-# router's detours, since one diode for each SRAM pin was not enough. The repair comes after
-# the slew and hold repairs: a slew repair after it stopped on inconsistent parasitics
-# (EST-0104), with the delay lines' nets freed for the diodes and kept again. Repaired
-# before the slew repair in an earlier trial, the diodes' load raised the pins over the slew
-# limit from 69 to 723, which the ECO stage now has to repair.
+# router's detours, since one diode for each SRAM pin was not enough. The diodes' load puts
+# nets just under the slew limit over it again (286 to 532 pins at ss on the closure route),
+# so the slew repair runs once more after them.
 # The repair's own reroute, and every incremental route below, takes five passes. With the
 # 50 of the first route, the reroute after the first round of diodes met overflow at the
 # configuration gain registers, dropped a clock rule, started its passes again and took
@@ -123,6 +132,20 @@ set overflow [route -end_incremental -congestion_iterations 5 -congestion_report
 estimate_parasitics -global_routing
 electrical "after antenna repair"
 puts "grt: antennas repaired after [elapsed $start], overflow $overflow"
+
+# Repair slew again for the diodes' load. Estimate on the placement first: the global-route
+# estimate keeps the resizer's list of nets edited outside it, here by the diodes, and
+# repair_design then stops on it (EST-0104).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_electrical
+global_route -start_incremental -congestion_iterations 5
+detailed_placement
+check_placement
+set overflow [route -end_incremental -congestion_iterations 5 -congestion_report_file $report]
+estimate_parasitics -global_routing
+electrical "after the second slew repair"
+puts "grt: slew repaired again after [elapsed $start], overflow $overflow"
 
 # Route every net again with the full passes where the incremental routes left overflow (74
 # at a density of 0.42), and check the antennas on the final route. On that trial the full
