@@ -498,15 +498,20 @@ after layer assignment).
 With global-route parasitics the stage then repairs, each time followed by legalisation and
 an incremental route of the changed nets:
 
-1. slew and capacitance, at a margin of 10% (``repair_design``), so that the detailed
-   route's detours stay within the limits, and then setup, held to three passes
-   (``repair_timing -setup -max_passes 3``),
+1. slew and capacitance, at a margin of 10% and with wires over 1,000 um buffered
+   (``repair_design -max_wire_length 1000``), so that the detailed route's detours stay
+   within the limits, and then setup, held to three passes (``repair_timing -setup
+   -max_passes 3``). The resizer passes over a net held at a constant, so ``scan_en`` is
+   freed from its case value for the slew repair, or the scan enable leaves, which drive up
+   to 41 scan enables each, stay over the limit,
 2. hold, with at most 2% of the cells as buffers,
 3. antennas, with diodes only on every net over the ratio (``repair_antennas -iterations 5
    -ratio_margin 30 -diode_only``). The SRAMs' run-time LEFs give each input pin a gate
    area, so their nets are judged too. The delay lines are freed for the diodes and kept
-   again. A slew repair after the antenna repair stopped on inconsistent parasitics
-   (EST-0104), so the antennas come last.
+   again,
+4. slew and capacitance again, for the diodes' load, after a placement estimate, since
+   the global-route estimate keeps the list of nets that the diodes changed and the
+   repair then stops on inconsistent parasitics (EST-0104).
 
 On the first netlist the setup repair at 0.42 (1,220 endpoints, -3.18 ns) had not finished
 its first pass after 33 minutes at 3 threads, and the stage left setup to the ECO. On the
@@ -589,16 +594,17 @@ rule again, hence the rounds. Where the ECO leaves no net over the ratio, the st
 database unchanged.
 
 On the closure route the ECO's route of its 923 changed nets ended without violations, but
-nine trunk nets, which keep their rule of double width and spacing, were left open (the
+nine trunk nets, which then kept a rule of double width and spacing, were left open (the
 sign-off's extraction found them without parasitics), and the antenna stage's router then
 stopped on them (DRT-0206). The router had rewritten every trunk net with the rule while it
 repaired violations where the changed nets cross the trunk, and had not joined them again.
-The ECO now takes the rule off every net before its route. On the same route (build ``C``)
-ten of the twelve trunk nets then kept their drawn wires and two were rewritten, the ECO's
-route and the antenna stage's both ended without violations, and no net was left over the
-antenna ratio, but the sign-off's extraction found the two rewritten nets open. The ECO and
-antenna stages therefore still run only with ``ECO=1``, and by default the fill takes the
-detailed route.
+With the rule taken off but the drawn wires kept (build ``C``), two rewritten trunk nets
+were still open at their drivers. With the rule taken off and the rule nets' wires removed,
+so that they are routed again from their guides (build ``D``), the routing, LVS and
+parasitics checks passed and no net was left over the antenna ratio. The clock stage no
+longer gives the trunk a rule, and the fill takes the ECO and antenna stages' database
+unless ``ECO=0`` is given. The ECO frees ``scan_en`` from its case value for its slew
+repair, as the global-route stage does.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.
