@@ -186,3 +186,24 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - two trunk nets open (sign-off parasitics check)
      - 112,057
      - 2,549.3 x 1,961.1 um
+   * - :doc:`closure-route` (build ``D``, run ``Dsub``)
+     - 1f6a835 (flow fb6eafa, ECO of a9cd26b)
+     - ECO with the rule nets routed again from their guides, antenna stage, fill; sign-off
+       parasitics, routing, LVS, antenna, slack, clocks and electrical checks
+     - -0.561 ns (sign-off)
+     - -9.93 ns
+     - +0.03 ns (ECO's extraction)
+     - none
+     - 0 router violations, no open, LVS clean
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`clock-slew-trials` (T to T5)
+     - 1f6a835 (clock stage of the working tree before a9cd26b)
+     - Clock stage on build ``rxdfe``'s placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 112,057
+     - 2,549.3 x 1,961.1 um
