@@ -73,6 +73,10 @@ global_route -start_incremental
 # 1,370 groups counted as early, where the route itself held every sink within 0.564 ns.
 source $::env(FLOW_DIR)/scripts/clock_split.tcl
 delay_early_clock_groups core_clk 0.5 sky130_fd_sc_hd__clkbuf_4
+
+# Do the same for the transmit clock, whose cloned gates left 0.638 ns between its earliest
+# and latest sinks on the release route's extraction at ss, against 0.6 ns.
+delay_early_clock_groups tx_clk 0.45 sky130_fd_sc_hd__clkbuf_4
 puts "eco: early clock groups delayed after [elapsed $start]"
 
 # Free scan_en from its case value for the repair, which passes over a constant net.
