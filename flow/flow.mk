@@ -100,9 +100,11 @@ $(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5 
 # wires of every other net.
 $(eval $(call stage,antenna,5_4_antenna,$(DB)/5_3_eco.odb))
 $(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
-# The fill and final views take the ECO and antenna stages' database. ECO=0 takes the
-# detailed route instead, to judge a route without them.
-ECO ?= 1
+# The fill and final views take the detailed route unless ECO=1, which takes the ECO and
+# antenna stages' database. On the release route the ECO's route of its 940 changed nets
+# stopped at 9,972 violations over the configuration gain table, so those stages stay out of
+# the default flow.
+ECO ?= 0
 FINAL_INPUT = $(if $(filter 1,$(ECO)),5_4_antenna,5_2_route)
 $(eval $(call stage,final,6_final,$(DB)/$(FINAL_INPUT).odb))
 
