@@ -6,12 +6,10 @@ and the 128-bit transmit bus crosses it from north to south. It is one flat sky1
 of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
 VPWR and VGND through met5 straps that are its supply pins.
 
-The layout is not signed off. The views were last built and read back from the closure
-route (build ``B0``, see the closure route record), which misses setup at ss, clock slew at
-tt, pin slew and the antenna rule, whose RTL match does not run, and which is clean in DRC,
-LVS and routing. Figures below that come from the second routed layout (build ``p3r``) say
-so. They serve to set up the chip's own flow now. The release will build them again from the final layout, so every
-figure below names the run that gave it and will change.
+Release 1.0 is not signed off. Its views are built and read back from the release route
+(see the release run record), which misses setup at ss, clock slew at tt at 24 transmit
+stage registers, pin slew and the antenna rule, and which is clean in DRC, LVS, routing and
+the RTL match. Figures below that come from earlier layouts say so.
 
 Views
 -----
@@ -285,15 +283,16 @@ and the netlist with its parasitics.
 Power and IR drop
 -----------------
 
-The whole sign-off run on the closure route (build ``B0``, run ``B0rec``) gave 173.1 mW at
-tt on its simulated workload at 90 MHz, with parasitics. Of this 75.5 mW is internal,
-61.5 mW switching and 0.09 mW leakage, and the clock network takes 37.1 mW. The six SRAMs
+The whole sign-off run of the release run gave 174.9 mW at tt on its simulated workload at
+90 MHz, with parasitics. Of this 76.1 mW is internal, 62.7 mW switching and 0.09 mW
+leakage, and the clock network takes 38.2 mW. The six SRAMs
 account for 49.5 mW, with 6 mW for each from the given figure and the rest from their own
-typical view (estimate). On the second layout the same run gave 164.4 mW. The models of the
+typical view (estimate). On the closure route the same run gave 173.1 mW, and on the second
+layout 164.4 mW. The models of the
 second layout carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
 
 The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
-0.065% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
+0.064% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
 block's met5 straps. Your grid above the straps must keep its own drop within what is left
 of the chip's supply tolerance.
 

@@ -207,3 +207,24 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - not routed
      - 112,057
      - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (candidate 1)
+     - 54ca58f (RTL of 14aa059)
+     - Detailed route; ECO's route stopped at 6,927 violations; stopped in the antenna stage
+     - -0.45 ns (extracted route), -0.23 ns after the ECO
+     - -5.55 ns
+     - +0.03 ns
+     - none
+     - 0 router violations after the detailed route
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release route)
+     - 914b9bb to 7a797ff (RTL of 14aa059)
+     - Detailed route to GDS without the ECO (its route stopped at 9,972 violations); whole
+       ``signoff run``, reports, scan shift, four-state run, hand-off views
+     - -0.925 ns (sign-off)
+     - -29.39 ns
+     - +0.068 ns (ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 112,049 (sign-off count)
+     - 2,549.3 x 1,961.1 um

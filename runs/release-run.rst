@@ -1,0 +1,162 @@
+Release runs
+============
+
+Each release candidate is a ``make signoff`` in a clean checkout, with ``build`` linked to an
+empty folder, at the make file's 8 jobs and threads: synthesis, the flow to GDS with the ECO
+and antenna stages, the whole ``signoff run``, the lane, clock and utilisation reports, the
+scan shift and four-state netlist runs, and the hand-off views.
+
+Candidate 1 (commit 54ca58f)
+----------------------------
+
+The first candidate took the packed LMS declaration, the cloned transmit and lane gates and
+the trunk without a rule through the flow. Synthesis gave 112,057 logic cells (115,862 in
+all, 13,345 flops, 327 clock gates) at TAPS = 4, the same count as the closure batch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Placement
+     - 427 s
+     - as the closure batch
+   * - Clock trees and shift hold
+     - 219 s and 171 s
+     - core insertion 3.241 ns and skew 0.487 ns at ss, transmit skew 0.437 ns, lane
+       write-side skew 0.369 and 0.310 ns, 371 clock pins over 130 ps at tt with the worst
+       at 148 ps (placement parasitics)
+   * - Global route
+     - 1,477 s
+     - no overflow; 873 pins over the slew limit at ss after routing, 521 after the repair,
+       680 at the end
+   * - Detailed route
+     - 2,387 s
+     - no violation after 8 passes
+   * - ECO
+     - 1,874 s
+     - 295 early core clock groups delayed (latest sink 3.216 ns), 833 diodes, 1,407 nets
+       changed; the route of the changed nets stopped at 6,927 violations
+   * - Antenna stage
+     - stopped
+     - its route stood at 340 violations from its eighth pass to its fortieth, and its second round began at 739
+
+The ECO's route fell from 20,974 violations to 6,927 in eight passes and stayed there for
+the other 33 (6,193 shorts, 732 spacing violations, 2 cut spacing violations). Nearly all lie
+between 400 and 800 um east and 800 and 1,000 um north, over the configuration gain table,
+the block's most crowded region, and the nets named most often are the table's repair
+buffer nets and the supply rails. The early clock groups were four times as many as on the
+closure route (64), and each new buffer at a group's centre moves its neighbours in
+legalisation, so the changed nets grew to 1,407 (936 on the closure route) and crowded that
+region. The candidate was stopped in its antenna stage. It never reached the fill, so no
+sign-off ran on it.
+
+Candidate 2, the release run (commits 914b9bb to 7a797ff)
+---------------------------------------------------------
+
+The second candidate added the global route's slew repair with ``scan_en`` freed and wires
+over 1,000 um buffered, repeated after the diodes. It was started at commit 914b9bb and ran
+beside candidate 1 until that was stopped, so its stage times are longer than the machine's
+usual. Its placement and clock trees are exactly those of candidate 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Global route
+     - 2,317 s
+     - 873 pins over the slew limit at ss after routing, 8 after the first slew repair, 97
+       after setup and hold repair, 204 after the diodes, 112 after the second slew repair,
+       101 at the end; an overflow of 92 after the incremental routes, cleared by a full
+       route; setup -1.30 ns (TNS -72.9 ns), hold +0.07 ns
+   * - Detailed route
+     - 2,662 s
+     - no violation after 7 passes
+   * - ECO (commit 2547c6f)
+     - 2,209 s
+     - 79 early core clock groups and 2 early transmit groups delayed, 940 nets changed; the
+       route of the changed nets stopped at 9,972 violations; setup from -0.670 to
+       -0.267 ns and hold from +0.044 to -0.015 ns on its own extraction
+
+The project's reports on the detailed route, with the route's own extraction at both
+corners, gave core clock insertion 3.167 ns and skew 0.577 ns at ss (1.333 and 0.265 ns at
+ff), a transmit clock skew of 0.638 ns at ss against 0.6 ns, and lane write-side skew of
+0.374 and 0.358 ns with window margins of at least +1.176 ns (setup) and +0.161 ns (hold).
+The ECO was therefore given the transmit clock's early groups (commit 2547c6f) and run again
+on the same route. Its route fell from 23,215 violations to 9,972 in ten passes and stayed
+there for the other thirty (8,966 shorts, 1,002 spacing violations), in the same region
+over the configuration gain table as candidate 1's, between 200 and 1,000 um east and 800
+and 1,200 um north. Whether the buffers that the global route's slew repair puts on the gain table's
+long nets crowd that region more than in candidate 1 was not checked. The candidate was stopped in its
+antenna stage, the fill was given the detailed route again (commit 7a797ff), and ``make
+signoff`` was run once more in the same checkout, which rebuilt only the fill, the GDS and
+what follows them.
+
+Sign-off of the release route
+-----------------------------
+
+The whole ``signoff run`` within that ``make signoff`` ended::
+
+    SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: clocks; open: antenna, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable in that checkout's folder, which holds no copy of the
+locked limits beside it. The clock check failed rather than stayed open because its pending
+row had been taken out at commit 7a797ff, on the clock stage's own count at placement (no
+clock pin over 150 ps at tt, worst 148 ps), while the route left 24. The row is back with
+the route's figure, and ``signoff/pending`` holds exactly the four open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Closure route (``B0rec``)
+     - Release route
+   * - DRC, LVS, routing
+     - pass
+     - pass (no marker; LVS clean; no router violation, open or short)
+   * - RTL match
+     - does not run
+     - pass: 12,755 of 13,341 registers proved, the other 586 on 64 random runs of 20,000
+       cycles without a difference
+   * - Equivalence, gate-level runs, crossings, structure, bench, coverage, mutants
+     - pass
+     - pass (coverage 99.83% of lines, 99.06% of branches; 30 of 30 and 20 of 20 mutants
+       caught after the rule set aside 7, 15, 25 and 104)
+   * - Setup at ss
+     - -0.802 ns, 154 endpoints, TNS -40.0 ns
+     - -0.925 ns, 109 endpoints, TNS -29.39 ns
+   * - Hold
+     - func +0.195 ns ss, +0.026 ns ff
+     - func +0.134 ns ss, +0.068 ns ff; shift +0.430 ns ss, +0.055 ns ff
+   * - Port skew at ss
+     - core 0.200, lanes 0.188 and 0.200, tx 0.425 ns
+     - core 0.185, lanes 0.110 and 0.254, tx 0.492 ns; ``scan_clk`` 0.462 ns
+   * - Clock slew at tt
+     - 1,028 pins over 150 ps, worst 368.7 ps
+     - 24 pins over, worst 207.9 ps, all at transmit stage registers
+   * - Pin slew and capacitance
+     - 791 pins over 1.0 ns at ss, 9 over capacitance, 218 ports without a buffer
+     - 250 pins over 1.0 ns at ss (worst 2.669 ns at an SRAM data input), 8 over
+       capacitance (up to 571.5 fF), 194 ports without a buffer
+   * - Antennas
+     - 375 nets over the ratio
+     - 384 nets over the ratio
+   * - Power, IR drop
+     - 173.1 mW, 0.065% and 0.057%
+     - 174.9 mW at tt on ``test=workload``, 49.5 mW in the SRAMs (estimate); 0.064% on
+       VPWR and 0.057% on VGND
+   * - Utilisation after the flow
+     - 52.8%
+     - 53.0%
+
+The project's reports on the sign-off's parasitics (``runs/release-reports.txt``) pass for
+the lanes at both corners (window margin at least +1.187 ns for setup and +0.134 ns for hold,
+data delay spread at most 0.097 ns, capture insertion at most 2.468 ns and write-side skew at
+most 0.374 ns at ss) and for the core clock (3.244 ns of insertion and 0.580 ns of skew at
+ss, 1.241 and 0.221 ns at ff). The transmit clock's stages are 0.654 ns apart at ss against
+0.6 ns, so the clock report fails at ss. The utilisation report passes (46.27% at the start).
+The bench's ``test=attack`` gave 4 cycles from the sample leaving the lane buffer to the code
+at the pins in each of its four attacks, and the antennas within 5 LSB of each other.
