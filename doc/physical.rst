@@ -31,7 +31,8 @@ Target             Result
 ``route``          detailed route
 ``antenna``        diodes for what the detailed route leaves over the antenna
                    ratio, on the route's own wires
-``final``          antenna and timing ECO, fill, ``final/rxdfe.odb``, DEF and netlist
+``final``          fill of the detailed route (of the ECO and antenna stages with
+                   ``ECO=1``), ``final/rxdfe.odb``, DEF and netlist
 ``gds``            ``final/rxdfe.gds``
 ``signoff``        the flow to GDS, ``signoff run`` and the project's report scripts
 ``handoff``        GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and
@@ -642,3 +643,21 @@ slow corner), and inside the third half-band decimator (-4.7 ns). The core reset
 recovery by 0.77 ns, because ``repair_design`` drives its 2,800 loads through a chain of
 30 buffers. Nets held constant in functional mode (``scan_en``, ``test_mode`` and the
 reset bypass selects) are left unrepaired and exceed the 1.0 ns slew limit.
+
+The release route (release run record) is the figure of record for release 1.0. It has
+112,057 logic cells from synthesis, 53.0% utilisation after the flow, no router violation,
+DRC marker or LVS fault, and the sign-off's figures below. The ECO and antenna stages were
+left out of it, because their route did not converge over the gain table.
+
+=======================================  ==============================================
+Figure (sign-off parasitics)             Release route
+=======================================  ==============================================
+core_clk setup WNS / TNS (ss)            -0.925 / -29.39 ns, 109 endpoints
+hold WNS, func (ss, ff)                  +0.134, +0.068 ns
+core_clk insertion and skew (ss)         3.244 and 0.580 ns
+tx_clk stage-to-stage skew (ss)          0.654 ns (limit 0.6 ns)
+lane write-side skew (ss)                0.374 and 0.373 ns
+clock pins over 150 ps at tt             24, at transmit stage registers
+pins over the slew limit at ss           250
+nets over the antenna ratio              384
+=======================================  ==============================================
