@@ -160,3 +160,12 @@ ss, 1.241 and 0.221 ns at ff). The transmit clock's stages are 0.654 ns apart at
 0.6 ns, so the clock report fails at ss. The utilisation report passes (46.27% at the start).
 The bench's ``test=attack`` gave 4 cycles from the sample leaving the lane buffer to the code
 at the pins in each of its four attacks, and the antennas within 5 LSB of each other.
+
+The scan shift simulation passed all eight chains on the final netlist (1,668 or 1,669
+flops each, ``scan_en`` high at all 1,927 shift edges), and the four-state run found no
+unknown sample on any control output after each reset.
+
+``signoff run --release`` on the release route, from a checkout of commit bce865c (the
+pending rows of the route's figures) at 6 jobs, ended as it must while items are open::
+
+    SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults

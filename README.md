@@ -35,7 +35,7 @@ Figures come from the release run (a `make signoff`, see [runs/release-run.rst](
 | Pin slew and capacitance | within the Liberty and SDC limits | 250 pins over 1.0 ns at ss, 8 over their capacitance limit, 194 ports without a buffer (not met) | same |
 | RTL match and equivalence | proved | RTL match passes (12,755 of 13,341 registers proved, the rest by 64 random runs of 20,000 cycles); routed netlist equal to the synthesised one | same |
 | Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,668 or 1,669 flops each), `scan_en` high at all 1,927 shift edges | `make scan-shift`, release run |
-| No control output unknown after each reset, final netlist | none unknown | XCHECK_RESULT | `make xcheck-netlist`, release run |
+| No control output unknown after each reset, final netlist | none unknown | passes: no unknown sample on any control output after each of the five resets (Icarus) | `make xcheck-netlist`, release run |
 | Hand-off views read back | every view builds and reads back | HANDOFF_RESULT | `make handoff`, release run |
 | Line and branch coverage | 90% | 99.8% lines, 99.1% branches | whole `signoff run`, release run |
 | Mutants caught | 85% of all, 70% of control | 30 of 30 and 20 of 20 caught, after the sign-off's rule set aside and redrew mutants 7, 15 and 25 (shift mode only) and, among control, 104 (no port) | same |
