@@ -396,3 +396,13 @@ second layout's fast link output is gone. The models give an area of 5,095,129 u
 outline) and a leakage of 0.777 mW at ss and 0.091 mW at ff. That layout is not signed off
 either (see the closure route record).
 
+
+Views of the release route
+--------------------------
+
+``make handoff``, within the release run's ``make signoff``, built the views from the release
+route and read them back. All 36 port figures that the check compares (both corners) lay
+within the tolerance of 10 ps of the block's own routed timing, the largest difference
+4 ps at the attenuator outputs, and the run ended with ``handoff-check: passed``. The models
+give an area of 5,095,129 um2 (the outline) and a leakage of 0.786 mW at ss and 0.091 mW at
+ff. The release route is not signed off (see the release run record).

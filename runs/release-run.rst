@@ -169,3 +169,9 @@ unknown sample on any control output after each reset.
 pending rows of the route's figures) at 6 jobs, ended as it must while items are open::
 
     SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The hand-off views were built and read back (``handoff-check: passed``, every port figure of
+the models within 4 ps of the routed block). ``make signoff`` ended with an error, as its
+parts ``signoff-run`` (the verdict above) and ``clock-report`` (the transmit clock's skew at
+ss) failed; every other part passed. The run took 63 minutes from the fill, after the flow
+stages of the earlier starts in the same checkout.
