@@ -4,7 +4,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-Release 1.0 is not signed off. Its layout is the detailed route of the release run, a `make signoff` in a checkout of its own that began clean at commit 914b9bb and was brought forward to commits 2547c6f and 7a797ff between stages, each time rebuilding only the stages whose inputs had changed (see [runs/release-run.rst](runs/release-run.rst)). The whole `signoff run` in it ended `SIGNOFF FAIL`, with 25 checks passed, the clock check failed and antenna, slack and electrical open. The clock check failed only because its pending row had been taken out before the run, in the expectation that the cloned transmit gates would clear it; 24 clock pins stayed over the slew limit at tt. The row is back in [signoff/pending](signoff/pending), which now holds exactly the four open items with their figures: setup at ss (-0.925 ns, 109 endpoints), clock slew at tt (207.9 ps at 24 transmit stage registers), pin slew and capacitance (250 pins at ss) and 384 nets over the antenna ratio. DRC (no marker), LVS, routing, the RTL match, equivalence, gate-level simulation, crossings, power, IR drop, the bench, coverage and mutants pass, as do the lane and utilisation reports, the scan shift and four-state netlist runs and the hand-off views; the clock report fails on the transmit clock's skew (0.654 ns at ss against 0.6 ns). The ECO and antenna stages, which repair most of the antenna and slew misses and part of the setup miss, did not converge on either release candidate's route (their route of the changed nets stopped at 6,927 and 9,972 violations over the configuration gain table), so the release route goes to the fill without them; `ECO=1` runs them.
+Release 1.0 is not signed off. Its layout is the detailed route of the release run, a `make signoff` in a checkout of its own that began clean at commit 914b9bb and was brought forward to commits 2547c6f and 7a797ff between stages, each time rebuilding only the stages whose inputs had changed (see [runs/release-run.rst](runs/release-run.rst)). The whole `signoff run` in it ended `SIGNOFF FAIL`, with 25 checks passed, the clock check failed and antenna, slack and electrical open. The clock check failed only because its pending row had been taken out before the run, in the expectation that the cloned transmit gates would clear it; 24 clock pins stayed over the slew limit at tt. The row is back in [signoff/pending](signoff/pending), which now holds exactly the four open items with their figures: setup at ss (-0.925 ns, 109 endpoints), clock slew at tt (207.9 ps at 24 transmit stage registers), pin slew and capacitance (250 pins at ss) and 384 nets over the antenna ratio. DRC (no marker), LVS, routing, the RTL match, equivalence, gate-level simulation, crossings, power, IR drop, the bench, coverage and mutants pass, as do the lane and utilisation reports, the scan shift and four-state netlist runs and the hand-off views; the clock report fails on the transmit clock's skew (0.654 ns at ss against 0.6 ns). The ECO and antenna stages, which repair most of the antenna and slew misses and part of the setup miss, did not converge on either release candidate's route (their route of the changed nets stopped at 6,927 and 9,972 violations over the configuration gain table), so the release route goes to the fill without them; `ECO=1` runs them. `signoff run --release` on the release route, with the pending rows of commit bce865c, fails on those four items.
 
 The RTL is frozen at commit 14aa059: the closure batch of commit 1f6a835 with the LMS trainer's gradient terms declared as a packed array, so that the RTL match can read it. That declaration changes no function. Synthesis gives 112,057 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2).
 
@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit fb6eafa passed in about 25 minutes with eight jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 2547c6f, with an empty home folder, passed in about 27 minutes with eight jobs.
 
 | Target | What it does |
 |---|---|
