@@ -603,9 +603,11 @@ With the rule taken off but the drawn wires kept (build ``C``), two rewritten tr
 were still open at their drivers. With the rule taken off and the rule nets' wires removed,
 so that they are routed again from their guides (build ``D``), the routing, LVS and
 parasitics checks passed and no net was left over the antenna ratio. The clock stage no
-longer gives the trunk a rule, and the fill takes the ECO and antenna stages' database
-unless ``ECO=0`` is given. The ECO frees ``scan_en`` from its case value for its slew
-repair, as the global-route stage does.
+longer gives the trunk a rule. The ECO frees ``scan_en`` from its case value for its slew
+repair, as the global-route stage does, and delays the transmit clock's groups more than
+0.45 ns ahead of its latest sink. On both release candidates, though, the ECO's route of
+its changed nets (1,407 and 940 nets) stopped at 6,927 and 9,972 violations over the
+configuration gain table, so the fill takes the detailed route unless ``ECO=1`` is given.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.
