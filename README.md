@@ -46,7 +46,7 @@ Each miss below has had three recorded attempts: the closure route without the E
 
 - Setup misses by 0.925 ns at ss on 109 endpoints (TNS -29.39 ns). The worst paths run from the configuration's selected gain register (`comp_gain0`) into gain compensation, then the DC loop's one-cycle update (about 10.4 ns of cells at ss through a 30-bit subtract, a variable shift and a 30-bit add, fed from the lane registers), the power detector's products and the link header into the accumulators. The ECO took setup to -0.267 ns on its own extraction of the release route, but its route did not converge. The DC loop and the power detector need RTL changes to close, since the specification holds the DC update to one cycle.
 - The ECO and antenna stages (`ECO=1`) reroute only the nets that they change, on the other nets' wires. On the closure route (build `D`) they left no violation, no open and no net over the antenna ratio. On both release candidates the route of the changed nets (1,407 and 940 nets) stopped at thousands of shorts over the configuration gain table, the block's most crowded region, so the release route goes to the fill without them. Its 384 nets over the antenna ratio and 250 pins over the slew limit at ss (worst 2.669 ns at an SRAM data input) therefore stay open.
-- Clock slew at tt exceeds 150 ps at 24 transmit stage register clock pins, worst 207.9 ps, on the nets of three copies of transmit stage 2's gates with 8 flops each (153 to 208 ps on the sign-off's tt parasitics), whose routed wire exceeds the clone's 40 fF estimate (1,028 pins at up to 368.7 ps on the closure route, before the transmit and lane gates were cloned). The transmit clock's stages are 0.654 ns apart at ss against 0.6 ns; the ECO's delay of the transmit clock's early groups, which mends that, did not run on the release route. Port skew is met on every clock, the transmit clock's with 8 ps to spare at ss.
+- Clock slew at tt exceeds 150 ps at 24 transmit stage register clock pins, worst 207.9 ps, on the nets of three copies of transmit stage 2's gates with 8 flops each (153 to 208 ps on the sign-off's tt parasitics), each cloned within 40 fF of estimated pins and wire; their routed load was not measured (1,028 pins at up to 368.7 ps on the closure route, before the transmit and lane gates were cloned). The transmit clock's stages are 0.654 ns apart at ss against 0.6 ns; the ECO's delay of the transmit clock's early groups, which mends that, did not run on the release route. Port skew is met on every clock, the transmit clock's with 8 ps to spare at ss.
 - The RTL match proves 12,755 of 13,341 registers' next states and passes the other 586 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
 - The cell count is three times the plan's estimate. Gain compensation and the power detector were reworked in the closure batch; the size is within the locked ceiling of 220,000.
