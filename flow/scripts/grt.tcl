@@ -148,12 +148,37 @@ electrical "after the second slew repair"
 puts "grt: slew repaired again after [elapsed $start], overflow $overflow"
 
 # Route every net again with the full passes where the incremental routes left overflow (74
-# at a density of 0.42), and check the antennas on the final route. On that trial the full
-# route cleared the overflow but left 539 nets over the antenna ratio, because the diodes
-# were placed for the routes before it.
+# at a density of 0.42). On that trial the full route cleared the overflow but left 539 nets
+# over the antenna ratio, because the diodes had been placed for the routes before it.
 if {$overflow} {
     set overflow [route -congestion_iterations 50 -congestion_report_file $report]
     puts "grt: routed again after [elapsed $start], overflow $overflow"
+}
+
+# Put diodes on the nets that the final route leaves over the ratio, in rounds. Each round
+# routes again only the nets that its diodes change, with the full passes, so that the
+# route stays the one that the diodes were judged on; a round that still leaves overflow
+# routes every net again, and the next round judges that route. After the release route's
+# last full route 408 nets were over the ratio, and 384 after its detailed route, which
+# neither the ECO nor the antenna stage after it could route again over the gain table.
+for {set round 1} {$round <= 4} {incr round} {
+    check_antennas
+    set violations [ant::antenna_violation_count]
+    puts "grt: antenna round $round, $violations nets over the ratio, overflow $overflow, after [elapsed $start]"
+    if {!$violations} break
+    grt::set_congestion_iterations 50
+    free_delay_lines
+    repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
+    global_connect
+    keep_delay_lines
+    global_route -start_incremental -congestion_iterations 50
+    detailed_placement
+    check_placement
+    set overflow [route -end_incremental -congestion_iterations 50 -congestion_report_file $report]
+    if {$overflow} {
+        set overflow [route -congestion_iterations 50 -congestion_report_file $report]
+        puts "grt: routed again after [elapsed $start], overflow $overflow"
+    }
 }
 check_antennas
 
