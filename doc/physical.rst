@@ -531,13 +531,19 @@ which the ECO and antenna stages after the detailed route take up. The stage end
 them at diodes. It took 17 minutes.
 
 The incremental routes leave some overflow that they do not work off, so where any is left
-the stage routes every net again with the full passes and checks the antennas on that
-route. Run on the trial's database, that route cleared the overflow of 74 in 8 minutes, but
-539 nets were then over the antenna ratio, since the diodes had been placed for the routes
-before it. The nets that the full route leaves over the ratio are repaired after the
-detailed route, by the ECO and antenna stages, on the drawn wires. The
-stage reports the clock skew and the pins over their slew and capacitance
-limits at ss after the first route and after each repair.
+the stage routes every net again with the full passes. Run on the trial's database, that
+route cleared the overflow of 74 in 8 minutes, but 539 nets were then over the antenna
+ratio, since the diodes had been placed for the routes before it (408 on the first release
+run's route). The stage therefore ends with up to four rounds of diodes on the final route:
+each round checks the antennas on the current route, puts diodes on the nets over the ratio
+and routes only the nets that they change, with the full passes; a round that still leaves
+overflow routes every net again, and the next round judges that route. On the first release
+run's clock-tree database the rounds took the 408 nets to 228 (after a full route), 2, 3
+and 2, without overflow, in 9 more minutes (antenna rounds record). Repair after the
+detailed route is no substitute: the antenna stage's route of its 471 changed nets on that
+run's route stopped, as the ECO's had, on registers of the gain table whose pins lost their
+access points. The stage reports the clock skew and the pins over their slew and
+capacitance limits at ss after the first route and after each repair.
 
 =============================================  ======================  =====================
 Figure at ss, global-route parasitics          Density 0.5             Density 0.42
@@ -608,6 +614,12 @@ repair, as the global-route stage does, and delays the transmit clock's groups m
 0.45 ns ahead of its latest sink. On both release candidates, though, the ECO's route of
 its changed nets (1,407 and 940 nets) stopped at 6,927 and 9,972 violations over the
 configuration gain table, so the fill takes the detailed route unless ``ECO=1`` is given.
+Run alone on the first release run's route, without the ECO, the antenna stage's route of
+its 471 changed nets stopped the same way: a scan enable pin and a reset pin of two gain
+table registers had no access point, and routing their leaf nets again added thousands of
+shorts. With each new diode padded one site clear, the same pins lost their access points,
+so an abutting diode is not the cause (antenna rounds record). The global route stage now
+puts the diodes in on its final route instead.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.
@@ -646,20 +658,25 @@ recovery by 0.77 ns, because ``repair_design`` drives its 2,800 loads through a 
 30 buffers. Nets held constant in functional mode (``scan_en``, ``test_mode`` and the
 reset bypass selects) are left unrepaired and exceed the 1.0 ns slew limit.
 
-The release route (release run record) is the figure of record for release 1.0. It has
-112,057 logic cells from synthesis, 53.0% utilisation after the flow, no router violation,
-DRC marker or LVS fault, and the sign-off's figures below. The ECO and antenna stages were
-left out of it, because their route did not converge over the gain table.
+The release route (release run record) is the figure of record for release 1.0: the
+detailed route of a clean-checkout ``make signoff`` of commit dfa3784. It has 112,057 logic
+cells from synthesis, 53.2% utilisation after the flow, no router violation, DRC marker or
+LVS fault, and the sign-off's figures below. Its placement and clock trees are those of the
+first release run's candidates (the placed databases are identical); the global route adds
+the diode rounds on its final route. The ECO and antenna stages were left out of it,
+because their route does not converge over the gain table.
 
-=======================================  ==============================================
-Figure (sign-off parasitics)             Release route
-=======================================  ==============================================
-core_clk setup WNS / TNS (ss)            -0.925 / -29.39 ns, 109 endpoints
-hold WNS, func (ss, ff)                  +0.134, +0.068 ns
-core_clk insertion and skew (ss)         3.244 and 0.580 ns
-tx_clk stage-to-stage skew (ss)          0.654 ns (limit 0.6 ns)
-lane write-side skew (ss)                0.374 and 0.373 ns
-clock pins over 150 ps at tt             24, at transmit stage registers
-pins over the slew limit at ss           250
-nets over the antenna ratio              384
-=======================================  ==============================================
+=======================================  ==========================  ==========================
+Figure (sign-off parasitics)             First release run, cand. 2  Release route
+=======================================  ==========================  ==========================
+core_clk setup WNS / TNS (ss)            -0.925 / -29.39 ns          -0.837 / -17.5 ns
+endpoints missing setup (ss)             109                         101
+hold WNS, func (ss, ff)                  +0.134, +0.068 ns           +0.128, +0.064 ns
+core_clk insertion and skew (ss)         3.244 and 0.580 ns          3.269 and 0.599 ns
+tx_clk stage-to-stage skew (ss)          0.654 ns (limit 0.6 ns)     0.645 ns (limit 0.6 ns)
+lane write-side skew (ss)                0.374 and 0.373 ns          0.389 and 0.370 ns
+clock pins over 150 ps at tt             24, at transmit registers   34, at transmit registers
+pins over the slew limit at ss           250                         374
+pins over the capacitance limit at ss    8                           11
+nets over the antenna ratio              384                         70
+=======================================  ==========================  ==========================

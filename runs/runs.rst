@@ -217,13 +217,46 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations after the detailed route
      - 112,057
      - 2,549.3 x 1,961.1 um
-   * - :doc:`release-run` (release route)
+   * - :doc:`release-run` (candidate 2)
      - 914b9bb to 7a797ff (RTL of 14aa059)
      - Detailed route to GDS without the ECO (its route stopped at 9,972 violations); whole
        ``signoff run``, reports, scan shift, four-state run, hand-off views
      - -0.925 ns (sign-off)
      - -29.39 ns
      - +0.068 ns (ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 112,049 (sign-off count)
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`antenna-rounds` (A, B)
+     - 50efd99 (antenna stage as stated)
+     - Antenna stage on the release route; both routes stopped on DRT-1231 at gain table
+       registers, at 2,605 and 2,721 violations
+     - not read
+     - not read
+     - not read
+     - none
+     - not converged
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`antenna-rounds` (C)
+     - dfa3784
+     - Global route from the release run's clock tree, then detailed route; 2 nets over the
+       antenna ratio at global route, 70 after the detailed route
+     - -1.29 ns (global route)
+     - -73.46 ns
+     - +0.07 ns
+     - none
+     - 0 router violations
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release run)
+     - dfa3784 (RTL of 14aa059)
+     - Clean-checkout ``make signoff``: detailed route to GDS without the ECO; whole
+       ``signoff run``, reports, scan shift, four-state run, hand-off views
+     - -0.837 ns (sign-off)
+     - -17.5 ns
+     - +0.064 ns (ff)
      - none
      - 0 router violations, 0 DRC markers, LVS clean
      - 112,049 (sign-off count)
