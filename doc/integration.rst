@@ -6,10 +6,11 @@ and the 128-bit transmit bus crosses it from north to south. It is one flat sky1
 of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
 VPWR and VGND through met5 straps that are its supply pins.
 
-Release 1.0 is not signed off. Its views are built and read back from the release route
-(see the release run record), which misses setup at ss, clock slew at tt at 24 transmit
-stage registers, pin slew and the antenna rule, and which is clean in DRC, LVS, routing and
-the RTL match. Figures below that come from earlier layouts say so.
+Release 1.0 is not signed off. Its views are built and read back from the release route,
+the detailed route of a clean-checkout ``make signoff`` of commit dfa3784 (see the release
+run record), which misses setup at ss, clock slew at tt at 34 transmit stage registers,
+pin slew and capacitance and the antenna rule at 70 nets, and which is clean in DRC, LVS,
+routing and the RTL match. Figures below that come from earlier layouts say so.
 
 Views
 -----
@@ -285,14 +286,14 @@ Power and IR drop
 
 The whole sign-off run of the release run gave 174.9 mW at tt on its simulated workload at
 90 MHz, with parasitics. Of this 76.1 mW is internal, 62.7 mW switching and 0.09 mW
-leakage, and the clock network takes 38.2 mW. The six SRAMs
+leakage, and the clock network takes 38.3 mW. The six SRAMs
 account for 49.5 mW, with 6 mW for each from the given figure and the rest from their own
 typical view (estimate). On the closure route the same run gave 173.1 mW, and on the second
 layout 164.4 mW. The models of the
 second layout carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
 
 The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
-0.064% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
+0.0645% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
 block's met5 straps. Your grid above the straps must keep its own drop within what is left
 of the chip's supply tolerance.
 
