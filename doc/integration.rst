@@ -139,9 +139,9 @@ that setting through lane resets and lane clock stops (see the lane buffer chapt
 path at the block's ports joins two clocks, so you need no clock groups between them at
 the chip level.
 
-The block's clock trees start at its clock pins. In the hand-off views run the register
-that the port budgets are counted from saw ``core_clk`` 4.42 ns after the pin at ss and
-1.58 ns at ff, and ``tx_clk`` 3.08 ns and 1.08 ns. The timing models hold these insertions
+The block's clock trees start at its clock pins. On the release route the register that
+the port budgets are counted from sees ``core_clk`` 2.69 ns after the pin at ss and 1.01 ns
+at ff, and ``tx_clk`` 3.69 ns and 1.27 ns (release run's ``make handoff``). The timing models hold these insertions
 in their setup, hold and output arcs, so you time the block from the clock at its pins.
 The models carry no clock tree arcs, so when you balance the chip's clock trees, count each
 of the block's clock pins as a sink with the insertion given here.
@@ -224,9 +224,9 @@ The reset pins carry recovery arcs in the models and no hold check. ``scan_in`` 
 and scan data pins) stay inside the models and are left out of the file.
 
 The timing models give these figures at the pins, read back from each model in a chip top
-(hand-off views run, ns). A setup or hold figure is the time that the data must be stable
-before or after the clock edge at the pin, and an output figure is the delay from the
-clock edge at the pin into a 10 fF load.
+(release run's ``make handoff``, ns). A setup or hold figure is the time that the data
+must be stable before or after the clock edge at the pin, and an output figure is the
+delay from the clock edge at the pin into a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -237,48 +237,48 @@ clock edge at the pin into a 10 fF load.
      - ff
    * - ``lane0_data``, ``lane1_data``
      - setup, hold at the rising edge
-     - -0.860, 1.343
-     - -0.391, 0.519
+     - -0.312, 1.527
+     - -0.245, 0.591
    * - ``lane0_data``, ``lane1_data``
      - setup, hold at the falling edge
-     - 0.165, 0.706
-     - -0.051, 0.256
+     - 0.072, 1.036
+     - -0.088, 0.389
    * - ``tx_in_data``, ``tx_in_valid``
      - setup, hold
-     - -0.595, 1.723
-     - -0.251, 0.659
+     - -0.693, 2.086
+     - -0.047, 0.793
    * - ``cfg_data``, ``cfg_valid``, ``out_ready``
      - setup, hold
-     - 0.844, 3.587
-     - -0.022, 1.447
+     - 2.179, 2.147
+     - 0.488, 0.966
    * - ``cfg_ready``, ``out_*``
      - clock to output, latest and earliest
-     - 5.842, 4.896
-     - 2.334, 1.905
+     - 4.073, 3.516
+     - 1.604, 1.420
    * - ``atten0_code``, ``atten1_code``
      - clock to output, latest and earliest
-     - 5.285, 5.075
-     - 2.038, 1.973
+     - 4.546, 4.087
+     - 1.773, 1.593
    * - ``tx_out_data``, ``tx_out_valid``
      - clock to output, latest and earliest
-     - 3.796, 3.052
-     - 1.436, 1.132
+     - 4.621, 3.750
+     - 1.754, 1.396
 
 A negative setup figure means that the data may arrive after the clock edge at the pin,
 because the clock reaches the registers later than the data. The worse of the two lanes is
-given. The figures agree with the routed block without derates within 11 ps.
+given. The figures agree with the routed block without derates within 3 ps.
 
 The models leave out the block's on-chip variation derates (5% on cells and nets), which
 the block's own timing applies. Against the routed block with its derates the models are
-optimistic by up to 0.42 ns at ss (the link inputs' setup) and 0.16 ns at ff, so apply your
+optimistic by up to 0.37 ns at ss (the link inputs' setup) and 0.14 ns at ff, so apply your
 own derate to the block's arcs, checks included (``set_timing_derate -cell_check``), or
 keep that margin on these ports.
 
 In shift mode ``rxdfe_shift.sdc`` holds ``test_mode`` and ``scan_en`` at 1 and gives every
 port against the mean ``scan_clk`` arrival: ``scan_in`` 0 to 8.0 ns, ``scan_out`` 0 to
 16.0 ns, the functional ports 16.0 ns and the resets 8.0 ns. The file gives them at the
-pins with the ``scan_clk`` insertion of 2.00 ns at ff and 5.44 ns at ss added (hand-off
-views run). The models are for functional mode only, so shift mode is timed from that file
+pins with the ``scan_clk`` insertion of 1.50 ns at ff and 4.16 ns at ss added (release
+run's ``make handoff``). The models are for functional mode only, so shift mode is timed from that file
 and the netlist with its parasitics.
 
 Power and IR drop
@@ -289,8 +289,8 @@ The whole sign-off run of the release run gave 174.9 mW at tt on its simulated w
 leakage, and the clock network takes 38.3 mW. The six SRAMs
 account for 49.5 mW, with 6 mW for each from the given figure and the rest from their own
 typical view (estimate). On the closure route the same run gave 173.1 mW, and on the second
-layout 164.4 mW. The models of the
-second layout carry a leakage of 0.734 mW at ss and 0.091 mW at ff (hand-off views run).
+layout 164.4 mW. The models of the release route carry a leakage of 0.786 mW at ss and
+0.091 mW at ff (release run's ``make handoff``).
 
 The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
 0.0645% (1.16 mV) on VPWR and 0.057% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the

@@ -397,12 +397,27 @@ outline) and a leakage of 0.777 mW at ss and 0.091 mW at ff. That layout is not 
 either (see the closure route record).
 
 
-Views of the release route
---------------------------
+Views of candidate 2's route
+----------------------------
 
-``make handoff``, within the release run's ``make signoff``, built the views from the release
-route and read them back. All 36 port figures that the check compares (both corners) lay
+``make handoff``, within the ``make signoff`` of the first release run's candidate 2, built
+the views from its route and read them back. All 36 port figures that the check compares (both corners) lay
 within the tolerance of 10 ps of the block's own routed timing, the largest difference
 4 ps at the attenuator outputs, and the run ended with ``handoff-check: passed``. The models
 give an area of 5,095,129 um2 (the outline) and a leakage of 0.786 mW at ss and 0.091 mW at
-ff. The release route is not signed off (see the release run record).
+ff. That route is not signed off either (see the release run record).
+
+Views of the release route
+--------------------------
+
+``make handoff``, within the release run's ``make signoff`` of commit dfa3784, built the
+views from the release route and read them back: KLayout read the GDS against the abstract,
+OpenROAD read the LEF, the Liberty of both corners and the pin table,
+OpenSTA read each mode's SDC on an empty shell of the block, and OpenSTA timed the chip top
+of ``tests/cases/handoff_top`` from each corner's model. All 36 port figures that the check
+compares (18 at each corner) lay within the tolerance of 10 ps of the block's own routed
+timing, the largest difference 3 ps at the attenuator outputs at ff, and the run ended with
+``handoff-check: passed``. Each corner's model was written in a session with that corner's
+views alone. The models give an area of 5,095,129 um2 (the outline) and a leakage of
+0.786 mW at ss and 0.091 mW at ff. The release route is not signed off (see the release
+run record).
