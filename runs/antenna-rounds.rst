@@ -1,7 +1,7 @@
 Antenna rounds on the final global route
 ========================================
 
-The release route of the first release run (see :doc:`release-run`) left 384 nets over the
+The route of the first release run's candidate 2 (see :doc:`release-run`) left 384 nets over the
 antenna ratio and 250 pins over the slew limit at ss, and neither the ECO nor the antenna
 stage after it could route its changed nets again. These trials looked for where the
 misses arise and which stage can repair them. Each ran on that run's own databases, in a
@@ -11,7 +11,7 @@ Where the antenna misses arise
 ------------------------------
 
 The global route stage puts diodes on the nets over the ratio in five rounds, repairs slew
-again for the diodes' load and routes the changed nets. On the release route that
+again for the diodes' load and routes the changed nets. On that route the last
 incremental route left an overflow of 92, so the stage routed every net again with the full
 passes, which cleared it, and ended with 408 nets over the ratio, because the diodes had
 been placed for the wires before that route::
@@ -26,10 +26,10 @@ The detailed route kept most of them (384 nets, 503 pins).
 Antenna stage after the detailed route
 --------------------------------------
 
-Trial A ran the antenna stage (``flow/scripts/antenna.tcl``) on the release route without
+Trial A ran the antenna stage (``flow/scripts/antenna.tcl``) on candidate 2's route without
 the ECO, 6 threads. Its first round put 727 diodes on 471 nets and removed their wires. The
-route of those nets stopped on a pin without an access point, on a net that the diodes had
-not touched, and the stage routed that pin's whole net again (``reroute.tcl``); the next
+route of those nets stopped on a pin without an access point, and the stage routed that
+pin's whole net again (``reroute.tcl``); the next
 pin did the same::
 
     [ERROR DRT-1231] Pin u_config/u_regs/comp_gain\[30\].u_gain/value\[3\]$_DFF_PN1_/SCE does not have access point
@@ -51,7 +51,7 @@ the cause; what takes the access point was not found.
 Diodes in rounds on the final global route
 ------------------------------------------
 
-Trial C (commit dfa3784's form, 8 threads, from the release run's clock-tree database with
+Trial C (commit dfa3784's form, 8 threads, from candidate 2's clock-tree database with
 its shift hold repair) added rounds after the full route: each round checks the antennas
 on the current route, puts diodes on the nets over the ratio (three iterations at a margin
 of 30%) and routes only the changed nets with the full passes; where overflow remains, it
@@ -86,17 +86,18 @@ routes every net again and the next round judges that route.
      - 0
 
 The stage took 47 minutes against 38 and ended with 177 pins over the slew limit and 9 over
-the capacitance limit at ss on the global-route estimate (101 and 5 on the release route),
+the capacitance limit at ss on the global-route estimate (101 and 5 on candidate 2's route),
 since the diodes add load and no slew repair follows them. This form went into the flow at
 commit dfa3784.
 
 The detailed route of trial C's database (8 threads) ended without violation in 36.5
-minutes, as the release route's had, and left 70 nets (85 pins) over the ratio, against
+minutes, as candidate 2's had, and left 70 nets (85 pins) over the ratio, against
 384. The detailed router's wires are not the global router's, and a net just under the
 ratio at global route takes no diode and can end over it; that is the likely cause, but
-the nets were not traced one by one. Of the 70 nets, 24
-are in the two antennas' chains, 4 are gain table outputs and most of the rest are
-configuration and output queue nets.
+the nets were not traced one by one. Of the 70 nets, 24 are in the two antennas' chains,
+20 in the configuration unit (4 of them gain table outputs), 13 are repair buffer nets at
+the top level, 8 in the output queue, and the rest are single nets of a lane, the transmit
+bus, a scan enable leaf and two tag signals.
 
 Trial F ran the antenna stage on that route (6 threads). Its first round put diodes on
 the 70 nets and routed 95 nets again; the route stopped once on a reset pin without an
@@ -136,7 +137,7 @@ the full route. It was not finished, so its end figures are not known.
 Transmit clock slew
 -------------------
 
-The release route's 24 transmit clock pins over 150 ps at tt sit on three copies of
+Candidate 2's 24 transmit clock pins over 150 ps at tt sit on three copies of
 transmit stage 2's gates, with 8 flops each. On the sign-off's tt parasitics those gates
 drive 37 to 69 fF, of which 21 to 53 fF is wire (``u_tx_stage2/slice[1].u_gate/u_cell_copy3``:
 69 fF, 208 ps). Their flops do not stay where the clock stage grouped them: the bounding box
@@ -149,9 +150,9 @@ global-route database, the worst transmit clock pin reads 206 ps at tt (208 ps r
 Trial E cloned the transmit gates within 28 fF instead of 40 fF (51 copies, at most 8 flops
 each). On placement parasitics after the clock stage, the worst transmit clock pin fell from
 106 to 89 ps at tt, but the transmit clock's register arrivals at ss spread from 0.437 to
-0.511 ns, where the release route's transmit port skew had 8 ps to spare. Since the flops
+0.511 ns, where candidate 2's transmit port skew had 8 ps to spare. Since the flops
 are moved after the tree, the tighter groups do not address the cause, and the change was
 not taken. Trial E also put a buffer at every data port (``buffer_ports``: 200 inputs, 175
-outputs); its global route reached the same slew and setup figures as the release route's
+outputs); its global route reached about the same slew and setup figures as candidate 2's
 (-1.19 ns after the setup repair, against -1.22 ns), but it was not routed further, and the
 change was not taken either.
