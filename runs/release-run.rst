@@ -2,9 +2,12 @@ Release runs
 ============
 
 Each release candidate is a ``make signoff`` in a clean checkout, with ``build`` linked to an
-empty folder, at the make file's 8 jobs and threads: synthesis, the flow to GDS with the ECO
-and antenna stages, the whole ``signoff run``, the lane, clock and utilisation reports, the
-scan shift and four-state netlist runs, and the hand-off views.
+empty folder, at the make file's 8 jobs and threads: synthesis, the flow to GDS, the whole
+``signoff run``, the lane, clock and utilisation reports, the scan shift and four-state
+netlist runs, and the hand-off views. Candidates 1 and 2 ran the ECO and antenna stages as
+well. The release route of release 1.0 is that of the last section, the release run of
+commit dfa3784, a single ``make signoff`` of one commit from a clean checkout; candidate 2's
+route was the release route before it.
 
 Candidate 1 (commit 54ca58f)
 ----------------------------
@@ -52,8 +55,8 @@ legalisation, so the changed nets grew to 1,407 (936 on the closure route) and c
 region. The candidate was stopped in its antenna stage. It never reached the fill, so no
 sign-off ran on it.
 
-Candidate 2, the release run (commits 914b9bb to 7a797ff)
----------------------------------------------------------
+Candidate 2 (commits 914b9bb to 7a797ff)
+----------------------------------------
 
 The second candidate added the global route's slew repair with ``scan_en`` freed and wires
 over 1,000 um buffered, repeated after the diodes. It was started at commit 914b9bb and ran
@@ -95,8 +98,8 @@ antenna stage, the fill was given the detailed route again (commit 7a797ff), and
 signoff`` was run once more in the same checkout, which rebuilt only the fill, the GDS and
 what follows them.
 
-Sign-off of the release route
------------------------------
+Sign-off of candidate 2's route
+-------------------------------
 
 The whole ``signoff run`` within that ``make signoff`` ended::
 
@@ -113,7 +116,7 @@ the route's figure, and ``signoff/pending`` holds exactly the four open items.
 
    * - Item
      - Closure route (``B0rec``)
-     - Release route
+     - Candidate 2's route
    * - DRC, LVS, routing
      - pass
      - pass (no marker; LVS clean; no router violation, open or short)
@@ -152,7 +155,7 @@ the route's figure, and ``signoff/pending`` holds exactly the four open items.
      - 52.8%
      - 53.0%
 
-The project's reports on the sign-off's parasitics (``runs/release-reports.txt``) pass for
+The project's reports on the sign-off's parasitics (``runs/candidate2-reports.txt``) pass for
 the lanes at both corners (window margin at least +1.187 ns for setup and +0.134 ns for hold,
 data delay spread at most 0.097 ns, capture insertion at most 2.468 ns and write-side skew at
 most 0.374 ns at ss) and for the core clock (3.244 ns of insertion and 0.580 ns of skew at
@@ -165,7 +168,7 @@ The scan shift simulation passed all eight chains on the final netlist (1,668 or
 flops each, ``scan_en`` high at all 1,927 shift edges), and the four-state run found no
 unknown sample on any control output after each reset.
 
-``signoff run --release`` on the release route, from a checkout of commit bce865c (the
+``signoff run --release`` on candidate 2's route, from a checkout of commit bce865c (the
 pending rows of the route's figures) at 6 jobs, ended as it must while items are open::
 
     SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
@@ -175,3 +178,130 @@ the models within 4 ps of the routed block). ``make signoff`` ended with an erro
 parts ``signoff-run`` (the verdict above) and ``clock-report`` (the transmit clock's skew at
 ss) failed; every other part passed. The run took 63 minutes from the fill, after the flow
 stages of the earlier starts in the same checkout.
+
+Release run (commit dfa3784)
+----------------------------
+
+The release run is one ``make signoff`` of commit dfa3784 in a clean clone, with ``build``
+linked to an empty folder, started once and not touched until it ended. Its only flow change
+against candidate 2 is the global route's diode rounds on the final route (antenna rounds
+record); the RTL is that of commit 14aa059. Its placed database is byte for byte that of
+candidate 2 (the same checksum), so its placement and clock trees are candidate 2's, and
+its global and detailed routes are those of trial C in the antenna rounds record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 144 s
+     - 112,057 logic cells, as before
+   * - Placement, scan stitching
+     - 417 s, 14 s
+     - the same database as candidate 2's
+   * - Clock trees and shift hold
+     - 242 s and 166 s
+     - as candidate 2
+   * - Global route
+     - 2,689 s
+     - as candidate 2 up to the full route (overflow 0 after 36.1 minutes); diode rounds
+       at 408, 228, 2 and 3 nets over the ratio, 2 at the end, no overflow; 177 pins over
+       the slew limit and 9 over capacitance at ss at the end
+   * - Detailed route
+     - 2,136 s
+     - no violation; 70 nets (85 pins) over the antenna ratio
+   * - Fill
+     - 25 s
+     - the detailed route without the ECO and antenna stages
+
+The whole ``signoff run`` within it (``runs/release-signoff.txt``) ended::
+
+    SIGNOFF OPEN rxdfe (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The lock check passed (2 of 2 items): the checkout lay where the sign-off finds the locked
+limits to compare with. The four open items are the rows of ``signoff/pending``; their text
+at commit dfa3784 still gave candidate 2's figures, and the rows were given the release
+run's figures afterwards without adding or removing one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Candidate 2's route
+     - Release route
+   * - DRC, LVS, routing
+     - pass
+     - pass (no marker; LVS clean over 529,164 instances; no router violation, open or short)
+   * - RTL match, equivalence
+     - pass
+     - pass: 12,755 of 13,341 registers proved against the RTL, the other 586 on 64 random
+       runs of 20,000 cycles without a difference; all 13,345 registers proved against the
+       synthesised netlist
+   * - Crossings
+     - pass
+     - pass, with the transmit stage 2 entry (``u_tx_stage2.*``, one crossing) judged
+   * - Bench, gate-level runs, coverage, mutants
+     - pass
+     - pass (coverage 99.83% of lines, 99.06% of branches; 30 of 30 and 20 of 20 mutants
+       caught after the rule set aside 7, 15, 25 and 104)
+   * - Setup at ss
+     - -0.925 ns, 109 endpoints, TNS -29.39 ns
+     - -0.837 ns, 101 endpoints, TNS -17.5 ns
+   * - Hold
+     - func +0.134 ns ss, +0.068 ns ff; shift +0.430 ns ss, +0.055 ns ff
+     - func +0.128 ns ss, +0.064 ns ff; shift +0.421 ns ss, +0.059 ns ff
+   * - Port skew at ss
+     - core 0.185, lanes 0.110 and 0.254, tx 0.492 ns; ``scan_clk`` 0.462 ns
+     - core 0.203, lanes 0.100 and 0.256, tx 0.488 ns; ``scan_clk`` 0.396 ns
+   * - Clock slew at tt
+     - 24 pins over, worst 207.9 ps
+     - 34 pins over, worst 207.2 ps, all at transmit stage registers
+   * - Pin slew and capacitance
+     - 250 pins over 1.0 ns at ss, 8 over capacitance, 194 ports without a buffer
+     - 374 pins over 1.0 ns at ss (worst 3.096 ns at a gain table logic input and its
+       diode), 11 over capacitance (up to 641.8 fF), 74 and 21 over the slew limit at tt and
+       ff, 194 ports without a buffer
+   * - Antennas
+     - 384 nets over the ratio
+     - 70 nets over the ratio (worst ratio 517.0 against 400)
+   * - Power, IR drop
+     - 174.9 mW, 0.064% and 0.057%
+     - 174.9 mW at tt on ``test=workload``, 49.5 mW in the SRAMs (estimate); 0.0645% on
+       VPWR and 0.057% on VGND
+   * - Utilisation after the flow
+     - 53.0%
+     - 53.2%
+
+The diodes of the global route's rounds cut the nets over the antenna ratio from 384 to
+70 and add load after the last slew repair, so more pins are over the slew limit (374
+against 250); the worst sits at a gain table logic input beside one of the diodes. Setup
+improved by 88 ps, on the different wires of the route.
+
+The project's reports on the sign-off's parasitics (``runs/release-reports.txt``) pass for
+the lanes at both corners (window margin at least +1.200 ns for setup and +0.128 ns for
+hold, data delay spread at most 0.094 ns, capture insertion at most 2.405 ns and write-side
+skew at most 0.389 ns at ss) and for the core clock (3.269 ns of insertion and 0.599 ns of
+skew at ss, 1.248 and 0.230 ns at ff). The transmit clock's stages are 0.645 ns apart at ss,
+and its 260 sinks 0.659 ns, against 0.6 ns, so the clock report fails at ss. The utilisation report passes (46.27% at
+the start). The bench's ``test=attack`` gave 4 cycles from the sample leaving the lane
+buffer to the code at the pins in each of its four attacks, and the antennas within 5 LSB
+of each other.
+
+The scan shift simulation passed all eight chains on the final netlist (1,668 or 1,669
+flops each, ``scan_en`` high at all 1,927 shift edges). The four-state run found no unknown sample on any control output after each reset.
+
+The hand-off views were built and read back (``handoff-check: passed``): all 36 port
+figures of the models lay within 3 ps of the routed block, and the models give an area of
+5,095,129 um2 (the outline) and a leakage of 0.786 mW at ss and 0.091 mW at ff.
+``make signoff`` ended with an error, as its part ``clock-report`` (the transmit clock's
+stage-to-stage skew at ss) failed; every other part passed, ``signoff-run`` among them,
+since the verdict was open rather than failed. The run took 166 minutes from the clean
+start (synthesis 2.4, placement 7.0, clock trees and shift hold 6.8, global route 44.8,
+detailed route 35.6 minutes; the ``signoff run`` about 34 minutes).
+
+``signoff run --release`` on the release route, in the same checkout of commit dfa3784 at
+6 jobs, ended as it must while items are open::
+
+    SIGNOFF FAIL rxdfe (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
