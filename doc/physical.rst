@@ -680,3 +680,31 @@ pins over the slew limit at ss           250                         374
 pins over the capacitance limit at ss    8                           11
 nets over the antenna ratio              384                         70
 =======================================  ==========================  ==========================
+
+Sizes and margins on the release route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The main sizes of the floorplan and the clock plan against what the release route gives
+(sign-off and project reports of the release run; SRAM figures are estimates):
+
+=====================================  ==============================  ==============================
+Size or budget                         Release route                   Margin
+=====================================  ==============================  ==============================
+outline 2,569.56 x 1,982.88 um         5.095 mm2 of die                4,871 um2 under the 5.1 mm2 goal
+starting utilisation 46%, aspect 1.3   46.27%, 1.2999                  within 1 point and 0.02
+utilisation after the flow             53.2%                           routed clean, no overflow
+macro channels of 60 um, soft-blocked  no global-route overflow        none needed beyond the blockage
+met5 straps every 60 um, met4 27.14    0.0645% and 0.057% IR drop      under 3% by a factor of 46
+core_clk insertion budget 3.5 ns       3.269 ns at ss                  0.231 ns
+core_clk skew budget 0.6 ns            0.599 ns at ss                  1 ps
+SRAM clk0 within the core's spread     2.675 to 3.010 ns at ss         inside 2.670 to 3.269 ns
+lane insertion 3.0 ns, skew 0.5 ns     2.405 ns, 0.389 ns at ss        0.595 ns, 0.111 ns
+lane window                            +1.200 setup, +0.128 ns hold    the hold side is the tighter
+port skew 0.5 ns (func)                tx 0.488 ns at ss               12 ps
+tx stage-to-stage budget 0.6 ns        0.645 ns at ss                  missed by 45 ps
+=====================================  ==============================  ==============================
+
+The core tree and the transmit port skew sit at their limits, and the front end's gain
+table region has no routing margin left: it is where every route of changed nets after the
+detailed route stalls. Those are the sizes to revisit first: the gain table's placement
+density, and a transmit tree whose registers stay where the clock stage grouped them.
