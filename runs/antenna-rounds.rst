@@ -156,3 +156,16 @@ not taken. Trial E also put a buffer at every data port (``buffer_ports``: 200 i
 outputs); its global route reached about the same slew and setup figures as candidate 2's
 (-1.19 ns after the setup repair, against -1.22 ns), but it was not routed further, and the
 change was not taken either.
+
+Trial G held the transmit stages' 290 cells (registers and gate copies) LOCKED through the
+global route stage of commit dfa3784, from the release run's shift hold database, at 4
+threads, and set them PLACED again before saving. Every other cell was legalised around
+them. The gate copies' groups kept the boxes of the clock stage (the copy above: 23 x 27 um),
+and on placement parasitics read on its global-route database the worst transmit clock pin
+read 115 ps at tt with none over 150 ps, against 207 ps and 32 pins on the release run's
+global-route database read the same way (routed and signed off: 207.2 ps and 34 pins; on
+candidate 2 the same reading gave 206 ps against 207.9 ps routed). The transmit clock's
+register arrivals at ss spread over 0.539 ns, against 0.637 ns on the release run's
+global-route database. Its diode rounds ended with no net over the ratio and no overflow, and
+140 pins over the slew limit at ss. The trial was not routed further or signed off, and
+the change is not in the release flow; it is the first step for the clock slew miss.
