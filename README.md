@@ -47,7 +47,7 @@ Each miss below has had at least three recorded attempts: the closure route with
 - Setup misses by 0.837 ns at ss on 101 endpoints (TNS -17.5 ns). The worst paths run from the configuration's selected gain register (`comp_gain0`) into gain compensation (about 9.6 ns of small NAND cells in the multiplier, and a launch clock 0.49 ns later than the capture clock), then the power detector's products (-0.57 ns), the DC loop's one-cycle update (-0.51 ns, a 30-bit subtract, a variable shift and a 30-bit add fed from the lane registers) and the link header into antenna 1's accumulators (48 endpoints, at most -0.22 ns). The ECO took setup to -0.267 ns on its own extraction of the first release run's route, but its route did not converge. The DC loop and the power detector need RTL changes to close, since the specification holds the DC update to one cycle.
 - Antennas: 70 nets are over the ratio on the release route. The global route stage now ends with up to four rounds of diodes on its final route, each routing only the nets that it changes, which left 2 nets at global route (408 before); the detailed router's wires differ from the global router's, and 70 nets ended over the ratio. The ECO and antenna stages (`ECO=1`), which route the changed nets again on the other nets' wires, left no violation on the closure route (build `D`), but on the first release run's candidates and in the antenna trials their route stopped at 1,328 to 9,972 violations over the configuration gain table, the block's most crowded region, after registers there lost their pin access points (DRT-1231) and whole scan enable and reset leaf nets were routed again. Padding each new diode by a site did not change that. The gain table's placement density is the likely lever; it was not tried.
 - Pin slew and capacitance: 374 pins over 1.0 ns at ss (worst 3.096 ns at a gain table logic input and its diode), 11 over their capacitance limit (up to 641.8 fF at gain table registers) and 194 ports without a buffer. The diodes of the global route's rounds add load after its last slew repair (177 pins over at ss on its estimate, against 101 on the first release run). A trial that repaired slew in each round reached no pin over the limit on the global-route estimate in its third round but was stopped for time; a trial with a buffer at every port (`buffer_ports`) was not routed.
-- Clock slew at tt exceeds 150 ps at 34 transmit stage register clock pins, worst 207.2 ps, on copies of transmit stage 2's gates. The clock stage groups each copy's 8 flops within 40 fF, but the global route stage's legalisation of its diodes and repair buffers moves those flops apart: one copy's flops spread from 23 x 27 um after the clock stage to 139 x 106 um after the global route. Tighter groups (28 fF) read better at the clock stage but widened the transmit clock's spread at ss from 0.437 to 0.511 ns, while the transmit port skew had only 8 to 12 ps to spare on the routes so far, and were not taken. The transmit clock's stages are 0.645 ns apart at ss against 0.6 ns; the ECO's delay of the transmit clock's early groups, which mends that, is not in the release flow. Port skew is met on every clock, the transmit clock's with 12 ps to spare at ss.
+- Clock slew at tt exceeds 150 ps at 34 transmit stage register clock pins, worst 207.2 ps, on copies of transmit stage 2's gates. The clock stage groups each copy's 8 flops within 40 fF, but the global route stage's legalisation of its diodes and repair buffers moves those flops apart: one copy's flops spread from 23 x 27 um after the clock stage to 139 x 106 um after the global route. Tighter groups (28 fF) read better at the clock stage but widened the transmit clock's spread at ss from 0.437 to 0.511 ns, while the transmit port skew had only 8 to 12 ps to spare on the routes so far, and were not taken. Holding the transmit stages' cells in place through the global route stage (trial G) kept the groups as the clock stage left them, and the worst transmit clock pin read 115 ps at tt on that stage's database (207 ps on the release run's, read the same way); that change was not routed or signed off and is not in the release flow. The transmit clock's stages are 0.645 ns apart at ss against 0.6 ns; the ECO's delay of the transmit clock's early groups, which mends that, is not in the release flow. Port skew is met on every clock, the transmit clock's with 12 ps to spare at ss.
 - The RTL match proves 12,755 of 13,341 registers' next states and passes the other 586 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
 - The cell count is three times the plan's estimate. Gain compensation and the power detector were reworked in the closure batch; the size is within the locked ceiling of 220,000.
