@@ -22,12 +22,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
            DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) \
            PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-           FINAL_INPUT=$(FINAL_INPUT) \
+           FINAL_INPUT=$(FINAL_INPUT) ANTENNA_INPUT=$(ANTENNA_INPUT) BALANCE_LIMIT=$(BALANCE_LIMIT) \
            openroad -no_init -exit -threads $(THREADS)
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
 
-.PHONY: synth floorplan place place-check place-report stitch cts grt route antenna final gds layout-picture FORCE
+.PHONY: synth floorplan place place-check place-report stitch cts grt route balance antenna final gds layout-picture FORCE
 
 # SRAM views without the pin slew limit and with antenna gate areas
 $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro_views.tcl
@@ -89,23 +89,29 @@ $(DB)/4_1_shift.odb: $(DB)/4_cts.odb $(SUMS)/scripts+shift_hold.tcl.md5 $(SUMS)/
 	test $$status -eq 0
 $(eval $(call stage,grt,5_1_grt,$(DB)/4_1_shift.odb))
 $(eval $(call stage,route,5_2_route,$(DB)/5_1_grt.odb))
-# The ECO reads the route's parasitics, extracted in a session of their own.
-$(BUILD)/eco/routed.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 $(COMMON_SUMS)
+# The clock balance and the ECO read the route's parasitics at each corner, extracted in
+# sessions of their own with the kit's rules for that corner.
+ROUTED_SPEF = $(BUILD)/eco/routed_slow.spef $(BUILD)/eco/routed_fast.spef
+$(BUILD)/eco/routed_%.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 $(SUMS)/scripts+rc.tcl.md5 $(COMMON_SUMS)
 	@mkdir -p $(@D) $(BUILD)/logs
-	SDC_FILE=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract.log; \
+	SDC_FILE=$(FUNC_SDC) EXTRACT_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract_$*.log; \
 	test $${PIPESTATUS[0]} -eq 0
+# The core clock's early register groups get a buffer on the routed database, and the
+# few pins over a slew or capacitance limit are repaired; only the changed nets are routed.
+BALANCE_LIMIT ?= 0.56
+$(eval $(call stage,balance,5_3_balance,$(DB)/5_2_route.odb))
+$(DB)/5_3_balance.odb: $(ROUTED_SPEF) $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5
 $(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
-$(DB)/5_3_eco.odb: $(BUILD)/eco/routed.spef $(SUMS)/scripts+clock_split.tcl.md5 $(SUMS)/scripts+reroute.tcl.md5
-# Diodes for what the route and the ECO leave over the antenna ratio, routed on the drawn
-# wires of every other net.
-$(eval $(call stage,antenna,5_4_antenna,$(DB)/5_3_eco.odb))
-$(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
-# The fill and final views take the detailed route unless ECO=1, which takes the ECO and
-# antenna stages' database. On the release route the ECO's route of its 940 changed nets
-# stopped at 9,972 violations over the configuration gain table, so those stages stay out of
-# the default flow.
+$(DB)/5_3_eco.odb: $(ROUTED_SPEF) $(SUMS)/scripts+clock_split.tcl.md5 $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5
+# Diodes for what the route and the clock balance leave over the antenna ratio, routed on
+# the drawn wires of every other net. With ECO=1 the antenna stage follows the ECO instead,
+# whose route of its 940 changed nets stopped at 9,972 violations over the configuration gain
+# table on the first release run, so the ECO stays out of the default flow.
 ECO ?= 0
-FINAL_INPUT = $(if $(filter 1,$(ECO)),5_4_antenna,5_2_route)
+ANTENNA_INPUT = $(if $(filter 1,$(ECO)),5_3_eco,5_3_balance)
+$(eval $(call stage,antenna,5_4_antenna,$(DB)/$(ANTENNA_INPUT).odb))
+$(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
+FINAL_INPUT = 5_4_antenna
 $(eval $(call stage,final,6_final,$(DB)/$(FINAL_INPUT).odb))
 
 floorplan: $(DB)/2_8_lanes.odb
@@ -113,6 +119,7 @@ stitch: $(DB)/3_1_stitch.odb
 cts: $(DB)/4_cts.odb
 grt: $(DB)/5_1_grt.odb
 route: $(DB)/5_2_route.odb
+balance: $(DB)/5_3_balance.odb
 antenna: $(DB)/5_4_antenna.odb
 final: $(BUILD)/final/rxdfe.odb
 gds: $(BUILD)/final/rxdfe.gds

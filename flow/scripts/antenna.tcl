@@ -1,7 +1,8 @@
-# Antenna repair on the routed database, after the ECO, so that it judges the final wires
+# Antenna repair on the routed database, after the clock balance (or the ECO with ECO=1), so
+# that it judges the final wires
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_3_eco.odb 1
+open_stage $::env(BUILD)/db/$::env(ANTENNA_INPUT).odb 1
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 set block [ord::get_db_block]
 

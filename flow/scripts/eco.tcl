@@ -15,20 +15,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Judge the routed wires with extracted parasitics. The kit has one extraction rule set,
-# so both corners read the same parasitics and differ in their cell delays. The route's own
-# SPEF comes from a session of its own (flow/scripts/extract.tcl), because extraction
-# rewrites the wires that the detailed router reads again below.
+# Judge the routed wires with extracted parasitics, each corner with the kit's rules for it
+# (flow/scripts/rc.tcl). The route's own SPEFs come from sessions of their own
+# (flow/scripts/extract.tcl), because extraction rewrites the wires that the detailed router
+# reads again below. The patched route is extracted once more at the end, after its database
+# is saved, at the slow corner only.
+source $::env(FLOW_DIR)/scripts/rc.tcl
 proc extract {name} {
-    set spef $::env(BUILD)/eco/$name.spef
-    file mkdir [file dirname $spef]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+    set spef $::env(BUILD)/eco/${name}_slow.spef
+    extract_corner slow $spef
     read_spef -corner slow $spef
-    read_spef -corner fast $spef
 }
-read_spef -corner slow $::env(BUILD)/eco/routed.spef
-read_spef -corner fast $::env(BUILD)/eco/routed.spef
+read_spef -corner slow $::env(BUILD)/eco/routed_slow.spef
+read_spef -corner fast $::env(BUILD)/eco/routed_fast.spef
 puts "eco: parasitics read after [elapsed $start]"
 report_tns
 report_wns
