@@ -4,8 +4,9 @@ Physical design
 The rxdfe block is one flat sky130hd layout with six SRAM macros. Synthesis runs in
 OpenROAD-flow-scripts, and the team's own OpenROAD stages take the netlist through
 floorplan, macro and pin placement, power grid, taps, scan replacement, keep-outs, lane
-capture placement, global placement, scan stitching, clock trees, routing, a timing ECO,
-fill and GDS. Each stage reads the database of the stage before it and writes its own,
+capture placement, global placement, scan stitching, clock trees, routing, a clock balance
+and antenna repair on the routed wires, fill and GDS (a timing ECO can run in place of the
+balance). Each stage reads the database of the stage before it and writes its own,
 so you can rerun the flow from the stage whose script changed.
 
 Running the flow
@@ -29,10 +30,12 @@ Target             Result
 ``cts``            clock trees, balanced and repaired, then shift-mode hold repair
 ``grt``            global route
 ``route``          detailed route
-``antenna``        diodes for what the detailed route leaves over the antenna
-                   ratio, on the route's own wires
-``final``          fill of the detailed route (of the ECO and antenna stages with
-                   ``ECO=1``), ``final/rxdfe.odb``, DEF and netlist
+``balance``        the core clock's early register groups delayed and slew repaired
+                   on the route's extracted wires, changed nets routed again
+``antenna``        diodes for what the route and the balance leave over the antenna
+                   ratio, on the route's own wires (after the ECO with ``ECO=1``)
+``final``          fill of the antenna stage's route, ``final/rxdfe.odb``, DEF and
+                   netlist
 ``gds``            ``final/rxdfe.gds``
 ``signoff``        the flow to GDS, ``signoff run`` and the project's report scripts
 ``handoff``        GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and
@@ -635,6 +638,31 @@ table registers had no access point, and routing their leaf nets again added tho
 shorts. With each new diode padded one site clear, the same pins lost their access points,
 so an abutting diode is not the cause (antenna rounds record). The global route stage now
 puts the diodes in on its final route instead.
+
+``flow/scripts/balance.tcl`` is the default stage after the detailed route (``make
+balance``, ``5_3_balance.odb``). The clock stage balances the six zones of the core clock on
+placement estimates, and the detailed route moves them apart: on release 1.1's route the
+west and middle zones' earliest sinks came 0.05 to 0.10 ns earlier than estimated and the
+east zones' latest 0.04 to 0.06 ns later, which left 0.639 ns of skew at ss. The stage reads
+the route's parasitics at each corner, extracted by ``flow/scripts/extract.tcl`` with the
+kit's own OpenRCX rules (max at ss, min at ff) and the via resistances of the kit's nominal
+technology LEF (``flow/scripts/rc.tcl``); the platform's single rule set read that route's
+sinks 0.08 to 0.12 ns early and its setup 0.21 ns better than the sign-off, while the kit's
+rules read the sign-off's figures. Each register group (the clock pins on one leaf net)
+whose latest sink lies more than ``BALANCE_LIMIT`` (0.56 ns) before the core clock's latest
+sink gets a ``clkbuf_4`` at the centre of its clock pin shapes, unless its inputs hold by
+less than 0.10 ns or its outputs' paths have less than 0.30 ns of setup. The stage then
+repairs the pins over their slew or capacitance limit on the same parasitics, legalises only
+the new and resized cells, and routes the nets whose cells or pins changed. The choice of limit and
+the trials behind it are in the clock balance record.
+
+A route of changed nets can end with violations that its passes do not clear, and a later
+route does not see them, since the router judges only the regions of the nets that it
+routes (the clock balance record). The shared route (``flow/scripts/reroute.tcl``) therefore
+removes the wires of every signal net named in the violations that a route leaves and
+routes those nets again, at most three times, after which it reports what remains; on the
+first balance trial's 98 violations one such route ended with none. The antenna stage
+follows the balance in the default flow and ends on the route that the fill takes.
 
 ``flow/scripts/final.tcl`` fills the empty sites, and the GDS is streamed from the
 final DEF with the kit's cell and SRAM layouts.

@@ -179,13 +179,13 @@ puts [format "balance: core_clk sinks %.3f to %.3f ns with the new nets unextrac
     $early $latest [elapsed $start]]
 
 # Repair the pins that the route leaves over their slew or capacitance limit, judged on the
-# same parasitics, with a margin of 5%: on release 1.1's route two pins read 1.01 ns against
-# 1.0 ns, and a trial that repaired only those left the driver before them at 1.02 ns once the
-# changed nets were routed again. scan_en is freed from its case value for the repair, which
-# passes over a constant net.
+# same parasitics. Only the pins over a limit are repaired: with a margin of 5% the repair
+# resized 11 cells, mostly in the configuration unit, and the route of the changed nets held
+# 273 violations through its passes and through a route of their nets (clock balance record).
+# scan_en is freed from its case value for the repair, which passes over a constant net.
 report_check_types -max_slew -max_capacitance -violators
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "balance: design repair done after [elapsed $start]"
 if {[info exists ::env(BALANCE_DRY)]} {
