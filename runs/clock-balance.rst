@@ -135,6 +135,22 @@ Trials
        in those routes. On b6 at ss: setup -0.77 ns (TNS -21.38 ns), hold +0.07 ns with both
        corners' parasitics, and 2 pins at 1.02 ns on the net of ``_1799_``.
 
+   * - b10
+     - the antenna stage of commit 3dbff29 on b8's database (b5's balance, then one route of
+       its violations' nets): the whole chain of the new flow, 6 threads
+     - 91 nets over the ratio, 119 nets routed again, routed without violation (27, 13 and
+       0 in its last passes); no net over the ratio after one round, 9.2 minutes. On a new
+       extraction at both corners: core clock sinks 2.752 to 3.316 ns at ss (0.564 ns), setup
+       -0.77 ns (TNS -22.21 ns), hold +0.07 ns, and 4 pins over the 1.0 ns slew limit at ss
+       (1.02 ns at ``u_config/u_regs/_1799_``'s output and its load, 1.00 ns on a second net of
+       the configuration unit).
+   * - b9
+     - commit 8e20726 from the route: the balance with a 5% slew margin (11 cells resized,
+       179 nets changed), 6 threads
+     - The route held 273 violations from its fifth pass to its fortieth; the route of the 221
+       nets named in them went 1,827, 417, 340, 279 and then held 273 again. Stopped by hand
+       in its second route of those nets.
+
 ``drt::check_drc`` over a box around b5's first violations reported none on b5's database,
 so it was not used to judge a route.
 
@@ -153,3 +169,19 @@ Commit 8e20726 makes these the stages after the detailed route:
 - the shared route of changed nets (``reroute.tcl``) removes the wires of every signal net
   named in the violations that a route leaves and routes them again, at most three times,
   after which it reports what remains.
+
+Useful skew for setup
+---------------------
+
+The failing setup paths on b5's database launch 0.2 to 0.5 ns later than they capture: the
+worst, from ``u_config/comp_gain0[20]`` into antenna 1's ``u_gain_comp/scaled[39]``, has
+3.02 ns of launch clock against 2.49 ns of capture clock at ss (with the early derate), the
+DC loop's paths from the lane registers 2.87 against 2.67 ns, and the power detector's
+2.93 to 3.15 against 2.64 to 2.73 ns. A trial in timing alone (no route) gave each failing
+endpoint's capture group a ``clkbuf_4`` where the group's latest sink had 0.25 ns to the
+core clock's latest, its inputs held by 0.12 ns and its outputs had 0.35 ns of setup, in two
+rounds (43 and 9 groups), with the new nets unextracted: TNS went from -21.55 to -8.14 ns,
+but the worst slack only from -0.77 to -0.61 ns, and hold stayed at +0.07 ns. With launch
+and capture clocks equal, the worst path would still miss by about 0.24 ns (-0.77 ns plus its
+0.53 ns of clock difference), so useful skew narrows the miss but cannot close it; it was not
+put into the flow.
