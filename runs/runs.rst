@@ -284,3 +284,15 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations, 0 DRC markers, LVS clean
      - 112,049 (sign-off count)
      - 2,549.3 x 1,961.1 um
+   * - :doc:`clock-balance` (b1 to b10)
+     - 8e20726 and 3dbff29, on release 1.1's route
+     - Clock balance and antenna stages after the detailed route; b10, the new flow's chain,
+       ended with no net over the antenna ratio and no router violation, and 0.564 ns of core
+       clock skew at ss
+     - -0.77 ns (kit extraction, b10)
+     - -22.21 ns
+     - +0.07 ns
+     - none
+     - 0 router violations (b10); b1 to b5 and b9 held 60 to 273
+     - 112,057
+     - 2,549.3 x 1,961.1 um
