@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 019c907, with an empty home folder, passed in about 13 minutes with eight jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 7856187, with an empty home folder, passed in about 15 minutes (924 s) with eight jobs.
 
 | Target | What it does |
 |---|---|
@@ -78,7 +78,7 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make place-report` | Placed timing of both modes at the slow corner |
 | `make xcheck` | Four-state simulation in which no control output may be unknown after each reset |
 | `make model-check-all` | IQ training at every accepted TAPS |
-| `make cts`, `grt`, `route`, `final`, `gds` | Clock trees, global and detailed routing, fill and GDS; with `ECO=1`, the timing ECO and antenna repair between the route and fill |
+| `make cts`, `grt`, `route`, `balance`, `antenna`, `final`, `gds` | Clock trees, global and detailed routing, the core clock's balance on the routed database, antenna repair on the detailed route, fill and GDS; with `ECO=1`, the timing ECO runs between the balance and antenna stages |
 | `make signoff` | The flow to GDS, the whole `signoff run`, and the lane, clock and utilisation reports |
 | `make lane-report`, `clock-report`, `utilisation-report` | The project's own reports on the final (or placed) database |
 | `make layout-picture` | A picture of the routed layout |
