@@ -386,7 +386,7 @@ databases are byte for byte release 1.0's.
      - 23 s
      - the detailed route without the ECO and antenna stages
 
-The whole ``signoff run`` within it (``runs/release-signoff.txt``) ended::
+The whole ``signoff run`` within it (``runs/release-1.1-signoff.txt``) ended::
 
     SIGNOFF FAIL rxdfe (not signed off): 26 passed; failed: record; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
@@ -456,7 +456,7 @@ gain table registers' output nets carried 0.47 to 0.62 pF of extracted wire agai
 0.09 pF on the placement estimate of the global route stage's database, which is how far
 the detailed route's wires over the gain table stray from what the stage repairs for.
 
-The project's reports on the sign-off's parasitics (``runs/release-reports.txt``) pass for
+The project's reports on the sign-off's parasitics (``runs/release-1.1-reports.txt``) pass for
 the lanes at both corners (window margin at least +0.911 ns for setup and +0.261 ns for
 hold, data delay spread at most 0.139 ns, capture insertion at most 2.335 ns and write-side
 skew at most 0.381 ns at ss) and for the transmit clock (0.484 ns over all 260 sinks and
