@@ -494,3 +494,118 @@ minutes).
 after the recording run, at 8 jobs, ended as it must while items are open::
 
     SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.2: release run (commit 7856187)
+-----------------------------------------
+
+Commit 7856187 adds two stages after the detailed route, developed in the clock balance
+trials on release 1.1's route: the core clock's balance on the routed database
+(``5_3_balance``) and the antenna repair on the drawn wires (``5_4_antenna``), which the
+fill now takes by default. The release run is one ``make signoff`` of commit 7856187 in a
+clean clone, with ``build`` linked to an empty folder, at the make file's 8 jobs and
+threads; the checkout did not move during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis, placement, clock trees, shift hold
+     - 126 s, 395 s, 190 s, 131 s
+     - 112,057 logic cells; the same figures as release 1.1
+   * - Global route
+     - 2,420 s
+     - no overflow; 2 nets over the antenna ratio, no pin over a limit at ss on the stage's
+       estimate
+   * - Detailed route
+     - 2,650 s
+     - no violation
+   * - Clock balance
+     - 2,664 s
+     - core clock 2,817 groups, sinks 2.675 to 3.314 ns on the kit's rules; 72 groups more
+       than 0.56 ns early delayed (worst hold 0.172 ns at their inputs); 147 nets changed;
+       sinks 2.753 to 3.316 ns (0.563 ns) extracted after the route; setup -0.770 ns, hold
+       +0.071 ns
+   * - Antenna repair
+     - 606 s
+     - 91 nets over the ratio, 119 nets routed again without violation, then none over
+   * - Fill
+     - 29 s
+     - on the antenna stage's route
+
+The balance stage's route of its 147 changed nets stopped once on a reset pin without an
+access point (DRT-1231, the reset leaf net's wires removed and routed again) and then ended
+with 98 router violations (82 shorts and 16 spacing, between balance nets or delayed leaf
+nets and their neighbours). Each of the three routes of the 86 nets that those violations
+name ended at the same 98, so that loop did not converge on this route. The antenna
+stage's route of 119 nets then ended without violation, and the sign-off's routing check
+(no router violation, open or short), its DRC deck (no marker) and LVS (no short) found
+none of them on the final layout. Whether that route cleared them or they were the router's
+own markers on shapes that the GDS does not hold was not examined.
+
+The whole ``signoff run`` within it (``runs/release-1.2-signoff.txt``) ended::
+
+    SIGNOFF OPEN rxdfe (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed (cell area 1,092,404 um2 against the recorded 1,091,427), so
+``runs/signoff.csv`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - DRC, LVS, routing
+     - pass
+     - pass (no marker; LVS clean over 528,038 instances; no router violation, open or short)
+   * - Antennas
+     - 91 nets over the ratio
+     - none over
+   * - Setup at ss
+     - -0.770 ns, 116 endpoints, TNS -21.75 ns
+     - -0.770 ns, 116 endpoints, TNS -22.15 ns (the same worst path)
+   * - Hold
+     - func +0.261 ns ss, +0.071 ns ff; shift +0.376 ns ss, +0.054 ns ff
+     - func +0.261 ns ss, +0.073 ns ff; shift +0.374 ns ss, +0.054 ns ff
+   * - Port skew at ss
+     - core 0.261, lanes 0.099 and 0.253, tx 0.416 ns; ``scan_clk`` 0.385 ns
+     - core 0.259, lanes 0.099 and 0.253, tx 0.416 ns; ``scan_clk`` 0.390 ns
+   * - Clock slew at tt
+     - none over, worst 138.2 ps
+     - none over, worst 138.8 ps (a gain table register)
+   * - Pin slew and capacitance
+     - 2 pins over 1.0 ns at ss (1.013 ns)
+     - 4 pins over 1.0 ns at ss (1.025 ns at ``u_config/u_regs/_1799_``'s output and
+       ``_1800_``'s input); none over capacitance, none over at tt or ff, every port buffered
+   * - Power, IR drop
+     - 175.4 mW, 0.0644% and 0.0566%
+     - 175.7 mW at tt on ``test=workload``, 49.5 mW in the SRAMs (estimate); 0.0644% on
+       VPWR and 0.0566% on VGND (estimate)
+   * - Utilisation after the flow
+     - 53.4%
+     - 53.4%
+
+The project's reports on the sign-off's parasitics (``runs/release-1.2-reports.txt``) all
+pass. The core clock's skew over its 12,210 sinks is 0.564 ns at ss (earliest 2.752 ns,
+latest 3.316 ns at ``u_out_queue/entry[0].stored[22]``, SRAM ``clk0`` 2.784 to 3.035 ns,
+an estimate) and 0.230 ns at ff (insertion 1.273 ns), against 0.639 ns at ss on release
+1.1. The lanes keep release 1.1's figures (window margin at least +0.911 ns setup and
++0.261 ns hold, data delay spread at most 0.139 ns, capture insertion at most 2.335 ns,
+write-side skew at most 0.381 ns at ss), as does the transmit clock (0.484 ns at ss, 0.165
+ns at ff). The utilisation report passes (46.27% at the start). The scan shift simulation
+passed all eight chains on the final netlist (``scan_en`` high at all 1,927 shift edges),
+the four-state run found no unknown sample after any reset, and the hand-off views were
+built and read back (``handoff-check: passed``, every port figure within 0.010 ns; area
+5,095,129 um2, leakage 0.794 mW at ss and 0.091 mW at ff). ``make signoff`` ended with exit
+status 0 after 218 minutes, on a machine shared with a CI rehearsal at its start and the
+release check at its end.
+
+The balance stage made the core clock report pass and the antenna stage the antenna check;
+the slew item grew from 2 to 4 pins, in the same gain table logic; the balance stage's
+repair found one slew violation on its own extraction and resized one cell, and which cell
+it was was not read. ``signoff run --release`` on the release route, in
+the same checkout at 6 jobs, ended as it must while items are open::
+
+    SIGNOFF FAIL rxdfe (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
