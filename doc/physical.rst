@@ -631,7 +631,7 @@ longer gives the trunk a rule. The ECO frees ``scan_en`` from its case value for
 repair, as the global-route stage does, and delays the transmit clock's groups more than
 0.45 ns ahead of its latest sink. On both release candidates, though, the ECO's route of
 its changed nets (1,407 and 940 nets) stopped at 6,927 and 9,972 violations over the
-configuration gain table, so the fill takes the detailed route unless ``ECO=1`` is given.
+configuration gain table, so the ECO runs only with ``ECO=1``.
 Run alone on the first release run's route, without the ECO, the antenna stage's route of
 its 471 changed nets stopped the same way: a scan enable pin and a reset pin of two gain
 table registers had no access point, and routing their leaf nets again added thousands of
@@ -701,15 +701,20 @@ recovery by 0.77 ns, because ``repair_design`` drives its 2,800 loads through a 
 30 buffers. Nets held constant in functional mode (``scan_en``, ``test_mode`` and the
 reset bypass selects) are left unrepaired and exceed the 1.0 ns slew limit.
 
-The release route (release run record) is the figure of record for release 1.1: the
-detailed route of a clean-checkout ``make signoff`` of commit 257bd3b. It has 112,057 logic
+The release route (release run record) is the figure of record for release 1.2: the
+route of a clean-checkout ``make signoff`` of commit 7856187, whose clock balance and
+antenna stages took the core clock's skew at ss to 0.564 ns and left no net over the
+antenna ratio, with setup at -0.770 ns (TNS -22.15 ns) and four pins at 1.025 ns over the
+slew limit open. The table below compares the two routes before those stages. Release 1.1
+was the detailed route of a clean-checkout ``make signoff`` of commit 257bd3b. It has 112,057 logic
 cells from synthesis, 53.4% utilisation after the flow, no router violation, DRC marker or
 LVS fault, and the sign-off's figures below. Its placement and clock trees are those of
 release 1.0 and the first release run's candidates (the placed databases are identical);
 release 1.0 added the diode rounds on the global route's final route, and release 1.1 the
 held transmit stages, the port buffers and the slew repair in each round. The ECO and
-antenna stages were left out of both, because their route does not converge over the gain
-table.
+antenna stages were left out of both, because their route did not converge over the gain
+table; release 1.2 runs the antenna stage after the clock balance, and its route of 119
+nets ended without violation.
 
 =======================================  ==========================  ==========================
 Figure (sign-off parasitics)             Release 1.0 route           Release 1.1 route
@@ -731,7 +736,9 @@ Sizes and margins on the release route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The main sizes of the floorplan and the clock plan against what the release route gives
-(sign-off and project reports of the release 1.1 run; SRAM figures are estimates):
+(sign-off and project reports of the release 1.1 run; SRAM figures are estimates; on release
+1.2's route the core clock reads 3.316 ns of insertion and 0.564 ns of skew at ss, within
+both budgets):
 
 =====================================  ==============================  ==============================
 Size or budget                         Release route                   Margin

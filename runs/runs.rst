@@ -296,3 +296,14 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations (b10); b1 to b5 and b9 held 60 to 273
      - 112,057
      - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.2)
+     - 7856187 (RTL of 14aa059)
+     - Clean-checkout ``make signoff``: detailed route, clock balance, antenna repair, fill
+       and GDS; whole ``signoff run``, reports, scan shift, four-state run, hand-off views
+     - -0.770 ns (sign-off)
+     - -22.15 ns
+     - +0.073 ns (ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 112,057 (synthesis)
+     - 2,549.3 x 1,961.1 um
