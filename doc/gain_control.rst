@@ -115,6 +115,8 @@ The average restarts when the tag changes, so a block never mixes states. The th
 
 The operand registers of the multiplier load in every cycle, and the products formed outside a sample's three multiplications are not read. This is for setup at ss. On the placed database the multiplier had up to 9.55 ns of logic (slack -0.082 ns), from an operand register with a load enable, whose clock-to-output delay is about 0.4 ns longer than that of a plain flop. The upper two bits of both operands are always equal (the sign of the sample, or zero for the scaling products), so they are held once. Synthesis would otherwise merge the two copies, which the sign-off's register match cannot pair. No cycle count above changes. A synthesis of ``rxdfe_power_detector`` alone with the flow's settings, timed at ss without wires, gives the multiplier 7.05 ns of logic against 7.42 ns before. A split of the multiplication over two cycles would delay I² and Q² by a cycle, and with them the end of every block.
 
+The product register holds the product in carry-save form: the multiplier recodes the second operand into nine radix-4 Booth digits, and five levels of full adders reduce the nine rows and the row of the negative rows' missing ones to a sum and a carry row, both sign-extended to 40 bits. No carry propagates in the multiplier's cycle. The stages that read the product add the two rows: the window's sum adds them to itself through one level of full adders and one 40-bit adder, the threshold jobs add them (and the held partial product) in the same way at 32 bits. The two rows sum to the product modulo 2^40, and every value kept is exact: a square is at most 2^34, and the threshold jobs keep 32 bits. No cycle count changes. With the whole multiply and its adder in one cycle, the product register missed the cycle by up to 0.48 ns at ss on the placed database of release 1.2's netlist, with ideal clocks.
+
 The gain g is not selected in the detector. The detector sends the tag of its block (``gain_tag``) to the configuration block, which registers COMP_GAIN of that tag in every cycle and returns it on ``gain``. The register sits where the detector held its own copy of the gain before, so no cycle count above changes. The selection was moved next to the table because the 512-bit table bus to the chains caused the routing shorts of the last layout (see Gain compensation in the Warkworth-RXDFE specification).
 
 Decimated steps
@@ -147,7 +149,7 @@ A code change at the pin register in cycle P, the first cycle in which ``atten_c
 
 The step queue outputs ``tag0`` and ``tag1``, the states that apply to s0 and s1 of stage A in the current cycle. They are registered and travel with the samples through DC removal to compensation. The chain also sends them to the configuration block, which registers the compensation gain of each tag while the samples pass DC removal.
 
-Compensation (``rxdfe_gain_comp``) multiplies each sample by its gain in one product, formed with radix-4 Booth digits of the sample in the first of its two cycles. The first register keeps the product from 2^9 up, and the second cycle rounds at 2^10 (half up) and saturates to 18 bits. The result equals that of the earlier split into two byte products for every sample and gain, and the latency is still two cycles. The configuration block selects each gain with a tree of 4:1 steps on the tag bits, which takes less logic than an indexed selection.
+Compensation (``rxdfe_gain_comp``) takes three cycles. The first registers the samples and their gains beside the multiplier. The second forms each product with radix-4 Booth digits of the sample and keeps it as a sum and a carry row from 2^9 up, with the carry out of the lower nine bits. The third adds the rows, rounds at 2^10 (half up) and saturates to 18 bits. The result equals ``sat18((x * gain + 512) >>> 10)`` for every sample and gain. The tags move with the samples, so compensation still changes on exactly the sample that the step reaches. The configuration block selects each gain with a tree of 4:1 steps on the tag bits, which takes less logic than an indexed selection.
 
 The queue holds 8 entries, each with a countdown in cycles, the odd-sample bit, the code and the attack mark. Every change at the pin register is entered with the latency in force at that time. Entries are applied in the order they were made, so write GC_STEP_LATENCY only while no step is pending.
 

@@ -66,20 +66,22 @@ The converter offset is removed ahead of gain compensation, because it does not 
 
 ``acc <= acc + (((x0 + x1) <<< 16) - acc) >>> shift``
 
-where shift is DC_CTRL[3:0] (a value of 0 acts as 1). The offset is ``dc = (acc + 2^16) >>> 17`` and both samples leave as ``x - dc``, signed 13 bits. The subtract, shift and add close in one core cycle. A core reset clears the estimates.
+where shift is DC_CTRL[3:0] (a value of 0 acts as 1). The offset is ``dc = (acc + 2^16) >>> 17`` and both samples leave as ``x - dc``, signed 13 bits. The update closes in one core cycle with a single carry-propagate adder. The target ``t = (x0 + x1) <<< 16`` has 16 zero fraction bits and shift is at most 15, so ``t >>> shift`` is exact, and the update is computed as
+
+``acc <= acc + (t >>> shift) + (~acc >>> shift) + c``
+
+where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)``. The three terms are summed by one level of full adders, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks. A core reset clears the estimates.
 
 Gain compensation
 ~~~~~~~~~~~~~~~~~
 
 Each sample is multiplied by the gain of its state, COMP_GAIN[tag], an unsigned 16-bit value with 10 fraction bits. The result is ``sat18((x * gain + 512) >>> 10)``. The table is shared by both antennas. Its reset values are round(1024 x 10^(s/20)) for state s, which suits an attenuator of 1 dB steps.
 
-Compensation takes two cycles. Samples that leave DC removal in cycle k are compensated at the end of cycle k + 1, so a step still lands on exactly its sample. The first cycle multiplies the sample by the upper and by the lower byte of the gain and keeps the lower product from bit 8 up. The second cycle adds the two, rounds and saturates:
+Compensation takes three cycles. Samples that leave DC removal in cycle k are compensated at the end of cycle k + 2, and their tags move with them, so a step still lands on exactly its sample. The first cycle registers the samples and their gains beside the multiplier, so that no product starts from the configuration block's register across the floor. The second forms the product ``x * gain`` with radix-4 Booth digits of the sample and reduces the nine rows to a sum and a carry row by four levels of full adders. It keeps both rows from bit 9 up, with the carry out of their lower nine bits. The third cycle adds the two rows and that carry, rounds at bit 10 (half up) and saturates to 18 bits. The result equals ``sat18((x * gain + 512) >>> 10)`` for every 13-bit sample and 16-bit gain, because the dropped bits are carried by the stored carry.
 
-``sat18((x * gain[15:8] + ((x * gain[7:0]) >>> 8) + 2) >>> 2)``
+Until release 1.2 the product was formed in one cycle, from the sample register of DC removal and from the configuration block's gain register. At ss the first path missed the cycle by up to 0.43 ns on the placed database with ideal clocks, and the second by 0.77 ns on the routed database, where its launch clock arrived about 0.5 ns after the capture clock.
 
-This equals the formula above for every 13-bit sample and 16-bit gain, because the dropped bits cannot carry into bit 9 of the full product. The split was made because the whole multiply in one cycle took about 10.4 ns at ss on the placed database.
-
-The gains are selected beside the table, in the configuration block (``rxdfe_config``). Each chain sends the tags of the samples entering DC removal, one cycle ahead of compensation, and the configuration block registers the 16-bit gain of each tag in the cycle in which those samples leave DC removal. The power detector's gain is selected in the same place from the detector's own tag. Only the selected gains, three 16-bit words per antenna, travel back to the chains. The table used to be routed as a 512-bit bus to both antennas' compensation and power detectors. In the last layout that bus, with up to 650 fF on the table's outputs, caused the routing shorts, the DRC and LVS markers and most of the global-route overflow. A new COMP_GAIN value applies to the samples that leave DC removal from the cycle after the register holds it.
+The gains are selected beside the table, in the configuration block (``rxdfe_config``). Each chain sends the tags of the samples entering DC removal, one cycle ahead of compensation, and the configuration block registers the 16-bit gain of each tag in the cycle in which those samples leave DC removal. The power detector's gain is selected in the same place from the detector's own tag. Only the selected gains, three 16-bit words per antenna, travel back to the chains. The table used to be routed as a 512-bit bus to both antennas' compensation and power detectors. In the last layout that bus, with up to 650 fF on the table's outputs, caused the routing shorts, the DRC and LVS markers and most of the global-route overflow. A new COMP_GAIN value applies to the samples that leave DC removal from the cycle after the register holds it. The selected gain of each chain loads one register per bit beside the multiplier, in place of the multiplier's row selection.
 
 Clocks
 ------

@@ -40,19 +40,33 @@ module rxdfe_dc_loop (
   for (genvar branch = 0; branch < 2; branch++) begin : g_branch
     logic signed [28:0] acc;
     logic signed [12:0] pair_sum;
-    logic signed [28:0] target;
-    logic signed [29:0] error;
-    logic signed [29:0] correction;
-    logic signed [29:0] next_acc;
+    logic signed [29:0] target_shifted;
+    logic signed [29:0] acc_shifted;
+    logic               acc_exact;
+    logic [29:0]        partial_sum;
+    logic [29:0]        partial_majority;
+    logic [29:0]        partial_carry;
+    logic [29:0]        next_acc;
     logic signed [28:0] rounded;
 
     // The acc holds twice the mean with 16 fraction bits. The update stays
     // between acc and the target, so it never leaves 29 bits.
+    //
+    // acc + (target - acc) >>> s is formed with a single carry-propagate adder. The
+    // target has 16 zero fraction bits and s is at most 15, so target >>> s is exact,
+    // and (target - acc) >>> s = (target >>> s) - ceil(acc / 2^s)
+    //                           = (target >>> s) + (~acc >>> s) + (acc[s-1:0] == 0).
+    // The three terms are summed in carry-save form, and the carry-in supplies the last.
     assign pair_sum = first[branch] + second[branch];
-    assign target = $signed({pair_sum, 16'd0});
-    assign error = target - acc;
-    assign correction = error >>> step;
-    assign next_acc = acc + correction;
+    assign target_shifted = $signed({pair_sum[12], pair_sum, 16'd0}) >>> step;
+    assign acc_shifted = $signed({~acc[28], ~acc}) >>> step;
+    assign acc_exact = (acc[14:0] & ~(15'h7fff << step)) == 15'd0;
+    assign partial_sum = 30'({acc[28], acc}) ^ target_shifted ^ acc_shifted;
+    assign partial_majority = 30'({acc[28], acc}) & target_shifted
+                              | 30'({acc[28], acc}) & acc_shifted
+                              | target_shifted & acc_shifted;
+    assign partial_carry = {partial_majority[28:0], 1'b0};
+    assign next_acc = partial_sum + partial_carry + 30'(acc_exact);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

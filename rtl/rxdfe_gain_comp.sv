@@ -23,23 +23,50 @@ module rxdfe_gain_comp (
   localparam logic [28:0] SIGN_OFFSET = 29'h15560000;
 
   logic [3:0][12:0]   sample;
+  logic [1:0][15:0]   gain_held;
+  logic [3:0][12:0]   sample_held;
   logic [3:0][15:0]   sample_gain;
-  logic [3:0][19:0]   scaled;
+  logic [3:0][19:0]   scaled_sum;
+  logic [3:0][19:0]   scaled_carry;
+  logic [3:0]         scaled_carry_in;
   logic [3:0][17:0]   result;
   logic [4:0]         held_tag0;
   logic [4:0]         held_tag1;
+  logic [4:0]         product_tag0;
+  logic [4:0]         product_tag1;
 
   assign sample = {in_q1, in_i1, in_q0, in_i0};
-  assign sample_gain = {gain1, gain1, gain0, gain0};
+
+  // Register the samples and their gains beside the multiplier. The configuration block
+  // registers each gain in the cycle in which its samples leave DC removal, so both
+  // arrive here together and a step still lands on exactly its sample.
+  always_ff @(posedge clk) begin
+    gain_held <= {gain1, gain0};
+    sample_held <= sample;
+  end
+
+  assign sample_gain = {gain_held[1], gain_held[1], gain_held[0], gain_held[0]};
+
+  // one level of full adders: three rows in, a sum row and a carry row out
+  function automatic logic [1:0][28:0] full_add(input logic [28:0] a, input logic [28:0] b,
+                                                input logic [28:0] c);
+    logic [28:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {{majority[27:0], 1'b0}, a ^ b ^ c};
+  endfunction
 
   // Multiply with radix-4 Booth digits of the sample. A negative row is added as its
-  // complement, and the missing ones go in at the row's lowest bit.
-  function automatic logic signed [28:0] product(input logic signed [12:0] value, input logic [15:0] gain);
-    logic [28:0] sum;
+  // complement, and the missing ones go in at the row's lowest bit. The nine rows
+  // (seven digits, the sign constant and the missing ones) are reduced to a sum and a
+  // carry row by four levels of full adders; no carry propagates in this stage.
+  function automatic logic [1:0][28:0] product(input logic signed [12:0] value, input logic [15:0] gain);
+    logic [28:0] rows [9];
     logic [28:0] negative_bits;
     logic [13:0] extended;
+    logic [1:0][28:0] level1 [3];
+    logic [1:0][28:0] level2 [2];
+    logic [1:0][28:0] level3;
     extended = {value, 1'b0};
-    sum = SIGN_OFFSET;
     negative_bits = '0;
     for (int k = 0; k < 7; k++) begin
       logic [2:0]  digit;
@@ -56,20 +83,33 @@ module rxdfe_gain_comp (
       endcase
       negative = digit[2] && digit != 3'b111;
 
-      // add the row
+      // place the row
       row = negative ? ~{1'b0, magnitude} : {1'b0, magnitude};
-      sum += 29'({!row[17], row[16:0]}) << (2 * k);
+      rows[k] = 29'({!row[17], row[16:0]}) << (2 * k);
       negative_bits[2 * k] = negative;
     end
-    return $signed(sum + negative_bits);
+    rows[7] = SIGN_OFFSET;
+    rows[8] = negative_bits;
+
+    // nine rows to six, four, three and two
+    for (int g = 0; g < 3; g++) level1[g] = full_add(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level2[0] = full_add(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = full_add(level1[1][1], level1[2][0], level1[2][1]);
+    level3 = full_add(level2[0][0], level2[0][1], level2[1][0]);
+    return full_add(level3[0], level3[1], level2[1][1]);
   endfunction
 
-  // Form the whole product in the first stage, from the gains that the configuration
-  // block registers in the same cycle as the samples. Only the bits from 2^9 up are
-  // kept, which is all that rounding at 2^10 needs.
+  // First stage: the product in carry-save form. Only the bits from 2^9 up are kept,
+  // which is all that rounding at 2^10 needs, with the carry out of the lower nine bits.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      scaled[n] <= 20'(product(sample[n], sample_gain[n]) >>> 9);
+      logic [1:0][28:0] rows;
+      logic [9:0]       low;
+      rows = product(sample_held[n], sample_gain[n]);
+      low = {1'b0, rows[0][8:0]} + {1'b0, rows[1][8:0]};
+      scaled_sum[n] <= rows[0][28:9];
+      scaled_carry[n] <= rows[1][28:9];
+      scaled_carry_in[n] <= low[9];
     end
   end
 
@@ -83,9 +123,11 @@ module rxdfe_gain_comp (
     return rounded[17:0];
   endfunction
 
+  // Second stage: the carry-propagate add, rounding and saturation. The 20-bit sum is
+  // the whole product shifted down by nine, since that value fits in 20 bits.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      result[n] <= round_saturate(scaled[n]);
+      result[n] <= round_saturate($signed(scaled_sum[n] + scaled_carry[n] + 20'(scaled_carry_in[n])));
     end
   end
 
@@ -99,13 +141,17 @@ module rxdfe_gain_comp (
     if (!rst_n) begin
       held_tag0 <= '0;
       held_tag1 <= '0;
+      product_tag0 <= '0;
+      product_tag1 <= '0;
       out_tag0 <= '0;
       out_tag1 <= '0;
     end else begin
       held_tag0 <= in_tag0;
       held_tag1 <= in_tag1;
-      out_tag0 <= held_tag0;
-      out_tag1 <= held_tag1;
+      product_tag0 <= held_tag0;
+      product_tag1 <= held_tag1;
+      out_tag0 <= product_tag0;
+      out_tag1 <= product_tag1;
     end
   end
 

@@ -36,7 +36,14 @@ module rxdfe_power_detector (
 
   logic signed [17:0] operand_a;
   logic [15:0]        operand_b;
-  logic signed [35:0] product;
+  logic [39:0]        product_sum;
+  logic [39:0]        product_carry;
+  logic [31:0]        product_low;
+  logic [31:0]        product_scaled;
+  logic [1:0][39:0]   scaled_rows;
+  logic [39:0]        power_base;
+  logic [1:0][39:0]   power_rows;
+  logic [39:0]        power_next;
 
   logic [39:0] power_sum;
   logic [3:0]  sample_count;
@@ -129,12 +136,85 @@ module rxdfe_power_detector (
     end
   end
 
-  // Multiply. The upper two bits of both operands are always equal, so they are held
-  // once, in operand_a. Synthesis would merge a second copy, and the sign-off's
-  // register match could then not pair it.
+  // one level of full adders: three rows in, a sum row and a carry row out
+  function automatic logic [1:0][39:0] full_add(input logic [39:0] a, input logic [39:0] b,
+                                                input logic [39:0] c);
+    logic [39:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {{majority[38:0], 1'b0}, a ^ b ^ c};
+  endfunction
+
+  // Multiply with radix-4 Booth digits of the second operand, whose upper two bits are
+  // those of operand_a. The nine rows and the row of the negative rows' missing ones
+  // are reduced to a sum and a carry row by five levels of full adders, and the
+  // product is registered in that carry-save form: the stages that read it add the
+  // two rows with their own sum. The rows are sign-extended to 40 bits and sum to the
+  // product modulo 2^40, the width of the window's sum.
+  function automatic logic [1:0][39:0] product(input logic signed [17:0] a, input logic [17:0] b);
+    logic [39:0] rows [10];
+    logic [18:0] extended;
+    logic [39:0] negative_bits;
+    logic [1:0][39:0] level1 [3];
+    logic [1:0][39:0] level2 [2];
+    logic [1:0][39:0] level3;
+    logic [1:0][39:0] level4;
+    logic [1:0][39:0] level5;
+    extended = {b, 1'b0};
+    negative_bits = '0;
+    for (int k = 0; k < 9; k++) begin
+      logic [2:0]         digit;
+      logic signed [18:0] magnitude;
+      logic               negative;
+      logic signed [18:0] row;
+
+      // recode one digit
+      digit = extended[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 19'(a);
+        3'b011, 3'b100: magnitude = {a, 1'b0};
+        default: magnitude = '0;
+      endcase
+      negative = digit[2] && digit != 3'b111;
+
+      // place the row, sign-extended; a negative row is its complement plus one
+      row = negative ? ~magnitude : magnitude;
+      rows[k] = 40'(row) << (2 * k);
+      negative_bits[2 * k] = negative;
+    end
+    rows[9] = negative_bits;
+
+    // ten rows to seven, five, four, three and two
+    for (int g = 0; g < 3; g++) level1[g] = full_add(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
+    level2[0] = full_add(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = full_add(level1[1][1], level1[2][0], level1[2][1]);
+    level3 = full_add(level2[0][0], level2[0][1], level2[1][0]);
+    level4 = full_add(level3[0], level3[1], level2[1][1]);
+    level5 = full_add(level4[0], level4[1], rows[9]);
+    return level5;
+  endfunction
+
+  // The upper two bits of both operands are always equal, so they are held once, in
+  // operand_a. Synthesis would merge a second copy, and the sign-off's register match
+  // could then not pair it.
   always_ff @(posedge clk) begin
-    product <= operand_a * $signed({operand_a[17:16], operand_b});
+    {product_carry, product_sum} <= product(operand_a, {operand_a[17:16], operand_b});
   end
+
+  // The product's lower 32 bits, and those bits with the held partial product added
+  // through one level of full adders, for the threshold jobs. Each is exact modulo
+  // 2^32, which is all that the jobs keep.
+  assign product_low = product_sum[31:0] + product_carry[31:0];
+
+  assign scaled_rows = full_add(product_sum, product_carry, {24'd0, partial});
+  assign product_scaled = scaled_rows[0][31:0] + scaled_rows[1][31:0];
+
+  // The window's sum, or zero at its start (unless the job stage adds to it in the same
+  // cycle), with the product added through one level of full adders. The product is a
+  // square of at most 2^34, so the 40-bit sum of the two rows is the square itself.
+  assign power_base = (square_q_stage && !job_stage && (sample_restart || sample_count == 4'd0)) ? '0 : power_sum;
+
+  assign power_rows = full_add(power_base, product_sum, product_carry);
+  assign power_next = power_rows[0] + power_rows[1];
 
   // Accumulate I^2 and Q^2 over the window
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,16 +225,11 @@ module rxdfe_power_detector (
     end else begin
       window_done <= 1'b0;
 
-      if (square_q_stage) begin
-        if (sample_restart || sample_count == 4'd0) begin
-          power_sum <= {5'd0, product[34:0]};
-        end else begin
-          power_sum <= power_sum + {5'd0, product[34:0]};
-        end
+      if (square_q_stage || job_stage) begin
+        power_sum <= power_next;
       end
 
       if (job_stage) begin
-        power_sum <= power_sum + {5'd0, product[34:0]};
         if (sample_restart) begin
           sample_count <= 4'd1;
         end else begin
@@ -194,11 +269,11 @@ module rxdfe_power_detector (
   always_ff @(posedge clk) begin
     if (writeback_stage) begin
       case (writeback_job)
-        JOB_GAIN_SQUARE: gain_square <= product[31:0];
-        JOB_HIGH_LOW_HALF: partial <= product[31:16];
-        JOB_HIGH_HIGH_HALF: high_scaled <= product[31:0] + {16'd0, partial};
-        JOB_LOW_LOW_HALF: partial <= product[31:16];
-        default: low_scaled <= product[31:0] + {16'd0, partial};
+        JOB_GAIN_SQUARE: gain_square <= product_low;
+        JOB_HIGH_LOW_HALF: partial <= product_low[31:16];
+        JOB_HIGH_HIGH_HALF: high_scaled <= product_scaled;
+        JOB_LOW_LOW_HALF: partial <= product_low[31:16];
+        default: low_scaled <= product_scaled;
       endcase
     end
   end
