@@ -64,7 +64,8 @@ foreach clock [get_clocks *] {
 }
 
 # Lane capture: data delay from each lane pin to its capture flops, against the 0.4 ns spread.
-foreach lane {0 1} {
+# Shift mode has no lane clocks, so the lanes are reported in functional mode only.
+foreach lane [expr {[llength [get_clocks -quiet lane0_clk]] ? {0 1} : {}}] {
     set delays {}
     foreach port [get_ports lane${lane}_data*] {
         foreach end [find_timing_paths -path_delay max -from $port -corner $corner -group_path_count 4 -endpoint_path_count 2] {
