@@ -130,11 +130,11 @@ Every filter forms the full-precision sum of products and rounds it once:
 
 where ``acc`` is the sum of h(k) times the input samples, and ``sat18`` clamps to -131072 to 131071. The symmetric pairs are added first (19 bits), and sums are 37 bits wide, which holds the largest sum without overflow. Full-scale inputs can saturate the output, because the sum of the magnitudes of the taps is above 1 (1.13 for HB1, 1.23 for HB2 and 1.58 for HB3).
 
-No filter has a general multiplier. Each coefficient is split into canonical signed digits at elaboration, from the integers in ``rxdfe_coeffs_pkg``, and every nonzero digit adds the pre-added pair shifted by the digit's position (39 rows for HB3, 13 for HB2 and 11 for HB1). A pair enters the sum in offset binary (the pair plus 2**18), or as its complement for a negative digit, so that no row is sign-extended. The offsets of all rows, the offset of the centre sample and the rounding half are folded into one constant. HB1 and HB2 leave the reduction of the rows to synthesis, which builds one adder tree. HB3 reduces them in carry-save form, as described below.
+No filter has a general multiplier. Each coefficient is split into canonical signed digits at elaboration, from the integers in ``rxdfe_coeffs_pkg``, and every nonzero digit adds the pre-added pair shifted by the digit's position (39 rows for HB3, 13 for HB2 and 11 for HB1). A pair enters the sum in offset binary (the pair plus 2**18), or as its complement for a negative digit, so that no row is sign-extended. The offsets of all rows, the offset of the centre sample and the rounding half are folded into one constant. HB1 leaves the reduction of the rows to synthesis, which builds one adder tree. HB2 and HB3 reduce them in carry-save form, as described below.
 
 HB1 computes one output per cycle from the two input samples (polyphase), with one adder tree per branch. The pipeline registers the input history, the pre-added pairs, the bits of the sum above the fraction and the saturated result before the output register.
 
-HB2 has one adder tree, shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle.
+HB2 has one adder tree, shared by I and Q. It computes I in one cycle and Q in the next. The delay lines load every second cycle. In the cycle after the pre-add, six levels of full adders reduce the 13 rows, the centre sample and the constant to a sum and a carry word, which are registered. The next cycle adds the two words, keeps the bits above the fraction and saturates, so no stage holds both the rows' reduction and a carry-propagate adder. The latency did not change. With the whole sum in one cycle, the path from the pre-added pairs missed the cycle by up to 0.09 ns at ss on the placed database, with ideal clocks.
 
 HB3 also shares one adder tree between I and Q. The lines hold still for four cycles after each load. I is pre-added in the first cycle and Q in the second. The branch select is copied once per pair and once for the centre sample, because a single flop would drive about 340 multiplexers.
 

@@ -22,13 +22,24 @@ module rxdfe_dc_loop (
 );
 
   logic [3:0]         step;
+  logic [14:0]        step_mask;
   logic               update;
   logic signed [11:0] first [2];
   logic signed [11:0] second [2];
   logic signed [11:0] estimate [2];
 
-  // treat a zero shift as one
-  assign step = (shift == 4'd0) ? 4'd1 : shift;
+  // Hold the shift beside the loop, a zero acting as one. The setting comes from the
+  // configuration block across the floor, and a new value applies one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 4'd1;
+      step_mask <= 15'h0001;
+    end else begin
+      step <= (shift == 4'd0) ? 4'd1 : shift;
+      step_mask <= (shift == 4'd0) ? 15'h0001 : ~(15'h7fff << shift);
+    end
+  end
+
   assign update = enable && in_valid;
 
   assign first[0] = in_i0;
@@ -36,16 +47,23 @@ module rxdfe_dc_loop (
   assign first[1] = in_q0;
   assign second[1] = in_q1;
 
+  // one level of full adders: three rows in, a sum row and a carry row out
+  function automatic logic [1:0][29:0] full_add(input logic [29:0] a, input logic [29:0] b,
+                                                input logic [29:0] c);
+    logic [29:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {{majority[28:0], 1'b0}, a ^ b ^ c};
+  endfunction
+
   // one loop per branch
   for (genvar branch = 0; branch < 2; branch++) begin : g_branch
     logic signed [28:0] acc;
-    logic signed [12:0] pair_sum;
-    logic signed [29:0] target_shifted;
+    logic signed [29:0] first_shifted;
+    logic signed [29:0] second_shifted;
     logic signed [29:0] acc_shifted;
     logic               acc_exact;
-    logic [29:0]        partial_sum;
-    logic [29:0]        partial_majority;
-    logic [29:0]        partial_carry;
+    logic [1:0][29:0]   partial;
+    logic [1:0][29:0]   reduced;
     logic [29:0]        next_acc;
     logic signed [28:0] rounded;
 
@@ -53,20 +71,19 @@ module rxdfe_dc_loop (
     // between acc and the target, so it never leaves 29 bits.
     //
     // acc + (target - acc) >>> s is formed with a single carry-propagate adder. The
-    // target has 16 zero fraction bits and s is at most 15, so target >>> s is exact,
-    // and (target - acc) >>> s = (target >>> s) - ceil(acc / 2^s)
-    //                           = (target >>> s) + (~acc >>> s) + (acc[s-1:0] == 0).
-    // The three terms are summed in carry-save form, and the carry-in supplies the last.
-    assign pair_sum = first[branch] + second[branch];
-    assign target_shifted = $signed({pair_sum[12], pair_sum, 16'd0}) >>> step;
+    // target (x0 + x1) <<< 16 has 16 zero fraction bits and s is at most 15, so each
+    // sample's share of target >>> s is exact, and
+    //   (target - acc) >>> s = (x0 <<< 16) >>> s + (x1 <<< 16) >>> s - ceil(acc / 2^s)
+    //                        = ... + (~acc >>> s) + (acc[s-1:0] == 0).
+    // The four terms are summed by two levels of full adders, and the carry-in
+    // supplies the last.
+    assign first_shifted = $signed({{2{first[branch][11]}}, first[branch], 16'd0}) >>> step;
+    assign second_shifted = $signed({{2{second[branch][11]}}, second[branch], 16'd0}) >>> step;
     assign acc_shifted = $signed({~acc[28], ~acc}) >>> step;
-    assign acc_exact = (acc[14:0] & ~(15'h7fff << step)) == 15'd0;
-    assign partial_sum = 30'({acc[28], acc}) ^ target_shifted ^ acc_shifted;
-    assign partial_majority = 30'({acc[28], acc}) & target_shifted
-                              | 30'({acc[28], acc}) & acc_shifted
-                              | target_shifted & acc_shifted;
-    assign partial_carry = {partial_majority[28:0], 1'b0};
-    assign next_acc = partial_sum + partial_carry + 30'(acc_exact);
+    assign acc_exact = (acc[14:0] & step_mask) == 15'd0;
+    assign partial = full_add(30'({acc[28], acc}), first_shifted, second_shifted);
+    assign reduced = full_add(partial[0], partial[1], acc_shifted);
+    assign next_acc = reduced[0] + reduced[1] + 30'(acc_exact);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

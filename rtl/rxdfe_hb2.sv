@@ -137,30 +137,107 @@ module rxdfe_hb2
     tag_p <= even_tag[2];
   end
 
-  // sum the shifted pairs, the centre and the offset
-  logic [ACC_WIDTH-1:0] sum;
-  logic [18:0] row, flipped;
-
-  always_comb begin
-    sum = OFFSET + (ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16);
+  // Rows of the sum: the offset, the centre and one row for each nonzero digit. A row's
+  // code is its pair times 64 plus its bit position.
+  function automatic int row_code(input int index);
+    int found;
+    found = 0;
     for (int k = 0; k < PAIRS; k++)
-      for (int p = 0; p < COEFF_WIDTH; p++) begin
-        row = {!pre[k][18], pre[k][17:0]};
-        flipped = ~row;
-        if (digit(coefficient(k), p) > 0) sum = sum + (ACC_WIDTH'(row) << p);
-        if (digit(coefficient(k), p) < 0) sum = sum + (ACC_WIDTH'(flipped) << p);
-      end
+      for (int p = 0; p < COEFF_WIDTH; p++)
+        if (digit(coefficient(k), p) != 0) begin
+          if (found == index) return 64 * k + p;
+          found++;
+        end
+    return found;
+  endfunction
+
+  function automatic int levels_for(input int count);
+    int left;
+    int levels;
+    left = count;
+    levels = 0;
+    while (left > 2) begin
+      left = left - left / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic int words_after(input int count, input int levels);
+    int left;
+    left = count;
+    for (int level = 0; level < levels; level++) begin
+      left = (left > 2) ? left - left / 3 : left;
+    end
+    return left;
+  endfunction
+
+  // Reduce three words to a sum and a carry word.
+  function automatic logic [2*ACC_WIDTH-1:0] compress(input logic [ACC_WIDTH-1:0] a,
+                                                     input logic [ACC_WIDTH-1:0] b,
+                                                     input logic [ACC_WIDTH-1:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  localparam int ROWS = 2 + row_code(1 << 20);
+  localparam int LEVELS = levels_for(ROWS);
+
+  logic [ACC_WIDTH-1:0] tree [LEVELS+1][ROWS];
+
+  assign tree[0][0] = OFFSET;
+  assign tree[0][1] = ACC_WIDTH'({!centre_p[17], centre_p[16:0]}) << 16;
+
+  for (genvar r = 2; r < ROWS; r++) begin : g_row
+    localparam int PAIR = row_code(r - 2) / 64;
+    localparam int POSITION = row_code(r - 2) % 64;
+    logic [18:0] row;
+    logic [18:0] flipped;
+
+    assign row = {!pre[PAIR][18], pre[PAIR][17:0]};
+    assign flipped = ~row;
+    if (digit(coefficient(PAIR), POSITION) > 0) begin : g_plus
+      assign tree[0][r] = ACC_WIDTH'(row) << POSITION;
+    end else begin : g_minus
+      assign tree[0][r] = ACC_WIDTH'(flipped) << POSITION;
+    end
   end
 
-  // keep the bits above the fraction, then saturate
+  // Sum the rows by levels of full adders, without a carry-propagate adder.
+  for (genvar level = 0; level < LEVELS; level++) begin : g_tree
+    localparam int COUNT = words_after(ROWS, level);
+    localparam int NEXT = words_after(ROWS, level + 1);
+
+    for (genvar j = 0; j < ROWS; j++) begin : g_word
+      if (COUNT > 2 && j < COUNT / 3) begin : g_compress
+        assign {tree[level+1][2*j+1], tree[level+1][2*j]} = compress(tree[level][3*j], tree[level][3*j+1],
+                                                                     tree[level][3*j+2]);
+      end
+      if (COUNT > 2 && j >= 3 * (COUNT / 3) && j < COUNT) begin : g_pass
+        assign tree[level+1][j - COUNT / 3] = tree[level][j];
+      end
+      if (j >= NEXT) begin : g_zero
+        assign tree[level+1][j] = '0;
+      end
+    end
+  end
+
+  // Hold the sum as a sum and a carry word. The carry-propagate add moves into the
+  // saturation stage, which otherwise holds only a compare.
+  logic [ACC_WIDTH-1:0] sum_word, carry_word;
+  logic [ACC_WIDTH-1:0] total;
   logic signed [ACC_WIDTH-COEFF_FRACTION-1:0] scaled;
   logic signed [17:0] clamped;
   logic [4:0] tag_s, tag_c;
 
   always_ff @(posedge clk) begin
-    scaled <= sum[ACC_WIDTH-1:COEFF_FRACTION];
+    sum_word <= tree[LEVELS][0];
+    carry_word <= tree[LEVELS][1];
     tag_s <= tag_p;
   end
+
+  // keep the bits above the fraction, then saturate
+  assign total = sum_word + carry_word;
+  assign scaled = total[ACC_WIDTH-1:COEFF_FRACTION];
 
   always_ff @(posedge clk) begin
     if (scaled > 131071) clamped <= 18'sd131071;
