@@ -730,8 +730,15 @@ report_clock_skew -setup
 report_clock_latency -clock core_clk
 puts "cts: core clock balanced after [elapsed $start]"
 
-# Repair slew and capacitance on the new buffers, then setup and hold.
-repair_design
+# Repair slew and capacitance on the new buffers with a margin of 10% under each limit,
+# then setup and hold. The margin is kept through the global route's repair, so that the
+# routed database starts under the limits and the post-route stages have nothing to
+# resize: release 1.2's route ended with four pins at 1.025 ns at ss in the gain table,
+# which the global route had passed with its margin. scan_en is freed from its case value
+# for the repair, which passes over a constant net.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_passes 4
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 puts "cts: repair done after [elapsed $start]"

@@ -99,13 +99,14 @@ report_wns
 report_worst_slack -min
 
 # Repair slew and capacitance on the routed wires. The margins cover the detailed route's
-# detours over the global route's. The resizer passes over every net held at a constant, so
+# detours over the global route's: at 10%, release 1.2's route still ended with four pins
+# at 1.025 ns at ss, so the margin is 20%. The resizer passes over every net held at a constant, so
 # scan_en is freed from the SDC's case value for the repair: its leaf buffers drive up to 41
 # scan enables each and left 266 pins over the limit. Wires over 1,000 um are buffered
 # whatever their slew, since the resizer's wire model passed the 3.4 mm wire from
 # scan_out_buffer_6 to its port at 1.34 ns, and a gain table write data net that it passed
 # with 0.63 pF of routed wire reached 2.16 ns at ss after the detailed route.
-proc repair_electrical {{margin 10}} {
+proc repair_electrical {{margin 20}} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $margin -cap_margin $margin -max_wire_length 1000
     set_case_analysis 0 [get_ports scan_en]
