@@ -27,7 +27,7 @@ OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
 
-.PHONY: synth floorplan place place-check place-report stitch cts grt route balance antenna final gds layout-picture FORCE
+.PHONY: synth floorplan place place-check place-report stitch cts grt route balance antenna final gds layout-picture unit-picture FORCE
 
 # SRAM views without the pin slew limit and with antenna gate areas
 $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro_views.tcl
@@ -152,6 +152,17 @@ layout-picture: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(BUILD)/final/rxdfe.gds $(FLOW_DIR)/scripts/layout_picture.py
 	@mkdir -p $(REPORTS)
 	klayout -zz -r $(FLOW_DIR)/scripts/layout_picture.py -rd gds=$< -rd png=$@
+
+# a picture of the standard cells by unit, on the final database unless UNIT_PICTURE_DB
+# names another
+UNIT_PICTURE_DB ?= $(DB)/6_final.odb
+unit-picture: $(REPORTS)/units.png
+
+$(REPORTS)/units.png: $(UNIT_PICTURE_DB) $(SUMS)/scripts+unit_picture.tcl.md5 $(SUMS)/scripts+unit_picture.py.md5
+	@mkdir -p $(REPORTS)
+	UNIT_PICTURE_DB=$< $(OPENROAD) $(FLOW_DIR)/scripts/unit_picture.tcl
+	klayout -zz -r $(FLOW_DIR)/scripts/unit_picture.py -rd boxes=$(REPORTS)/units.txt -rd png=$@
+	rm -f $(REPORTS)/units.txt
 
 place: $(BUILD)/place/rxdfe.odb $(REPORTS)/place_timing_func.rpt $(REPORTS)/place.png
 
