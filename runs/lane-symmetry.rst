@@ -5,9 +5,9 @@ On release 1.2's route lane 0 had 1.25 to 1.29 ns from pin to capture flop on bo
 ss, while lane 1 had 0.28 to 0.35 ns on the rising edge and 1.46 to 1.60 ns on the falling
 edge. Lane 1 was left with the smallest window margins (+0.911 ns setup falling, +0.261 ns
 hold rising). At placement both lanes read 0.039 to 0.056 ns. These runs were made on
-branch ``lanes`` from commit 72d410e with ``JOBS=4 THREADS=4``, through ``make cts``, and
-the lane figures were read with ``make lane-report`` on ``4_cts.odb`` with placement
-parasitics.
+commit 72d410e, before and with the change below, with ``JOBS=4 THREADS=4`` through ``make
+cts``, and the lane figures were read with ``make lane-report`` on ``4_cts.odb`` with
+placement parasitics.
 
 Cause
 -----
