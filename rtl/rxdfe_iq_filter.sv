@@ -26,11 +26,59 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   localparam int PRODUCT_WIDTH = DATA_WIDTH + TAP_WIDTH;
   localparam int ACC_WIDTH = PRODUCT_WIDTH + 4;
   localparam int LOW_BITS = 9;
-  localparam int PART_WIDTH = TAP_WIDTH + LOW_BITS;
-  localparam int TERMS = 2 + 2 * MULTIPLIERS;
+  localparam int TERMS = 2 + 4 * MULTIPLIERS;
   localparam int LEVELS = 6;
 
   typedef logic [ACC_WIDTH-1:0] word_t;
+
+  // Multiply a tap by a 10-bit signed operand with radix-4 Booth digits of the operand. The
+  // five rows, sign-extended, and the row of the negative rows' missing ones are reduced to a
+  // sum and a carry word by three levels of full adders, which sum to the product modulo
+  // 2^ACC_WIDTH. No carry propagates in the multiplier's cycle.
+  function automatic logic [2*ACC_WIDTH-1:0] product(input logic signed [15:0] tap, input logic [9:0] operand);
+    word_t rows [6];
+    word_t negative_bits;
+    logic [10:0] extended;
+    word_t level1 [4];
+    word_t level2 [3];
+    word_t majority;
+    extended = {operand, 1'b0};
+    negative_bits = '0;
+    for (int k = 0; k < 5; k++) begin
+      logic [2:0]         digit;
+      logic signed [16:0] magnitude;
+      logic signed [16:0] row;
+      logic               negative;
+
+      // recode one digit
+      digit = extended[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 17'(tap);
+        3'b011, 3'b100: magnitude = {tap, 1'b0};
+        default: magnitude = '0;
+      endcase
+      negative = digit[2] && digit != 3'b111;
+
+      // place the row, sign-extended; a negative row is its complement plus one
+      row = negative ? ~magnitude : magnitude;
+      rows[k] = word_t'(row) << (2 * k);
+      negative_bits[2 * k] = negative;
+    end
+    rows[5] = negative_bits;
+
+    // six rows to four, three and two
+    for (int g = 0; g < 2; g++) begin
+      majority = (rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2]);
+      level1[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      level1[2*g+1] = majority << 1;
+    end
+    majority = (level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2]);
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = majority << 1;
+    level2[2] = level1[3];
+    majority = (level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2]);
+    return {word_t'(majority << 1), word_t'(level2[0] ^ level2[1] ^ level2[2])};
+  endfunction
 
   logic signed [17:0] q_line [TAPS];
   logic signed [17:0] i_line [TAPS];
@@ -38,8 +86,10 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
   logic signed [17:0] i_centre;
   logic signed [15:0] tap_slot [SLOTS];
   logic signed [17:0] sample_slot [SLOTS];
-  logic signed [PART_WIDTH-1:0] high_part [MULTIPLIERS];
-  logic signed [PART_WIDTH-1:0] low_part [MULTIPLIERS];
+  word_t high_sum [MULTIPLIERS];
+  word_t high_carry [MULTIPLIERS];
+  word_t low_sum [MULTIPLIERS];
+  word_t low_carry [MULTIPLIERS];
   logic [LEVELS:0][TERMS-1:0][ACC_WIDTH-1:0] tree;
   word_t acc_sum;
   word_t acc_carry;
@@ -116,8 +166,8 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
 
   // Each multiplier takes one slot group per cycle. The operands are selected and registered in
   // stages 1 to 4. The product is registered as two partial products, the tap times the upper
-  // nine sample bits and the tap times the lower nine, because the whole 18 x 16 multiply does
-  // not fit one core cycle at the slow corner. Group g is added in stage g + 3.
+  // nine sample bits and the tap times the lower nine, each as a sum and a carry word, because
+  // the whole 18 x 16 multiply does not fit one core cycle at the slow corner. Group g is added in stage g + 3.
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     logic signed [15:0] tap_next;
     logic signed [17:0] sample_next;
@@ -141,12 +191,14 @@ module rxdfe_iq_filter #(parameter int TAPS = 6) (
     end
 
     always_ff @(posedge clk) begin
-      high_part[m] <= tap_operand * $signed(sample_operand[17:LOW_BITS]);
-      low_part[m] <= tap_operand * $signed({1'b0, sample_operand[LOW_BITS-1:0]});
+      {high_carry[m], high_sum[m]} <= product(tap_operand, {sample_operand[17], sample_operand[17:LOW_BITS]});
+      {low_carry[m], low_sum[m]} <= product(tap_operand, {1'b0, sample_operand[LOW_BITS-1:0]});
     end
 
-    assign tree[0][2+2*m] = ACC_WIDTH'(high_part[m]) << LOW_BITS;
-    assign tree[0][3+2*m] = ACC_WIDTH'(low_part[m]);
+    assign tree[0][2+4*m] = high_sum[m] << LOW_BITS;
+    assign tree[0][3+4*m] = high_carry[m] << LOW_BITS;
+    assign tree[0][4+4*m] = low_sum[m];
+    assign tree[0][5+4*m] = low_carry[m];
   end
 
   // Reduce three words to a sum and a carry word.

@@ -32,13 +32,16 @@ module rxdfe_lms #(parameter int TAPS = 6) (
   // Packed, as every unit writes its term from its own gated clock, which a tool that infers
   // a memory from an unpacked array cannot map.
   typedef logic signed [GRADIENT_WIDTH:0] term_t;
+  typedef logic [GRADIENT_WIDTH+1:0] word_t;
   typedef logic signed [PREACC_WIDTH-1:0] preacc_t;
   typedef logic signed [DELTA_WIDTH-1:0] delta_t;
 
   logic signed [9:0] i_history [TAPS];
   logic signed [9:0] q_history [TAPS];
-  gradient_t [UNITS-1:0] term_i;
-  gradient_t [UNITS-1:0] term_q;
+  word_t [UNITS-1:0] term_i_sum;
+  word_t [UNITS-1:0] term_i_carry;
+  word_t [UNITS-1:0] term_q_sum;
+  word_t [UNITS-1:0] term_q_carry;
   term_t [UNITS-1:0] term;
   logic signed [PREACC_WIDTH-1:0] preacc_sum [UNITS];
   preacc_t [2*TAPS-1:0] preacc;
@@ -85,6 +88,50 @@ module rxdfe_lms #(parameter int TAPS = 6) (
                                                                input logic [GRADIENT_WIDTH+1:0] b,
                                                                input logic [GRADIENT_WIDTH+1:0] c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // Multiply two operands of up to 11 bits with radix-4 Booth digits of the second. The six
+  // rows, sign-extended, and the row of the negative rows' missing ones are reduced to a sum
+  // and a carry word by four levels of full adders. The words sum to the product modulo
+  // 2^(GRADIENT_WIDTH+2), and the product itself fits GRADIENT_WIDTH bits.
+  function automatic logic [2*(GRADIENT_WIDTH+2)-1:0] product(input logic signed [10:0] first,
+                                                              input logic signed [10:0] second);
+    word_t rows [7];
+    word_t negative_bits;
+    logic [11:0] extended;
+    logic [1:0][GRADIENT_WIDTH+1:0] level1 [2];
+    logic [1:0][GRADIENT_WIDTH+1:0] level2;
+    logic [1:0][GRADIENT_WIDTH+1:0] level3;
+    extended = {second, 1'b0};
+    negative_bits = '0;
+    for (int k = 0; k < 6; k++) begin
+      logic [2:0]         digit;
+      logic signed [11:0] magnitude;
+      logic signed [11:0] row;
+      logic               negative;
+
+      // recode one digit
+      digit = (k == 5) ? {extended[11], extended[11:10]} : extended[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 12'(first);
+        3'b011, 3'b100: magnitude = {first, 1'b0};
+        default: magnitude = '0;
+      endcase
+      negative = digit[2] && digit != 3'b111;
+
+      // place the row, sign-extended; a negative row is its complement plus one
+      row = negative ? ~magnitude : magnitude;
+      rows[k] = word_t'(row) << (2 * k);
+      negative_bits[2 * k] = negative;
+    end
+    rows[6] = negative_bits;
+
+    // seven rows to five, four, three and two
+    level1[0] = compress(rows[0], rows[1], rows[2]);
+    level1[1] = compress(rows[3], rows[4], rows[5]);
+    level2 = compress(level1[0][0], level1[0][1], level1[1][0]);
+    level3 = compress(level2[0], level2[1], level1[1][1]);
+    return compress(level3[0], level3[1], rows[6]);
   endfunction
 
   // Each unit forms one gradient term per cycle in stages 8 to 11: real and imaginary parts of
@@ -145,19 +192,27 @@ module rxdfe_lms #(parameter int TAPS = 6) (
     end
 
     // Real part I(n)I(n-k) - Q'(n)Q'(n-k), imaginary part I(n)Q'(n-k) + Q'(n)I(n-k). The two
-    // products are registered apart and summed in the next cycle, and that sum is registered
+    // products are registered apart, each as a sum and a carry word, and summed in the next
+    // cycle, and that sum is registered
     // again ahead of the delta and the pre-accumulator, because the multiplies, the sum and the
     // delta shifter do not fit one or two core cycles at the slow corner.
     rxdfe_clock_gate u_term_gate (.clk(clk), .enable(|stage[11:8]), .test_enable(scan_en), .gated_clk(term_clk));
     rxdfe_clock_gate u_sum_gate (.clk(clk), .enable(|stage[12:9]), .test_enable(scan_en), .gated_clk(sum_clk));
 
     always_ff @(posedge term_clk) begin
-      term_i[u] <= GRADIENT_WIDTH'(i_history[0] * left);
-      term_q[u] <= GRADIENT_WIDTH'(q_signed * right);
+      {term_i_carry[u], term_i_sum[u]} <= product(11'(i_history[0]), 11'(left));
+      {term_q_carry[u], term_q_sum[u]} <= product(q_signed, 11'(right));
     end
 
+    // sum both products' words through two levels of full adders
+    logic [1:0][GRADIENT_WIDTH+1:0] term_partial;
+    logic [1:0][GRADIENT_WIDTH+1:0] term_words;
+
+    assign term_partial = compress(term_i_sum[u], term_i_carry[u], term_q_sum[u]);
+    assign term_words = compress(term_partial[0], term_partial[1], term_q_carry[u]);
+
     always_ff @(posedge sum_clk) begin
-      term[u] <= (GRADIENT_WIDTH+1)'(term_i[u]) + (GRADIENT_WIDTH+1)'(term_q[u]);
+      term[u] <= term_t'(term_words[0] + term_words[1]);
     end
 
     // Pre-accumulation, one entry per unit and cycle in stages 10 to 13. Each entry to be added
@@ -193,8 +248,7 @@ module rxdfe_lms #(parameter int TAPS = 6) (
       logic delta_re_clk;
       logic delta_im_clk;
 
-      assign {value_carry, value_partial} = compress((GRADIENT_WIDTH+2)'(term_i[u]), (GRADIENT_WIDTH+2)'(term_q[u]),
-                                                     (GRADIENT_WIDTH+2)'(remainder));
+      assign {value_carry, value_partial} = compress(term_words[0], term_words[1], (GRADIENT_WIDTH+2)'(remainder));
 
       always_ff @(posedge sum_clk) begin
         value <= value_partial + value_carry;
