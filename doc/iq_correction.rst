@@ -63,7 +63,11 @@ ns at the slow corner, against the 11.111 ns period. Each multiplier's operands
 are selected and registered one cycle ahead of its product. The product itself
 is registered as two partial products, the tap times the upper nine sample bits
 and the tap times the lower nine, because the whole 18 x 16 bit multiply took up
-to 10.8 ns of logic at the slow corner in the placed design at ``TAPS = 4``. The
+to 10.8 ns of logic at the slow corner in the placed design at ``TAPS = 4``. Each
+partial product is formed with radix-4 Booth digits and registered as a sum and a
+carry word, so no carry propagates in the multiplier's cycle. On the global route
+of release 1.3's netlist the partial products, each with its own carry chain,
+still missed the cycle by up to 0.86 ns at ss on the stage's parasitics. The
 running sum is kept as a sum word and a carry word, so the partial products of
 each group are added by a tree of carry-save adders without a carry chain. The
 whole sum is held in the cycle after the last group. In that cycle each rounding
@@ -110,7 +114,10 @@ wide, from four products:
    re(k) = a(n) a(n-k) - b(n) b(n-k)
    im(k) = a(n) b(n-k) + b(n) a(n-k)
 
-Each gradient unit registers its two products apart. In the next cycle it
+Each gradient unit registers its two products apart, each as a sum and a carry
+word formed with radix-4 Booth digits (on the global route of release 1.3's
+netlist the products with their carry chains missed the cycle by up to 0.65 ns at
+ss). Two levels of full adders reduce the four words to two. In the next cycle it
 registers their sum and, for the trained lags, their sum with the delta's
 remainder (see below). The pre-accumulator's addition and the delta's shift
 follow in the cycle after. The trained lags come first, so that their deltas
