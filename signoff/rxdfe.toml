@@ -123,10 +123,10 @@ reason = "test_mode bypasses each reset synchroniser, so that the tester drives 
 # Scan output in functional mode
 [[crossing]]
 scheme = "static"
-from = ["u_tx_stage2.*"]
+from = ["u_tx_stage*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "The chain that ends in the transmit domain (at the second stage, the transmit stages being stitched last) drives scan_out, whose functional output delay is taken on core_clk. Nothing samples scan_out outside shift mode, and the SDC bounds the path to 10 ns without clock latency."
+reason = "The chain that ends in the transmit domain (the transmit stages being stitched last, so that its last flop is in the first or the second stage as placement orders them) drives scan_out, whose functional output delay is taken on core_clk. Nothing samples scan_out outside shift mode, and the SDC bounds the path to 10 ns without clock latency."
 
 # Scan lockup latches
 [[allow]]

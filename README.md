@@ -82,6 +82,7 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make signoff` | The flow to GDS, the whole `signoff run`, and the lane, clock and utilisation reports |
 | `make lane-report`, `clock-report`, `utilisation-report` | The project's own reports on the final (or placed) database |
 | `make layout-picture` | A picture of the routed layout |
+| `make unit-picture` | A picture of the standard cells coloured by unit, with the macros and a legend, on the final database (`UNIT_PICTURE_DB` names another) |
 | `make handoff` | GDS, abstract LEF, Liberty per corner, netlists, SPEF per corner, SDC of each mode and a pin table in `handoff/` |
 | `make scan-shift`, `make xcheck-netlist` | Scan shift through every chain, and the four-state reset check, on the final netlist |
 
