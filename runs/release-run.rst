@@ -609,3 +609,112 @@ it was was not read. ``signoff run --release`` on the release route, in
 the same checkout at 6 jobs, ended as it must while items are open::
 
     SIGNOFF FAIL rxdfe (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3: release run (commit 215b68e)
+-----------------------------------------
+
+Commit 215b68e carries the RTL batch of the setup batch record (``setup-rtl-batch``): gain
+compensation, the DC loop, the power detector and HB2 reworked at the cause of their paths,
+and slew and capacitance repaired with 10% in hand at the clock tree and 20% at the global
+route. The release run is one ``make signoff`` of that commit in a clean clone, with
+``build`` linked to an empty folder, at the make file's 8 jobs and threads. The machine was
+shared with a run of four threads for most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis, placement, clock trees, shift hold
+     - 129 s, 356 s, 195 s, 123 s
+     - 110,570 logic cells, 46.4% starting utilisation
+   * - Global route
+     - 1,524 s
+     - no overflow; 2 nets over the antenna ratio and 1 pin over a capacitance limit at ss
+       on the stage's estimate; setup -0.83 ns, TNS -18.54 ns on the stage's parasitics
+   * - Detailed route
+     - 1,722 s
+     - no violation; extracted setup -0.27 ns, TNS -2.90 ns; core clock sinks 2.586 to
+       3.604 ns
+   * - Clock balance
+     - 729 s
+     - 1,725 groups more than 0.56 ns before the latest sink delayed, 23 kept by their
+       slack, 3,455 nets changed and routed without violation; sinks 2.797 to 3.603 ns
+       (0.806 ns) extracted after the route; setup -0.269 ns
+   * - Antenna repair
+     - 842 s
+     - 87 nets over the ratio; 127 nets and then 1 net routed again, each route ending
+       with no violation; none over
+   * - Fill
+     - 28 s
+     - on the antenna stage's route
+
+The whole ``signoff run`` within it (``runs/release-1.3-signoff.txt``) ended::
+
+    SIGNOFF FAIL rxdfe (not signed off): 24 passed; failed: crossings, clocks, electrical, record; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+Two of the failures were in the project's configuration, not in the layout. The scan chain
+that ends in the transmit domain now ends on a first-stage flop, which the crossing entry
+for the second stage did not name. The pending row for slew and capacitance matched nothing,
+because no pin is over a limit any longer. Commit 5582530 names both transmit stages in the
+crossing entry, and ``signoff run --only crossings`` on the release route with that entry
+passed (9 of 9 items). The record check failed because the figures moved (setup from
+-0.770 to -0.263 ns, power from 175.4 to 181.1 mW, 41,593 excepted endpoints against
+39,919, wire length -2.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Setup at ss
+     - -0.770 ns, 116 endpoints, TNS -22.15 ns
+     - -0.263 ns, 23 of 30,295 endpoints, TNS -2.40 ns
+   * - Hold
+     - func +0.261 ns ss, +0.073 ns ff; shift +0.374 ns ss, +0.054 ns ff
+     - func +0.054 ns ss, +0.039 ns ff; shift +0.216 ns ss, -0.009 ns ff (3 endpoints)
+   * - Pin slew and capacitance
+     - 4 pins over 1.0 ns at ss (1.025 ns)
+     - none over; worst slew 0.777 ns at ss (an SRAM address pin), every port buffered
+   * - Clock slew at tt
+     - none over, worst 138.8 ps
+     - 4 pins over 150 ps, worst 157.2 ps (gain table registers)
+   * - Port skew at ss
+     - core 0.259, lanes 0.099 and 0.253, tx 0.416 ns; ``scan_clk`` 0.390 ns
+     - core 0.310, lanes 0.055 and 0.201, tx 0.373 ns; ``scan_clk`` 0.441 ns
+   * - DRC, LVS, routing, antennas
+     - pass
+     - pass (no marker; LVS clean over 528,262 instances; no violation, open or short; no
+       net over the antenna ratio)
+   * - Power, IR drop
+     - 175.7 mW; 0.0644% and 0.0566%
+     - 181.1 mW at tt on ``test=workload`` (estimate); 0.0645% on VPWR and 0.0566% on VGND
+       (estimate)
+   * - RTL match
+     - 12,755 of 13,341 registers proved
+     - 13,565 of 13,916 registers proved, the rest on 64 random runs of 20,000 cycles
+
+The setup misses fall in four groups: the DC loop's update from its held shift register
+(-0.263 ns, with the launch clock 0.57 ns after the capture clock and the shift select
+fanning out to every shifter of both branches), the LMS trainer's product (-0.232 ns), the
+configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's
+delay line against its 5.9 ns bound (-0.067 ns). The gain compensation, the power detector
+and HB2, and the configuration block's gain register, no longer appear.
+
+The project's reports on the sign-off's parasitics (``runs/release-1.3-reports.txt``) fail
+twice. The core clock's latest sinks are gain table registers behind gated leaves of the
+south trunk, 3.601 ns at ss against the 3.5 ns limit, and its skew is 0.804 ns against 0.6
+ns (earliest 2.796 ns after the balance). Before the balance the sinks spread from 2.586 to
+3.604 ns, so the balance stage delayed 1,725 groups in place of release 1.2's 72, and its
+route still left the spread at 0.806 ns. The same registers carry the four clock pins over
+150 ps at tt, and the delayed groups cost the shift-mode hold at ff its margin. The fast
+corner passes (1.387 ns and 0.323 ns) and so does the transmit clock (0.441 ns at ss). Lane
+0's data delay spread is 1.251 ns on the rising and 1.465 ns on the falling edge at ss,
+because the hold repairs put delay cells on some of its pin nets and not on others (bits 20
+and 23 read 0.28 ns from pin to capture, the others 1.25 to 1.53 ns); every
+window margin is met, the least +0.017 ns (lane 0, falling-edge setup). Lane 1 passes every
+figure. The utilisation report passes (46.4% at the start), the scan shift simulation
+passed all eight chains on the final netlist (1,737 or 1,738 flops each, ``scan_en`` high at
+all 1,996 shift edges) and the four-state run found no unknown sample after any reset.
