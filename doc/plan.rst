@@ -70,39 +70,7 @@ where shift is DC_CTRL[3:0] (a value of 0 acts as 1). The offset is ``dc = (acc 
 
 ``acc <= acc + ((x0 <<< 16) >>> shift) + ((x1 <<< 16) >>> shift) + (~acc >>> shift) + c``
 
-where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)`` for such a target t. Two levels of full adders reduce the four terms to two, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The shift is held in a register beside the loop, so a new DC_CTRL shift applies one cycle after the register holds it. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks.
-
-Gain compensation
-     - 180 MS/s
-     - Each sample times the table gain of its attenuator state, rounded and saturated to 18 bits
-     - this chapter
-   * - HB1, HB2, HB3
-     - 180 to 90, 90 to 45, 45 to 22.5 MS/s
-     - Half-band decimators of 7, 11 and 35 taps
-     - Decimators
-   * - IQ correction and training
-     - 22.5 MS/s, four core cycles per sample
-     - Q' = FIR_QQ(Q) + FIR_QI(I) with TAPS taps each, trained by LMS per attenuator state
-     - IQ correction
-   * - Output
-     - one sample per antenna every four cycles
-     - 16-bit I and Q, rounded and saturated, through a 16-word queue
-     - Interface
-
-Every sample carries the 5-bit attenuator state (its tag) that applied to it at the converter. A decimator's output carries the tag of the input sample at its centre tap, so the IQ unit changes taps when the step reaches it.
-
-DC removal
-~~~~~~~~~~
-
-The converter offset is removed ahead of gain compensation, because it does not pass through the attenuator. For each branch (I and Q) an estimate of twice the mean, ``acc``, is kept with 16 fraction bits. In every cycle in which the lane is up and DC_CTRL.enable is set, it is updated from the cycle's two raw samples x0 and x1:
-
-``acc <= acc + (((x0 + x1) <<< 16) - acc) >>> shift``
-
-where shift is DC_CTRL[3:0] (a value of 0 acts as 1). The offset is ``dc = (acc + 2^16) >>> 17`` and both samples leave as ``x - dc``, signed 13 bits. The update closes in one core cycle with a single carry-propagate adder. The target ``t = (x0 + x1) <<< 16`` has 16 zero fraction bits and shift is at most 15, so ``t >>> shift`` is exact, and the update is computed as
-
-``acc <= acc + (t >>> shift) + (~acc >>> shift) + c``
-
-where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)``. The three terms are summed by one level of full adders, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks. A core reset clears the estimates.
+where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)`` for such a target t. Two levels of full adders reduce the four terms to two, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The shift is held in a register beside the loop, so a new DC_CTRL shift applies one cycle after the register holds it. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks. A core reset clears the estimates.
 
 Gain compensation
 ~~~~~~~~~~~~~~~~~

@@ -4,57 +4,57 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Routed layout, met2 to met5](runs/layout.png)
 
-Release 1.2 is not signed off. Its layout is the route of the release run of commit 7856187, one `make signoff` in a clean checkout with an empty build folder, at the make file's 8 jobs and threads (see [runs/release-run.rst](runs/release-run.rst)). Against release 1.1 (commit 257bd3b), the flow adds two stages after the detailed route: the core clock's balance on the routed wires, which delays the register groups more than 0.56 ns ahead of the latest sink, and antenna repair on the drawn wires. The whole `signoff run` in it ended `SIGNOFF OPEN` with 28 checks passed, DRC, LVS, routing, antenna, clocks and the record check among them, and two items open, which [signoff/pending](signoff/pending) holds with their figures: setup at ss (-0.770 ns, 116 endpoints) and four pins over the slew limit at ss (1.025 ns). The lane, clock and utilisation reports, the scan shift and four-state netlist runs and the hand-off views all pass, and `make signoff` ended with exit status 0. `signoff run --release` on the release route fails on the two open items. The timing ECO stays out of the default flow (`ECO=1` runs it), because its route of the changed nets did not converge over the configuration gain table.
+![Standard cells of the routed layout by unit, with the macros](runs/units.png)
 
-The RTL is frozen at commit 14aa059: the closure batch of commit 1f6a835 with the LMS trainer's gradient terms declared as a packed array, so that the RTL match can read it. That declaration changes no function. Synthesis gives 112,057 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells), 46.3% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2).
+Release 1.3 is not signed off. Its layout is the route of the release run of commit 215b68e, one `make signoff` in a clean checkout with an empty build folder, at the make file's 8 jobs and threads (see [runs/release-run.rst](runs/release-run.rst)). Against release 1.2 it carries an RTL batch at the cause of the failing setup paths (gain compensation, DC loop, power detector and HB2, see [runs/setup-rtl-batch.rst](runs/setup-rtl-batch.rst)) and repairs slew and capacitance with 10% in hand at the clock tree and 20% at the global route. Setup at ss improved from -0.770 ns on 116 endpoints to -0.263 ns on 23, and no pin is over a slew or capacitance limit. The core clock regressed: its latest sinks (gain table registers behind gated leaves of the south trunk) reach 3.601 ns at ss, the clock balance then delayed 1,725 groups, and the skew stays at 0.804 ns. The same registers carry four clock pins over 150 ps at tt, and shift-mode hold at ff misses by 9 ps. Lane 0's data delay spread fails because the hold repairs buffered some of its bits and not others. The whole `signoff run` in the release run ended `SIGNOFF FAIL`; two of its failures were in the configuration (a crossing entry and a stale pending row), which commit 5582530 and the pending file now correct. [signoff/pending](signoff/pending) holds the open items with their figures.
+
+The RTL of release 1.3 is that of commit 49af7d6. Synthesis gives 110,570 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells) and 46.36% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). Commit 74e7e75 changes the RTL again after the release: the IQ filter's and the LMS trainer's products are registered in carry-save form (108,718 logic cells). It passes the testbench, coverage and mutants and was run to the global route, not through sign-off, so the RTL is not frozen at it. Commit ccf0455 gives each lane data bit and edge a kept delay cell beside its capture flop and places the phase detector's delay line by the lane array ([runs/lane-symmetry.rst](runs/lane-symmetry.rst)); it was run to the global route with commit 74e7e75, not through sign-off.
 
 ## Targets and measured results
 
-Figures come from the release 1.2 run, the release run of commit 7856187 (RTL of commit 14aa059), a clean-checkout `make signoff` (see [runs/release-run.rst](runs/release-run.rst)). Sign-off figures are from its whole `signoff run` ([excerpt](runs/release-1.2-signoff.txt)); the lane and clock figures are the project's reports on the sign-off's own parasitics at ss and ff ([excerpt](runs/release-1.2-reports.txt)). Figures that rest on the SRAMs' typical-only model are estimates.
+Figures come from the release 1.3 run, the release run of commit 215b68e (RTL of commit 49af7d6), a clean-checkout `make signoff` (see [runs/release-run.rst](runs/release-run.rst)). Sign-off figures are from its whole `signoff run` ([excerpt](runs/release-1.3-signoff.txt)); the lane and clock figures are the project's reports on the sign-off's own parasitics at ss and ff ([excerpt](runs/release-1.3-reports.txt)). Figures that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -0.770 ns, TNS -22.15 ns, 116 of 29,257 endpoints (not met); +1.273 ns at tt, +1.373 ns at ff | whole `signoff run`, release 1.2 run |
-| Hold, every mode and corner | met | func +0.261 ns at ss, +0.073 ns at ff; shift +0.374 ns at ss, +0.054 ns at ff | same |
-| Lane window, every capture flop, ss and ff | setup and hold met | worst setup +0.911 ns, worst hold +0.261 ns, both at ss (lane 1) | `make lane-report`, release 1.2 run |
-| Lane pin-to-capture delay spread | within 0.4 ns | 0.139 ns at ss (lane 1, falling edge) | same |
-| Lane clock insertion and skew | 3.0 ns, 0.5 ns | 2.335 ns; write-side skew 0.381 ns at ss, 0.144 ns at ff | same |
-| core_clk insertion and skew | 3.5 ns, 0.6 ns | 3.316 ns and 0.564 ns at ss, 1.273 and 0.230 ns at ff, over all 12,210 sinks; SRAM `clk0` 2.784 to 3.035 ns at ss (estimate) | `make clock-report`, release 1.2 run |
-| tx_clk balance between the stages | 0.6 ns | 0.484 ns at ss (0.484 ns over all 260 sinks), 0.165 ns at ff | same |
-| Port skew, every mode | 0.5 ns (func), 1.2 ns (shift) | core 0.259, lanes 0.099 and 0.253, tx 0.416 ns at ss; `scan_clk` 0.390 ns | whole `signoff run`, release 1.2 run |
-| Clock slew at tt | 150 ps | 138.8 ps, none of 13,348 register clock pins over | same |
-| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles in each of the four attacks | bench `test=attack` of the release 1.2 run |
+| Core clock at ss, 5% OCV, 3% uncertainty | 11.111 ns met | Setup WNS -0.263 ns, TNS -2.40 ns, 23 of 30,295 endpoints (not met); +0.866 ns at tt, +1.100 ns at ff | whole `signoff run`, release 1.3 run |
+| Hold, every mode and corner | met | func +0.054 ns at ss, +0.039 ns at ff; shift +0.216 ns at ss, -0.009 ns at ff on 3 endpoints (not met) | same |
+| Lane window, every capture flop, ss and ff | setup and hold met | worst setup +0.017 ns (lane 0, falling edge), worst hold +0.054 ns (lane 0, rising edge), both at ss | `make lane-report`, release 1.3 run |
+| Lane pin-to-capture delay spread | within 0.4 ns | lane 0: 1.251 ns rising and 1.465 ns falling at ss, 0.470 ns falling at ff (not met); lane 1: 0.098 ns at ss | same |
+| Lane clock insertion and skew | 3.0 ns, 0.5 ns | 2.210 ns; write-side skew 0.422 ns at ss | same |
+| core_clk insertion and skew | 3.5 ns, 0.6 ns | 3.601 ns and 0.804 ns at ss (not met), 1.387 and 0.323 ns at ff, over all 12,768 sinks; SRAM `clk0` 2.808 to 3.193 ns at ss (estimate) | `make clock-report`, release 1.3 run |
+| tx_clk balance between the stages | 0.6 ns | 0.441 ns at ss (0.442 ns over all 260 sinks) | same |
+| Port skew, every mode | 0.5 ns (func), 1.2 ns (shift) | core 0.310, lanes 0.055 and 0.201, tx 0.373 ns at ss; `scan_clk` 0.441 ns | whole `signoff run`, release 1.3 run |
+| Clock slew at tt | 150 ps | 157.2 ps on 4 gain table register clock pins of 13,906 (not met) | same |
+| Attack latency, sample leaving the lane buffer to the code at the pins | at most 5 core cycles | 4 cycles in each of the four attacks | bench `test=attack` of the release 1.3 run |
 | Compensation on the exact sample | exact | antennas within 5 LSB through every attack and step (limit 10) | same |
-| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | bench `test=workload` of the release 1.2 run |
-| Size | about 37,000 cells (estimate) | 112,049 logic cells in the sign-off's count (112,057 in synthesis) at TAPS = 4 | release 1.2 run |
-| Starting utilisation, aspect | 46%, 1.3 | 46.27%, 1.2999 (core 2,549.3 x 1,961.1 um); 53.4% after the flow | `make utilisation-report` and `signoff run`, release 1.2 run |
-| Signal layers, DRC | met1 to met4, no markers | met1 to met4; no router violation, no DRC marker, LVS clean | whole `signoff run`, release 1.2 run |
-| Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.0644% on VPWR, 0.0566% on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | same |
-| Power at the workload | (no limit) | 175.7 mW at tt, of which 49.5 mW in the SRAMs (estimate) | same |
+| Throughput | at most 4.0 core cycles per sample per antenna | 4.000 | bench `test=workload` of the release 1.3 run |
+| Size | about 37,000 cells (estimate) | 1.1056e+05 logic cells in the sign-off's count (110,570 in synthesis) at TAPS = 4 | release 1.3 run |
+| Starting utilisation, aspect | 46%, 1.3 | 46.36%, 1.2999 (core 2,549.3 x 1,961.1 um) | `make utilisation-report`, release 1.3 run |
+| Signal layers, DRC | met1 to met4, no markers | met1 to met4; no router violation, no DRC marker, LVS clean over 528,262 instances | whole `signoff run`, release 1.3 run |
+| Static IR drop, each SRAM at 6 mW | at most 3% per rail | 0.0645% on VPWR, 0.0566% on VGND (estimate: SRAM power from the given figure, supplies fed at the met5 pin shapes) | same |
+| Power at the workload | (no limit) | 181.1 mW at tt (estimate, SRAM power from the given figure) | same |
 | Antennas | no net over the ratio | none over | same |
-| Pin slew and capacitance | within the Liberty and SDC limits | 4 pins over 1.0 ns at ss (1.025 ns, not met); none over capacitance, none over at tt or ff; a buffer at every switching port | same |
-| RTL match and equivalence | proved | RTL match passes (12,755 of 13,341 registers proved, the rest by 64 random runs of 20,000 cycles); routed netlist equal to the synthesised one | same |
-| Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,668 or 1,669 flops each), `scan_en` high at all 1,927 shift edges | `make scan-shift`, release 1.2 run |
-| No control output unknown after each reset, final netlist | none unknown | passes: no unknown sample on any control output after each of the five resets (Icarus) | `make xcheck-netlist`, release 1.2 run |
-| Hand-off views read back | every view builds and reads back | GDS, LEF, Liberty at ss and ff, netlists, SPEF, SDC and pin table built; every port figure of the models within 0.010 ns of the routed block | `make handoff`, release 1.2 run |
-| Line and branch coverage | 90% | 99.8% lines, 99.1% branches | whole `signoff run`, release 1.2 run |
-| Mutants caught | 85% of all, 70% of control | 30 of 30 and 20 of 20 caught, after the sign-off's rule set aside and redrew mutants 7, 15 and 25 (shift mode only) and, among control, 104 (no port) | same |
+| Pin slew and capacitance | within the Liberty and SDC limits | none over; worst slew 0.777 ns at ss; a buffer at every switching port | same |
+| RTL match and equivalence | proved | RTL match passes (13,565 of 13,916 registers proved, the rest by 64 random runs of 20,000 cycles); routed netlist equal to the synthesised one (13,903 registers) | same |
+| Scan shift through every chain, final netlist | all eight chains | 8 of 8 pass (1,737 or 1,738 flops each), `scan_en` high at all 1,996 shift edges | `make scan-shift`, release 1.3 run |
+| No control output unknown after each reset, final netlist | none unknown | passes: no unknown sample on any control output after each reset (Icarus) | `make xcheck-netlist`, release 1.3 run |
+| Hand-off views read back | every view builds and reads back | built and read back; every port figure of the models within 0.010 ns of the routed block | `make handoff`, release 1.3 run |
+| Line and branch coverage | 90% | 99.84% lines, 99.06% branches | whole `signoff run`, release 1.3 run |
+| Mutants caught | 85% of all, 70% of control | 30 of 30 and 20 of 20 caught, after the sign-off's rule set aside and redrew mutants 8, 16 and 25 and, among control, 104 | same |
 
 ## Known misses and open points
 
-Each miss below has had at least three recorded attempts: the closure route without the ECO (build `B0`), the ECO on that route (builds `C` and `D`), the two candidates of the first release run with the cloned transmit and lane gates, the global route's slew repair and the ECO, the trials of the antenna stage and of diodes on the final global route ([runs/antenna-rounds.rst](runs/antenna-rounds.rst)), the release runs of releases 1.0, 1.1 and 1.2, and the clock balance trials on release 1.1's route ([runs/clock-balance.rst](runs/clock-balance.rst)).
-
-- Setup misses by 0.770 ns at ss on 116 endpoints (TNS -22.15 ns on release 1.2; -21.75 ns on release 1.1). The worst paths run from the configuration's selected gain register (`comp_gain0`) into antenna 1's gain compensation (on release 1.0's route about 9.6 ns of small NAND cells in the multiplier, and a launch clock 0.49 ns later than the capture clock), then the DC loop's one-cycle update (-0.659 ns, a 30-bit subtract, a variable shift and a 30-bit add fed from the lane registers) and the power detector's products (-0.617 ns). The ECO took setup to -0.267 ns on its own extraction of the first release run's route, but its route did not converge. The DC loop and the power detector need RTL changes to close, since the specification holds the DC update to one cycle. A useful-skew trial on release 1.1's route (clock balance record) narrowed TNS from -21.55 to -8.14 ns on the stage's own extraction but left the worst path at -0.61 ns, and was not adopted.
-- Antennas are closed on release 1.2: the antenna stage after the clock balance found 91 nets over the ratio on the drawn wires, put diodes on them, routed 119 nets again without violation and left none over; the sign-off's antenna check passes. Release 1.1 had 91 nets over and release 1.0 70, from the detailed router's wires straying from the global route's over the configuration gain table.
-- Pin slew: 4 pins over 1.0 ns at ss on release 1.2 (1.025 ns at the gain table driver `u_config/u_regs/_1799_`'s output and `_1800_`'s input), against 2 pins at 1.013 ns on release 1.1. Release 1.0 had 374 such pins, 11 over their capacitance limit and 194 ports without a buffer; release 1.1 buffers every switching port and repairs slew and capacitance in each of the global route's diode rounds, which ended with no pin over a limit on the stage's estimate. A repair at a 5% margin in the clock balance stage (trial b9 in the clock balance record) resized 11 cells in the gain table and its route did not converge (273 violations).
-- The core clock's skew over its 12,210 sinks is 0.564 ns at ss on release 1.2 (insertion 3.316 ns), within 0.6 ns; release 1.1's route had 0.639 ns. The balance stage's route of its 147 changed nets ended with 98 router violations that three routes of their nets did not clear; the antenna stage's route followed, and the sign-off's routing, DRC and LVS checks found no violation, marker or short on the final layout. Whether the antenna stage's route cleared them was not examined (release run record).
-- The RTL match proves 12,755 of 13,341 registers' next states and passes the other 586 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
+- Setup misses by 0.263 ns at ss on 23 endpoints in four groups (release 1.3). The DC loop's update from its held shift register (-0.263 ns) launches 0.57 ns after its capture clock, and the shift select fans out to every shifter of both branches; that fan-out is the next change. The LMS trainer's product (-0.232 ns) is registered in carry-save form from commit 74e7e75, not yet routed. The configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's delay line against its 5.9 ns bound (-0.067 ns) remain; commit ccf0455 places the delay line by the lane array, which gave +0.37 ns on that bound at the clock tree stage. The attempts that addressed setup at its cause are the RTL batch of release 1.3 and the batch of commit 74e7e75; the flow's attempts of earlier releases (the ECO, useful skew, repair margins) are in their records.
+- The core clock misses insertion (3.601 ns) and skew (0.804 ns) at ss on release 1.3, against 3.316 and 0.564 ns on release 1.2. The latest sinks are gain table registers behind gated leaves of the south trunk, which reached 3.604 ns after the detailed route; the balance stage then delayed 1,725 groups toward them and could not close the spread. The same registers carry 4 clock pins at 157.2 ps at tt, and the delayed groups leave shift-mode hold at ff at -0.009 ns on 3 scan inputs in the power detector. The tree was not changed in this batch.
+- Lane 0's data delay spread is 1.251 and 1.465 ns at ss on release 1.3 (bits 20 and 23 carry no hold cell), though every window margin is met. Commit ccf0455 builds both lanes alike with a kept delay cell per bit and edge; at the clock tree stage both lanes then read 1.205 to 1.241 ns from pin to capture, with hold at least +0.768 ns.
+- Pin slew and capacitance pass on release 1.3 (worst 0.777 ns at ss); the 10% and 20% repair margins left the balance and antenna stages nothing to resize.
+- The RTL match proves 13,565 of 13,916 registers' next states and passes the other 351 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
-- The cell count is three times the plan's estimate. Gain compensation and the power detector were reworked in the closure batch; the size is within the locked ceiling of 220,000.
+- The cell count is three times the plan's estimate; it is within the locked ceiling of 220,000.
 - Review case S1 is fixed by a delayed third sample in the phase detector; `test=lanes` sweeps the lane phase over the whole cycle. Case S2 stands as a stated limit: with a 1 ns Q delay, training reaches 38 dB on a one-sided signal's side and leaves about 25 dB on its empty side, which no update rule can see (IQ correction chapter, Known limits).
 - The output keeps 16 bits of an 18-bit path (a gain of 1/4 at state 0), so a full-scale converter tone leaves at -36 dBFS and one output step equals four converter steps.
-- Mutants 7, 15 and 25 change only what happens while `scan_en` is high, and 104 changes no port; the sign-off sets them aside by its rule, and the testbench catches none of them (verification chapter, Mutants).
-- `signoff run --release` on the release route, in the release 1.2 run's checkout of commit 7856187 at 6 jobs, ended `SIGNOFF FAIL rxdfe (not signed off): 28 passed; failed: slack, electrical`, as it must while those two items are open.
+- The sign-off sets mutants aside by its rule when they change only scan mode, a RAM's idle pins or unused reads, and redraws them; the testbench catches none of those set aside (verification chapter, Mutants).
+- Release 1.2's build folder was not kept, so whether its antenna stage's route cleared the balance stage's 98 router violations can no longer be read. On release 1.3 the balance stage's route ended without violation, and each of the antenna stage's two routes ended with none.
 
 ## Building and testing
 
@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 7856187, with an empty home folder, passed in about 15 minutes (924 s) with eight jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. CI_REHEARSAL_PLACEHOLDER
 
 | Target | What it does |
 |---|---|
