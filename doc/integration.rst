@@ -6,12 +6,14 @@ and the 128-bit transmit bus crosses it from north to south. It is one flat sky1
 of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
 VPWR and VGND through met5 straps that are its supply pins.
 
-Release 1.2 is not signed off. Its views are built and read back from the release route,
-the route of a clean-checkout ``make signoff`` of commit 7856187 after the clock balance and
-antenna stages (see the release run record), which misses setup at ss and the slew limit at
-four pins at ss, and which is clean in DRC, LVS, routing, antennas, the RTL match and the
-project's clock report (core clock skew 0.564 ns at ss). Its hand-off views were read back
-with every port figure within 0.010 ns of the routed block. Releases 1.0 (commit dfa3784)
+Release 1.3 is not signed off. Its views are built and read back from the release route,
+the route of a clean-checkout ``make signoff`` of commit 215b68e after the clock balance and
+antenna stages (see the release run record), which misses setup at ss by 0.263 ns, the core
+clock's insertion and skew at ss (3.601 and 0.804 ns), the clock slew at tt on four pins and
+lane 0's data delay spread, and which is clean in DRC, LVS, routing, antennas, pin slew and
+capacitance and the RTL match. Its hand-off views were read back with every port figure
+within 0.010 ns of the routed block. Release 1.2 (commit 7856187) had a core clock skew of
+0.564 ns at ss and a setup miss of 0.770 ns. Releases 1.0 (commit dfa3784)
 and 1.1 (commit 257bd3b) had the same outline, pins and clock trees up to the global route;
 figures below marked as release 1.1's come from that run's views. Figures below that come from earlier layouts say so.
 

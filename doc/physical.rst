@@ -701,7 +701,9 @@ recovery by 0.77 ns, because ``repair_design`` drives its 2,800 loads through a 
 30 buffers. Nets held constant in functional mode (``scan_en``, ``test_mode`` and the
 reset bypass selects) are left unrepaired and exceed the 1.0 ns slew limit.
 
-The release route (release run record) is the figure of record for release 1.2: the
+The release route (release run record) is the figure of record for release 1.3, the
+route of a clean-checkout ``make signoff`` of commit 215b68e, with setup at -0.263 ns and
+the core clock at 3.601 ns insertion and 0.804 ns skew at ss. Release 1.2 was the
 route of a clean-checkout ``make signoff`` of commit 7856187, whose clock balance and
 antenna stages took the core clock's skew at ss to 0.564 ns and left no net over the
 antenna ratio, with setup at -0.770 ns (TNS -22.15 ns) and four pins at 1.025 ns over the

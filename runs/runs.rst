@@ -307,3 +307,44 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
      - 112,057 (synthesis)
      - 2,549.3 x 1,961.1 um
+   * - :doc:`setup-rtl-batch` (release 1.2's netlist, placed again)
+     - 72d410e (RTL of 14aa059)
+     - Placement
+     - -0.628 ns
+     - -11.05 ns
+     - +0.163 ns (ff)
+     - not routed
+     - not routed
+     - 112,057
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`setup-rtl-batch` (RTL batch)
+     - 49af7d6
+     - Placement
+     - -0.114 ns
+     - -1.00 ns
+     - not read
+     - not routed
+     - not routed
+     - 110,570
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.3)
+     - 215b68e (RTL of 49af7d6)
+     - Clean-checkout ``make signoff``: detailed route, clock balance, antenna repair, fill
+       and GDS; whole ``signoff run``, reports, scan shift, four-state run, hand-off views
+     - -0.263 ns (sign-off)
+     - -2.40 ns
+     - -0.009 ns (shift, ff); func +0.039 ns (ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 110,570 (synthesis)
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`lane-symmetry` (kept lane delay cells)
+     - 72d410e with ccf0455's change
+     - Clock trees
+     - lanes only: setup at least +1.161 ns
+     - not read
+     - lanes only: at least +0.768 ns (ss)
+     - not routed
+     - not routed
+     - 112,057
+     - 2,549.3 x 1,961.1 um
