@@ -322,7 +322,7 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - Placement
      - -0.114 ns
      - -1.00 ns
-     - not read
+     - +0.162 ns (ff)
      - not routed
      - not routed
      - 110,570
