@@ -29,7 +29,8 @@ module rxdfe_dc_loop (
   logic signed [11:0] estimate [2];
 
   // Hold the shift beside the loop, a zero acting as one. The setting comes from the
-  // configuration block across the floor, and a new value applies one cycle later.
+  // configuration block across the floor, and a new value applies one cycle later. This
+  // copy selects the samples' shifts; each branch holds its own copy for its acc shift.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd1;
@@ -58,6 +59,7 @@ module rxdfe_dc_loop (
   // one loop per branch
   for (genvar branch = 0; branch < 2; branch++) begin : g_branch
     logic signed [28:0] acc;
+    logic [3:0]         acc_step;
     logic signed [29:0] first_shifted;
     logic signed [29:0] second_shifted;
     logic signed [29:0] acc_shifted;
@@ -79,7 +81,19 @@ module rxdfe_dc_loop (
     // supplies the last.
     assign first_shifted = $signed({{2{first[branch][11]}}, first[branch], 16'd0}) >>> step;
     assign second_shifted = $signed({{2{second[branch][11]}}, second[branch], 16'd0}) >>> step;
-    assign acc_shifted = $signed({~acc[28], ~acc}) >>> step;
+    // Each copy of the shift drives a third of the shifters, which took 1.1 ns of buffering
+    // from a single register on release 1.3's route. The copies reset to different values,
+    // so that synthesis keeps them apart; the loop is idle until the lane is up, long after
+    // the first cycle out of reset, in which every copy loads the setting.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_step <= 4'(branch + 2);
+      end else begin
+        acc_step <= (shift == 4'd0) ? 4'd1 : shift;
+      end
+    end
+
+    assign acc_shifted = $signed({~acc[28], ~acc}) >>> acc_step;
     assign acc_exact = (acc[14:0] & step_mask) == 15'd0;
     assign partial = full_add(30'({acc[28], acc}), first_shifted, second_shifted);
     assign reduced = full_add(partial[0], partial[1], acc_shifted);
