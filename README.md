@@ -44,8 +44,8 @@ Figures come from the release 1.3 run, the release run of commit 215b68e (RTL of
 
 ## Known misses and open points
 
-- Setup misses by 0.263 ns at ss on 23 endpoints in four groups (release 1.3). The DC loop's update from its held shift register (-0.263 ns) launches 0.57 ns after its capture clock, and the shift select fans out to every shifter of both branches; that fan-out is the next change. The LMS trainer's product (-0.232 ns) is registered in carry-save form from commit 74e7e75, not yet routed. The configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's delay line against its 5.9 ns bound (-0.067 ns) remain; commit ccf0455 places the delay line by the lane array, which gave +0.37 ns on that bound at the clock tree stage. The attempts that addressed setup at its cause are the RTL batch of release 1.3 and the batch of commit 74e7e75; the flow's attempts of earlier releases (the ECO, useful skew, repair margins) are in their records.
-- The core clock misses insertion (3.601 ns) and skew (0.804 ns) at ss on release 1.3, against 3.316 and 0.564 ns on release 1.2. The latest sinks are gain table registers behind gated leaves of the south trunk, which reached 3.604 ns after the detailed route; the balance stage then delayed 1,725 groups toward them and could not close the spread. The same registers carry 4 clock pins at 157.2 ps at tt, and the delayed groups leave shift-mode hold at ff at -0.009 ns on 3 scan inputs in the power detector. The tree was not changed in this batch.
+- Setup misses by 0.263 ns at ss on 23 endpoints in four groups (release 1.3). The DC loop's update from its held shift register (-0.263 ns) launches 0.57 ns after its capture clock, and 1.1 ns of the path was buffering from that register to every shifter of both branches; commit 6ddcfdb gives each branch its own copy of the shift (bench passed, not placed or routed). The LMS trainer's product (-0.232 ns) is registered in carry-save form from commit 74e7e75, not yet routed. The configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's delay line against its 5.9 ns bound (-0.067 ns) remain; commit ccf0455 places the delay line by the lane array, which gave +0.37 ns on that bound at the clock tree stage. The attempts that addressed setup at its cause are the RTL batch of release 1.3 and the batch of commit 74e7e75; the flow's attempts of earlier releases (the ECO, useful skew, repair margins) are in their records.
+- The core clock misses insertion (3.601 ns) and skew (0.804 ns) at ss on release 1.3, against 3.316 and 0.564 ns on release 1.2. The latest sinks are gain table registers behind gated leaves of the south trunk, which reached 3.604 ns after the detailed route; the balance stage then delayed 1,725 groups toward them and could not close the spread. The same registers carry 4 clock pins at 157.2 ps at tt, and the delayed groups leave shift-mode hold at ff at -0.009 ns on 3 scan inputs in the power detector. Most of the offset enters at the south trunk's repeater net, which the global route sent on a 1,451 um detour partly on met1 and met2 against 796 um between its pins ([runs/clock-release-1.3.rst](runs/clock-release-1.3.rst), which also gives the changes for the next run); the tree was not changed yet.
 - Lane 0's data delay spread is 1.251 and 1.465 ns at ss on release 1.3 (bits 20 and 23 carry no hold cell), though every window margin is met. Commit ccf0455 builds both lanes alike with a kept delay cell per bit and edge; at the clock tree stage both lanes then read 1.205 to 1.241 ns from pin to capture, with hold at least +0.768 ns.
 - Pin slew and capacitance pass on release 1.3 (worst 0.777 ns at ss); the 10% and 20% repair margins left the balance and antenna stages nothing to resize.
 - The RTL match proves 13,565 of 13,916 registers' next states and passes the other 351 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
