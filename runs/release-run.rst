@@ -718,3 +718,11 @@ window margin is met, the least +0.017 ns (lane 0, falling-edge setup). Lane 1 p
 figure. The utilisation report passes (46.4% at the start), the scan shift simulation
 passed all eight chains on the final netlist (1,737 or 1,738 flops each, ``scan_en`` high at
 all 1,996 shift edges) and the four-state run found no unknown sample after any reset.
+
+With commit 5582530's crossing entry and the pending file's rows for slack and clocks, a
+``signoff run --record`` on the release route at 4 jobs (``runs/release-1.3-record.txt``)
+ended::
+
+    SIGNOFF OPEN rxdfe (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and renewed ``runs/signoff.csv`` with the release's figures.
