@@ -726,3 +726,8 @@ ended::
     SIGNOFF OPEN rxdfe (not signed off): 26 passed; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and renewed ``runs/signoff.csv`` with the release's figures.
+
+``signoff run --release`` on the same route and configuration, at 6 jobs, ended as it must
+while items are open::
+
+    SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults
