@@ -270,9 +270,8 @@ foreach name [concat [pins_matching cfg_*] [pins_matching out_*]] {
 }
 result $east_ok "links at mid-height" "cfg and out within the middle third of the east edge"
 
-# Lane capture: the data delay cells that each lane data pin drives, the flops behind them,
-# the buffer entries that those drive and the entries' clock gates are fixed at the lane's
-# pins. The capture flops lie
+# Lane capture: the flops that each lane data pin drives, the buffer entries that those
+# drive and the entries' clock gates are fixed at the lane's pins. The capture flops lie
 # within 100 um of their pins, with the pin distances within 50 um of each other, and the
 # array within 300 um of the core's west edge. 50 um of wire is about 10 ps at the slow
 # corner, far inside the 0.4 ns spread allowed for the pin-to-capture delay.
@@ -294,23 +293,11 @@ proc centre_of {inst} {
 }
 foreach lane {0 1} {
     set captures {}
-    set delays {}
     set distances {}
     set entries {}
     set gates {}
     foreach name [pins_matching "lane${lane}_data*"] {
-        # Each pin reaches its two capture flops through the kept data delay cells.
-        set pin_loads {}
         foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[string match *data_delay_* [$inst getName]]} {
-                lappend delays $inst
-                set pin_loads [concat $pin_loads [[[$inst findITerm X] getNet] getITerms]]
-            } else {
-                lappend pin_loads $iterm
-            }
-        }
-        foreach iterm $pin_loads {
             if {[[$iterm getMTerm] getName] ne "D"} continue
             set flop [$iterm getInst]
             lappend captures $flop
@@ -344,7 +331,7 @@ foreach lane {0 1} {
     }
     set fixed 0
     set far 0
-    foreach inst [concat $delays $captures $entries [dict values $gates]] {
+    foreach inst [concat $captures $entries [dict values $gates]] {
         if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
             incr fixed
         }
@@ -352,12 +339,11 @@ foreach lane {0 1} {
             incr far
         }
     }
-    set count [expr {[llength $delays] + [llength $captures] + [llength $entries] + [dict size $gates]}]
+    set count [expr {[llength $captures] + [llength $entries] + [dict size $gates]}]
     set nearest [expr {[llength $distances] ? [tcl::mathfunc::min {*}$distances] : 0}]
     set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 1e9}]
-    result [expr {[llength $delays] == 48 && [llength $captures] == 48 && [llength $entries] == 384 && [dict size $gates] == 16}] \
-        "lane $lane capture cells" \
-        "[llength $delays] data delay cells, [llength $captures] capture flops, [llength $entries] entries, [dict size $gates] gates"
+    result [expr {[llength $captures] == 48 && [llength $entries] == 384 && [dict size $gates] == 16}] "lane $lane capture cells" \
+        "[llength $captures] capture flops, [llength $entries] entries, [dict size $gates] gates"
     result [expr {$fixed == $count && $count > 0}] "lane $lane cells fixed" "$fixed of $count FIRM"
     result [expr {$farthest <= 100.0 && $farthest - $nearest <= 50.0}] "lane $lane capture at pins" \
         [format "pin to flop %.1f to %.1f um" $nearest $farthest]

@@ -82,38 +82,6 @@ proc driver_of {iterm} {
     return ""
 }
 
-# Put one delay cell between each data pin and each of its capture flops, the same cell on
-# both lanes and edges, and keep it from the resizer. The lane clocks reach the capture
-# flops 1.7 to 2.3 ns late at ss against a 1.8 ns minimum input delay, so the hold repair
-# otherwise fills the gap net by net, and the two lanes were built apart.
-set data_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
-
-proc add_data_delay {lane bit flop} {
-    global block data_delay_master
-    set edge [expr {[string match *fall_sample* [$flop getName]] ? "fall" : "rise"}]
-    set name u_lane${lane}/u_capture/data_delay_${edge}_$bit
-    set cell [odb::dbInst_create $block $data_delay_master $name]
-    set pin [$flop findITerm D]
-    set input [$pin getNet]
-    set output [odb::dbNet_create $block ${name}_out]
-    $pin disconnect
-    $pin connect $output
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect $output
-    return $cell
-}
-
-# Place a synchroniser's first stage and, beside it, the flop whose D pin it drives.
-proc place_stages {first y x} {
-    set x [place_in_row $first $y $x]
-    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-            set x [place_in_row [$iterm getInst] $y $x]
-        }
-    }
-    return $x
-}
-
 foreach lane {0 1} {
     # Find the capture flops as the flops whose D pin a lane data pin drives.
     set bits {}
@@ -177,21 +145,16 @@ foreach lane {0 1} {
     set centre [expr {([lindex $pins_y 0] + [lindex $pins_y end]) / 2.0}]
     set rows 25
     set y0 [expr {$core_y0 + $row_height * round(($centre - $rows * $row_height / 2.0 - $core_y0) / $row_height)}]
-    set obstacles [row_obstacles $y0 [expr {$y0 + ($rows + 1) * $row_height}]]
+    set obstacles [row_obstacles $y0 [expr {$y0 + $rows * $row_height}]]
 
-    # Place each bit's two delay cells nearest the pin, then its rising and falling capture
-    # flops, then its entries.
+    # Place each bit's rising and falling capture flops nearest the pin, then its entries.
     set x_end 0.0
     for {set index 0} {$index < 24} {incr index} {
         lassign [lindex $bits $index] pin_y bit flops
         set row_index [expr {$index < 12 ? $index : $index + 1}]
         set y [expr {$y0 + $row_index * $row_height}]
         set x [expr {$core_x0 + $inset}]
-        set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
-        foreach flop $flops {
-            set x [place_in_row [add_data_delay $lane $bit $flop] $y $x]
-        }
-        foreach flop $flops {
+        foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
             set x [place_in_row $flop $y $x]
         }
         foreach word [dict get $entries $bit] {
@@ -218,37 +181,8 @@ foreach lane {0 1} {
         set x [place_in_row $gate $y [expr {max($x, $column_x)}]]
     }
 
-    # Put the phase detector's toggle flop, its four first stages and the delay line in the
-    # row above the array. Placed by the global placer, the toggle's 320 to 800 um wire to the
-    # core set the line's delay, 5.23 ns at ss against 5.20 ns on the placement. With 45 um
-    # from each delay cell to the next, both lanes keep 0.38 ns to the ss bound and 0.15 ns
-    # to the ff bound on the placement's estimate, the larger share where the route adds.
-    set y [expr {$y0 + $rows * $row_height}]
-    set x [expr {$core_x0 + $inset}]
-    set x [place_in_row [sta::sta_to_db_inst [get_cells u_lane${lane}/u_capture/toggle*]] $y $x]
-    foreach name {u_rise_sync u_fall_sync} {
-        set x [place_stages [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/$name/meta*]] $y $x]
-    }
-    set stage_pitch 45.0
-    foreach stage {0 1 2} {
-        set cell [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/u_delay/g_stage\[$stage\].u_cell]]
-        set start $x
-        set x [place_in_row $cell $y $x]
-        if {$stage < 2} {
-            set x [expr {max($x, $start + $stage_pitch)}]
-        }
-    }
-    foreach name {u_delayed_rise u_delayed_fall} {
-        set x [place_stages [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/$name/meta*]] $y $x]
-    }
-
     puts [format "lanes: lane %d, 48 capture flops, 384 entries, 16 gates, x %.2f to %.2f, y %.2f to %.2f, pins %.2f to %.2f" \
         $lane [expr {$core_x0 + $inset}] $x_end $y0 [expr {$y0 + $rows * $row_height}] [lindex $pins_y 0] [lindex $pins_y end]]
 }
-
-# Connect the supplies of the new delay cells.
-free_delay_lines
-global_connect
-keep_delay_lines
 
 save_stage $::env(BUILD)/db/2_8_lanes.odb

@@ -21,11 +21,6 @@ proc open_stage {input {clock_tree_built 0}} {
     if {[llength $::delay_cells] != 6} {
         error "expected 6 phase detector delay cells, found [llength $::delay_cells]"
     }
-    # Keep the lane data delay cells and their nets out of every repair as well.
-    set ::data_delay_cells [get_cells -quiet u_lane*/u_capture/data_delay_*]
-    if {[llength $::data_delay_cells] ni {0 96}} {
-        error "expected 96 lane data delay cells, found [llength $::data_delay_cells]"
-    }
     keep_delay_lines
     puts "open_stage: [llength [get_cells *]] instances from [file tail $input]"
 }
@@ -33,15 +28,13 @@ proc open_stage {input {clock_tree_built 0}} {
 # A cell or net kept as drawn takes no new connection, so the stages that connect supplies
 # or scan pins free the delay lines while they do so.
 proc keep_delay_lines {} {
-    set cells [concat $::delay_cells $::data_delay_cells]
-    set_dont_touch $cells
-    set_dont_touch [get_nets -of_objects $cells]
+    set_dont_touch $::delay_cells
+    set_dont_touch [get_nets -of_objects $::delay_cells]
 }
 
 proc free_delay_lines {} {
-    set cells [concat $::delay_cells $::data_delay_cells]
-    unset_dont_touch $cells
-    unset_dont_touch [get_nets -of_objects $cells]
+    unset_dont_touch $::delay_cells
+    unset_dont_touch [get_nets -of_objects $::delay_cells]
 }
 
 # Write the stage's database, through a temporary name so that make never sees half a file.
