@@ -136,3 +136,20 @@ routed lane figures and the delay line's routed slack are not known. Whether the
 stage's ``buffer_ports`` buffers the kept pin nets was not seen; either way both lanes are
 treated alike. The lane clock insertion still depends on where the gate retap lands, 1.95
 and 2.04 ns in this run against 2.27 and 1.88 ns before.
+
+Global route trial
+------------------
+
+The change (commit ccf0455) was then run with the RTL of commit 74e7e75 through ``make grt``
+at four threads, on a machine shared with the release run. Synthesis, placement, the clock
+tree stage and the global route's first passes completed; the stage stopped in its third
+settling round, after 88 minutes, when the detailed placer's check found one overlap and one
+padding fault after a repair had inserted 111 buffers::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The stage's database was not written, so the cell was not found, nor whether the new fixed
+cells of the lane arrays or the new netlist caused it. The change was taken out of the flow
+again (commit edc3c61), and release 1.3's lane 0 spread stays open.

@@ -348,3 +348,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - not routed
      - 112,057
      - 2,549.3 x 1,961.1 um
+   * - :doc:`lane-symmetry` (global route trial)
+     - 74e7e75 with ccf0455's change
+     - Global route, stopped in its third settling round (DPL-0033)
+     - not read
+     - not read
+     - not read
+     - 0 when stopped
+     - not routed
+     - 108,718
+     - 2,549.3 x 1,961.1 um

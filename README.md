@@ -8,7 +8,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 Release 1.3 is not signed off. Its layout is the route of the release run of commit 215b68e, one `make signoff` in a clean checkout with an empty build folder, at the make file's 8 jobs and threads (see [runs/release-run.rst](runs/release-run.rst)). Against release 1.2 it carries an RTL batch at the cause of the failing setup paths (gain compensation, DC loop, power detector and HB2, see [runs/setup-rtl-batch.rst](runs/setup-rtl-batch.rst)) and repairs slew and capacitance with 10% in hand at the clock tree and 20% at the global route. Setup at ss improved from -0.770 ns on 116 endpoints to -0.263 ns on 23, and no pin is over a slew or capacitance limit. The core clock regressed: its latest sinks (gain table registers behind gated leaves of the south trunk) reach 3.601 ns at ss, the clock balance then delayed 1,725 groups, and the skew stays at 0.804 ns. The same registers carry four clock pins over 150 ps at tt, and shift-mode hold at ff misses by 9 ps. Lane 0's data delay spread fails because the hold repairs buffered some of its bits and not others. The whole `signoff run` in the release run ended `SIGNOFF FAIL`; two of its failures were in the configuration (a crossing entry and a stale pending row), which commit 5582530 and the pending file now correct. With them, `signoff run --record` on the release route ended `SIGNOFF OPEN` with 26 checks passed and slack and clocks open, and renewed [runs/signoff.csv](runs/signoff.csv) ([excerpt](runs/release-1.3-record.txt)), and `signoff run --release` on the same route ended `SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: slack, clocks`, as it must while those items are open. [signoff/pending](signoff/pending) holds the open items with their figures.
 
-The RTL of release 1.3 is that of commit 49af7d6. Synthesis gives 110,570 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells) and 46.36% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). Commit 74e7e75 changes the RTL again after the release: the IQ filter's and the LMS trainer's products are registered in carry-save form (108,718 logic cells). It passes the testbench, coverage and mutants and was run to the global route, not through sign-off, so the RTL is not frozen at it. Commit ccf0455 gives each lane data bit and edge a kept delay cell beside its capture flop and places the phase detector's delay line by the lane array ([runs/lane-symmetry.rst](runs/lane-symmetry.rst)); it was run to the global route with commit 74e7e75, not through sign-off.
+The RTL of release 1.3 is that of commit 49af7d6. Synthesis gives 110,570 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells) and 46.36% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). Commit 74e7e75 changes the RTL again after the release: the IQ filter's and the LMS trainer's products are registered in carry-save form (108,718 logic cells). It passes the testbench, coverage and mutants and was run to the global route, not through sign-off, so the RTL is not frozen at it. A change that gave each lane data bit and edge a kept delay cell beside its capture flop, and placed the phase detector's delay line by the lane array ([runs/lane-symmetry.rst](runs/lane-symmetry.rst)), built both lanes alike at the clock tree stage; a run of it with commit 74e7e75 stopped in the global route on a cell that could not be legalised, so it was taken out again (commit edc3c61) and is not in the flow.
 
 ## Targets and measured results
 
@@ -44,9 +44,9 @@ Figures come from the release 1.3 run, the release run of commit 215b68e (RTL of
 
 ## Known misses and open points
 
-- Setup misses by 0.263 ns at ss on 23 endpoints in four groups (release 1.3). The DC loop's update from its held shift register (-0.263 ns) launches 0.57 ns after its capture clock, and 1.1 ns of the path was buffering from that register to every shifter of both branches; commit 6ddcfdb gives each branch its own copy of the shift (bench passed, not placed or routed). The LMS trainer's product (-0.232 ns) is registered in carry-save form from commit 74e7e75, not yet routed. The configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's delay line against its 5.9 ns bound (-0.067 ns) remain; commit ccf0455 places the delay line by the lane array, which gave +0.37 ns on that bound at the clock tree stage. The attempts that addressed setup at its cause are the RTL batch of release 1.3 and the batch of commit 74e7e75; the flow's attempts of earlier releases (the ECO, useful skew, repair margins) are in their records.
+- Setup misses by 0.263 ns at ss on 23 endpoints in four groups (release 1.3). The DC loop's update from its held shift register (-0.263 ns) launches 0.57 ns after its capture clock, and 1.1 ns of the path was buffering from that register to every shifter of both branches; commit 6ddcfdb gives each branch its own copy of the shift (bench passed, not placed or routed). The LMS trainer's product (-0.232 ns) is registered in carry-save form from commit 74e7e75, not yet routed. The configuration link's header into a tap store clock gate's enable (-0.139 ns) and lane 1's delay line against its 5.9 ns bound (-0.067 ns) remain; placing the delay line by the lane array gave +0.37 ns on that bound at the clock tree stage, but that change is not in the flow (see the lane point below). The attempts that addressed setup at its cause are the RTL batch of release 1.3 and the batch of commit 74e7e75; the flow's attempts of earlier releases (the ECO, useful skew, repair margins) are in their records.
 - The core clock misses insertion (3.601 ns) and skew (0.804 ns) at ss on release 1.3, against 3.316 and 0.564 ns on release 1.2. The latest sinks are gain table registers behind gated leaves of the south trunk, which reached 3.604 ns after the detailed route; the balance stage then delayed 1,725 groups toward them and could not close the spread. The same registers carry 4 clock pins at 157.2 ps at tt, and the delayed groups leave shift-mode hold at ff at -0.009 ns on 3 scan inputs in the power detector. Most of the offset enters at the south trunk's repeater net, which the global route sent on a 1,451 um detour partly on met1 and met2 against 796 um between its pins ([runs/clock-release-1.3.rst](runs/clock-release-1.3.rst), which also gives the changes for the next run); the tree was not changed yet.
-- Lane 0's data delay spread is 1.251 and 1.465 ns at ss on release 1.3 (bits 20 and 23 carry no hold cell), though every window margin is met. Commit ccf0455 builds both lanes alike with a kept delay cell per bit and edge; at the clock tree stage both lanes then read 1.205 to 1.241 ns from pin to capture, with hold at least +0.768 ns.
+- Lane 0's data delay spread is 1.251 and 1.465 ns at ss on release 1.3 (bits 20 and 23 carry no hold cell), though every window margin is met. A kept delay cell per bit and edge built both lanes alike at the clock tree stage (1.205 to 1.241 ns from pin to capture on both lanes, hold at least +0.768 ns), but its run stopped in the global route's third settling round on a cell that the detailed placer could not legalise (DPL-0005, DPL-0033), and whether that change or the RTL of commit 74e7e75 in the same run caused it was not found. The change was taken out again (commit edc3c61).
 - Pin slew and capacitance pass on release 1.3 (worst 0.777 ns at ss); the 10% and 20% repair margins left the balance and antenna stages nothing to resize.
 - The RTL match proves 13,565 of 13,916 registers' next states and passes the other 351 on 64 random runs of 20,000 cycles, as the sign-off allows; it is not a full proof for those registers.
 - Functional mode bounds every path into a scan data pin and out of a scan output to 10 ns without clock latency, and the testbench asserts `scan_en` and `test_mode` low at every core clock edge of a functional run. The scan shift simulation asserts `scan_en` high at every shift edge, which backs shift mode's false path to the functional data pins.
