@@ -129,5 +129,9 @@ that read them take the extra words. Both modules matched the former ones on eve
 in random simulations of two million cycles (filter at TAPS = 4 and 8, trainer at 4 and 7),
 and the testbench (19 of 19), coverage (99.85% of lines, 99.08% of branches) and mutants (30
 of 30, 20 of 20) pass. Synthesis gives 108,718 logic cells. On its placed database those
-groups are no longer within 1.2 ns of the period. The DC loop's shift select was not
-changed, and its fan-out remains for the next batch.
+groups are no longer within 1.2 ns of the period. Commit 6ddcfdb then gives each
+branch of the DC loop its own copy of the held shift for its acc shifter, the first copy
+driving the samples' shifts, since 1.1 ns of the loop's missing path on release 1.3 was
+buffering from the single register. The copies reset to different values so that synthesis
+keeps them apart. The loop matched the former one over three million random cycles, and the
+testbench, coverage and mutants pass; it was not placed in this record.
