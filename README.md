@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 7856187, with an empty home folder, passed in about 15 minutes (924 s) with eight jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 7f2df7e, with an empty home folder, passed in about 18 minutes (1,105 s) with eight jobs, on a machine shared with a run of six threads.
 
 | Target | What it does |
 |---|---|
