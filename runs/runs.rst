@@ -358,3 +358,13 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - not routed
      - 108,718
      - 2,549.3 x 1,961.1 um
+   * - :doc:`setup-rtl-batch` (both batches and the DC shift copies)
+     - 7f2df7e
+     - Global route
+     - -0.56 ns (global route parasitics)
+     - -6.54 ns
+     - +0.08 ns (ff)
+     - none
+     - not routed
+     - not read
+     - 2,549.3 x 1,961.1 um

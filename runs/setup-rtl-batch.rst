@@ -135,3 +135,11 @@ driving the samples' shifts, since 1.1 ns of the loop's missing path on release 
 buffering from the single register. The copies reset to different values so that synthesis
 keeps them apart. The loop matched the former one over three million random cycles, and the
 testbench, coverage and mutants pass; it was not placed in this record.
+
+The flow at commit 7f2df7e (both batches and the DC loop's shift copies, without the lane
+change) was run through ``make grt`` at six threads. The global route ended with no
+overflow, no net over the antenna ratio and one pin over a capacitance limit on the stage's
+estimate, and read setup -0.56 ns and TNS -6.54 ns on the stage's parasitics, against -0.83
+ns and -18.54 ns for release 1.3's netlist at the same stage. Release 1.3's route then read
+0.57 ns better at sign-off than at the global route. The detailed route and sign-off were not
+run on it.
