@@ -21,7 +21,6 @@ module rxdfe_dc_loop (
   output logic signed [11:0] dc_q
 );
 
-  logic [3:0]         step;
   logic [14:0]        step_mask;
   logic               update;
   logic signed [11:0] first [2];
@@ -30,13 +29,12 @@ module rxdfe_dc_loop (
 
   // Hold the shift beside the loop, a zero acting as one. The setting comes from the
   // configuration block across the floor, and a new value applies one cycle later. This
-  // copy selects the samples' shifts; each branch holds its own copy for its acc shift.
+  // register holds the mask of the bits that the acc shift drops; each branch holds its own
+  // copies of the shift for its samples and for its acc.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 4'd1;
       step_mask <= 15'h0001;
     end else begin
-      step <= (shift == 4'd0) ? 4'd1 : shift;
       step_mask <= (shift == 4'd0) ? 15'h0001 : ~(15'h7fff << shift);
     end
   end
@@ -60,6 +58,7 @@ module rxdfe_dc_loop (
   for (genvar branch = 0; branch < 2; branch++) begin : g_branch
     logic signed [28:0] acc;
     logic [3:0]         acc_step;
+    logic [3:0]         sample_step;
     logic signed [29:0] first_shifted;
     logic signed [29:0] second_shifted;
     logic signed [29:0] acc_shifted;
@@ -79,17 +78,21 @@ module rxdfe_dc_loop (
     //                        = ... + (~acc >>> s) + (acc[s-1:0] == 0).
     // The four terms are summed by two levels of full adders, and the carry-in
     // supplies the last.
-    assign first_shifted = $signed({{2{first[branch][11]}}, first[branch], 16'd0}) >>> step;
-    assign second_shifted = $signed({{2{second[branch][11]}}, second[branch], 16'd0}) >>> step;
-    // Each copy of the shift drives a third of the shifters, which took 1.1 ns of buffering
-    // from a single register on release 1.3's route. The copies reset to different values,
-    // so that synthesis keeps them apart; the loop is idle until the lane is up, long after
-    // the first cycle out of reset, in which every copy loads the setting.
+    assign first_shifted = $signed({{2{first[branch][11]}}, first[branch], 16'd0}) >>> sample_step;
+    assign second_shifted = $signed({{2{second[branch][11]}}, second[branch], 16'd0}) >>> sample_step;
+    // Each copy of the shift drives one branch's two sample shifters or its acc shifter. A
+    // single register took 1.1 ns of buffering on release 1.3's route, and one copy for the
+    // four sample shifters still took 1.26 ns on the global route that followed. The copies
+    // reset to different values, so that synthesis keeps them apart; the loop is idle until
+    // the lane is up, long after the first cycle out of reset, in which every copy loads the
+    // setting.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_step <= 4'(branch + 2);
+        sample_step <= 4'(branch + 4);
       end else begin
         acc_step <= (shift == 4'd0) ? 4'd1 : shift;
+        sample_step <= (shift == 4'd0) ? 4'd1 : shift;
       end
     end
 

@@ -170,11 +170,16 @@ set lower_y [expr {($south_y1 + $middle_y0) / 2.0}]
 set bus_middle [expr {($bus_x0 + $band_x0) / 2.0}]
 
 # Clone the core clock's gates by position, so that each copy drives one local group of
-# registers. A sdlclkp_4 reaches 150 ps of slew at tt with about 47 fF, so a group may carry
-# 40 fF of pins and wire (0.215 fF/um, the clock wire estimate), which is 10 to 16 flops.
+# registers. A sdlclkp_4 reaches 150 ps of slew at tt with about 43 to 47 fF. On release
+# 1.3's route the worst copy of the gain table's gates carried 1.46 times its estimated wire
+# (0.215 fF/um, the clock wire estimate) and four of its registers read 157.2 ps at tt, so
+# a core group may carry 30 fF by the estimate, which that ratio brings to about 43 fF.
 set root_net [mux_output u_core_clock_mux]
+set core_gate_load 0.030
+clone_clock_gates $root_net sky130_fd_sc_hd__sdlclkp_4 $core_gate_load 31 0.215e-3
+
+# The lane and transmit gates keep 40 fF, with which their registers met the limit.
 set gate_load 0.040
-clone_clock_gates $root_net sky130_fd_sc_hd__sdlclkp_4 $gate_load 31 0.215e-3
 
 # Clone the transmit and lane gates the same way. Uncloned, a gate drove 32 transmit or 24
 # capture flops at up to 369 ps of clock slew at tt on the closure route.
@@ -245,6 +250,22 @@ foreach iterm [$root_net getITerms] {
 # The west branches run along the centre line and then up or down to the tap; the east ones
 # run up or down at the pin and then east along their channel's mid-line.
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+
+# the point halfway along a branch's route to a tap: along the centre line and then up or
+# down for the front end, up or down and then east for the east band
+proc repeater_point {zone branch_x branch_y tap_x tap_y} {
+    set rise [expr {abs($tap_y - $branch_y)}]
+    set run [expr {abs($tap_x - $branch_x)}]
+    set half [expr {($rise + $run) / 2.0}]
+    set step_x [expr {$tap_x >= $branch_x ? 1.0 : -1.0}]
+    set step_y [expr {$tap_y > $branch_y ? 1.0 : -1.0}]
+    if {$zone in {north south}} {
+        return [list [expr {$branch_x + $step_x * min($half, $run)}] \
+            [expr {$branch_y + $step_y * max(0.0, $half - $run)}]]
+    }
+    return [list [expr {$branch_x + $step_x * max(0.0, $half - $rise)}] \
+        [expr {$branch_y + $step_y * min($half, $rise)}]]
+}
 set drive_x [expr {$core_x0 + 14.0}]
 set drive_net [add_buffer $trunk_master core_clock_drive $root_net $drive_x $pin_y]
 set tap_nets {}
@@ -256,15 +277,7 @@ foreach zone $zones {
     set branch_net [add_buffer $trunk_master core_clock_${zone}_branch $drive_net $branch_x $branch_y]
     set rise [expr {abs($tap_y - $branch_y)}]
     set run [expr {abs($tap_x - $branch_x)}]
-    set half [expr {($rise + $run) / 2.0}]
-    set step_y [expr {$tap_y > $branch_y ? 1.0 : -1.0}]
-    if {$zone in {north south}} {
-        set repeater_x [expr {$branch_x + min($half, $run)}]
-        set repeater_y [expr {$branch_y + $step_y * max(0.0, $half - $run)}]
-    } else {
-        set repeater_x [expr {$branch_x + max(0.0, $half - $rise)}]
-        set repeater_y [expr {$branch_y + $step_y * min($half, $rise)}]
-    }
+    lassign [repeater_point $zone $branch_x $branch_y $tap_x $tap_y] repeater_x repeater_y
     set repeater_net [add_buffer $trunk_master core_clock_${zone}_repeater $branch_net $repeater_x $repeater_y]
     lappend tap_nets [add_buffer $trunk_master core_clock_${zone}_tap $repeater_net $tap_x $tap_y]
     puts [format "cts: zone %-5s %5d sinks, tap at (%.0f, %.0f), repeater at (%.0f, %.0f), branch %.0f um" \
@@ -482,6 +495,31 @@ set max_taps 3
 set wire_capacitance 0.215e-3
 foreach zone $zones net $tap_nets {
     build_zone_tree $zone $net $sinks($zone)
+}
+
+# Move each zone's repeater halfway along its branch's route to the farthest of the zone's
+# taps, now that the taps stand at their groups' centres. The trunk put it halfway to the
+# zone's first tap position; on release 1.3's route the south repeater then stood 488 um
+# from its branch and drove 796 um between pins to a tap, whose input slew reached 0.57 ns.
+foreach zone $zones {
+    lassign [centre [$block findInst core_clock_${zone}_branch]] branch_x branch_y
+    set far -1.0
+    foreach name $zone_taps($zone) {
+        lassign [centre [$block findInst $name]] x y
+        set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+        if {$distance > $far} {
+            set far $distance
+            set tap_x $x
+            set tap_y $y
+        }
+    }
+    lassign [repeater_point $zone $branch_x $branch_y $tap_x $tap_y] repeater_x repeater_y
+    set repeater [$block findInst core_clock_${zone}_repeater]
+    set master [$repeater getMaster]
+    $repeater setLocation [dbu [expr {$repeater_x - [um [$master getWidth]] / 2.0}]] \
+        [dbu [expr {$repeater_y - [um [$master getHeight]] / 2.0}]]
+    puts [format "cts: zone %-10s repeater moved to (%.0f, %.0f), %.0f um from the branch to its farthest tap" \
+        $zone $repeater_x $repeater_y $far]
 }
 
 # Keep the lane and transmit trees as they were: gates with more than eight loads are sized
