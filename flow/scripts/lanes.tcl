@@ -82,6 +82,17 @@ proc driver_of {iterm} {
     return ""
 }
 
+# Place a synchroniser's first stage and, beside it, the flop whose D pin it drives.
+proc place_stages {first y x} {
+    set x [place_in_row $first $y $x]
+    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            set x [place_in_row [$iterm getInst] $y $x]
+        }
+    }
+    return $x
+}
+
 foreach lane {0 1} {
     # Find the capture flops as the flops whose D pin a lane data pin drives.
     set bits {}
@@ -145,7 +156,7 @@ foreach lane {0 1} {
     set centre [expr {([lindex $pins_y 0] + [lindex $pins_y end]) / 2.0}]
     set rows 25
     set y0 [expr {$core_y0 + $row_height * round(($centre - $rows * $row_height / 2.0 - $core_y0) / $row_height)}]
-    set obstacles [row_obstacles $y0 [expr {$y0 + $rows * $row_height}]]
+    set obstacles [row_obstacles $y0 [expr {$y0 + ($rows + 1) * $row_height}]]
 
     # Place each bit's rising and falling capture flops nearest the pin, then its entries.
     set x_end 0.0
@@ -179,6 +190,32 @@ foreach lane {0 1} {
     foreach item [lsort -real -index 0 $gate_order] {
         lassign $item column_x gate
         set x [place_in_row $gate $y [expr {max($x, $column_x)}]]
+    }
+
+    # Put the phase detector's toggle flop, its synchronisers' first stages and the delay
+    # line in the row above the array. Placed by the global placer, the toggle's wire to the
+    # core set the line's delay: lane 1's line met its 5.9 ns bound at ss by 0.030 ns on
+    # release 1.2's route and missed it by 0.067 ns on release 1.3's. With 45 um from each
+    # delay cell to the next, the clock tree stage read 0.40 and 0.37 ns to the ss bound and
+    # 0.16 and 0.17 ns to the ff bound on the placement's estimate, the larger share where
+    # the route adds.
+    set y [expr {$y0 + $rows * $row_height}]
+    set x [expr {$core_x0 + $inset}]
+    set x [place_in_row [sta::sta_to_db_inst [get_cells u_lane${lane}/u_capture/toggle*]] $y $x]
+    foreach name {u_rise_sync u_fall_sync} {
+        set x [place_stages [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/$name/meta*]] $y $x]
+    }
+    set stage_pitch 45.0
+    foreach stage {0 1 2} {
+        set cell [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/u_delay/g_stage\[$stage\].u_cell]]
+        set start $x
+        set x [place_in_row $cell $y $x]
+        if {$stage < 2} {
+            set x [expr {max($x, $start + $stage_pitch)}]
+        }
+    }
+    foreach name {u_delayed_rise u_delayed_fall} {
+        set x [place_stages [sta::sta_to_db_inst [get_cells u_lane${lane}/u_phase/$name/meta*]] $y $x]
     }
 
     puts [format "lanes: lane %d, 48 capture flops, 384 entries, 16 gates, x %.2f to %.2f, y %.2f to %.2f, pins %.2f to %.2f" \
