@@ -96,8 +96,9 @@ $(BUILD)/eco/routed_%.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 
 	@mkdir -p $(@D) $(BUILD)/logs
 	SDC_FILE=$(FUNC_SDC) EXTRACT_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_2_extract_$*.log; \
 	test $${PIPESTATUS[0]} -eq 0
-# The core clock's early register groups get a buffer on the routed database, and the
-# few pins over a slew or capacitance limit are repaired; only the changed nets are routed.
+# The core clock's early register groups get a buffer on the routed database, the few pins
+# over a slew or capacitance limit are repaired and setup is repaired by sizing; only the
+# changed nets are routed.
 BALANCE_LIMIT ?= 0.56
 $(eval $(call stage,balance,5_3_balance,$(DB)/5_2_route.odb))
 $(DB)/5_3_balance.odb: $(ROUTED_SPEF) $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5

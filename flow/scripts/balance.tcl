@@ -1,6 +1,7 @@
-# Clock balance on the routed database: the core clock's earliest register groups get a
-# clock buffer, judged on the route's extracted wires, and only the nets that change are
-# routed again.
+# Clock balance and sizing on the routed database: the core clock's earliest register groups
+# get a clock buffer, pins over a limit are repaired and cells on failing setup paths are
+# sized up, judged on the route's extracted wires, and only the nets that change are routed
+# again.
 #
 # The clock stage balances the zones on placement estimates, within 0.49 ns at ss, but the
 # detailed route moves them apart: on release 1.1's route the two east zones, at the end of
@@ -188,6 +189,18 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "balance: design repair done after [elapsed $start]"
+
+# Setup on the same parasitics, by sizing cells up and swapping the inputs of commutative
+# cells only: no buffer is inserted and no cell removed, so each change touches only the
+# nets at one cell's pins, which are routed again below. On release 1.3's route, after the
+# clock balance and the design repair, this took the slow corner from -0.269 to -0.105 ns
+# and TNS from -2.8 to -0.2 ns with 19 cells resized and 3 pin swaps in 5 minutes, and the
+# worst hold slack stayed at +0.04 ns.
+set setup_before_repair [sta::worst_slack_cmd max]
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -max_passes 20
+puts [format "balance: setup repaired by sizing, %.3f to %.3f ns, after %s" \
+    [expr {$setup_before_repair * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] [elapsed $start]]
 if {[info exists ::env(BALANCE_DRY)]} {
     exit
 }
