@@ -30,8 +30,9 @@ Target             Result
 ``cts``            clock trees, balanced and repaired, then shift-mode hold repair
 ``grt``            global route
 ``route``          detailed route
-``balance``        the core clock's early register groups delayed and slew repaired
-                   on the route's extracted wires, changed nets routed again
+``balance``        the core clock's early register groups delayed, slew repaired and
+                   setup repaired by sizing on the route's extracted wires, changed
+                   nets routed again
 ``antenna``        diodes for what the route and the balance leave over the antenna
                    ratio, on the route's own wires (after the ECO with ``ECO=1``)
 ``final``          fill of the antenna stage's route, ``final/rxdfe.odb``, DEF and
@@ -155,7 +156,12 @@ bit's rising and falling capture flops nearest the pin and then its 16 entries. 
 row holds the lane's test clock mux beside the clock pin and each clock gate above its
 column of entries. Cells keep two sites apart for pin access and skip the tap cells. The
 array is 25 rows (68 um) tall, centred on the lane pins, and runs from 4.6 um inside the
-west core edge to about 270 um.
+west core edge to about 270 um. The row above the array holds the lane's phase detector:
+the toggle flop, the first and second stages of its two synchronisers, the three delay
+cells 45 um apart and the two delayed samples' synchronisers. Placed by the global placer,
+the toggle's wire to the core set the delay line's length, and lane 1's line missed its
+5.9 ns bound at ss by 0.067 ns on release 1.3's route; in the row it read 0.40 and 0.37 ns
+to that bound at the clock tree stage of a trial (commit ccf0455).
 
 A region fence does not serve here. The global placer marks every placement blockage of
 the die as a dummy instance of each region, so the macro halos, channels and trunk strips
@@ -332,7 +338,9 @@ down to every register and SRAM clock pin, in this order.
    side of their spread until each group is within the gate load below, and each group
    gets its own copy of the gate at its centre. A copy takes its ``GATE`` and ``SCE`` pins
    from the gate's own nets, so enables, scan and the order of ``reports/chains.txt`` are
-   unchanged. On the trial build below, 297 gates got 1,317 copies. The transmit and lane
+   unchanged. On the trial build below, 297 gates got 1,317 copies at 40 fF; at the 30 fF
+   used for the core clock from commit 5fc9d98, the netlist of commit 7f2df7e got 1,902
+   copies against 1,474. The transmit and lane
    gates are cloned the same way, the lane gates too though they are placed FIRM with the
    capture arrays, since uncloned they drove 32 and 24 flops at up to 369 and 199 ps of
    clock slew at tt on the closure route.
@@ -350,7 +358,11 @@ down to every register and SRAM clock pin, in this order.
    kept in one group unless they are placed more than 40 um apart, and every SRAM gets a ``clkbuf_4`` of its own at its ``clk0`` pin.
    Levels of ``clkinv_16`` then each drive one group of the level below, in pairs to keep
    the clock's sense, until at most three groups are left. Each group gets a tap at its
-   centre on the repeater's output (``cts: zone`` lines).
+   centre on the repeater's output (``cts: zone`` lines). Once every zone has its taps,
+   each zone's repeater moves halfway along its branch's route to the farthest of them
+   (``repeater moved`` lines): on release 1.3's route the south repeater, left halfway to
+   the zone's first tap position, stood 488 um from its branch and drove 796 um between
+   pins to a tap whose input slew reached 0.57 ns at ss.
 5. The lane and transmit trees are still built by the tree builder from their muxes, in
    one ``clock_tree_synthesis`` call. Their gates with more than eight loads are sized to
    ``sdlclkp_4``, and a gated net whose registers span more than 150 um gets a tree below
@@ -382,8 +394,11 @@ is estimated at 0.215 fF/um over each group's spanning tree.
 =====================  ================  ================================================
 Item                   Limit             Derivation
 =====================  ================  ================================================
-gate copy group        40 fF, 31 flops   ``sdlclkp_4`` reaches 150 ps at tt with about
-                                         47 fF, less a margin (10 to 16 flops).
+core gate copy group   30 fF, 31 flops   ``sdlclkp_4`` reaches 150 ps at tt with about
+                                         43 to 47 fF. The worst gain table copy of release
+                                         1.3's route carried 1.46 times its estimated
+                                         wire and read 157.2 ps at tt.
+lane, transmit copies  40 fF, 31 flops   Their registers met the limit at 40 fF.
 free register leaf     ``clkbuf_4``,     The gate copy's load, so that a free register
                        40 fF             sees about a gate's delay (0.41 against 0.47 ns).
 SRAM leaf              own ``clkbuf_4``  Shared leaves gave ``clk0`` 0.28 to 0.30 ns.
@@ -652,8 +667,13 @@ rules read the sign-off's figures. Each register group (the clock pins on one le
 whose latest sink lies more than ``BALANCE_LIMIT`` (0.56 ns) before the core clock's latest
 sink gets a ``clkbuf_4`` at the centre of its clock pin shapes, unless its inputs hold by
 less than 0.10 ns or its outputs' paths have less than 0.30 ns of setup. The stage then
-repairs the pins over their slew or capacitance limit on the same parasitics, legalises only
-the new and resized cells, and routes the nets whose cells or pins changed. The choice of limit and
+repairs the pins over their slew or capacitance limit on the same parasitics, sizes cells up
+and swaps commutative inputs on the paths that fail setup (no buffer is added or removed,
+so each change touches one cell's nets), legalises only the new and resized cells, and
+routes the nets whose cells or pins changed. Tried on release 1.3's routed database after
+its balance and design repair, the sizing took the slow corner from -0.269 to -0.105 ns and
+TNS from -2.8 to -0.2 ns with 19 cells resized and 3 pin swaps, in 5 minutes, and left the
+worst hold slack at +0.04 ns; that trial stopped before its route. The choice of limit and
 the trials behind it are in the clock balance record.
 
 A route of changed nets can end with violations that its passes do not clear, and a later

@@ -70,7 +70,7 @@ where shift is DC_CTRL[3:0] (a value of 0 acts as 1). The offset is ``dc = (acc 
 
 ``acc <= acc + ((x0 <<< 16) >>> shift) + ((x1 <<< 16) >>> shift) + (~acc >>> shift) + c``
 
-where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)`` for such a target t. Two levels of full adders reduce the four terms to two, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The shift is held in a register beside the loop, so a new DC_CTRL shift applies one cycle after the register holds it. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks. A core reset clears the estimates.
+where c is 1 when the lowest shift bits of acc are all zero, since ``(t - acc) >>> shift`` equals ``(t >>> shift) - ceil(acc / 2^shift)`` for such a target t. Two levels of full adders reduce the four terms to two, and the carry-in adds c. The result equals that of the formula above for every acc, sample pair and shift. The shift is held beside the loop, in a copy for each branch's two sample shifters and a copy for its acc shifter, so a new DC_CTRL shift applies one cycle after the register holds it. One register for every shifter took 1.1 ns of buffering on release 1.3's route, and one for the four sample shifters still took 1.26 ns on the global route of commit 7f2df7e. The earlier subtract, shift and add missed the cycle by up to 0.63 ns at ss on the placed database of release 1.2's netlist, with ideal clocks. A core reset clears the estimates.
 
 Gain compensation
 ~~~~~~~~~~~~~~~~~
