@@ -143,3 +143,70 @@ estimate, and read setup -0.56 ns and TNS -6.54 ns on the stage's parasitics, ag
 ns and -18.54 ns for release 1.3's netlist at the same stage. Release 1.3's route then read
 0.57 ns better at sign-off than at the global route. The detailed route and sign-off were not
 run on it.
+
+After the global route of commit 7f2df7e
+----------------------------------------
+
+That global route's database was read by group: the worst setup slack at ss for each pair
+of start and end units, on the stage's parasitics after a fresh global route of the saved
+database with the stage's layer settings (the figures of such a read differ from the stage's
+own by a few tens of ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (start to end)
+     - Worst slack
+     - Endpoints within 1.2 ns
+     - Read from the path
+   * - ``cfg_valid`` to a copy of the configuration link's payload clock gate
+     - -0.530 ns
+     - 6
+     - 1.6 ns of buffered wire from the east pin to the link's logic near x = 1,100 um and
+       1.6 ns on to the gate copy; the gate's clock at 2.174 ns against the 3.225 ns mean
+       arrival from which the port's budget counts
+   * - DC loop, from the shift register that fed the four sample shifters
+     - -0.366 ns (antenna 0), -0.179 ns (antenna 1)
+     - 29 and 29
+     - 1.26 ns of buffering from ``step`` to the shifters, then the carry chain
+   * - HB1, ``pre`` to ``scaled``
+     - -0.349 ns, -0.304 ns
+     - 22 and 25
+     - the carry-propagate adder maps to a chain of about 25 two-input gates
+   * - Lane 1's pointer into the lane logic
+     - -0.239 ns
+     - 53
+     - a Gray-to-binary chain and a select of 10 loads
+   * - Lane 1's delay line against its 5.9 ns bound
+     - -0.229 ns, -0.215 ns
+     - 1 and 1
+     - the toggle flop's wire, as on release 1.3
+   * - Power detector, sample count into the power sum
+     - -0.176 ns
+     - 43
+     - the sum's carry chain
+
+Three changes followed from this reading; which of release 1.4's candidates carries each
+is stated in the release run record:
+
+- The DC loop: each branch holds its own copy of the shift for its two sample shifters
+  beside the copy for its acc shifter, and the shared register is gone (commit 5fc9d98).
+  Bench 19 of 19, 99.85% of lines (1,294 of 1,296), 99.09% of branches (543 of 548),
+  mutants 30 of 30 and 20 of 20.
+- The configuration link: its header, high word and payload registers load through an
+  enable and not through clock gates (commit 9764033), so that the path from ``cfg_valid``
+  ends at the registers' own clock. The path had +1.88 ns at release 1.3's sign-off,
+  -0.530 ns on this global route and -0.658 ns on that of commit c0816d2 (release run
+  record), so it is not a matter of one placement. Bench 19 of 19, 99.85% of lines (1,296
+  of 1,298), 99.10% of branches (548 of 553), mutants 30 of 30 and 20 of 20.
+- The balance stage repairs setup by sizing on the route's extracted wires (commit
+  1ed0119), and lane 1's delay line gets its row by the array (commit c1b8052, lane
+  symmetry record).
+
+The chains of two-input gates in the carry paths of HB1, the DC loop and the power
+detector were read against the synthesis settings. Yosys maps the adders to Kogge-Stone
+prefix trees before ABC, but ABC's area script (``map -B 0.9``) takes no delay target:
+synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 7,000 and at 8,500 gave the same cell count
+and area as at 11,111 (108,757 logic cells, 2,315,517 um2), and on the DC loop alone a
+plain ``map`` read a longer delay in ABC's own model (14.5 against 13.2 ns). The synthesis
+settings were not changed.
