@@ -71,6 +71,9 @@ module rxdfe_cfg_link (
   logic [31:0] response_next;
   logic [3:0]  opcode;
   logic        antenna;
+  logic        header_clk;
+  logic        high_clk;
+  logic        payload_clk;
   logic        response_clk;
 
   assign accept = cfg_valid && cfg_ready;
@@ -180,28 +183,33 @@ module rxdfe_cfg_link (
   assign high_load = accept && (state == TAP_HIGH);
   assign payload_load = accept && ((state == VALUE) || (state == TAP_LOW));
 
-  // The packet words load through an enable, not a clock gate. Each load follows from
-  // cfg_valid in the same cycle, and a gate's enable must settle before the gate's clock,
-  // which arrives a gate delay and more ahead of the registers' clock.
+  rxdfe_clock_gate u_header_gate (
+    .clk(clk), .enable(header_load), .test_enable(scan_en), .gated_clk(header_clk)
+  );
+
+  rxdfe_clock_gate u_high_gate (
+    .clk(clk), .enable(high_load), .test_enable(scan_en), .gated_clk(high_clk)
+  );
+
+  rxdfe_clock_gate u_payload_gate (
+    .clk(clk), .enable(payload_load), .test_enable(scan_en), .gated_clk(payload_clk)
+  );
+
   // The header resets to zero so that the antenna select is defined before the first packet.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header <= '0;
-    end else if (header_load) begin
+    end else begin
       header <= cfg_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (high_load) begin
-      high_word <= cfg_data;
-    end
+  always_ff @(posedge high_clk) begin
+    high_word <= cfg_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (payload_load) begin
-      payload <= cfg_data;
-    end
+  always_ff @(posedge payload_clk) begin
+    payload <= cfg_data;
   end
 
   // write a register one cycle after its value
