@@ -196,9 +196,11 @@ is stated in the release run record:
 - The configuration link: its header, high word and payload registers load through an
   enable and not through clock gates (commit 9764033), so that the path from ``cfg_valid``
   ends at the registers' own clock. The path had +1.88 ns at release 1.3's sign-off,
-  -0.530 ns on this global route and -0.658 ns on that of commit c0816d2 (release run
-  record), so it is not a matter of one placement. Bench 19 of 19, 99.85% of lines (1,296
-  of 1,298), 99.10% of branches (548 of 553), mutants 30 of 30 and 20 of 20.
+  -0.530 ns on this global route and -0.658 ns on that of release 1.4's second candidate
+  (release run record), so it is not a matter of one placement. Bench 19 of 19, 99.85% of lines (1,296
+  of 1,298), 99.10% of branches (548 of 553), mutants 30 of 30 and 20 of 20. The release
+  1.4 run's route met the path without it, and the candidate that carried it stopped in its
+  global route, so it was taken out again (commit c42c8c6) and waits for the next release.
 - The balance stage repairs setup by sizing on the route's extracted wires (commit
   1ed0119), and lane 1's delay line gets its row by the array (commit c1b8052, lane
   symmetry record).
