@@ -6,6 +6,8 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Standard cells of the routed layout by unit, with the macros](runs/units.png)
 
+Release 1.4 is not signed off. Its layout is the route of the release run of commit 1ed0119, one `make signoff` in a clean checkout with an empty build folder at 7 jobs and threads (13,472 s, exit status 2). Against release 1.3 it carries the DC loop's per-branch shift copies, core clock gate copies at 30 fF, trunk repeaters moved halfway to each zone's farthest tap, the lane phase detectors placed in the row above each lane array, and setup repair by sizing in the balance stage (runs/setup-rtl-batch.rst). Its whole `signoff run` ended `SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: electrical, record; open: slack, clocks`: setup -0.017 ns on 1 endpoint and shift ff hold -0.0065 ns on 1 endpoint, 11 pins at up to 1.171 ns slew on lane 0's clock mux output, and tx_clk port skew 0.546 ns (limit 0.5); the record check fails because runs/signoff.csv still holds release 1.3's figures. The project reports on that route: core_clk 3.309 ns insertion and 0.561 ns skew at ss (met; release 1.3: 3.601 and 0.804 ns), both lanes' data delay spread at most 0.080 ns (met; release 1.3 lane 0: 1.465 ns), tx_clk skew 0.629 ns (limit 0.6, not met), utilisation 46.3% at the start. `signoff run --record` and `--release` were not run on this route, the figures table below still gives release 1.3, and no CI rehearsal was run on the commits after 7f2df7e. The lane phase detector row stopped one later candidate's global route on one cell that the detailed placer could not legalise (DPL-0005, DPL-0033), as in the earlier lane trial; the cause was not found. [signoff/pending](signoff/pending) holds the open items of release 1.4.
+
 Release 1.3 is not signed off. Its layout is the route of the release run of commit 215b68e, one `make signoff` in a clean checkout with an empty build folder, at the make file's 8 jobs and threads (see [runs/release-run.rst](runs/release-run.rst)). Against release 1.2 it carries an RTL batch at the cause of the failing setup paths (gain compensation, DC loop, power detector and HB2, see [runs/setup-rtl-batch.rst](runs/setup-rtl-batch.rst)) and repairs slew and capacitance with 10% in hand at the clock tree and 20% at the global route. Setup at ss improved from -0.770 ns on 116 endpoints to -0.263 ns on 23, and no pin is over a slew or capacitance limit. The core clock regressed: its latest sinks (gain table registers behind gated leaves of the south trunk) reach 3.601 ns at ss, the clock balance then delayed 1,725 groups, and the skew stays at 0.804 ns. The same registers carry four clock pins over 150 ps at tt, and shift-mode hold at ff misses by 9 ps. Lane 0's data delay spread fails because the hold repairs buffered some of its bits and not others. The whole `signoff run` in the release run ended `SIGNOFF FAIL`; two of its failures were in the configuration (a crossing entry and a stale pending row), which commit 5582530 and the pending file now correct. With them, `signoff run --record` on the release route ended `SIGNOFF OPEN` with 26 checks passed and slack and clocks open, and renewed [runs/signoff.csv](runs/signoff.csv) ([excerpt](runs/release-1.3-record.txt)), and `signoff run --release` on the same route ended `SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: slack, clocks`, as it must while those items are open. [signoff/pending](signoff/pending) holds the open items with their figures.
 
 The RTL of release 1.3 is that of commit 49af7d6. Synthesis gives 110,570 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells) and 46.36% starting utilisation in the fixed outline of 2,569.56 x 1,982.88 um (5.095 mm2). Commit 74e7e75 changes the RTL again after the release: the IQ filter's and the LMS trainer's products are registered in carry-save form (108,718 logic cells). Commit 6ddcfdb gives the DC loop's shift a copy per branch. Both pass the testbench, coverage and mutants; 74e7e75 was placed (its IQ filter and trainer groups more than 1.2 ns inside the period) and run into the global route with the lane change below, and 6ddcfdb was not placed. The flow at commit 7f2df7e, with both, was run through the global route: no overflow, setup -0.56 ns and TNS -6.54 ns on the stage's parasitics, against -0.83 and -18.54 ns for release 1.3's netlist there. Neither has been through the detailed route or sign-off, so the RTL is not frozen at them. A change that gave each lane data bit and edge a kept delay cell beside its capture flop, and placed the phase detector's delay line by the lane array ([runs/lane-symmetry.rst](runs/lane-symmetry.rst)), built both lanes alike at the clock tree stage; a run of it with commit 74e7e75 stopped in the global route on a cell that could not be legalised, so it was taken out again (commit edc3c61) and is not in the flow.
