@@ -34,8 +34,12 @@ Target             Result
                    setup repaired by sizing on the route's extracted wires, changed
                    nets routed again
 ``antenna``        diodes for what the route and the balance leave over the antenna
-                   ratio, on the route's own wires (after the ECO with ``ECO=1``)
-``final``          fill of the antenna stage's route, ``final/rxdfe.odb``, DEF and
+                   ratio, on the route's own wires
+``eco``            on the antenna stage's route extracted at each corner: clock mux
+                   sizing, clock input repeaters, tie cells by their loads, the
+                   transmit clock's early groups delayed, setup and hold repair,
+                   changed nets routed again
+``final``          fill of the ECO stage's route, ``final/rxdfe.odb``, DEF and
                    netlist
 ``gds``            ``final/rxdfe.gds``
 ``signoff``        the flow to GDS, ``signoff run`` and the project's report scripts

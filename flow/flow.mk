@@ -27,7 +27,7 @@ OPENROAD = BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DB=$(SYNTH_DB) \
 FUNC_SDC = $(FLOW_DIR)/constraints/rxdfe_func.sdc
 SHIFT_SDC = $(FLOW_DIR)/constraints/rxdfe_shift.sdc
 
-.PHONY: synth floorplan place place-check place-report stitch cts grt route balance antenna final gds layout-picture unit-picture FORCE
+.PHONY: synth floorplan place place-check place-report stitch cts grt route balance antenna eco final gds layout-picture unit-picture FORCE
 
 # SRAM views without the pin slew limit and with antenna gate areas
 $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: $(FLOW_DIR)/scripts/macro_views.tcl
@@ -102,17 +102,23 @@ $(BUILD)/eco/routed_%.spef: $(DB)/5_2_route.odb $(SUMS)/scripts+extract.tcl.md5 
 BALANCE_LIMIT ?= 0.56
 $(eval $(call stage,balance,5_3_balance,$(DB)/5_2_route.odb))
 $(DB)/5_3_balance.odb: $(ROUTED_SPEF) $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5
-$(eval $(call stage,eco,5_3_eco,$(DB)/5_2_route.odb))
-$(DB)/5_3_eco.odb: $(ROUTED_SPEF) $(SUMS)/scripts+clock_split.tcl.md5 $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5
 # Diodes for what the route and the clock balance leave over the antenna ratio, routed on
-# the drawn wires of every other net. With ECO=1 the antenna stage follows the ECO instead,
-# whose route of its 940 changed nets stopped at 9,972 violations over the configuration gain
-# table on the first release run, so the ECO stays out of the default flow.
-ECO ?= 0
-ANTENNA_INPUT = $(if $(filter 1,$(ECO)),5_3_eco,5_3_balance)
+# the drawn wires of every other net.
+ANTENNA_INPUT = 5_3_balance
 $(eval $(call stage,antenna,5_4_antenna,$(DB)/$(ANTENNA_INPUT).odb))
 $(DB)/5_4_antenna.odb: $(SUMS)/scripts+reroute.tcl.md5
-FINAL_INPUT = 5_4_antenna
+# The ECO reads the antenna stage's route extracted at each corner, in sessions of their own,
+# sizes the clock muxes, adds repeaters and delays early transmit groups where the route
+# leaves a clock figure over its limit, and repairs the last setup and hold misses; only the
+# changed nets are routed again.
+ANTENNA_SPEF = $(BUILD)/eco/antenna_slow.spef $(BUILD)/eco/antenna_fast.spef
+$(BUILD)/eco/antenna_%.spef: $(DB)/5_4_antenna.odb $(SUMS)/scripts+extract_antenna.tcl.md5 $(SUMS)/scripts+rc.tcl.md5 $(COMMON_SUMS)
+	@mkdir -p $(@D) $(BUILD)/logs
+	SDC_FILE=$(FUNC_SDC) EXTRACT_CORNER=$* $(OPENROAD) $(FLOW_DIR)/scripts/extract_antenna.tcl 2>&1 | tee $(BUILD)/logs/5_4_2_extract_$*.log; \
+	test $${PIPESTATUS[0]} -eq 0
+$(eval $(call stage,eco,5_5_eco,$(DB)/5_4_antenna.odb))
+$(DB)/5_5_eco.odb: $(ANTENNA_SPEF) $(SUMS)/scripts+clock_split.tcl.md5 $(SUMS)/scripts+reroute.tcl.md5 $(SUMS)/scripts+rc.tcl.md5
+FINAL_INPUT = 5_5_eco
 $(eval $(call stage,final,6_final,$(DB)/$(FINAL_INPUT).odb))
 
 floorplan: $(DB)/2_8_lanes.odb
@@ -122,6 +128,7 @@ grt: $(DB)/5_1_grt.odb
 route: $(DB)/5_2_route.odb
 balance: $(DB)/5_3_balance.odb
 antenna: $(DB)/5_4_antenna.odb
+eco: $(DB)/5_5_eco.odb
 final: $(BUILD)/final/rxdfe.odb
 gds: $(BUILD)/final/rxdfe.gds
 

@@ -1,9 +1,20 @@
-# ECO on the routed database: slew, capacitance, setup and hold repair and antenna diodes,
-# judged on extracted wires, then a detailed route of the changed nets
+# ECO on the routed database, after the antenna stage: the last pins over the slew limit on
+# the clock inputs, the transmit clock's early registers, and the last setup and hold misses,
+# judged on the antenna stage's route extracted at each corner. Only the nets whose cells or
+# pins change are routed again; every other net keeps its drawn wires.
+#
+# On the release 1.4 route these were, at ss: lane 0's clock mux output at 1.171 ns of slew
+# (limit 1.0) on its wire to the five root buffers, lane 1's at 0.962 ns; the transmit
+# clock's wire from its port to the mux at 1.064 ns, a 690 um run whose wire held 0.61 pF;
+# four transmit registers (both stages' out_valid and the reset synchroniser) clocked
+# 0.546 ns before the mean of the port registers (limit 0.5 ns); one setup endpoint at
+# -0.017 ns in lane 0's read pointer; and one shift hold endpoint at ff at -0.0065 ns, which
+# the transmit out_valid register launches.
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_stage $::env(BUILD)/db/5_2_route.odb 1
+open_stage $::env(BUILD)/db/5_4_antenna.odb 1
 source $::env(FLOW_DIR)/scripts/reroute.tcl
+source $::env(FLOW_DIR)/scripts/clock_split.tcl
 set block [ord::get_db_block]
 
 proc elapsed {start} {
@@ -12,36 +23,19 @@ proc elapsed {start} {
 set start [clock seconds]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
-set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
 
-# Judge the routed wires with extracted parasitics, each corner with the kit's rules for it
-# (flow/scripts/rc.tcl). The route's own SPEFs come from sessions of their own
-# (flow/scripts/extract.tcl), because extraction rewrites the wires that the detailed router
-# reads again below. The patched route is extracted once more at the end, after its database
-# is saved, at the slow corner only.
-source $::env(FLOW_DIR)/scripts/rc.tcl
-proc extract {name} {
-    set spef $::env(BUILD)/eco/${name}_slow.spef
-    extract_corner slow $spef
-    read_spef -corner slow $spef
-}
-read_spef -corner slow $::env(BUILD)/eco/routed_slow.spef
-read_spef -corner fast $::env(BUILD)/eco/routed_fast.spef
+read_spef -corner slow $::env(BUILD)/eco/antenna_slow.spef
+read_spef -corner fast $::env(BUILD)/eco/antenna_fast.spef
 puts "eco: parasitics read after [elapsed $start]"
 report_tns
 report_wns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 
-# Note each cell's master and place, and each net's pins, to find afterwards the nets
-# whose wires no longer fit: those with a new, resized or moved cell, or a changed pin list.
-set before_cells {}
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Each cell's master and place, and each net's pins, before an edit.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -52,44 +46,17 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-proc wire_entries {net} {
-    set wire [$net getWire]
-    return [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+proc snapshot {} {
+    set ::before_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set ::before_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::before_nets [$net getName] [net_pins $net]
+    }
 }
-set before_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [list [net_pins $net] [wire_entries $net]]
-}
-
-global_route -start_incremental
-
-# Bring the core clock's earliest register groups within 0.5 ns of its latest sink, judged
-# on the extracted route before any other edit, since a new net has no parasitics. The
-# split of wide clock leaf nets (flow/scripts/clock_split.tcl), which the first tree needed,
-# is left out: the clock stage now groups registers within 40 fF, and on the closure batch's
-# second route the split's 85 buffers on 25 nets made their sinks the latest, after which
-# 1,370 groups counted as early, where the route itself held every sink within 0.564 ns.
-source $::env(FLOW_DIR)/scripts/clock_split.tcl
-delay_early_clock_groups core_clk 0.5 sky130_fd_sc_hd__clkbuf_4
-
-# Do the same for the transmit clock, whose cloned gates left 0.638 ns between its earliest
-# and latest sinks on the release route's extraction at ss, against 0.6 ns.
-delay_early_clock_groups tx_clk 0.45 sky130_fd_sc_hd__clkbuf_4
-puts "eco: early clock groups delayed after [elapsed $start]"
-
-# Free scan_en from its case value for the repair, which passes over a constant net.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-puts "eco: design repair done after [elapsed $start]"
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_passes 4
-puts "eco: setup repair done after [elapsed $start]"
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-puts "eco: hold repair done after [elapsed $start]"
-
-# Lock every cell that the repairs left as it was, so that only new and resized cells
-# move when the diodes and buffers are legalised.
 proc unchanged {inst} {
     set name [$inst getName]
     if {![dict exists $::before_cells $name]} {
@@ -98,82 +65,280 @@ proc unchanged {inst} {
     lassign [dict get $::before_cells $name] master location
     return [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
+
+# Legalise the new and resized cells with every other cell locked, then remove the wires of
+# each net whose cells or pins changed and route those nets. Returns the number of nets.
+proc place_and_route_changed {tag} {
+    set block [ord::get_db_block]
+    # A resized cell that the flow placed as FIRM (the clock muxes) is freed to move while it
+    # is legalised, and made FIRM again after.
+    set locked {}
+    set firm {}
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status eq "PLACED" && [unchanged $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {$status eq "FIRM" && ![unchanged $inst]} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement
+    global_connect
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[unchanged $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        destroy_wire $net
+    }
+    puts "$tag: [dict size $touched] nets to route: [join [lsort [dict keys $touched]] { }]"
+    global_route -end_incremental
+    route_changed $tag
+    return [dict size $touched]
+}
+
+snapshot
+global_route -start_incremental
+
+# 1. Clock muxes. A lane clock mux (mux2_2) drives the tree's root buffer copies, which the
+# tree builder spread over 230 um of the lane array's row; any clock mux whose output
+# switches slower than 0.8 ns at ss is sized to mux2_8 (0.39 ns on lane 0's wire). A lane's
+# mux is sized whenever the other lane's is, so that both lanes stay built alike.
+proc output_slew {inst} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $inst/X]]] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+set sized {}
+foreach mux [lsort [lmap cell [get_cells u_*_clock_mux/u_cell] {get_full_name $cell}]] {
+    set slew [output_slew $mux]
+    puts [format "eco: %s (%s) output slew %.3f ns at ss" $mux \
+        [get_full_name [get_lib_cells -of_objects [get_cells $mux]]] $slew]
+    if {$slew > 0.8} {
+        lappend sized $mux
     }
 }
-
-# Diodes at the gates of the nets that break the antenna rule on the drawn wires. The SRAMs'
-# run-time LEFs give their input pins a gate area, so their nets are judged too. The repair
-# only adds diodes (-diode_only), so that no drawn wire is rewritten with jumpers; a net
-# whose wire changes all the same is routed again below.
-check_antennas
-free_delay_lines
-repair_antennas -iterations 1 -ratio_margin 10 -diode_only
-keep_delay_lines
-puts "eco: antenna repair done after [elapsed $start]"
-
-detailed_placement
-foreach name $locked {
-    [$block findInst $name] setPlacementStatus PLACED
+if {[lsearch -glob $sized u_lane*] >= 0} {
+    lappend sized u_lane0_clock_mux/u_cell u_lane1_clock_mux/u_cell
 }
-check_placement
-global_connect
+foreach mux [lsort -unique $sized] {
+    unset_dont_touch [get_cells $mux]
+    replace_cell $mux sky130_fd_sc_hd__mux2_8
+    puts [format "eco: %s sized to mux2_8, output slew %.3f ns" $mux [output_slew $mux]]
+}
 
-# Drop the wires of every net whose cells, pins or drawn wires changed, and route those
-# nets again. The rest keep their drawn wires. On the first netlist this stage removed every
-# wire and routed the block again from its guides, after a route of the changed nets alone
-# had stopped on DRT-1231; with 6,567 changed nets that route did not converge. The repairs
-# before routing now leave the ECO little to change, and route_changed mends DRT-1231 by
-# routing the blocked net again.
-set touched {}
-foreach inst [$block getInsts] {
-    if {[unchanged $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# 2. Long wires ahead of the clock muxes. The nets from each clock port through buffers to
+# its mux are followed, and each such net with one load whose slew at ss is over 0.8 ns
+# gets a clock buffer halfway between its driver and its load.
+proc pin_point {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+# A net's loads other than antenna diodes, which have no timing arc.
+proc cell_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend loads $pin
+    }
+    return $loads
+}
+set repeaters 0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        set net [get_nets [[$bterm getNet] getName]]
+        while {[llength $net] == 1} {
+            set loads [cell_loads $net]
+            set next {}
+            if {[llength $loads] == 1} {
+                set load [lindex $loads 0]
+                set slew [get_property $load slew_max]
+                set cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+                if {[string is double -strict $slew] && $slew > 0.8} {
+                    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+                    if {[llength $driver] != 1} {
+                        error "eco: [get_full_name $net] ([format %.3f $slew] ns) has no driving cell"
+                    }
+                    lassign [pin_point $driver] x0 y0
+                    lassign [pin_point $load] x1 y1
+                    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_full_name $net] \
+                        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                        -buffer_name clock_input_repeater_$repeaters -net_name clock_input_repeater_net_$repeaters
+                    puts [format "eco: %s to %s at %.3f ns, repeater at (%.0f, %.0f)" [get_full_name $net] \
+                        [get_full_name $load] $slew [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+                    incr repeaters
+                }
+                if {[get_property $cell is_buffer]} {
+                    set next [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"]]
+                }
+            }
+            set net $next
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [list [net_pins $net] [wire_entries $net]]} {
-        dict set touched $name $net
+puts "eco: $repeaters repeaters on clock input wires"
+
+# 3. Tie cells far from their loads. A constant net whose slew at ss is over 0.8 ns (an SRAM's
+# write mask and second port select, tied high 700 um from the macro's pins on the release
+# 1.4 route, with 36 diodes on its wire) gets a tie cell at each load pin instead; its
+# diodes are removed, and the old tie cell too once it drives nothing.
+proc worst_load_slew {loads} {
+    set worst 0.0
+    foreach pin $loads {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+set new_ties 0
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+foreach tie [get_cells -quiet -hierarchical * -filter "ref_name==sky130_fd_sc_hd__conb_1"] {
+    set inst [sta::sta_to_db_inst $tie]
+    foreach output {HI LO} {
+        set iterm [$inst findITerm $output]
+        set dbnet [$iterm getNet]
+        if {$dbnet eq "NULL"} continue
+        set net [get_nets [$dbnet getName]]
+        set loads [cell_loads $net]
+        if {![llength $loads]} continue
+        set slew [worst_load_slew $loads]
+        if {$slew <= 0.8} continue
+        set diodes 0
+        foreach other [$dbnet getITerms] {
+            set cell [$other getInst]
+            if {[string match *__diode_* [[$cell getMaster] getName]]} {
+                odb::dbInst_destroy $cell
+                incr diodes
+            }
+        }
+        $iterm disconnect
+        foreach pin $loads {
+            lassign [pin_point $pin] x y
+            set load [sta::sta_to_db_pin $pin]
+            set new [odb::dbInst_create $block $tie_master eco_tie_$new_ties]
+            set tie_net [odb::dbNet_create $block eco_tie_net_$new_ties]
+            $new setLocation [dbu $x] [dbu $y]
+            $new setPlacementStatus PLACED
+            $load disconnect
+            $load connect $tie_net
+            [$new findITerm $output] connect $tie_net
+            incr new_ties
+        }
+        puts [format "eco: %s (%s) at %.3f ns: a tie cell at each of its %d loads, %d diodes removed" \
+            [$dbnet getName] $output $slew [llength $loads] $diodes]
+        odb::dbNet_destroy $dbnet
+    }
+    set used 0
+    foreach output {HI LO} {
+        if {[[$inst findITerm $output] getNet] ne "NULL"} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        odb::dbInst_destroy $inst
     }
 }
-# A database routed with the clock trunk's rule of double width and spacing (the clock stage
-# no longer sets it) has its trunk nets routed again from their guides without the rule. The
-# router, repairing violations where the changed nets cross the trunk, rewrote the rule nets
-# and left them open at their drivers: nine on the closure route with the rule kept, two with
-# the rule taken off but the drawn wires kept (build C).
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    destroy_wire $net
-}
-puts "eco: [dict size $touched] nets changed after [elapsed $start]"
-global_route -end_incremental
-puts "eco: global route done after [elapsed $start]"
-route_changed eco
-puts "eco: detailed route done after [elapsed $start]"
-check_antennas
+puts "eco: $new_ties tie cells placed by their loads"
 
-save_stage $::env(BUILD)/db/5_3_eco.odb
+# 4. The transmit clock's early register groups: a group more than 0.45 ns before the latest
+# sink gets a clock buffer, which delays both stages' out_valid registers and the reset
+# synchroniser together, so that the reset's removal check between them keeps its margin.
+delay_early_clock_groups tx_clk 0.45 sky130_fd_sc_hd__clkbuf_1
+set arrivals [lmap pin [all_registers -clock tx_clk -clock_pins] {get_property $pin arrival_max_rise}]
+puts [format "eco: tx_clk sinks %.3f to %.3f ns at ss with the new nets unextracted" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts "eco: clock edits done after [elapsed $start]"
 
-extract patched
+# 5. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
+# for the repair, which passes over a constant net.
+report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# 6. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
+# extracted parasitics no longer fit its pins, so the repair judged it without its wire.
+# With sizing and swaps, lane 0's read pointer path read +0.036 ns before the route and
+# -0.000 ns after it on the release 1.4 route, so the repair may also buffer; only the
+# endpoints within the margin (about fifty) are repaired.
+set setup_before_repair [sta::worst_slack_cmd max]
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_gate_cloning \
+    -skip_buffer_removal -max_passes 20
+puts [format "eco: setup repaired, %.3f to %.3f ns, after %s" \
+    [expr {$setup_before_repair * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] [elapsed $start]]
+
+# 7. Hold in functional mode, both corners.
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+puts [format "eco: hold %.3f ns after its repair, after %s" [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]
+if {[info exists ::env(ECO_DRY)]} {
+    report_tns
+    report_wns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+    exit
+}
+
+set changed [place_and_route_changed eco]
+puts "eco: detailed route of $changed nets done after [elapsed $start]"
+
+# Diodes for a routed net that now breaks the antenna rule, as in the antenna stage.
+check_antennas -report_file $::env(BUILD)/reports/antenna_eco.rpt
+set violations [ant::antenna_violation_count]
+if {$violations} {
+    snapshot
+    global_route -start_incremental
+    free_delay_lines
+    repair_antennas -iterations 1 -ratio_margin 10 -diode_only
+    keep_delay_lines
+    place_and_route_changed eco_antenna
+    check_antennas -report_file $::env(BUILD)/reports/antenna_eco.rpt
+    set violations [ant::antenna_violation_count]
+}
+puts "eco: $violations nets over the antenna ratio after [elapsed $start]"
+save_stage $::env(BUILD)/db/5_5_eco.odb
+
+# Judge the result on a new extraction at ss, after the database is saved, since extraction
+# rewrites the wires.
+source $::env(FLOW_DIR)/scripts/rc.tcl
+extract_corner slow $::env(BUILD)/eco/eco_slow.spef
+read_spef -corner slow $::env(BUILD)/eco/eco_slow.spef
 report_tns
 report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance
-puts [format "eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns, after %s" [expr {$setup_before * 1e9}] \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {$hold_before * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]
+report_check_types -max_slew -max_capacitance -violators
+foreach mux [lsort [lmap cell [get_cells u_*_clock_mux/u_cell] {get_full_name $cell}]] {
+    puts [format "eco: %s output slew %.3f ns at ss, extracted" $mux [output_slew $mux]]
+}
+puts [format "eco: setup %.3f to %.3f ns at ss, extracted after the route, after %s" \
+    [expr {$setup_before * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] [elapsed $start]]

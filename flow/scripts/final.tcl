@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-# the detailed route, or the antenna stage's database with ECO=1 (flow/flow.mk)
+# the ECO stage's database (flow/flow.mk)
 open_stage $::env(BUILD)/db/$::env(FINAL_INPUT).odb 1
 
 # fill the empty sites and connect the fill to the rails

@@ -80,7 +80,7 @@ It runs the design rules, the testbench, coverage and mutants under `signoff`, t
 | `make place-report` | Placed timing of both modes at the slow corner |
 | `make xcheck` | Four-state simulation in which no control output may be unknown after each reset |
 | `make model-check-all` | IQ training at every accepted TAPS |
-| `make cts`, `grt`, `route`, `balance`, `antenna`, `final`, `gds` | Clock trees, global and detailed routing, the core clock's balance on the routed database, antenna repair on the detailed route, fill and GDS; with `ECO=1`, the timing ECO runs between the balance and antenna stages |
+| `make cts`, `grt`, `route`, `balance`, `antenna`, `eco`, `final`, `gds` | Clock trees, global and detailed routing, the core clock's balance on the routed database, antenna repair on the detailed route, the ECO on the antenna stage's route (clock mux sizing, clock input repeaters, tie cells by their loads, the transmit clock's early groups, setup and hold), fill and GDS |
 | `make signoff` | The flow to GDS, the whole `signoff run`, and the lane, clock and utilisation reports |
 | `make lane-report`, `clock-report`, `utilisation-report` | The project's own reports on the final (or placed) database |
 | `make layout-picture` | A picture of the routed layout |
