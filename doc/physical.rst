@@ -650,7 +650,8 @@ longer gives the trunk a rule. The ECO frees ``scan_en`` from its case value for
 repair, as the global-route stage does, and delays the transmit clock's groups more than
 0.45 ns ahead of its latest sink. On both release candidates, though, the ECO's route of
 its changed nets (1,407 and 940 nets) stopped at 6,927 and 9,972 violations over the
-configuration gain table, so the ECO runs only with ``ECO=1``.
+configuration gain table, so that ECO ran only with ``ECO=1``. It was taken out at commit
+1a6f654, and the ECO stage now follows the antenna stage (below).
 Run alone on the first release run's route, without the ECO, the antenna stage's route of
 its 471 changed nets stopped the same way: a scan enable pin and a reset pin of two gain
 table registers had no access point, and routing their leaf nets again added thousands of
@@ -789,3 +790,29 @@ stalls, and where the detailed route's wires stray furthest from the global rout
 are the sizes to revisit first: the gain table's placement density, and a core trunk whose
 arms are routed once and held (on the release 1.1 route the upper east arm's wire carries
 0.27 pF against 0.23 pF on release 1.0's, which puts that quadrant's sinks 60 ps later).
+
+ECO stage
+---------
+
+``flow/scripts/eco.tcl`` (``make eco``, ``5_5_eco.odb``) reads the antenna stage's route
+extracted at each corner in sessions of their own (``flow/scripts/extract_antenna.tcl``) and
+fixes what the route leaves over a limit, each at its cause:
+
+- a clock mux whose output switches slower than 0.8 ns at ss is sized to mux2_8, and both
+  lanes' muxes together, so that the lanes stay built alike;
+- a net from a clock port through buffers to its mux, with one load slower than 0.8 ns,
+  gets a clkbuf_16 halfway between driver and load;
+- a tie net slower than 0.8 ns gets a tie cell at each load pin, and its diodes are removed;
+- the transmit clock's register groups more than 0.45 ns before its latest sink get a
+  clkbuf_1;
+- pins over a limit are repaired, setup is repaired with 100 ps in hand by sizing and
+  buffering (no pin swaps, since a swapped net's extracted parasitics no longer fit its
+  pins), and hold with 20 ps in hand at both corners.
+
+New and resized cells are legalised with every other cell locked (a resized FIRM cell is
+freed meanwhile), the wires of the changed nets are removed and routed again, and a net that
+then breaks the antenna rule gets diodes and another route. The stage saves its database and
+then judges the result on a new extraction at ss. On release 1.4's route it changed 44 nets,
+routed them without violation, and took setup from -0.017 to +0.082 ns (release run record,
+release 1.5).
+

@@ -153,3 +153,21 @@ padding fault after a repair had inserted 111 buffers::
 The stage's database was not written, so the cell was not found, nor whether the new fixed
 cells of the lane arrays or the new netlist caused it. The change was taken out of the flow
 again (commit edc3c61), and release 1.3's lane 0 spread stays open.
+
+Phase detector row (release 1.4)
+--------------------------------
+
+Commit c1b8052 places each lane's phase detector (the toggle flop, its synchronisers and the
+three delay cells, 45 um apart) in the row above the lane array. In the release 1.4 run
+(commit 1ed0119) the delay line held +0.24 ns on its bound at the global route, and on the
+route both lanes' data delay spread was at most 0.080 ns at ss (lane 0 insertion 2.654 ns,
+lane 1 2.434 ns). Two other runs with the row, the global route trial above and the release
+1.4 candidate of commit 9764033, stopped in the global route's settling rounds on DPL-0005,
+DPL-0011 and DPL-0033, one cell each.
+
+The cause was not found in those runs. A likely one, found by reasoning and not checked on
+them: the ECO stage of release 1.5 stopped the same way when a clock mux that the flow had
+placed as FIRM was resized in place, since the detailed placer does not move a FIRM cell and
+the larger cell then overlapped its neighbours. The row's cells are placed FIRM as well, and
+the global route's repairs may resize one of them. The ECO stage now frees a resized FIRM
+cell while it is legalised; the global route stage does not.

@@ -731,3 +731,208 @@ and renewed ``runs/signoff.csv`` with the release's figures.
 while items are open::
 
     SIGNOFF FAIL rxdfe (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 1.4: release run (commit 1ed0119)
+-----------------------------------------
+
+Three candidates were started from clean checkouts with empty build folders at 7 jobs and
+threads, side by side:
+
+- commit 1ed0119 (the DC loop's per-branch shift copies, core clock gate copies at 30 fF,
+  trunk repeaters halfway to each zone's farthest tap, the lane phase detectors in the row
+  above each lane array, setup repair by sizing in the balance stage): the release run;
+- commit 1ed0119 without the lane phase detector row: its global route ended at -0.74 ns
+  and TNS -6.01 ns (worst groups: the IQ accumulators into an SRAM's data input -0.796 ns,
+  ``cfg_valid`` into a payload clock gate copy -0.658 ns, HB1 -0.587 ns, lane 1's delay line
+  against its bound -0.185 ns); stopped in the detailed route;
+- commit 9764033 (the lane row with the configuration link's packet registers loaded
+  through an enable): its global route stopped in the fourth settling round on one cell that
+  the detailed placer could not legalise (DPL-0005 overlap, DPL-0011 padding, DPL-0033), as
+  in the earlier lane trial. With the release run, two of three runs with the lane row ended
+  this way; the cause was not found.
+
+The release run's ``make signoff`` took 13,472 s and ended with exit status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 160 s
+     - 108,666 logic cells at TAPS = 4, 14,259 flops
+   * - Placement
+     - 397 s
+     - 46.3% at the start, 51.15% placed
+   * - Clock trees, shift hold
+     - 241 s, 165 s
+     -
+   * - Global route
+     - 4,167 s
+     - setup -0.31 ns, TNS -1.71 ns, hold +0.02 ns at its end; lane 1's delay line +0.24 ns
+       on its bound
+   * - Detailed route
+     - 2,088 s
+     - no violation
+   * - Clock balance
+     - 2,353 s
+     - 92 groups delayed, sinks 2.750 to 3.310 ns; sizing took setup from -0.411 to +0.032
+       ns before the route of 222 changed nets, whose route held 285 violations through
+       three routes of their nets; setup -0.017 ns and hold +0.027 ns extracted after it
+   * - Antenna repair
+     - 628 s
+     - 93 nets over the ratio; 132 nets routed again, which also cleared the balance stage's
+       285 violations; none over
+   * - Fill
+     - 31 s
+     -
+
+Its whole ``signoff run`` ended::
+
+    SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: electrical, record; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
+- electrical: 11 pins over the 1.0 ns slew limit at ss in each mode: lane 0's clock mux
+  output and the five root buffer copies on it (1.171 ns), four write mask pins of an IQ
+  accumulator SRAM tied high by one tie cell 700 um from the macro (1.158 ns), and a
+  repeater on the transmit clock's input wire (1.064 ns).
+- slack: setup -0.017 ns on 1 of 31,375 endpoints (lane 0's falling-edge read pointer into
+  ``raw_i1[3]``); shift hold at ff -0.0065 ns on 1 of 17,488 endpoints (transmit stage 2's
+  ``out_valid`` into a stage 1 scan input).
+- clocks: tx_clk port skew 0.546 ns at ss (limit 0.5), on both stages' ``out_valid``
+  registers, clocked at 3.354 ns against a mean of 3.9 ns.
+- record: ``runs/signoff.csv`` still held release 1.3's figures.
+
+The project's reports on the sign-off's parasitics: core_clk 3.309 ns insertion and 0.561 ns
+skew at ss (met; 1.272 and 0.223 ns at ff), both lanes' data delay spread at most 0.080 ns
+(met), lane 0 insertion 2.654 ns and write-side skew 0.393 ns, lane 1 2.434 and 0.428 ns,
+tx_clk skew 0.629 ns at ss over its 260 sinks (limit 0.6, not met; 0.217 ns at ff),
+utilisation 46.3% at the start. ``signoff run --record`` on the route, at 6 jobs and with the
+pending rows of commit a46d1ee, ended::
+
+    SIGNOFF OPEN rxdfe (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures were not committed, since the ECO below changes the route.
+
+Release 1.5: the ECO stage on release 1.4's route (commit 1a6f654)
+-------------------------------------------------------------------
+
+Commit 1a6f654 adds the ECO stage (``flow/scripts/eco.tcl``, ``5_5_eco.odb``) after the
+antenna stage, fixed at the cause of each release 1.4 miss as the sign-off's reports gave it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.4 miss
+     - Cause read on the route
+     - ECO
+   * - Lane 0's clock mux output at 1.171 ns of slew (lane 1's at 0.962 ns)
+     - a mux2_2 drives the five root buffer copies that the tree builder spread over 230 um
+       of the lane array's row (0.146 pF)
+     - each clock mux whose output is slower than 0.8 ns at ss is sized to mux2_8, and both
+       lanes' muxes together: 0.326 and 0.318 ns after the route
+   * - The transmit clock's input repeater at 1.064 ns
+     - a 690 um run from one buf_16 to the next whose wire held 0.61 pF
+     - each net from a clock port through buffers to its mux with one load over 0.8 ns gets
+       a clkbuf_16 halfway
+   * - Four write mask pins of an IQ accumulator SRAM at 1.158 ns
+     - one tie cell 700 um from the macro drove them and the second port's select, with 36
+       diodes on its wire
+     - a tie cell at each load pin, the diodes removed
+   * - tx_clk port skew 0.546 ns (both stages' ``out_valid`` at 3.354 ns, mean 3.9 ns)
+     - those registers and the transmit reset synchroniser sit on their own early leaves
+     - the groups more than 0.45 ns before the latest sink get a clkbuf_1, all four
+       registers together, so the reset's removal check between them keeps its margin
+   * - Setup -0.017 ns (lane 0's read pointer into ``raw_i1[3]``)
+     - a slow a31oi_4 output into the capture flop, after a half-cycle launch
+     - ``repair_timing`` with 100 ps in hand by sizing and buffering
+   * - Shift hold at ff -0.0065 ns (transmit stage 2's ``out_valid`` into a stage 1 scan
+       input)
+     - the launch register is one of the early transmit group
+     - the transmit group's clock buffer delays the launch
+
+Three trials on a copy of release 1.4's antenna stage database decided the details. In the
+first, legalisation failed (DPL-0005, DPL-0033): the resized muxes are FIRM cells, which the
+detailed placer does not move, so the larger cell overlapped a tap cell and a neighbour; the
+stage now frees a resized FIRM cell while it is legalised. In the second, setup repair by
+sizing and pin swaps read +0.036 ns before the route and -0.000 ns after it, because a
+swapped net's extracted parasitics no longer fit its pins and the repair judged it without
+its wire. The third, with sizing and buffering and no swaps at 100 ps of margin, read +0.083
+ns before and +0.082 ns after the route on the stage's own extraction, and routed its 44
+changed nets without violation.
+
+``make signoff`` of commit 1a6f654 at 7 jobs then ran in the release 1.4 run's checkout and
+build folder, where make rebuilt only what the new stage changed: the antenna route's
+extraction at each corner, the ECO stage (723 s), the fill, the GDS and everything after
+(4,272 s in all). Its whole ``signoff run`` (``runs/release-1.5-signoff.txt``) ended::
+
+    SIGNOFF FAIL rxdfe (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Three of the failures were the pending rows of release 1.4, which nothing failed under any
+longer, and the fourth the record, whose figures moved (setup from -0.263 to +0.082 ns,
+wire length +7.7%, 42,661 excepted endpoints against 41,593). Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Setup at ss
+     - -0.017 ns, 1 of 31,375 endpoints
+     - +0.082 ns
+   * - Hold
+     - func +0.027 ns; shift ff -0.0065 ns (1 endpoint)
+     - func +0.359 ns ss, +0.028 ns ff; shift +0.341 ns ss, +0.028 ns ff
+   * - Pin slew at ss
+     - 11 pins over 1.0 ns, worst 1.171 ns
+     - none over; worst 0.913 ns (an SRAM address pin)
+   * - Port skew at ss
+     - tx 0.546 ns (limit 0.5)
+     - core 0.332, lanes 0.322 and 0.308, tx 0.342 ns; ``scan_clk`` 0.352 ns
+   * - Clock slew at tt
+     - none over
+     - none over, worst 129.4 ps
+   * - Power, IR drop
+     - 183.3 mW
+     - 183.2 mW at tt (estimate); 0.0645% on VPWR, 0.0566% on VGND (estimate)
+   * - DRC, LVS, routing, antennas
+     - pass
+     - pass (LVS clean over 522,446 instances)
+
+The project's reports on the sign-off's parasitics (``runs/release-1.5-reports.txt``):
+core_clk 3.310 ns insertion and 0.560 ns skew at ss (1.272 and 0.223 ns at ff), tx_clk 0.413
+ns over its 260 sinks at ss (0.137 ns at ff), every lane window margin met (least +0.875 ns,
+lane 0 falling-edge hold at ss), both lanes' data delay spread at most 0.078 ns, utilisation
+46.30% at the start, all eight scan chains shifted on the final netlist, no unknown control
+output after any reset, and every hand-off port figure within 0.010 ns of the routed block.
+The lane report fails on one figure in each lane: the clock skew over the 439 write-side
+flops is 0.561 and 0.583 ns at ss against 0.5 ns (0.393 and 0.428 ns on release 1.4). The
+mux2_8 took the lane insertion from 2.654 to 1.980 ns, and the entry word registers' gated
+branches (earliest 1.419 and 1.378 ns) came forward more than the sample flops (latest 1.980
+and 1.961 ns, on their falling edge).
+
+With the three rows removed from ``signoff/pending``, ``signoff run --record`` on the same
+route at 6 jobs (``runs/release-1.5-record.txt``) ended::
+
+    SIGNOFF PASS rxdfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and renewed ``runs/signoff.csv``. The lane report's miss stays in ``signoff/pending`` as a
+project row, which the sign-off does not judge.
+
+A trial after release 1.5 gave each lane's gated word register group more than 0.25 ns
+before the lane's latest rising-edge sink a clkbuf_1 in the same ECO stage (16 groups a
+lane), on a copy of the same build folder; it was not committed to the flow. Its reports
+on the sign-off's parasitics gave the lane clock skew 0.319 and 0.310 ns at ss (met), with
+every lane window margin met and setup and hold passing in its ``signoff run``, but the
+clock slew at tt failed: 409.4 ps on 384 clock pins against 150 ps, since one clkbuf_1
+drives 12 flops. Its routing and DRC checks were killed for want of memory (openroad and
+klayout exited with -9) while the release 1.5 ``--release`` run ran beside it, and that run
+was killed the same way in its routing check; the trial was stopped and ``--release`` was
+run again alone. A stronger cell (clkbuf_4, as the tree's leaves use for such groups) is the
+next attempt; it was not run.
+
+``signoff run --release`` on the same route and configuration, run alone at 8 jobs after
+the trial above was stopped, ended::
+
+    SIGNOFF PASS rxdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults

@@ -368,3 +368,47 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - not routed
      - not read
      - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.4)
+     - 1ed0119
+     - Clean-checkout ``make signoff`` at 7 jobs: detailed route, clock balance, antenna
+       repair, fill and GDS; whole ``signoff run``, reports, scan shift, four-state run,
+       hand-off views
+     - -0.017 ns (sign-off)
+     - -0.017 ns
+     - -0.0065 ns (shift, ff); func +0.027 ns
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 108,666 (synthesis)
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.4, second candidate: no lane row)
+     - 1ed0119 without c1b8052's row
+     - Global route; stopped in the detailed route
+     - -0.74 ns (global route parasitics)
+     - -6.01 ns
+     - not read
+     - none
+     - not routed
+     - 108,666
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.4, third candidate)
+     - 9764033
+     - Global route, stopped in its fourth settling round (DPL-0033)
+     - not read
+     - not read
+     - not read
+     - 0 when stopped
+     - not routed
+     - not read
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.5)
+     - 1a6f654 on release 1.4's route
+     - ``make signoff`` in release 1.4's build folder: extraction of the antenna stage's
+       route, ECO stage, fill and GDS; whole ``signoff run``, reports, scan shift,
+       four-state run, hand-off views
+     - +0.082 ns (sign-off)
+     - 0
+     - +0.028 ns (func and shift, ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 108,666 (synthesis)
+     - 2,549.3 x 1,961.1 um
