@@ -77,7 +77,8 @@ module rxdfe #(
   logic [15:0]        hold_cycles;
   logic [4:0]         code_min;
   logic [4:0]         code_max;
-  logic [8:0]         step_latency;
+  logic [8:0]         step_latency0;
+  logic [8:0]         step_latency1;
   logic [4:0]         manual_code0;
   logic [4:0]         manual_code1;
   logic               dc_enable;
@@ -244,7 +245,7 @@ module rxdfe #(
       .hold_cycles    (hold_cycles),
       .code_min       (code_min),
       .code_max       (code_max),
-      .step_latency   (step_latency),
+      .step_latency   (antenna == 0 ? step_latency0 : step_latency1),
       .manual_code    (antenna == 0 ? manual_code0 : manual_code1),
       .dc_enable      (dc_enable),
       .dc_shift       (dc_shift),
@@ -316,7 +317,8 @@ module rxdfe #(
     .hold_cycles         (hold_cycles),
     .code_min            (code_min),
     .code_max            (code_max),
-    .step_latency        (step_latency),
+    .step_latency0       (step_latency0),
+    .step_latency1       (step_latency1),
     .manual_code0        (manual_code0),
     .manual_code1        (manual_code1),
     .dc_enable           (dc_enable),

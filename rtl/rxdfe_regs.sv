@@ -39,7 +39,8 @@ module rxdfe_regs #(
   output logic [15:0]  hold_cycles,
   output logic [4:0]   code_min,
   output logic [4:0]   code_max,
-  output logic [8:0]   step_latency,
+  output logic [8:0]   step_latency0,
+  output logic [8:0]   step_latency1,
   output logic [4:0]   manual_code0,
   output logic [4:0]   manual_code1,
   output logic         dc_enable,
@@ -66,11 +67,12 @@ module rxdfe_regs #(
   localparam logic [11:0] ADDR_GC_LOW          = 12'h024;
   localparam logic [11:0] ADDR_GC_HOLD         = 12'h025;
   localparam logic [11:0] ADDR_GC_CODE_LIMITS  = 12'h026;
-  localparam logic [11:0] ADDR_GC_STEP_LATENCY = 12'h027;
+  localparam logic [11:0] ADDR_GC_STEP_LATENCY0 = 12'h027;
   localparam logic [11:0] ADDR_GC_MANUAL_CODE0 = 12'h028;
   localparam logic [11:0] ADDR_GC_MANUAL_CODE1 = 12'h029;
   localparam logic [11:0] ADDR_ATTEN_CODE0     = 12'h02a;
   localparam logic [11:0] ADDR_ATTEN_CODE1     = 12'h02b;
+  localparam logic [11:0] ADDR_GC_STEP_LATENCY1 = 12'h02c;
   localparam logic [11:0] ADDR_DC_CTRL         = 12'h030;
   localparam logic [11:0] ADDR_DC_I0           = 12'h031;
   localparam logic [11:0] ADDR_DC_Q0           = 12'h032;
@@ -167,9 +169,15 @@ module rxdfe_regs #(
   assign code_max = code_limits[9:5];
   assign code_min = code_limits[4:0];
 
-  rxdfe_cfg_register #(.WIDTH(9), .RESET_VALUE(9'd16)) u_gc_step_latency (
+  // one step latency for each antenna, since each lane has a phase and a buffer latency of its own
+  rxdfe_cfg_register #(.WIDTH(9), .RESET_VALUE(9'd16)) u_gc_step_latency0 (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load(write_select[ADDR_GC_STEP_LATENCY[6:0]]), .data(write_data[8:0]), .value(step_latency)
+    .load(write_select[ADDR_GC_STEP_LATENCY0[6:0]]), .data(write_data[8:0]), .value(step_latency0)
+  );
+
+  rxdfe_cfg_register #(.WIDTH(9), .RESET_VALUE(9'd16)) u_gc_step_latency1 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .load(write_select[ADDR_GC_STEP_LATENCY1[6:0]]), .data(write_data[8:0]), .value(step_latency1)
   );
 
   rxdfe_cfg_register #(.WIDTH(5), .RESET_VALUE(5'd0)) u_gc_manual_code0 (
@@ -257,11 +265,12 @@ module rxdfe_regs #(
         ADDR_GC_LOW:          read_data = low_threshold;
         ADDR_GC_HOLD:         read_data = hold_cycles;
         ADDR_GC_CODE_LIMITS:  read_data = {3'd0, code_max, 3'd0, code_min};
-        ADDR_GC_STEP_LATENCY: read_data = {7'd0, step_latency};
+        ADDR_GC_STEP_LATENCY0: read_data = {7'd0, step_latency0};
         ADDR_GC_MANUAL_CODE0: read_data = {11'd0, manual_code0};
         ADDR_GC_MANUAL_CODE1: read_data = {11'd0, manual_code1};
         ADDR_ATTEN_CODE0:     read_data = {11'd0, code0};
         ADDR_ATTEN_CODE1:     read_data = {11'd0, code1};
+        ADDR_GC_STEP_LATENCY1: read_data = {7'd0, step_latency1};
         ADDR_DC_CTRL:         read_data = {11'd0, dc_ctrl};
         ADDR_DC_I0:           read_data = {{4{dc_estimates[11]}}, dc_estimates[11:0]};
         ADDR_DC_Q0:           read_data = {{4{dc_estimates[23]}}, dc_estimates[23:12]};

@@ -84,7 +84,7 @@ reason = "scan flops and their chains are added by the flow after synthesis"
 # SRAM pins whose typical view limits slew to 0.04 ns
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/wmask0*", "*/u_macro/addr1*"]
-reason = "The SRAM views limit slew on these pins to 0.04 ns, which no sky130hd cell meets. The flow reads a copy of each view without the limit, and the SDC's 1.0 ns max transition holds instead."
+reason = "The SRAM views limit slew on these pins to 0.04 ns, which no sky130hd cell meets. The flow reads a copy of each view with the limit raised to 0.3 ns, which its repair stages meet, and the project's lane report checks 0.3 ns on the sign-off's parasitics; OpenSTA takes no set_max_transition on a pin, so the SDC's 1.0 ns for the design is the bound that sign-off reads."
 
 # Lane to core crossings
 [[crossing]]

@@ -1,5 +1,5 @@
 # ECO on the routed database, after the antenna stage: the last pins over the slew limit on
-# the clock inputs, the transmit clock's early registers, and the last setup and hold misses,
+# the clock inputs, the transmit and lane clocks' early registers, and the last setup and hold misses,
 # judged on the antenna stage's route extracted at each corner. Only the nets whose cells or
 # pins change are routed again; every other net keeps its drawn wires.
 #
@@ -279,16 +279,27 @@ delay_early_clock_groups tx_clk 0.45 sky130_fd_sc_hd__clkbuf_1
 set arrivals [lmap pin [all_registers -clock tx_clk -clock_pins] {get_property $pin arrival_max_rise}]
 puts [format "eco: tx_clk sinks %.3f to %.3f ns at ss with the new nets unextracted" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# 5. The lane clocks' early register groups: the capture registers of a lane are spread over
+# the lane array, and the write-side skew (limit 0.5 ns) is that of the leaves. A leaf group
+# more than 0.25 ns before the lane's latest sink gets a clkbuf_4, whose slew stays within the
+# clock slew limit where a clkbuf_1 broke it.
+foreach lane {lane0_clk lane1_clk} {
+    delay_early_clock_groups $lane 0.25 sky130_fd_sc_hd__clkbuf_4
+    set arrivals [lmap pin [all_registers -clock $lane -clock_pins] {get_property $pin arrival_max_rise}]
+    puts [format "eco: %s sinks %.3f to %.3f ns at ss with the new nets unextracted" $lane \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 puts "eco: clock edits done after [elapsed $start]"
 
-# 5. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
+# 6. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
 # for the repair, which passes over a constant net.
 report_check_types -max_slew -max_capacitance -violators
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# 6. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
+# 7. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
 # extracted parasitics no longer fit its pins, so the repair judged it without its wire.
 # With sizing and swaps, lane 0's read pointer path read +0.036 ns before the route and
 # -0.000 ns after it on the release 1.4 route, so the repair may also buffer; only the
@@ -299,7 +310,7 @@ repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_gate_clon
 puts [format "eco: setup repaired, %.3f to %.3f ns, after %s" \
     [expr {$setup_before_repair * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] [elapsed $start]]
 
-# 7. Hold in functional mode, both corners.
+# 8. Hold in functional mode, both corners.
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
 puts [format "eco: hold %.3f ns after its repair, after %s" [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]
 if {[info exists ::env(ECO_DRY)]} {

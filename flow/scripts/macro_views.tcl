@@ -25,16 +25,18 @@ proc write_text {path text} {
 }
 
 foreach macro [lrange $argv 1 end] {
-    # Drop the 0.04 ns pin slew limit, which no cell meets, so that the SDC's max transition holds instead.
+    # Raise the 0.04 ns slew limit of the address and write mask pins, which no sky130hd cell
+    # meets, to 0.3 ns, so that the repair stages put a driver beside each macro. OpenSTA takes
+    # set_max_transition on clocks, ports and designs only, so the SDC cannot bound these pins.
     set lib $source/lib/${macro}_TT_1p8V_25C.lib
     set text [read_text $lib]
-    set limits [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
+    set limits [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)\s*$} $text {\10.3\2} text]
     if {$limits == 0} {
         puts stderr "error: no 0.04 ns limit found in $lib"
         exit 1
     }
     write_text $output/[file tail $lib] $text
-    puts "macro_views: $macro lib, $limits pin limits removed"
+    puts "macro_views: $macro lib, $limits pin limits raised to 0.3 ns"
 
     # Give each input pin a gate area, so that the router's antenna repair sees the nets into the macro.
     set lef $source/lef/$macro.lef
