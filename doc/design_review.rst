@@ -183,7 +183,7 @@ The changes for S1, S2 and the core clock tree were reviewed before they were bu
    * - S12
      - Near φ = T/2 − D both edges are clean but give latencies a core cycle apart, so two readings can leave compensation two raw samples off.
      - Fixed
-     - Firmware chooses once from a majority of reads and writes ``start_edge`` and GC_STEP_LATENCY together. The chapter gives the latency for each zone of the rule.
+     - Firmware chooses once from a majority of reads and writes ``start_edge`` and the step latency of that lane's antenna (GC_STEP_LATENCY0 or GC_STEP_LATENCY1) together. The chapter gives the latency for each zone of the rule.
      - ``test=lanes`` (phases 0.4 ns either side of T/2 − D, the same N after every restart)
    * - S13
      - The delay line is not observed in scan or by any run, and a stuck or slow chain shows only as an unstable latency.

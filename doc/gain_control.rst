@@ -8,7 +8,7 @@ The code register holds the code last issued and is read back in ATTEN_CODE0 and
 Registers
 ---------
 
-Both antennas share the settings except the auto bit and the manual code.
+Both antennas share the settings except the auto bit, the manual code and the step latency. GC_STEP_LATENCYa below stands for GC_STEP_LATENCY0 or GC_STEP_LATENCY1, the step latency of antenna a.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ Both antennas share the settings except the auto bit and the manual code.
    * - GC_CODE_LIMITS [4:0], [12:8]
      - 0x1f00
      - Lowest and highest code of automatic steps
-   * - GC_STEP_LATENCY [8:0]
+   * - GC_STEP_LATENCY0, GC_STEP_LATENCY1 [8:0]
      - 16
-     - Raw samples from a new code at the pin register to the first sample it applies to
+     - Raw samples from a new code at the pin register to the first sample it applies to, for antenna 0 and 1
    * - GC_MANUAL_CODE0, GC_MANUAL_CODE1 [4:0]
      - 0
      - Code in manual mode
@@ -88,7 +88,7 @@ A blocker in stage A in cycle c therefore gives the new code at the pin register
 Attack blanking
 ~~~~~~~~~~~~~~~
 
-After an attack, hits are ignored until the attack's own step has reached the raw samples. The step queue marks the entry of an attack, and blanking ends on the sample where that entry applies. If the step lands on s1, a hit on s0 of that cycle is still blanked and a hit on s1 counts. A blocker that remains above the threshold at the new state therefore raises the code again, and consecutive attacks come at the pin every floor(GC_STEP_LATENCY / 2) + 4 cycles. At the reset latency of 16 that is 12 cycles.
+After an attack, hits are ignored until the attack's own step has reached the raw samples. The step queue marks the entry of an attack, and blanking ends on the sample where that entry applies. If the step lands on s1, a hit on s0 of that cycle is still blanked and a hit on s1 counts. A blocker that remains above the threshold at the new state therefore raises the code again, and consecutive attacks come at the pin every floor(GC_STEP_LATENCYa / 2) + 4 cycles. At the reset latency of 16 that is 12 cycles.
 
 When an attack cannot raise the code, because the code is already at the upper limit or the step is 0, no step is queued and blanking ends in the code stage.
 
@@ -109,7 +109,7 @@ For a block of 16 samples with tag s:
    above  = P > T_high
    below  = P < T_low
 
-With unity filter gain this amounts to comparing the mean of I² + Q² at the converter input, in raw LSB², with 256 times the threshold. A full-scale tone at the converter (amplitude 2047) has a mean power of 4.19 x 10^6 LSB², which is a threshold of 16,368. At the reset values (high 0xffff, low 0) neither condition can become true.
+With unity filter gain this amounts to comparing the mean of I² + Q² at the converter input, in raw LSB², with 256 times the threshold. A full-scale tone at the converter (amplitude 2047) has a mean power of 4.19 x 10^6 LSB², which is a threshold of 16,368. At the reset values (high 0xffff, low 0) neither condition can become true. Set GC_HIGH_THRESHOLD at or above GC_LOW_THRESHOLD; otherwise the decimated steps are not defined.
 
 The average restarts when the tag changes, so a block never mixes states. The three multiplications share one 18 x 18 multiplier with a register at its inputs and at its output. In each sample's four cycles it forms I², Q² and one of the five products that scale the thresholds (g², then each threshold times the lower and the upper 16 bits of g²). The scaled thresholds of a new state are therefore ready 5 samples after the restart, well before the block ends. A write to a threshold or to the gain table takes effect within 10 samples.
 
@@ -131,32 +131,32 @@ Each valid block sets the detector level to above, below or neither. A new level
 
 When the code register changes at the end of cycle t, a decimated step can change it at the end of cycle t+32 at the earliest.
 
-After any code change the level is cleared and blocks are ignored until the change has reached the detector. The detector waits for a sample whose ``dec_tag`` equals the code register, that is the code issued last. It restarts the average on that sample, and the first complete block of 16 samples after it sets the level again and starts the hold time. Blocks taken before the change reached the detector are never used. This matters after an attack. The step reaches the detector only after the step latency and about 40 cycles of filter delay, and an older average of a quiet signal would otherwise lower the attenuation while the blocker is still present.
+After any code change the level is cleared and blocks are ignored until the change has reached the detector. If the code register last changed at the end of cycle t, the detector waits for a sample that reaches it in cycle t+2 or later with a ``dec_tag`` equal to the code register, that is the code issued last. When the code returns to an earlier value A (A, B, A, for example a decimated step down and an attack back to the upper limit two cycles later), a sample of A taken before both changes therefore ends the wait. The detector restarts the average on the sample that ends the wait, and the first complete block of 16 samples after it sets the level again and starts the hold time. Blocks that begin before that sample are never used. The wait matters after an attack. The step reaches the detector only after the step latency and about 40 cycles of filter delay, and an older average of a quiet signal would otherwise lower the attenuation while the blocker is still present.
 
 If the first sample of the new state is at the detector input in cycle v and its block shows the same condition, the code register changes at the end of cycle v + 66 + GC_HOLD at the earliest. An attack in the same cycle as a decimated step takes precedence, and the decimated step is dropped.
 
 Code limits and manual mode
 ---------------------------
 
-Automatic steps keep the code within GC_CODE_LIMITS. An attack raises the code to at most the upper limit. A decimated step moves the code by one only when the result stays within the limits. An automatic step never moves the code against its own direction, so an attack leaves a code above the upper limit (left over from manual mode) as it is.
+Automatic steps keep the code within GC_CODE_LIMITS. An attack raises the code to at most the upper limit. A decimated step never moves the code away from the limits. An automatic step never moves the code against its own direction, so an attack leaves a code above the upper limit (left over from manual mode) as it is.
 
 When GC_CTRL.auto of an antenna is clear, the code register follows GC_MANUAL_CODE of that antenna in every cycle, and neither detector changes the code. The limits do not apply in manual mode. A new manual value is at the pin two cycles after the register changes and goes through the step queue like any other change. The decimated detector keeps measuring, so when you set auto mode again the code starts from the manual value and the wait for the last change applies as usual.
 
 Step queue and step latency
 ---------------------------
 
-A code change at the pin register in cycle P, the first cycle in which ``atten_code`` shows the new code, applies to raw sample 2P + GC_STEP_LATENCY, counted at stage A. With an even latency the step lands on s0 of cycle P + GC_STEP_LATENCY / 2, and with an odd latency on s1 of cycle P + (GC_STEP_LATENCY - 1) / 2. You must set GC_STEP_LATENCY to the number of raw samples between the attenuator pin and stage A, that is the converter's pipeline plus the lane buffer latency given in the lane buffer chapter.
+A code change of antenna a at its pin register in cycle P, the first cycle in which ``atten_code`` shows the new code, applies to raw sample 2P + GC_STEP_LATENCYa of that antenna, counted at its stage A. With an even latency the step lands on s0 of cycle P + GC_STEP_LATENCYa / 2, and with an odd latency on s1 of cycle P + (GC_STEP_LATENCYa - 1) / 2. You must set each GC_STEP_LATENCYa to the number of raw samples between the antenna's attenuator pin and its stage A, that is the converter's pipeline plus the buffer latency of its lane given in the lane buffer chapter. The two lanes can start with different N, so the two values can differ even when both converters have the same pipeline.
 
 The step queue outputs ``tag0`` and ``tag1``, the states that apply to s0 and s1 of stage A in the current cycle. They are registered and travel with the samples through DC removal to compensation. The chain also sends them to the configuration block, which registers the compensation gain of each tag while the samples pass DC removal.
 
 Compensation (``rxdfe_gain_comp``) takes three cycles. The first registers the samples and their gains beside the multiplier. The second forms each product with radix-4 Booth digits of the sample and keeps it as a sum and a carry row from 2^9 up, with the carry out of the lower nine bits. The third adds the rows, rounds at 2^10 (half up) and saturates to 18 bits. The result equals ``sat18((x * gain + 512) >>> 10)`` for every sample and gain. The tags move with the samples, so compensation still changes on exactly the sample that the step reaches. The configuration block selects each gain with a tree of 4:1 steps on the tag bits, which takes less logic than an indexed selection.
 
-The queue holds 8 entries, each with a countdown in cycles, the odd-sample bit, the code and the attack mark. Every change at the pin register is entered with the latency in force at that time. Entries are applied in the order they were made, so write GC_STEP_LATENCY only while no step is pending.
+Each antenna has its own queue of 8 entries, each with a countdown in cycles, the odd-sample bit, the code and the attack mark. Every change at the pin register is entered with the antenna's latency in force at that time. Entries are applied in the order they were made, so write GC_STEP_LATENCYa only while no step of antenna a is pending.
 
 Queue full
 ~~~~~~~~~~
 
-A change that arrives while 8 steps are pending replaces the newest entry. The state of that entry never reaches the samples, and the tags go from the state before it straight to the new code, on the new change's sample. In auto mode the queue cannot fill, because a decimated step waits until every earlier step has reached the detector and an attack waits until the previous attack has reached stage A, so at most two steps are pending. In manual mode you must not write more than 8 new codes within GC_STEP_LATENCY / 2 cycles.
+A change that arrives while 8 steps are pending replaces the newest entry. The state of that entry never reaches the samples, and the tags go from the state before it straight to the new code, on the new change's sample. In auto mode the queue cannot fill. A decimated step needs a complete block of 16 samples (64 cycles) after the last code change, and an attack waits until the previous attack has reached stage A, so fewer than 8 steps are pending within the longest latency of 511 raw samples. In manual mode you must not write more than 8 new codes of one antenna within GC_STEP_LATENCYa / 2 cycles.
 
 Reset
 -----
@@ -187,7 +187,7 @@ Ports
      - GC_CTRL bits of this antenna
    * - ``block_threshold``, ``attack_step``, ``high_threshold``, ``low_threshold``, ``hold_cycles``, ``code_min``, ``code_max``, ``step_latency``, ``manual_code``
      - as registers
-     - Settings
+     - Settings, with this antenna's GC_STEP_LATENCYa and manual code
    * - ``gain_tag``
      - 5
      - Output, tag of the detector's block, for the gain lookup in the configuration block

@@ -4,25 +4,17 @@ Integration
 The block is placed between the converter macros to the west and the baseband to the east,
 and the 128-bit transmit bus crosses it from north to south. It is one flat sky130hd block
 of 2,569.56 x 1,982.88 um (5.095 mm\ :sup:`2`) with six SRAM macros inside, supplied on
-VPWR and VGND through met5 straps that are its supply pins.
-
-Release 1.3 is not signed off. Its views are built and read back from the release route,
-the route of a clean-checkout ``make signoff`` of commit 215b68e after the clock balance and
-antenna stages (see the release run record), which misses setup at ss by 0.263 ns, the core
-clock's insertion and skew at ss (3.601 and 0.804 ns), the clock slew at tt on four pins and
-lane 0's data delay spread, and which is clean in DRC, LVS, routing, antennas, pin slew and
-capacitance and the RTL match. Its hand-off views were read back with every port figure
-within 0.010 ns of the routed block. Release 1.2 (commit 7856187) had a core clock skew of
-0.564 ns at ss and a setup miss of 0.770 ns. Releases 1.0 (commit dfa3784)
-and 1.1 (commit 257bd3b) had the same outline, pins and clock trees up to the global route;
-figures below marked as release 1.1's come from that run's views. Figures below that come from earlier layouts say so.
+VPWR and VGND through met5 straps that are its supply pins. Every figure that depends on the
+layout (clock insertions, the models' port figures, power and leakage) is given under
+`Layout figures`_ for the release that the views come from.
 
 Views
 -----
 
 ``make handoff`` builds the views from the final database into ``BUILD/handoff`` and reads
-each of them back (``make handoff-check``). The hand-off views record gives what was read
-and compared.
+each of them back (``make handoff-check``). The check fails when a view does not read back
+or when a port figure of a model differs from the routed block, timed without derates, by
+more than 0.010 ns.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +136,12 @@ that setting through lane resets and lane clock stops (see the lane buffer chapt
 path at the block's ports joins two clocks, so you need no clock groups between them at
 the chip level.
 
-The block's clock trees start at its clock pins. On the release route the register that
-the port budgets are counted from sees ``core_clk`` 2.75 ns after the pin at ss and 1.04 ns
-at ff, and ``tx_clk`` 3.52 ns and 1.21 ns (release 1.1 run's ``make handoff``). The timing models hold these insertions
-in their setup, hold and output arcs, so you time the block from the clock at its pins.
-The models carry no clock tree arcs, so when you balance the chip's clock trees, count each
-of the block's clock pins as a sink with the insertion given here.
+The block's clock trees start at its clock pins. The port budgets of each clock are counted
+from one reference register, the one whose clock arrival is nearest the mean of that
+clock's registers. The timing models hold the insertions in their setup, hold and output
+arcs, so you time the block from the clock at its pins. The models carry no clock tree
+arcs, so when you balance the chip's clock trees, count each of the block's clock pins as a
+sink with the insertion of its reference register (`Layout figures`_).
 
 Resets
 ------
@@ -171,12 +163,16 @@ order.
        first cycle after it. The attenuator pins go to code 0. The tap macros are rewritten
        with the default taps in the first 256 cycles after the release. The first word then
        taken on the configuration link is a header, so a packet cut by the reset must be sent
-       again in full. LANE_CTRL and GC_STEP_LATENCY return to their reset values, so write
-       back the stored settings, after which the lanes keep their latency from before.
+       again in full. Both LANE_CTRL registers and both step latencies (GC_STEP_LATENCY0 and
+       GC_STEP_LATENCY1) return to their reset values, so write back the stored settings,
+       after which the lanes keep their latency from before.
    * - ``lane0_rst_n``, ``lane1_rst_n``
-     - The lane's capture flops and the write side of its buffer are reset. The antenna's
-       samples become zeros within three core cycles and the sticky lane-down bit is set.
-       The lane is up again within nine core cycles of the release, at the same latency.
+     - The lane's capture flops and the write side of its buffer are reset. Counted from the
+       core cycle in which the reset is asserted at the pin, the antenna's samples at stage A
+       are zeros from the second to the fourth cycle on, and the sticky lane-down bit is set.
+       Counted from the core cycle of the release, stage A carries samples again from the
+       eighth to the tenth cycle on, at the same latency (lane buffer chapter, Resets and a
+       stopped lane clock).
    * - ``tx_rst_n``
      - ``tx_out_valid`` is low during the reset and until a valid word has passed both
        stages after it. The stages take data from the third ``tx_clk`` edge after the
@@ -186,10 +182,9 @@ Port timing
 -----------
 
 In functional mode the lane data are timed at the pins against the lane clock pin, and every
-other port against the mean clock arrival at the block's registers. ``rxdfe_func.sdc`` gives
-the latter at the pins, with the insertion of the register that the block counts from added.
-A maximum delay takes the corner that is worse for setup and a minimum delay the corner
-that is worse for hold, so one file holds at ss and ff.
+other port against the mean clock arrival at the block's registers. A maximum delay takes
+the corner that is worse for setup and a minimum delay the corner that is worse for hold,
+so one file holds at ss and ff.
 
 .. list-table::
    :header-rows: 1
@@ -197,110 +192,63 @@ that is worse for hold, so one file holds at ss and ff.
    * - Ports
      - Clock
      - Budget
-     - In ``rxdfe_func.sdc`` (min, max)
    * - ``lane0_data``, ``lane1_data``
      - lane clock, both edges
      - valid 1.8 ns either side of each edge at the pins
-     - input 1.8, 3.756 ns after each edge
    * - ``cfg_data``, ``cfg_valid``, ``out_ready``
      - ``core_clk``
      - input 5.0 ns after the mean arrival
-     - 6.583, 9.421 ns
    * - ``cfg_ready``, ``out_data``, ``out_tag``, ``out_valid``
      - ``core_clk``
      - output 5.0 ns before the mean arrival
-     - 0.579, 3.417 ns
    * - ``atten0_code``, ``atten1_code``
      - ``core_clk``
      - output 4.4 ns before the mean arrival
-     - -0.021, 2.817 ns
    * - ``tx_in_data``, ``tx_in_valid``
      - ``tx_clk``
      - input 5.0 ns after the mean arrival
-     - 6.080, 8.079 ns
    * - ``tx_out_data``, ``tx_out_valid``
      - ``tx_clk``
      - output 5.0 ns before the mean arrival
-     - 1.921, 3.920 ns
+
+``rxdfe_func.sdc`` gives the lane data as input delays of 1.8 ns (minimum) and 3.756 ns
+(maximum) after each lane clock edge. It gives every other port at the pins, moved by the clock
+arrival at the reference register as the block's derated timing gives it. The late arrival
+(ss) is added to a maximum input delay and taken off a minimum output delay, and the early
+one (ff) is added to a minimum input delay and taken off a maximum output delay. The header
+of the file names each reference register and both arrivals.
 
 The reset pins carry recovery arcs in the models and no hold check. ``scan_in`` and
 ``scan_out`` are not sampled in functional mode, and the file bounds paths to
 ``scan_out`` to 10 ns. The block's internal exceptions (its crossings, reset synchronisers
 and scan data pins) stay inside the models and are left out of the file.
 
-The timing models give these figures at the pins, read back from each model in a chip top
-(release 1.1 run's ``make handoff``, ns). A setup or hold figure is the time that the data
-must be stable before or after the clock edge at the pin, and an output figure is the
-delay from the clock edge at the pin into a 10 fF load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Figure
-     - ss
-     - ff
-   * - ``lane0_data``, ``lane1_data``
-     - setup, hold at the rising edge
-     - -0.249, 1.374
-     - -0.222, 0.536
-   * - ``lane0_data``, ``lane1_data``
-     - setup, hold at the falling edge
-     - 0.329, 0.988
-     - 0.005, 0.368
-   * - ``tx_in_data``, ``tx_in_valid``
-     - setup, hold
-     - -0.484, 1.894
-     - -0.070, 0.719
-   * - ``cfg_data``, ``cfg_valid``, ``out_ready``
-     - setup, hold
-     - 2.569, 2.181
-     - 0.612, 0.918
-   * - ``cfg_ready``, ``out_*``
-     - clock to output, latest and earliest
-     - 4.408, 3.719
-     - 1.738, 1.509
-   * - ``atten0_code``, ``atten1_code``
-     - clock to output, latest and earliest
-     - 4.856, 4.343
-     - 1.893, 1.678
-   * - ``tx_out_data``, ``tx_out_valid``
-     - clock to output, latest and earliest
-     - 4.428, 3.838
-     - 1.620, 1.428
-
-A negative setup figure means that the data may arrive after the clock edge at the pin,
-because the clock reaches the registers later than the data. The worse of the two lanes is
-given. The figures agree with the routed block without derates within 3 ps.
+A setup or hold figure of a model is the time that the data must be stable before or after
+the clock edge at the pin, and an output figure is the delay from the clock edge at the pin
+into a 10 fF load. A negative setup figure means that the data may arrive after the clock
+edge at the pin, because the clock reaches the registers later than the data. For the lane
+data the worse of the two lanes is given.
 
 The models leave out the block's on-chip variation derates (5% on cells and nets), which
 the block's own timing applies. Against the routed block with its derates the models are
-optimistic by up to 0.38 ns at ss (the link inputs' setup) and 0.15 ns at ff, so apply your
-own derate to the block's arcs, checks included (``set_timing_derate -cell_check``), or
-keep that margin on these ports.
+optimistic, so apply your own derate to the block's arcs, checks included
+(``set_timing_derate -cell_check``), or keep the margin given under `Layout figures`_ on
+these ports.
 
 In shift mode ``rxdfe_shift.sdc`` holds ``test_mode`` and ``scan_en`` at 1 and gives every
 port against the mean ``scan_clk`` arrival: ``scan_in`` 0 to 8.0 ns, ``scan_out`` 0 to
 16.0 ns, the functional ports 16.0 ns and the resets 8.0 ns. The file gives them at the
-pins with the ``scan_clk`` insertion of 1.45 ns at ff and 4.04 ns at ss added (release
-1.1 run's ``make handoff``). The models are for functional mode only, so shift mode is timed from that file
-and the netlist with its parasitics.
+pins with the ``scan_clk`` arrival at its reference register added (`Layout figures`_). The models are for functional mode only, so
+shift mode is timed from that file and the netlist with its parasitics.
 
 Power and IR drop
 -----------------
 
-The whole sign-off run of the release 1.1 run gave 175.4 mW at tt on its simulated workload
-at 90 MHz, with parasitics. Of this 76.4 mW is internal, 62.9 mW switching and 0.09 mW
-leakage, and the clock network takes 38.2 mW. The six SRAMs
-account for 49.5 mW, with 6 mW for each from the given figure and the rest from their own
-typical view (estimate). On release 1.0's route the same run gave 174.9 mW, on the closure
-route 173.1 mW, and on the second layout 164.4 mW. The models of the release route carry a
-leakage of 0.794 mW at ss and 0.091 mW at ff (release 1.1 run's ``make handoff``).
-
-The static drop may be at most 3% of the supply on each rail. The same sign-off run gave
-0.0644% (1.16 mV) on VPWR and 0.0566% (1.02 mV) on VGND, with each SRAM at 6 mW and the supplies fed at the
-block's met5 straps. Your grid above the straps must keep its own drop within what is left
-of the chip's supply tolerance.
+The sign-off run gives the power at tt on its simulated workload at 90 MHz, with
+parasitics, and the static drop on each rail with the supplies fed at the block's met5
+straps. Both take each SRAM at 6 mW. The static drop may be at most 3% of the supply on
+each rail. Your grid above the straps must keep its own drop within what is left of the
+chip's supply tolerance.
 
 Estimates
 ---------
@@ -310,3 +258,102 @@ and are estimates: the timing of every path into or out of an SRAM (derated by 1
 block's constraints), the SRAM share of the power, the SRAM leakage in both timing models,
 and the IR drop. The SPEF files of the two corners carry the same RC, because the kit's
 extraction rules hold one process model.
+
+Layout figures
+--------------
+
+The figures below are those of release 1.6, built from commit |TBD|. Its sign-off verdict
+is |TBD|. The clock and port figures are read from its hand-off views by
+``make handoff-check``, and the power and IR drop figures come from its sign-off run.
+
+.. list-table:: Clocks, power and IR drop
+   :header-rows: 1
+
+   * - Figure
+     - ss 100 C 1.60 V
+     - ff -40 C 1.95 V
+     - tt 25 C 1.80 V
+   * - ``core_clk`` insertion at its reference register, without derates (sink latency)
+     - |TBD|
+     - |TBD|
+     -
+   * - ``tx_clk`` insertion at its reference register, without derates (sink latency)
+     - |TBD|
+     - |TBD|
+     -
+   * - ``scan_clk`` arrival at its reference register, as added in ``rxdfe_shift.sdc``
+     - |TBD|
+     - |TBD|
+     -
+   * - Leakage in the timing models
+     - |TBD|
+     - |TBD|
+     -
+   * - Power on the workload: total, internal, switching, leakage
+     -
+     -
+     - |TBD|
+   * - Power of the clock network, and of the six SRAMs
+     -
+     -
+     - |TBD|
+   * - Static IR drop on VPWR and VGND
+     -
+     -
+     - |TBD|
+
+.. list-table:: Port figures of the timing models (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - ss
+     - ff
+     - ``rxdfe_func.sdc`` at the pins (min, max)
+   * - ``lane0_data``, ``lane1_data``
+     - setup, hold at the rising edge
+     - |TBD|
+     - |TBD|
+     -
+   * - ``lane0_data``, ``lane1_data``
+     - setup, hold at the falling edge
+     - |TBD|
+     - |TBD|
+     -
+   * - ``tx_in_data``, ``tx_in_valid``
+     - setup, hold
+     - |TBD|
+     - |TBD|
+     - |TBD|
+   * - ``cfg_data``, ``cfg_valid``, ``out_ready``
+     - setup, hold
+     - |TBD|
+     - |TBD|
+     - |TBD|
+   * - ``cfg_ready``, ``out_*``
+     - clock to output, latest and earliest
+     - |TBD|
+     - |TBD|
+     - |TBD|
+   * - ``atten0_code``, ``atten1_code``
+     - clock to output, latest and earliest
+     - |TBD|
+     - |TBD|
+     - |TBD|
+   * - ``tx_out_data``, ``tx_out_valid``
+     - clock to output, latest and earliest
+     - |TBD|
+     - |TBD|
+     - |TBD|
+   * - every port
+     - largest difference from the routed block without derates
+     - |TBD|
+     - |TBD|
+     -
+   * - every port
+     - largest optimism against the routed block with its derates, and its port
+     - |TBD|
+     - |TBD|
+     -
+
+.. |TBD| replace:: TBD

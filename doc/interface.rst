@@ -346,7 +346,7 @@ write only. Live fields follow the logic that they report.
    * - 0x023
      - GC_HIGH_THRESHOLD
      - RW
-     - [15:0]
+     - [15:0] high threshold of the decimated detector. Set GC_HIGH_THRESHOLD at or above GC_LOW_THRESHOLD; otherwise the decimated steps are not defined.
      - 0xffff
    * - 0x024
      - GC_LOW_THRESHOLD
@@ -364,9 +364,9 @@ write only. Live fields follow the logic that they report.
      - [4:0] minimum code, [12:8] maximum code
      - 0x1f00
    * - 0x027
-     - GC_STEP_LATENCY
+     - GC_STEP_LATENCY0
      - RW
-     - [8:0] step latency in raw samples
+     - [8:0] step latency of antenna 0 in raw samples
      - 0x0010
    * - 0x028
      - GC_MANUAL_CODE0
@@ -388,6 +388,11 @@ write only. Live fields follow the logic that they report.
      - RO
      - [4:0] current code of antenna 1
      - live
+   * - 0x02c
+     - GC_STEP_LATENCY1
+     - RW
+     - [8:0] step latency of antenna 1 in raw samples
+     - 0x0010
    * - 0x030
      - DC_CTRL
      - RW
@@ -627,9 +632,9 @@ resource, and its outcome.
    * - Register read after a write to the same register
      - The read returns the new value.
    * - Tap swap against configuration access to the taps
-     - The tap macro's port serves, in this order, the write-back of the old state's trained taps, the prefetch and the configuration access. A configuration write or read of a state held in the working or standby tap set also writes or reads that set, so a read returns, and a write changes, the taps that the corrector uses. See the IQ correction chapter for the detail.
+     - The tap macro's port serves, in this order, the write-back of the old state's trained taps, the prefetch and the configuration access. A configuration write or read of a state held in the working or standby tap set also writes or reads that set, so a read returns, and a write changes, the taps that the corrector uses. A write to the working set takes effect for the sample captured in the grant cycle. See the IQ correction chapter for the detail.
    * - Training flush against unload
-     - A flush writes the bank that was active when its block of samples began, and an unload reads the inactive bank. A block that began before a swap is flushed into the old bank, which the swap packet waits for. See the IQ correction chapter for the detail.
+     - A flush writes the bank that was active when its block of samples began, and an unload reads the inactive bank. A block that began before a swap is flushed into the old bank, which the swap packet waits for. Which bank takes the block under way when the BANK_SWAP value word is transferred is free. Every block goes whole to one bank. See the IQ correction chapter for the detail.
    * - Bank swap against unload reads
      - A swap applies to the blocks that begin after it, and the swap packet completes, with the old bank's last flush written, before the next packet is taken. An unload after the swap packet therefore reads the complete old bank. See the IQ correction chapter for the detail.
    * - Tap write followed by a read of the same word

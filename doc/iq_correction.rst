@@ -174,6 +174,11 @@ of the following hold:
 * no swap took place from the capture of sample ``m + 1`` to the capture of
   sample ``m + 3``, both included.
 
+The real deltas of a sample take the step shift that ``LMS_CTRL`` holds nine
+cycles after the sample's capture cycle, and its imaginary deltas the one held
+ten cycles after it. A shift written while training runs can therefore reach
+the two parts of one sample's deltas a cycle apart.
+
 All ``2*TAPS`` gradient terms are computed for every sample whether or not
 training is enabled, and they always go to the pre-accumulators.
 
@@ -193,6 +198,8 @@ at 65535).
 
 A kept block is flushed into the accumulator bank that was active in the cycle
 in which its first sample was pre-accumulated, at the state of the working set.
+Which bank takes the block under way when the BANK_SWAP value word is
+transferred is free. Every block goes whole to one bank.
 The flush starts in the cycle after the eighth sample's first terms are added
 and handles two entries per four cycles: read ``e``, read ``e+1``, write ``e``,
 write ``e+1``. It takes ``4*TAPS`` cycles of the 32 in a block, and it reads each
@@ -262,7 +269,8 @@ The standby set receives the taps of the next state from the macro. After a
 core reset the working set holds the default taps for state 0, and the unit
 writes the default set into all 256 words of the tap macro, one word per cycle.
 During these 256 cycles no prefetch or swap takes place and configuration
-accesses to the tap macro wait.
+accesses to the tap macro wait. A tag change in these cycles is handled when
+they end.
 
 Prefetch starts when the tag at HB3's input (``early_tag`` while
 ``early_valid``) changes. The change is handled in the next cycle, or one cycle
@@ -295,8 +303,8 @@ completed standby state is held in flops as well as in the macro:
 
 * a write also writes the flop set. A write to the working set is granted only
   in the capture cycle of a sample and never in a swap cycle. It takes effect
-  for the next sample and replaces that word's training update in the same
-  cycle.
+  for the sample captured in the grant cycle and replaces that word's training
+  update in the same cycle.
 * a read returns the flop word, which includes all training so far.
 
 Any other word is read from the macro. Read data arrives on ``mem_read_valid``

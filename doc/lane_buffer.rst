@@ -50,7 +50,7 @@ Let T be the core period (11.111 ns) and φ the delay from a core rising edge to
      - 7
      - 7T − φ
 
-A first stage that samples the pointer while one of its bits changes can resolve either way, and the start then lands on either of two cycles, one core cycle (two raw samples) apart. You must therefore choose the edge that lies away from the lane edge. The phase detector tells you which one (see Choosing the start edge). Note that N changes with the setting and the phase, so the step latency of the gain control must be set for the N in use.
+A first stage that samples the pointer while one of its bits changes can resolve either way, and the start then lands on either of two cycles, one core cycle (two raw samples) apart. You must therefore choose the edge that lies away from the lane edge. The phase detector tells you which one (see Choosing the start edge). Note that N changes with the setting and the phase, so the step latency of each antenna (GC_STEP_LATENCY0 or GC_STEP_LATENCY1) must be set for the N of its own lane.
 
 Phase detector
 --------------
@@ -117,10 +117,10 @@ At bring-up, follow this sequence for each lane:
 1. Wait until the lane runs, then read LANE_STATUS eight times.
 2. Use the reads with ``toggling`` at 1, and stop with an error if there are fewer than two.
 3. Take the majority of ``near_rise`` over those reads. At a tie either edge is clean.
-4. Write LANE_CTRL[0] and GC_STEP_LATENCY together, while no gain step is pending.
+4. Write LANE_CTRL[0] and the step latency of that antenna (GC_STEP_LATENCY0 for lane 0, GC_STEP_LATENCY1 for lane 1) together, while no gain step of that antenna is pending.
 5. Wait for ``lane_up`` before you set the gain control to automatic mode.
 
-Keep the setting through lane resets and lane clock stops, which do not clear LANE_CTRL, and do not choose again while the lane is up. A core reset returns LANE_CTRL and GC_STEP_LATENCY to their reset values, so you should write back the stored values rather than choose again.
+Keep the setting through lane resets and lane clock stops, which do not clear LANE_CTRL, and do not choose again while the lane is up. A core reset returns both LANE_CTRL registers and both step latencies to their reset values, so you should write back the stored values rather than choose again.
 
 Delay line
 ----------
@@ -248,11 +248,32 @@ While the lane is down, ``raw_valid`` is low and all four raw samples are zero. 
 Resets and a stopped lane clock
 -------------------------------
 
-A reset of the lane alone clears the capture flops, the write pointer, the toggle and the running flag. The entries keep their contents, and the words still waiting in them are dropped when the lane goes down. The read side takes the lane down under rule 3 within three core cycles of the reset being asserted. When the reset is released the lane writes again, and the read side starts at a fill of 4 within nine core cycles of the release, with the same latency as before. The write pointer jumps to zero when the reset is asserted, so for one cycle the read side can see a wrong fill. It then either drops the lane at once or reads words that were written before the reset, which are still in order.
+A reset of the lane alone clears the capture flops, the write pointer, the toggle and the running flag. The entries keep their contents, and the words still waiting in them are dropped when the lane goes down. The read side takes the lane down under rule 3. When the reset is released the lane writes again, and the read side starts at a fill of 4 with the same latency as before. The write pointer jumps to zero when the reset is asserted, so for one cycle the read side can see a wrong fill. It then either drops the lane at once or reads words that were written before the reset, which are still in order.
 
 A reset of the core alone clears the read side, the synchronisers, the phase detector and LANE_CTRL while the lane keeps writing. The buffer restarts at a fill of 4 with ``start_edge`` 0. The latency is the one from before the reset once the stored setting is written back. That write restarts the buffer when the setting is 1, and until then the samples can arrive one cycle early or late.
 
-When the lane clock stops, the fill falls out of the window and the lane goes down within five core cycles of the last lane edge. When the clock returns, the buffer restarts at a fill of 4 within seven core cycles. The pair captured just before the stop is written at the first lane edge after it, so that one pair arrives late by the length of the stop. The pairs after it have the normal latency.
+When the lane clock stops, the fill falls out of the window and the lane goes down. When the clock returns, the buffer restarts at a fill of 4. The pair captured just before the stop is written at the first lane edge after it, so that one pair arrives late by the length of the stop. The pairs after it have the normal latency.
+
+The table gives the core cycles in which the lane goes down and comes up again. Each count starts at the core cycle (rising edge to rising edge) in which the event occurs at the pins, which is cycle 0. The read side's decision is the first cycle in which the buffer reads no word (down) or reads the first word (up). Stage A, and with it LANE_STATUS up, shows the change one cycle later. The counts hold for a start edge chosen as under Choosing the start edge. With a sampling edge close to the lane edge, every count but that of an asserted reset can move by one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in cycle 0
+     - read side
+     - stage A
+   * - lane reset asserted
+     - down in cycle 1 to 3
+     - down from cycle 2 to 4
+   * - lane reset released
+     - up in cycle 7 to 9
+     - up from cycle 8 to 10
+   * - last lane rising edge before the clock stops
+     - down in cycle 3 or 4
+     - down from cycle 4 or 5
+   * - first lane rising edge after the clock returns
+     - up in cycle 4 or 5
+     - up from cycle 5 or 6
 
 Crossings
 ---------

@@ -59,7 +59,7 @@ The figures checked, with the values for the current taps, are:
      - 0.5 output LSB
      - 0.19 LSB
 
-It also checks that a noiseless offset settles exactly, that a shift of 0 acts as 1, that the estimate holds while the lane is down, that the compensation changes on exactly the raw sample that the step queue rule gives (latencies 0, 16, 17 and 511), that an output carries the tag of its centre sample, and that the IQ model with its reset taps and training off gives the same outputs as the plain rounding.
+It also checks that a noiseless offset settles exactly, that a shift of 0 acts as 1, that the estimate holds while the lane is down, that the compensation changes on exactly the raw sample that the step queue rule gives (latencies 0, 16, 17 and 511), that each antenna's queue keeps its own latency and a latency above 511 is refused, that an output carries the tag of its centre sample, and that the IQ model with its reset taps and training off gives the same outputs as the plain rounding.
 
 Note that the output keeps the upper 16 of the 18 bits, so at state 0 one output LSB is four converter LSBs and a full-scale converter tone comes out at -36 dBFS. The 18-bit headroom is taken by the compensation gain of up to 31 dB.
 
@@ -84,7 +84,9 @@ where h1 is the parity of the raw samples on HB1's centre tap, h2 the parity of 
 Steps and tags
 --------------
 
-A code change at the pin register in cycle P applies to raw sample 2P + L at stage A and to every later sample, where L is GC_STEP_LATENCY. For even L that is s0 of cycle P + L/2, for odd L s1 of cycle P + (L - 1)/2. ``StepQueue`` in the model turns a list of changes into the tag of every raw sample. With 8 steps pending, a further change replaces the newest one. The model counts a step as pending in cycle P while its raw sample is later than 2P + 1. The gain control's rules keep fewer than 8 steps pending in practice, so a testbench should not rely on this case.
+A code change at an antenna's pin register in cycle P applies to raw sample 2P + L of that antenna at its stage A and to every later sample, where L is the antenna's step latency (GC_STEP_LATENCY0 or GC_STEP_LATENCY1, 0 to 511). For even L that is s0 of cycle P + L/2, for odd L s1 of cycle P + (L - 1)/2. ``StepQueue`` in the model turns one antenna's list of changes into the tag of every raw sample, and ``step_queues`` makes one queue for each antenna from the two latencies. With 8 steps pending, a further change replaces the newest one. The model counts a step as pending in cycle P while its raw sample is later than 2P + 1. The gain control's rules keep fewer than 8 steps pending in practice, so a testbench should not rely on this case.
+
+The check runs a tone of 1400 LSB at 2.3 MHz with steps between codes 6 and 0 every 200 cycles on both antennas. The converter applies each code at a pin-to-stage-A latency of 13 raw samples on antenna 0 and 15 on antenna 1, the two lane buffer latencies N = 6 and N = 7 with the same converter. With each antenna's step latency equal to its own lane's, both outputs must stay within 1.5 LSB of their level, and the model gives 1.35 LSB. With antenna 0's latency used for both, antenna 1 departs by 72.6 LSB. The check requires more than 15 LSB in that case, so that it tells a wrong latency apart.
 
 The compensation table's reset values are in ``gain_table.hex`` below.
 

@@ -32,6 +32,12 @@ TONE_AMPLITUDE = 1800.0
 TONE_SAMPLES = 16384
 SETTLE_OUTPUTS = 2 * model.LEAD + 2
 
+# Steps on both antennas: a tone at 2.3 MHz, and lanes whose buffers start with N = 6 and N = 7.
+STEP_TONE_HZ = 2.3e6
+STEP_TONE_AMPLITUDE = 1400.0
+STEP_LANE_LATENCIES = (13, 15)
+STEP_HOLD_LSB = 1.5
+
 
 class Checker:
     def __init__(self):
@@ -210,10 +216,64 @@ def check_steps(checker, taps, table):
         first = int(result["centre"][np.argmax(result["out_tag"] == 9)])
         checker.expect(first - 1016 in range(8), f"phase {phase}: first output of state 9 is centred on raw {first}")
 
+    # Check that each antenna's queue keeps its own latency
+    queues = model.step_queues((13, 15))
+    for queue in queues:
+        queue.change(100, 6)
+    changes = [int(np.argmax(queue.tags(count) == 6)) for queue in queues]
+    checker.expect(changes == [213, 215], f"latencies 13 and 15: antennas change state at raw samples {changes}")
+    try:
+        model.StepQueue(model.STEP_LATENCY_MAX + 1)
+        refused = False
+    except model.ModelError:
+        refused = True
+    checker.expect(refused, f"a step latency of {model.STEP_LATENCY_MAX + 1} is refused (9-bit register)")
+
     # Check the table defaults
     gains = model.default_gain_table()
     checker.expect(gains[0] == 1024 and gains[20] == 10240 and gains[31] == 36333,
                    f"gain table defaults {gains[0]}, {gains[20]}, {gains[31]} at states 0, 20, 31")
+
+
+def attenuated_tone(tags, count):
+    """A tone at the converter input, attenuated by 1 dB per code of each sample's state."""
+    n = np.arange(count)
+    signal = STEP_TONE_AMPLITUDE * np.exp(2j * np.pi * STEP_TONE_HZ / RAW_RATE * n)
+    signal *= 10.0 ** (-np.asarray(tags, dtype=float) / 20.0)
+    return np.round(signal.real).astype(np.int64), np.round(signal.imag).astype(np.int64)
+
+
+def check_antenna_latencies(checker, taps, table):
+    print("steps on both antennas, each lane at its own latency")
+    cycles = 2400
+    count = 2 * cycles
+    steps = [(cycle, 6 if k % 2 == 0 else 0) for k, cycle in enumerate(range(300, cycles - 200, 200))]
+
+    # The converter applies each code at the lane's own pin-to-stage-A latency.
+    converter = model.step_queues(STEP_LANE_LATENCIES)
+    for queue in converter:
+        for cycle, code in steps:
+            queue.change(cycle, code)
+
+    # Compensate with a latency for each antenna, then with antenna 0's for both
+    for settings, held in ((STEP_LANE_LATENCIES, True), ((STEP_LANE_LATENCIES[0],) * model.ANTENNAS, False)):
+        compensation = model.step_queues(settings)
+        for queue in compensation:
+            for cycle, code in steps:
+                queue.change(cycle, code)
+        for antenna in range(model.ANTENNAS):
+            raw_i, raw_q = attenuated_tone(converter[antenna].tags(count), count)
+            tags = compensation[antenna].tags(count)
+            result = model.run_antenna(raw_i, raw_q, 0, tags=tags, table=table, taps=taps)
+            magnitude = np.abs(settled(result)[0])
+            level = float(np.median(magnitude))
+            error = float(np.abs(magnitude - level).max())
+            text = (f"latency {settings[antenna]} against lane {STEP_LANE_LATENCIES[antenna]}: "
+                    f"antenna {antenna} output within {error:.2f} LSB of its level {level:.1f}")
+            if held:
+                checker.expect(error <= STEP_HOLD_LSB, f"{text} (limit {STEP_HOLD_LSB})")
+            elif settings[antenna] != STEP_LANE_LATENCIES[antenna]:
+                checker.expect(error > 10 * STEP_HOLD_LSB, f"{text}, so the check sees a wrong latency")
 
 
 def check_corrector(checker, taps, table):
@@ -265,6 +325,7 @@ def main():
     check_level(checker, taps, table)
     check_dc(checker, taps, table)
     check_steps(checker, taps, table)
+    check_antenna_latencies(checker, taps, table)
     check_corrector(checker, taps, table)
     if not args.skip_vectors:
         check_vectors(checker, taps, args.vectors)

@@ -24,7 +24,9 @@ FILTER_LENGTHS = {"hb1": 7, "hb2": 11, "hb3": 35}
 DC_FRACTION = 16
 DC_SHIFT_DEFAULT = 12
 
+ANTENNAS = 2
 STEP_LATENCY_DEFAULT = 16
+STEP_LATENCY_MAX = 511
 QUEUE_DEPTH = 8
 
 # raw samples per output sample, and the number of decimation phases
@@ -106,10 +108,12 @@ def half_span(taps):
 # Step queue
 
 class StepQueue:
-    """Tags of the raw samples at stage A from the code changes at the pin register."""
+    """Tags of one antenna's raw samples at stage A from the code changes at its pin register."""
 
     def __init__(self, latency=STEP_LATENCY_DEFAULT, initial=0):
-        self.latency = latency
+        if not isinstance(latency, (int, np.integer)) or not 0 <= latency <= STEP_LATENCY_MAX:
+            raise ModelError(f"step latency {latency} outside 0 to {STEP_LATENCY_MAX}")
+        self.latency = int(latency)
         self.initial = initial
         self.steps = []
 
@@ -127,6 +131,14 @@ class StepQueue:
             if sample < count:
                 tags[max(sample, 0):] = code
         return tags
+
+
+def step_queues(latencies=(STEP_LATENCY_DEFAULT,) * ANTENNAS, initial=0):
+    """One step queue for each antenna, at GC_STEP_LATENCY0 and GC_STEP_LATENCY1."""
+    latencies = tuple(latencies)
+    if len(latencies) != ANTENNAS:
+        raise ModelError(f"{len(latencies)} step latencies given, expected one for each of {ANTENNAS} antennas")
+    return [StepQueue(latency, initial) for latency in latencies]
 
 
 # DC removal
