@@ -292,14 +292,64 @@ foreach lane {lane0_clk lane1_clk} {
 }
 puts "eco: clock edits done after [elapsed $start]"
 
-# 6. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
+# 6. Hold cells ahead of the lane data port buffers. Every falling-edge capture flop has a
+# hold cell of its own after the port buffer, which keeps the pin-to-capture delays of each
+# edge within 0.4 ns of each other. A hold cell between a pin and its port buffer delays both
+# edges' flops of that bit instead: the global route's hold repair put one on lane0_data[11]
+# for a rising-edge flop at +0.038 ns, under its margin, which took that bit's delay 1 ns past
+# the others and its falling-edge flop past setup. Such a cell is taken out, its loads joined
+# to its input net, and the lane data nets are kept from the repairs below.
+set lane_data_nets {}
+set removed_hold 0
+foreach pin [get_pins -quiet {u_lane*/u_capture/*_sample*/D}] {
+    set dbnet [[sta::sta_to_db_pin $pin] getNet]
+    set past_port_buffer 0
+    while {$dbnet ne "NULL"} {
+        set name [$dbnet getName]
+        dict set lane_data_nets $name $dbnet
+        set driver NULL
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set input [[$driver findITerm A] getNet]
+        if {[string match input* [$driver getName]]} {
+            set past_port_buffer 1
+        } elseif {![string match hold* [$driver getName]]} {
+            break
+        } elseif {$past_port_buffer} {
+            foreach iterm [$dbnet getITerms] {
+                if {[$iterm getInst] eq $driver} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            puts "eco: [$driver getName] ([[$driver getMaster] getName]) taken off $name"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $dbnet
+            dict unset lane_data_nets $name
+            incr removed_hold
+        }
+        set dbnet $input
+    }
+}
+if {![dict size $lane_data_nets]} {
+    error "eco: no lane capture flop found"
+}
+dict for {name dbnet} $lane_data_nets {
+    $dbnet setDoNotTouch 1
+}
+puts "eco: $removed_hold hold cells taken off ahead of the lane port buffers, [dict size $lane_data_nets] lane data nets kept from the repairs"
+
+# 7. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
 # for the repair, which passes over a constant net.
 report_check_types -max_slew -max_capacitance -violators
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# 7. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
+# 8. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
 # extracted parasitics no longer fit its pins, so the repair judged it without its wire.
 # With sizing and swaps, lane 0's read pointer path read +0.036 ns before the route and
 # -0.000 ns after it on the release 1.4 route, so the repair may also buffer; only the
@@ -310,9 +360,12 @@ repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_gate_clon
 puts [format "eco: setup repaired, %.3f to %.3f ns, after %s" \
     [expr {$setup_before_repair * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}] [elapsed $start]]
 
-# 8. Hold in functional mode, both corners.
+# 9. Hold in functional mode, both corners.
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
 puts [format "eco: hold %.3f ns after its repair, after %s" [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]
+dict for {name dbnet} $lane_data_nets {
+    $dbnet setDoNotTouch 0
+}
 if {[info exists ::env(ECO_DRY)]} {
     report_tns
     report_wns
