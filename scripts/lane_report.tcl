@@ -1,4 +1,4 @@
-# Lane capture report
+# Lane and SRAM pin report
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/rxdfe"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -18,6 +18,8 @@ proc limit {name default} {
 set spread_limit [limit LANE_SPREAD_LIMIT 0.4]
 set insertion_limit [limit LANE_INSERTION_LIMIT 3.0]
 set skew_limit [limit LANE_SKEW_LIMIT 0.5]
+set drift_limit [limit LANE_DRIFT_LIMIT 0.0]
+set sram_slew_limit [limit SRAM_SLEW_LIMIT 0.3]
 
 proc stop {message} {
     puts "lane_report: $message"
@@ -151,6 +153,7 @@ foreach clock {lane0_clk lane1_clk} {
     dict set trees $clock [tree_buffers $clock]
 }
 set ::clock_tree_built [expr {[tcl::mathfunc::min {*}[dict values $trees]] > 0}]
+dict set trees core_clk [tree_buffers core_clk]
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 
@@ -307,13 +310,251 @@ foreach lane {0 1} {
     figure $name "clock skew, [llength $write_side] write-side flops" [format "%.3f ns" $skew] "$skew_limit ns" [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
 }
 
+# Give the source edge time and the latency of a register's active clock edge, early or
+# late. The earlier of the two edges at the pin is the one from the clock's rising edge.
+proc clock_edge {pin clock check} {
+    set active [expr {[get_property $pin lib_pin_name] in {CLK_N GATE_N} ? "fall" : "rise"}]
+    set other [expr {$active eq "rise" ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_${check}_$active]
+    set opposite [get_property $pin arrival_${check}_$other]
+    if {![string is double -strict $arrival] || ![string is double -strict $opposite] || abs($arrival) > 1e6 || abs($opposite) > 1e6} {
+        stop "no clock arrival at [get_full_name $pin]"
+    }
+    set scale [expr {[get_property $clock period] / [$clock period]}]
+    lassign [lmap time [$clock waveform] {expr {$time * $scale}}] rise_edge fall_edge
+    set edge [expr {$arrival <= $opposite ? $rise_edge : $fall_edge}]
+    return [list $edge [expr {$arrival - $edge}]]
+}
+
+proc clock_pin {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other lib_pin_name] in {CLK CLK_N}} {
+            return $other
+        }
+    }
+    stop "no clock pin on the cell of [get_full_name $pin]"
+}
+
+# Time every path from a lane clock into a group of first stages. Take each delay from the
+# launching flop's active clock edge at its clock pin, which leaves out the clock latency
+# as the SDC's bounds do. The path's first point is the flop's output, past that edge.
+proc stage_paths {clock pins check} {
+    set ends [find_timing_paths -from $clock -to $pins -path_delay $check -corner $::corner \
+        -group_path_count [expr {8 * [llength $pins]}] -endpoint_path_count 8]
+    set found {}
+    foreach end $ends {
+        set points [get_property $end points]
+        lappend found [list [get_property [lindex $points 0] pin] [get_property [lindex $points end] arrival] \
+            [sta::time_sta_ui [$end margin]] [get_full_name [get_property $end endpoint]]]
+    }
+
+    # Read the clock pins only once every path is read, since a new arrival query can
+    # free the paths that the timer returned. An ideal clock launches at its edge.
+    set paths {}
+    foreach path $found {
+        lassign $path output arrival margin endpoint
+        set launch [clock_pin $output]
+        lassign [clock_edge $launch $clock $check] edge latency
+        set start [expr {[dict exists $::ideal [get_name $clock]] ? $edge : $edge + $latency}]
+        lappend paths [dict create delay [expr {$arrival - $start}] margin $margin endpoint $endpoint launch $launch]
+    }
+    return $paths
+}
+
+proc span {values} {
+    return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc note {lane item value} {
+    puts [format "%-6s %-5s %-44s %s" $lane $::corner $item $value]
+}
+
+# Lift the false hold paths into the pointer and direct toggle synchronisers, so that the
+# timer keeps their early arrivals. None of the hold checks that this opens is judged.
+set lane_clocks [get_clocks {lane0_clk lane1_clk}]
+unset_path_exceptions -hold -from $lane_clocks -to [get_pins u_lane*/u_pointer_*/meta*/D]
+unset_path_exceptions -hold -from $lane_clocks -to [get_pins u_lane*/u_phase/u_*_sync/meta*/D]
+
+set core_clock [get_clocks core_clk]
+set half_period [expr {[get_property $core_clock period] / 2.0}]
+puts ""
+puts "lane_report: start margin, D = delayed toggle arrival - Gray pointer arrival at the first stages,"
+puts "lane_report: left for drift = min(D min, T/2 - D max) - core clock skew - (setup + hold of a delayed stage)/2 - (setup + hold of a pointer stage)/2"
+puts ""
+
+foreach lane {0 1} {
+    set name lane$lane
+    set clock [get_clocks lane${lane}_clk]
+    set groups [dict create \
+        pointer [list "Gray pointer" 6 [get_pins -quiet u_lane${lane}/u_pointer_*/meta*/D]] \
+        direct [list "direct toggle" 2 [get_pins -quiet u_lane${lane}/u_phase/u_*_sync/meta*/D]] \
+        delayed [list "delayed toggle" 2 [get_pins -quiet u_lane${lane}/u_phase/u_delayed_*/meta*/D]]]
+
+    # Measure each group's earliest and latest path and its stages' setup and hold times.
+    set complete 1
+    set low {}
+    set high {}
+    set setup {}
+    set hold {}
+    set launches {}
+    dict for {group entry} $groups {
+        lassign $entry label count pins
+        if {[llength $pins] != $count} {
+            figure $name "$label first stages" "[llength $pins] found" "$count" FAIL
+            set complete 0
+            continue
+        }
+        set names [lmap pin $pins {get_full_name $pin}]
+        foreach check {max min} {
+            set paths [stage_paths $clock $pins $check]
+            set reached [lsort -unique [lmap path $paths {dict get $path endpoint}]]
+            set missing [llength [lmap pin $names {expr {$pin in $reached ? [continue] : $pin}}]]
+            if {$missing} {
+                figure $name "$label paths ($check)" "[expr {$count - $missing}] timed" "$count" FAIL
+                set complete 0
+                continue
+            }
+            set delays [lmap path $paths {dict get $path delay}]
+            set margins [lmap path $paths {dict get $path margin}]
+            if {$check eq "max"} {
+                dict set high $group [tcl::mathfunc::max {*}$delays]
+                dict set setup $group [tcl::mathfunc::max {*}$margins]
+            } else {
+                dict set low $group [tcl::mathfunc::min {*}$delays]
+                dict set hold $group [tcl::mathfunc::max {*}$margins]
+            }
+            foreach path $paths {
+                dict set launches $group [get_full_name [dict get $path launch]] [dict get $path launch]
+            }
+        }
+        if {[dict exists $low $group] && [dict exists $high $group]} {
+            note $name "$label to first stages, [llength $pins] pins" [span [list [dict get $low $group] [dict get $high $group]]]
+        }
+    }
+    if {!$complete} {
+        continue
+    }
+
+    # D and the margin of the chosen edge
+    set d_low [expr {[dict get $low delayed] - [dict get $high pointer]}]
+    set d_high [expr {[dict get $high delayed] - [dict get $low pointer]}]
+    note $name "D, earliest delayed - latest pointer" [format "%.3f ns = %.3f - %.3f" $d_low [dict get $low delayed] [dict get $high pointer]]
+    note $name "D, latest delayed - earliest pointer" [format "%.3f ns = %.3f - %.3f" $d_high [dict get $high delayed] [dict get $low pointer]]
+    set edge_margin [expr {min($d_low, $half_period - $d_high)}]
+    note $name "edge margin, min(D min, T/2 - D max)" [format "%.3f ns = min(%.3f, %.3f - %.3f)" $edge_margin $d_low $half_period $d_high]
+
+    # Show the lane clock's skew between the toggle flop and the pointer flops. D leaves it
+    # out, as the SDC's bounds do, although it moves the lane edge between the two paths.
+    if {![dict exists $ideal lane${lane}_clk]} {
+        set toggle_clock [lmap pin [dict values [dict get $launches delayed]] {sink_latency $pin $clock}]
+        set pointer_clock [lmap pin [dict values [dict get $launches pointer]] {sink_latency $pin $clock}]
+        note $name "lane clock at toggle flop, not in D" [span $toggle_clock]
+        note $name "lane clock at Gray pointer flops, not in D" [span $pointer_clock]
+    }
+
+    # core clock skew between the detector's first stages and the pointer's
+    set detector_pins [concat [lindex [dict get $groups direct] 2] [lindex [dict get $groups delayed] 2]]
+    set pointer_pins [lindex [dict get $groups pointer] 2]
+    if {[dict exists $ideal core_clk]} {
+        set skew 0.0
+        note $name "core clock skew" "not measured, ideal clock"
+    } else {
+        set detector [lmap pin $detector_pins {sink_latency [clock_pin $pin] $core_clock}]
+        set pointer [lmap pin $pointer_pins {sink_latency [clock_pin $pin] $core_clock}]
+        set skew [expr {max([tcl::mathfunc::max {*}$detector] - [tcl::mathfunc::min {*}$pointer], \
+            [tcl::mathfunc::max {*}$pointer] - [tcl::mathfunc::min {*}$detector])}]
+        note $name "core clock at detector first stages" [span $detector]
+        note $name "core clock at pointer first stages" [span $pointer]
+        note $name "core clock skew, detector to pointer" [format "%.3f ns" $skew]
+    }
+
+    # setup and hold window, half for each side
+    foreach group {delayed pointer} label {"delayed stage" "pointer stage"} {
+        note $name "setup + hold, $label" [format "%.3f ns, setup %.3f, hold %+.3f" \
+            [expr {[dict get $setup $group] + [dict get $hold $group]}] [dict get $setup $group] [dict get $hold $group]]
+    }
+    set window [expr {([dict get $setup delayed] + [dict get $hold delayed] + [dict get $setup pointer] + [dict get $hold pointer]) / 2.0}]
+    note $name "window, half of each" [format "%.3f ns" $window]
+
+    set left [expr {$edge_margin - $skew - $window}]
+    set status [expr {$left >= $drift_limit ? "PASS" : "FAIL"}]
+    if {$status eq "PASS" && [dict exists $ideal core_clk]} {
+        set status IDEAL
+    }
+    figure $name "left for drift of the lane phase" [format "%+.3f ns" $left] [format ">= %.3f ns" $drift_limit] $status
+}
+
+# Slew at the SRAM pins. The views' 0.04 ns limit on the address and write mask pins is
+# raised to 0.3 ns for the flow and waived in sign-off, so it is judged here. The other
+# port 0 pins are shown for information.
+puts ""
+set judged {addr0 wmask0 addr1}
+set shown {din0 csb0 web0 clk0}
+set constants 0
+set srams [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *]
+if {[llength $srams] != 6} {
+    figure sram "SRAM instances" "[llength $srams] found" "6" FAIL
+}
+foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
+    set label [get_full_name $sram]
+    puts [format "%-6s %-5s %s, %s" sram $corner $label [get_property $sram ref_name]]
+    set worst {}
+    set counts {}
+    set held {}
+    foreach pin [get_pins -of_objects $sram] {
+        set port [get_property $pin lib_pin_name]
+        if {![regexp {^([a-z]+[01])(\[\d+\])?$} $port -> bus] || $bus ni [concat $judged $shown]} continue
+        dict incr counts $bus
+
+        # A pin held constant, by a tie cell or by case analysis, never switches, and the
+        # timer gives it no slew.
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict incr held $bus
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+            figure sram "$port slew" "none" "measured" FAIL
+            continue
+        }
+        if {![dict exists $worst $bus] || $slew > [lindex [dict get $worst $bus] 0]} {
+            dict set worst $bus [list $slew $port]
+        }
+    }
+    foreach bus [concat $judged $shown] {
+        set count [expr {[dict exists $counts $bus] ? [dict get $counts $bus] : 0}]
+        set item "$bus, $count [expr {$count == 1 ? "pin" : "pins"}]"
+        if {[dict exists $held $bus]} {
+            set constants [expr {$constants + [dict get $held $bus]}]
+            append item ", [dict get $held $bus] constant"
+        }
+        if {![dict exists $counts $bus]} {
+            figure sram $item "missing" "present" FAIL
+            continue
+        }
+        if {![dict exists $worst $bus]} {
+            puts [format "%-6s %-5s %-36s %12s  not judged" sram $corner $item "constant"]
+            continue
+        }
+        lassign [dict get $worst $bus] slew port
+        set item "$item, worst $port"
+        set value [format "%.3f ns" $slew]
+        if {$bus in $judged} {
+            figure sram $item $value "$sram_slew_limit ns" [expr {$slew <= $sram_slew_limit ? "PASS" : "FAIL"}]
+        } else {
+            puts [format "%-6s %-5s %-36s %12s  no limit" sram $corner $item $value]
+        }
+    }
+}
+
 puts ""
 if {$misses} {
     puts "lane_report: FAIL, $misses misses at the $corner corner"
     exit 1
 }
+set constant_note [expr {$constants ? "$constants constant SRAM pins not judged" : ""}]
 if {$unmeasured} {
-    puts "lane_report: PASS at the $corner corner, with $unmeasured clock figures not measured because IDEAL_CLOCKS=1 accepts ideal clocks"
+    puts "lane_report: PASS at the $corner corner, with $unmeasured clock figures not measured because IDEAL_CLOCKS=1 accepts ideal clocks[expr {$constants ? ", and $constant_note" : ""}]"
 } else {
-    puts "lane_report: PASS, every figure met at the $corner corner"
+    puts "lane_report: PASS, every figure met at the $corner corner[expr {$constants ? ", with $constant_note" : ""}]"
 }

@@ -32,7 +32,8 @@ define corner_reports
 	exit $$status
 endef
 
-# window margin, data delay spread, insertion and skew of each lane
+# window margin, data delay spread, insertion, skew and start margin of each lane, and the
+# slew at the SRAM address and write mask pins
 lane-report:
 	$(call corner_reports,lane_report,lanes)
 
