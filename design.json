@@ -103,13 +103,13 @@
     "plusargs": [
       "+test=workload",
       "+test=attack",
-      "+test=resets",
+      "+test=powerup,resets +verilator+rand+reset+2 +verilator+seed+55",
       "+test=backpressure",
       "+test=registers",
       "+test=taps",
       "+test=banks",
       "+test=lms",
-      "+test=lanes",
+      "+test=lanes,latency",
       "+test=gain",
       "+test=config",
       "+test=limits"

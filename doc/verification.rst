@@ -3,7 +3,7 @@ Verification
 
 The block is verified at its ports by one self-checking testbench, ``tb/rxdfe_tb.sv`` (module ``rxdfe_tb``). It instantiates ``rxdfe`` with its default ``TAPS``, reads the number of taps from CAPABILITY after reset, drives every clock, reset, lane, configuration and transmit port, and judges the attenuator pins, the output port, the register and memory read-back and the transmit bus. It does not override parameters, reach into the design, use DPI or write files. It reads the reference model's vectors from ``tests/cases`` with ``$readmemh``, and it sets the delay of the phase detector's delay line through the package ``rxdfe_sim_pkg``, which the simulation models of the RTL read (see Simulation models in the lane buffer chapter). The testbench was written from this specification, not from the RTL.
 
-Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every check that fails prints an ``ERROR`` line with the core cycle, and the last line counts the failed checks. Each run has a watchdog of 200,000 core cycles.
+Each test is selected with ``+test=NAME``, and a run can name several tests separated by commas (``+test=lanes,latency``). They follow each other in one simulation, each after a core reset with both lanes in reset and the lane models back at their defaults. A run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every check that fails prints an ``ERROR`` line with the core cycle, and the last line counts the failed checks. Each run has a watchdog of 200,000 core cycles.
 
 How the testbench works
 -----------------------
@@ -15,17 +15,19 @@ Clocks
 
 At the start every reset is first released for four cycles and then asserted. The synchronised resets start at 0 in simulation, and a flop with an asynchronous reset is only reset on a falling edge, so a reset held from time 0 would leave gated registers at 0 instead of their reset values.
 
+A run whose first test is ``test=powerup`` starts as a chip does. Both lane resets are held from time 0, so nothing on the lane side moves before the lanes write, and the core and transmit resets are asserted after two cycles and released at least four cycles later.
+
 Converter model
 ~~~~~~~~~~~~~~~
 
 Each lane carries a scene of up to twelve complex tones with start and stop samples, a converter offset, a gain error, phase error and delay on Q, noise, or the model's vector file. A delay on Q evaluates the tones of the Q branch that many raw samples earlier, as a converter whose Q branch samples late would. Sample ``2k`` is driven for the lane rising edge ``k`` and sample ``2k + 1`` for the falling edge, each changing a quarter period before its edge.
 
-The testbench applies the attenuator in the converter. When ``atten0_code`` or ``atten1_code`` changes in core cycle P, the new attenuation (1 dB per code) applies from raw sample 2P + GC_STEP_LATENCY at stage A. The testbench maps that sample back to the lane with the buffer latency of the lane buffer chapter: lane word k reaches stage A in core cycle k + N, with N = 7 for ``start_edge`` 0 and N = 6 or 7 for ``start_edge`` 1 below or above half a cycle. A run fails if a step is due on a sample that has already been sent. The offset is added after the attenuator, as in the converter.
+The testbench applies the attenuator in the converter. When ``atten0_code`` or ``atten1_code`` changes in core cycle P, the new attenuation (1 dB per code) applies from raw sample 2P + L at stage A, where L is GC_STEP_LATENCY0 for antenna 0 and GC_STEP_LATENCY1 for antenna 1. The testbench maps that sample back to the lane with the buffer latency of the lane buffer chapter: lane word k reaches stage A in core cycle k + N, with N = 7 for ``start_edge`` 0 and N = 6 or 7 for ``start_edge`` 1 below or above half a cycle. A run fails if a step is due on a sample that has already been sent. The offset is added after the attenuator, as in the converter.
 
 Lane start
 ~~~~~~~~~~
 
-Every run starts a lane as the lane buffer chapter tells firmware to (Choosing the start edge). The lane reset is held for four cycles, and 16 cycles after its release LANE_STATUS is read eight times. The start edge is the majority of ``near_rise`` over the reads with ``toggling`` set, and N is 6 when that edge is 1 and the majority of ``phase_rise`` XOR ``phase_fall`` is 1, else 7. LANE_CTRL and GC_STEP_LATENCY (2 + 2N raw samples for the testbench's converter) are then written together. The readings are checked against the lane phase and the delay D that the run gives the delay line (``rxdfe_sim_pkg::delay_ps``, 1.8 ns unless the run sets another). ``near_rise`` must read 1 below T/2 − D and above T − D, and ``phase_rise`` XOR ``phase_fall`` must read 1 below T/2. Either value is accepted within the synchroniser model's window (``window_ps``, 0.3 ns) of a boundary. In a netlist the delay line has no delay, so D is taken as 0 there and no window applies.
+Every run starts a lane as the lane buffer chapter tells firmware to (Choosing the start edge). The lane reset is held for four cycles, and 16 cycles after its release LANE_STATUS is read eight times. The start edge is the majority of ``near_rise`` over the reads with ``toggling`` set, and N is 6 when that edge is 1 and the majority of ``phase_rise`` XOR ``phase_fall`` is 1, else 7. The lane's LANE_CTRL and its antenna's step latency (GC_STEP_LATENCY0 for lane 0, GC_STEP_LATENCY1 for lane 1, 2 + 2N raw samples for the testbench's converter) are then written together, whenever either differs from the value in force. At the default phase both keep their reset values (0 and 16). Where the start edge is 1 and the reading is certain, the N that firmware reads must equal the N of the lane phase. The readings are checked against the lane phase and the delay D that the run gives the delay line (``rxdfe_sim_pkg::delay_ps``, 1.8 ns unless the run sets another). ``near_rise`` must read 1 below T/2 − D and above T − D, and ``phase_rise`` XOR ``phase_fall`` must read 1 below T/2. Either value is accepted within the synchroniser model's window (``window_ps``, 0.3 ns) of a boundary. In a netlist the delay line has no delay, so D is taken as 0 there and no window applies.
 
 ``test=lanes`` times every start with one sample over the blocker threshold in a known lane word of each lane, with attacks of one code enabled. The attack path puts the raised code at the pins exactly four cycles after the sample reaches stage A (gain control chapter, Attack path), so the pin change gives the stage A cycle of that word and N to the cycle, within about 15 cycles of the start. The lane and core clock insertions of the routed layout (2.6 and 5.2 ns, set with ``+lane_insertion_ps`` and ``+core_insertion_ps``) only relate the phase at the flops, which is what the RTL sees, to the phase at the pins, which each line of the log also gives.
 
@@ -37,27 +39,32 @@ Most runs drive both lanes with the same analog scene and let only antenna 0 ste
 Test plan
 ---------
 
+``design.json`` runs the tests below in twelve runs, the most that sign-off allows. ``test=powerup`` runs ahead of ``test=resets`` in one of them, and ``test=latency`` follows ``test=lanes`` in another.
+
 .. list-table::
    :header-rows: 1
    :widths: 13 57 30
 
-   * - Run
+   * - Test
      - Checks
      - Covers
    * - ``test=workload``
      - The model's datapath case on both lanes (3,072 cycles) must match the expected outputs word for word at one decimation phase, and DC_I0 to DC_Q1 must read the model's estimates. The throughput is measured over the case and printed as ``FIGURE cycles_per_sample``. Then both lanes carry tones, offsets, noise and I/Q errors with automatic gain control, both detectors, a blocker burst, training for most of the time, bank swaps, unloads and tap reads, with no gap in the output. Last, after a core reset, the gain case at states 13 and 31 must match the model.
      - Requirements (throughput, activity for power), model chapter, R8
    * - ``test=attack``
-     - A blocker at stage A in cycle c must give the raised code at the pins in cycle c + 4 (limit c + 5). Two attacks in a row, a blocker 12 dB over the threshold that attacks again exactly 12 cycles later, and a decimated step followed nine cycles later by a blocker. The output of antenna 0 must match antenna 1 throughout, with a converter offset present. Last, a manual step set at a GC_STEP_LATENCY of 1 and one set at 16 must leave antenna 0 matching antenna 1 once the converter has followed.
+     - A blocker at stage A in cycle c must give the raised code at the pins in cycle c + 4 (limit c + 5). Two attacks in a row, a blocker 12 dB over the threshold that attacks again exactly 12 cycles later, and a decimated step followed nine cycles later by a blocker. The output of antenna 0 must match antenna 1 throughout, with a converter offset present. Last, a manual step set at a GC_STEP_LATENCY0 of 1 and one set at 16 must leave antenna 0 matching antenna 1 once the converter has followed.
      - Requirements, item 6; R1, S5
    * - ``test=resets``
      - Each reset alone in mid-traffic. Core reset: ``cfg_ready``, ``out_valid`` low and the pins at 0 during the reset and for two cycles after, a register read offered in the first cycle after it returns the reset value, both lanes restart with the same latency, transmit traffic continues. Lane reset: STATUS shows the lane down and the sticky bit, the antenna's output falls to zero, the other antenna continues without a gap, and the lane returns with the same latency. Transmit reset: ``tx_out_valid`` low, the sample path continues. Both lanes restarted with zero samples after a reset must give zero at the output, so no word written before the reset is read. With the DC loop held, a constant input of (2000, 1377) at state 5 with COMP_GAIN[5] = 29449 must give exactly the output that the gain and the half-band tap sums give, on both antennas. These levels lie next to a rounding step of HB3 and of HB2.
      - Requirements (resets alone), interface chapter
+   * - ``test=powerup``
+     - Starts as a chip does (see Clocks), with both lanes in reset from time 0, and runs with a random initial value in every register and variable (see Running the testbench). After the core reset GC_BLOCK_THRESHOLD = 1, GC_ATTACK_STEP = 1 and GC_CTRL = 0x7 are written, and both converters send zeros. Lane 0 is released 3 cycles later and lane 1 37 cycles later. Each lane clock stops for 30 cycles after its first rising edge, which sets the running flag while the write pointer keeps its reset value. 40 cycles after the last release neither attenuator pin may have changed, ATTEN_CODE0, ATTEN_CODE1 and DC_I0 to DC_Q1 must read 0, and STATUS must read 0x0003 (both lanes up, no lane down seen). A blocker in a known lane word then times the first start of each lane, which must give N = 7.
+     - Lane buffer chapter (read side, Simulation models)
    * - ``test=backpressure``
      - ``out_ready`` low from reset. Every register is written and two tap words, with no stall. Five reads then fill the four response entries and hold the link, 12 samples leave ahead of the responses, and DROP_COUNT matches the samples dropped since it was cleared.
      - R2
    * - ``test=registers``
-     - Reset value of every register, write and read-back of every field, read-only and unmapped addresses, manual codes outside the limits, bank status, sticky bits and their clearing, the drop count.
+     - Reset value of every register, write and read-back of every field (GC_STEP_LATENCY0 and GC_STEP_LATENCY1 each with mask 0x01ff), read-only and unmapped addresses, manual codes outside the limits, bank status, sticky bits and their clearing, the drop count.
      - Interface chapter
    * - ``test=taps``
      - For delays of 0 to 110 cycles after a state change, the prefetched state's and the working state's tap words are written and read back at once, on each antenna in turn, and the corrector output of each state then shows the written centre tap (Q scaled by 0.5 or 0.75 against the other antenna). On both antennas a trained working set must survive a quick return to its state before the swap and its later write-back. Last, with constant inputs, the incoming set's centre word is read once for each state change, at every cycle from 16 to 3 cycles before the first output of the new set, on each antenna. Only the write-back of the outgoing set may hold such a read, so exactly ``TAPS`` reads must wait, none of them longer than ``TAPS`` cycles.
@@ -69,8 +76,11 @@ Test plan
      - Antenna 0 with a gain error of 1.06 and a phase error of 4 degrees: image rejection below 30 dB before training and, after step shift 8, 10 and 12 for 2,500, 2,500 and 1,500 samples, at least the model's figure for the build's ``TAPS`` less 1 dB (see Training in the testbench in the IQ correction chapter). Antenna 1 trains on a balanced tone at +2 MHz and -6 dBFS with step shift 14 for 3,000 samples, and no tap may move by more than 48 LSB. Then both antennas carry a one-sided signal at state 29 with Q sampled 1 ns late, above DC on antenna 0 and below DC on antenna 1: twelve tones from 0.7 to 10.3 MHz at -18 dBFS per branch at the corrector. The worst image of the test tones on the signal's side (0.5, 2, 4, 6 and 8.5 MHz, negated on antenna 1) must lie below 35 dB before training and reach at least 38 dB after step shift 8, 10 and 12 for 1,000, 600 and 400 samples on both antennas at once. The images of tones at 1 to 9 MHz on the other side are printed and not checked.
      - R6, S2, IQ correction chapter (Known limits)
    * - ``test=lanes``
-     - The lane phase at the flops is swept over the cycle at both bounds of the delay line, D = 0.92 and 4.50 ns: 16 phases T/16 apart from T/32, phases 0.1, 0.2 and 0.3 ns either side of both core edges, and T/2 − D and T − D ± 0.4 ns. The phases 0.3 ns and T/2 − 0.36 ns of case S1 are run at the default D of 1.8 ns. At each phase both lanes are reset and started as under Lane start, and the chosen sampling edge must lie at least min(D, T/2 − D) less 0.3 ns from the lane edge. Both lanes then restart three times by lane reset and twice by core reset, with LANE_CTRL and GC_STEP_LATENCY written back after each core reset, and every start must give the stated N. At the two S1 phases the lane 0 clock also stops for 20 cycles. Last, both lanes restart together at 0.15 T and the antennas must agree from the first sample.
+     - The lane phase at the flops is swept over the cycle at both bounds of the delay line, D = 0.92 and 4.50 ns: 16 phases T/16 apart from T/32, phases 0.1, 0.2 and 0.3 ns either side of both core edges, and T/2 − D and T − D ± 0.4 ns. The phases 0.3 ns and T/2 − 0.36 ns of case S1 are run at the default D of 1.8 ns. At each phase both lanes are reset and started as under Lane start, and the chosen sampling edge must lie at least min(D, T/2 − D) less 0.3 ns from the lane edge. Both lanes then restart three times by lane reset and twice by core reset, with LANE_CTRL, GC_STEP_LATENCY0 and GC_STEP_LATENCY1 written back after each core reset, and every start must give the stated N. Both lanes must choose the same start edge wherever the reading of ``near_rise`` is certain, and each lane's chosen edge must keep the margin. At the two S1 phases the lane 0 clock also stops for 20 cycles. Last, both lanes restart together at 0.15 T and the antennas must agree from the first sample.
      - R4, R12, S1
+   * - ``test=latency``
+     - Lane 0 at 2.5 ns and lane 1 at 4.7 ns after the core rising edge, with D = 1.8 ns, so lane 0 starts on edge 1 with N = 6 and lane 1 on edge 0 with N = 7, and then the two phases swapped. Each lane is started as under Lane start, which writes its own step latency (14 or 16), and the two N must differ. Without the delay line model (D = 0, as in the sign-off's mutant and netlist simulations) 4.7 ns gives N = 6 as well, so 7.5 ns takes its place. Both converters carry a 2.3 MHz tone of 1,400 LSB, and the offset estimates are held at zero. The mean output magnitude of each antenna over 200 cycles before any step is its level. GC_MANUAL_CODE0 and GC_MANUAL_CODE1 are then written together every 200 cycles, six times, alternating 6 and 0. In the first arrangement the tone's own peaks then attack both antennas twice (threshold 1,300, step 6), and each attack must give code 6 on both antennas before manual code 0 returns. Every output sample of each antenna from the level window to the end must lie within 2 LSB of its level, and each antenna must change its code exactly 10 or 6 times.
+     - Requirements (compensation on the exact sample, each lane clock's own phase), gain control chapter (step latency), lane buffer chapter (Choosing the start edge)
    * - ``test=gain``
      - A steady tone 0.5 dB above the high threshold, or 0.5 dB below the low threshold, settles in one step from a nonzero state, and decimated steps stop at the upper limit. After an attack on a blocker that stays, the decimated detector must not step down. An alias-band tone at 16 MHz is rejected by at least 60 dB against a 2 MHz tone and does not step the decimated detector, while the same tone in band steps it by one. Last, with the same tone on both lanes, the high threshold is written at each of the 16 samples of the fourth block after a core reset, one write after each reset. Both antennas must step in the same cycle, more than the hold time and at most 127 cycles after the write (10 samples for the write to take effect, a block, the hold time of 16 cycles and the 7 cycles from a block's last sample to the pins).
      - R7, S4, R8, gain control chapter (threshold writes)
@@ -78,7 +88,7 @@ Test plan
      - A core reset after each word of a tap write, then a fresh packet offered in the first cycle after the reset must work and the cut packet must not have written. Ignored opcodes are taken alone. Cut register writes and reads.
      - S6
    * - ``test=limits``
-     - The offset estimates stay at zero and both lanes carry constant inputs, so every output follows from the sample path and corrector formulas. Nine manual codes within the step latency of 400, with the gain of state 8 at half, must leave the output unchanged and then bring code 9 and its gain to the samples. Full-scale inputs at a gain of 65535 with QQ centre taps of 16384, 32767 and -32768 must give the exact, saturated output. Eight tap sets with every tap in use put the corrector sum 0 to 32 LSB below a rounding step of Q, and the output must be exact. For three pairs of constant operands, training enabled for exactly four cycles at step shift 0 must apply one update, with deltas of 65473, 65535 (saturated) and -65536 (saturated), and every tap must read back as the LMS rule gives it, including taps saturated at both limits. Attacks at the upper limit, above it and with a step of 0 must leave the code, and an attack from 14 must stop at a limit of 17 in four cycles.
+     - The offset estimates stay at zero and both lanes carry constant inputs, so every output follows from the sample path and corrector formulas. Nine manual codes on antenna 0 within a GC_STEP_LATENCY0 of 400, with the gain of state 8 at half, must leave the output unchanged and then bring code 9 and its gain to the samples. Full-scale inputs at a gain of 65535 with QQ centre taps of 16384, 32767 and -32768 must give the exact, saturated output. Eight tap sets with every tap in use put the corrector sum 0 to 32 LSB below a rounding step of Q, and the output must be exact. For three pairs of constant operands, training enabled for exactly four cycles at step shift 0 must apply one update, with deltas of 65473, 65535 (saturated) and -65536 (saturated), and every tap must read back as the LMS rule gives it, including taps saturated at both limits. Attacks at the upper limit, above it and with a step of 0 must leave the code, and an attack from 14 must stop at a limit of 17 in four cycles.
      - Gain control chapter (queue full, code limits, attack path), IQ correction chapter (corrector, LMS rule)
 
 The transmit pass-through is checked in every run. ``tx_in_valid`` is random with a 7 in 8 duty, and the checker requires ``tx_out_valid`` and ``tx_out_data`` to follow the input two ``tx_clk`` edges later, with the stages taking data from the third edge after the transmit reset is released, and ``tx_out_data`` to hold while ``tx_out_valid`` is low.
@@ -92,7 +102,7 @@ Sign-off builds and runs the testbench from ``design.json``::
 
    signoff run signoff/rxdfe.toml --only bench
 
-The run builds the testbench with Verilator (``--timing``, random initial values) against the files of ``design.json``, the kit's cell models and the memory models, with ``rtl/rxdfe_sim_pkg.sv`` and the macros ``RXDFE_DELAY_MODEL`` and ``RXDFE_SYNC_MODEL`` that ``design.json`` gives the testbench, then runs the twelve runs from the repository root with ``+period_ns=11.111`` added. Each run's log is in ``build/signoff/rxdfe/bench/``. To repeat the build or a single run, for example after an RTL change, use the command files beside the logs::
+The run builds the testbench with Verilator (``--timing``, ``--x-initial unique``) against the files of ``design.json``, the kit's cell models and the memory models, with ``rtl/rxdfe_sim_pkg.sv`` and the macros ``RXDFE_DELAY_MODEL`` and ``RXDFE_SYNC_MODEL`` that ``design.json`` gives the testbench, then runs the twelve runs from the repository root. Each command line holds ``+verilator+seed+1`` ahead of the run's plusargs and ``+period_ns=11.111`` after them. Without a ``+verilator+rand+reset`` argument every register, memory and testbench variable that has no initial value starts at 0, so a model that judges a bit by its value before the first event sees no change. The run of ``test=powerup`` therefore asks for random initial values with ``+verilator+rand+reset+2 +verilator+seed+55``, which override the defaults because they come later. Verilator derives each variable's value from the seed and the variable's hierarchical name, so the values stay the same when unrelated code changes. Each run's log is in ``build/signoff/rxdfe/bench/``. To repeat the build or a single run, for example after an RTL change, use the command files beside the logs::
 
    sh build/signoff/rxdfe/bench/build.log.cmd
    sh build/signoff/rxdfe/bench/run.test=attack.log.cmd
@@ -167,6 +177,65 @@ Lock, design (14 of 14 items), bench (19 of 19), coverage (5 of 5) and mutants (
    * - ``test=limits``
      - pass
      - Output unchanged through the nine codes, then code 9 at the pins and its gain at the samples. Full scale gives (32767, -32768) on antenna 0 and (-32768, 32767) on antenna 1 with the default taps. All eight sums near a rounding step exact on both antennas. Operand pairs (257, -24), (300, 100) and (100, -300) gave one update each, and every tap read back as expected. No code change at or above the limit or with a step of 0.
+
+Step latency per antenna and power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One step latency cannot serve both antennas when the lanes need different N, for example lane 0 at 2.5 ns (``start_edge`` 1, N = 6) and lane 1 at 4.7 ns (``start_edge`` 0, N = 7) with D = 1.8 ns. With one register set for lane 0, antenna 1 is compensated two raw samples before the attenuated samples arrive. The RTL now has GC_STEP_LATENCY0 at 0x027 and GC_STEP_LATENCY1 at 0x02c. The testbench's converter takes each antenna's own latency, every lane start and every write-back after a core reset writes both, and ``test=registers`` checks 0x02c (reset value 16, mask 0x01ff), with 0x02d in its place among the unmapped addresses. ``test=latency`` was added for this fault.
+
+The synchroniser model of release 1.5 mixed random bits into an input bit that had not changed since power-up, so the read side could start from a write pointer that no write made. That shows only with random initial values. ``test=powerup`` was added for it.
+
+Both tests were run with this testbench on the RTL of release 1.5 (commit cf5d52e), in a copy outside the repository, and on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Test
+     - Release 1.5 RTL
+     - Current RTL
+   * - ``test=latency``
+     - ``BENCH FAIL``, 5 checks. Antenna 1 left its level by 85.07 LSB (lane 1 at N = 7) and by 81.15 LSB (lane 1 at N = 6). Each attack on antenna 1 was followed by a second one (code 12). Antenna 0 stayed within 0.85 LSB.
+     - ``BENCH PASS``. Both antennas within 0.81 to 0.89 LSB of their levels (350.2 and 350.3).
+   * - ``test=powerup``, seed 55
+     - ``BENCH FAIL``, 3 checks. Antenna 0 attacked in cycle 70, ATTEN_CODE0 read 1 and DC_I0 read 0xffff.
+     - ``BENCH PASS``
+   * - ``test=powerup``, seeds 1 to 100
+     - 6 fail (seeds 4, 18, 19, 22, 53 and 55), by an attack or by a lane down in STATUS (0x0007, 0x000b)
+     - all 100 pass
+   * - ``test=powerup``, initial values of 0
+     - ``BENCH PASS``
+     - ``BENCH PASS``
+
+The failing lines on the release 1.5 RTL were::
+
+   ERROR at cycle 3099: lane 0 at 2500 ps, lane 1 at 4700 ps: antenna 1 output magnitude 85.07 from its level 350.3 (limit 2)
+   ERROR at cycle 5069: lane 0 at 4700 ps, lane 1 at 2500 ps: antenna 1 output magnitude 81.15 from its level 350.2 (limit 2)
+   ERROR at cycle 136: powerup: antenna 0 attacked 1 times, first to code 1 in cycle 70
+   ERROR at cycle 141: register 02a ATTEN_CODE0 after power-up reads 0001, expected 0000
+   ERROR at cycle 149: register 031 DC estimate after power-up reads ffff, expected 0000
+
+These came from single runs of each test. The sign-off bench check, repeated on the release 1.5 copy with the final testbench and ``design.json``, failed three runs. ``test=powerup,resets`` gave the same three lines as above, ``test=registers`` failed on GC_STEP_LATENCY1 (``register 02c GC_STEP_LATENCY1 reads 0000, expected 0010``), and ``test=lanes,latency`` passed its ``test=lanes`` part and gave antenna 1 80.76 and 80.80 LSB from its level in ``test=latency``. The other nine runs passed.
+
+On the current RTL the sign-off command with four cores and its own output folder (``--only lock,design,bench,mutants,coverage -j 4``) passed lock, design (14 of 14 items), bench (19 of 19), coverage (5 of 5) and mutants (2 of 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Lines covered
+     - 99.8% (1,304 of 1,306), bar 90%
+   * - Branches covered
+     - 99.1% (548 of 553), bar 90%
+   * - Mutants caught, all modules
+     - 30 of 30 (needed 26), with 9, 17 and 25 set aside by rule, without proof, and redrawn
+   * - Mutants caught, control logic
+     - 20 of 20 (needed 14), with 104 set aside by rule, without proof, and redrawn
+   * - ``rtl_simulation_s``
+     - 54.4 s with the mutant runs on the same machine, 39.5 s in a run of design and bench alone
+
+The first attempt of that command stopped before any mutant was drawn, because ``test=latency`` at 4.7 ns gave both lanes N = 6 in the simulation without the delay line model. Lane 1 now goes to 7.5 ns there. Gate-level simulation was not run.
 
 Simulation time
 ~~~~~~~~~~~~~~~
@@ -364,6 +433,8 @@ Limits of the testbench
 - Image rejection is measured with four tones of one record rather than with band-limited noise, and training runs for 6,500 samples rather than the model check's 160,000. The bar is the model's lowest figure over 32 start alignments, because the testbench's own alignment is not reproduced in the model. The spread is about 10 dB at ``TAPS`` = 4, so a small loss of rejection in the RTL can still pass.
 - No run raises ``scan_en`` or ``test_mode``, and every run checks that they stay low, so the memories' idle state during shift and the reset bypass are not checked. A run may not toggle ``scan_clk``, because ``design.json`` gives it no period.
 - Saturation of DROP_COUNT and DISCARD_COUNT at 0xffff is not reached.
+- ``test=powerup`` sees a power-up only through the random initial values of its one seed. A synchroniser model that takes a random bit for an input that has not changed since power-up shows only when the write pointer starts at its reset value and the model's own copy of the input does not. With the model of release 1.5, 6 of seeds 1 to 100 failed the test and 94 passed, and seed 55 is one of the six. A rename in the lane buffer changes the values that a seed gives, so the run can stop showing that fault without failing. The testbench cannot set the lane-side registers at time 0 itself, because it may not reach into the design.
+- ``test=latency`` covers two lane phases at D = 1.8 ns and holds the DC loop, because a running loop follows the tone by a few LSB and compensation doubles what is left at code 6 (up to 2.5 LSB from the level with the loop running). The documents give no bound for the output level through a step, so the testbench takes 2 LSB. Correct compensation stayed within 0.9 LSB, and compensation two raw samples early moved antenna 1 by 81 to 85 LSB.
 - The bound of 10 samples on a threshold write in the decimated detector is checked for the high threshold only, and only as a latest step cycle. The time a write to the gain table takes is not checked, because it also changes the compensated samples. The detector's gain lookup is checked in states 0, 5, 16 and 21 only. The schedule of the products is checked only by comparing the two antennas (see mutant 13).
 - The image on the empty side of a one-sided signal is printed and not checked, because the IQ correction chapter states it as a limit of the criterion (about 25 dB with a 1 ns Q delay). The one-sided signal is twelve tones, not band-limited noise, and trains for 2,000 samples at step shifts 8 to 12 rather than the model check's 60,000.
 
@@ -378,6 +449,7 @@ Points of the specification read by the testbench
 - With constant inputs every history holds one value, so the LMS rule gives re(k) = a² - b² and im(k) = 2ab at every lag. ``test=limits`` relies on this to predict a single update exactly. The step shift there is 0, where the remainders of the deltas are 0.
 - The gain control chapter bounds only the time a threshold write takes. The two antennas are two copies of one unit that share their settings, so with the same input and the same core reset ``test=gain`` requires them to step in the same cycle.
 - Near φ = 0 and φ = T/2 the pair ``phase_rise`` XOR ``phase_fall`` can read either value. ``test=lanes`` then requires the N of its own lane phase and checks the N that firmware reads only where the reading is certain.
+- Within the window of a ``near_rise`` boundary each lane's detector may read either value on its own, and the lane buffer chapter calls either edge clean there. ``test=lanes`` therefore requires both lanes to choose the same start edge only where the reading is certain, and holds each lane's own choice to the margin at every phase. It used to require the same edge at every phase. That passed only because the majority of eight reads happened to agree, and with two more configuration words in each start (the write of GC_STEP_LATENCY1) the lanes chose edges 1 and 0 at 10,070 ps with D = 0.92 ns, 121 ps from T − D.
 
 Netlist runs
 ------------

@@ -17,11 +17,12 @@ module rxdfe_tb;
   localparam logic [11:0] GC_LOW_THRESHOLD = 12'h024;
   localparam logic [11:0] GC_HOLD = 12'h025;
   localparam logic [11:0] GC_CODE_LIMITS = 12'h026;
-  localparam logic [11:0] GC_STEP_LATENCY = 12'h027;
+  localparam logic [11:0] GC_STEP_LATENCY0 = 12'h027;
   localparam logic [11:0] GC_MANUAL_CODE0 = 12'h028;
   localparam logic [11:0] GC_MANUAL_CODE1 = 12'h029;
   localparam logic [11:0] ATTEN_CODE0 = 12'h02a;
   localparam logic [11:0] ATTEN_CODE1 = 12'h02b;
+  localparam logic [11:0] GC_STEP_LATENCY1 = 12'h02c;
   localparam logic [11:0] DC_CTRL = 12'h030;
   localparam logic [11:0] DC_I0 = 12'h031;
   localparam logic [11:0] DC_Q0 = 12'h032;
@@ -250,7 +251,7 @@ module rxdfe_tb;
   // lane word k reaches stage A in core cycle k + lane_delay
   longint lane_delay [2];
   int     lane_edge [2];
-  int     step_latency = 16;
+  int     step_latency [2] = '{16, 16};
 
   // test vectors
   logic [23:0] vector_lane0 [VECTOR_SAMPLES];
@@ -425,8 +426,8 @@ module rxdfe_tb;
     pin_change_code[antenna][pin_changes[antenna] % 256] = int'(code);
     pin_changes[antenna]++;
 
-    // The change applies to stage A sample 2P + GC_STEP_LATENCY, so map it back to the lane
-    first_sample = 2 * core_cycle + step_latency - 2 * lane_delay[antenna];
+    // The change applies to stage A sample 2P plus the antenna's step latency, so map it back to the lane
+    first_sample = 2 * core_cycle + step_latency[antenna] - 2 * lane_delay[antenna];
     if (converter_strict && first_sample <= lane_sample_now[antenna])
       fail($sformatf("antenna %0d: step at cycle %0d is due at lane sample %0d, already sent (%0d)",
                      antenna, core_cycle, first_sample, lane_sample_now[antenna]));
@@ -553,7 +554,8 @@ module rxdfe_tb;
   task automatic reg_write(input logic [11:0] address, input logic [15:0] value);
     cfg_send({OP_WRITE, address});
     cfg_send(value);
-    if (address == GC_STEP_LATENCY) step_latency = int'(value[8:0]);
+    if (address == GC_STEP_LATENCY0) step_latency[0] = int'(value[8:0]);
+    if (address == GC_STEP_LATENCY1) step_latency[1] = int'(value[8:0]);
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [15:0] value);
@@ -671,23 +673,16 @@ module rxdfe_tb;
     core_rst_n = 1;
     core_release_cycle = core_cycle;
     in_core_reset = 0;
-    step_latency = 16;
     for (int a = 0; a < 2; a++) begin
+      step_latency[a] = 16;
       lane_edge[a] = 0;
       lane_delay[a] = stage_a_delay(lane_phase_ps[a], 0);
     end
   endtask
 
-  task automatic start_bench();
-    logic [15:0] value;
-    wait (clocks_ready);
-    core_rst_n = 1;
-    tx_rst_n = 1;
-    cfg_valid = 0;
-    cfg_data = '0;
-    out_ready = (test_name != "backpressure");
+  // Lane models at their defaults, with the lane clocks running
+  task automatic reset_lane_models();
     for (int a = 0; a < 2; a++) begin
-      lane_rst_n[a] = 1;
       lane_running[a] = 1;
       lane_phase_ps[a] = period_ps * 55 / 100;
       lane_source[a] = SOURCE_ZERO;
@@ -704,23 +699,45 @@ module rxdfe_tb;
       step_head[a] = 0;
       step_tail[a] = 0;
     end
-    bench_ready = 1;
+    converter_strict = 0;
+  endtask
 
-    // Release every reset for a few cycles first: the synchronised resets start at 0 in simulation,
-    // and asynchronous resets act only on a falling edge.
-    wait_cycles(4);
-    core_rst_n = 0;
-    tx_rst_n = 0;
-    lane_rst_n[0] = 0;
-    lane_rst_n[1] = 0;
-    in_core_reset = 1;
+  task automatic clear_monitor();
     for (int a = 0; a < 2; a++) begin
       pin_code[a] = 0;
       pin_changes[a] = 0;
       out_count[a] = 0;
     end
+  endtask
+
+  // A power-up start holds both lanes in reset from time 0, so that nothing on the lane side
+  // moves before the lane writes, and asserts the core reset after two cycles.
+  task automatic start_bench(input string first_test);
+    logic [15:0] value;
+    bit          powerup;
+    wait (clocks_ready);
+    powerup = first_test == "powerup";
+    core_rst_n = 1;
+    tx_rst_n = 1;
+    cfg_valid = 0;
+    cfg_data = '0;
+    out_ready = (first_test != "backpressure");
+    lane_rst_n[0] = !powerup;
+    lane_rst_n[1] = !powerup;
+    reset_lane_models();
+    bench_ready = 1;
+
+    // Release every reset for a few cycles first: the synchronised resets start at 0 in simulation,
+    // and asynchronous resets act only on a falling edge.
+    wait_cycles(powerup ? 2 : 4);
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    lane_rst_n[0] = 0;
+    lane_rst_n[1] = 0;
+    in_core_reset = 1;
+    clear_monitor();
     monitor_ready = 1;
-    wait_cycles(6);
+    wait_cycles(powerup ? 2 : 6);
     tx_rst_n = 1;
     core_reset(4);
 
@@ -733,6 +750,19 @@ module rxdfe_tb;
       iq_centre = TAPS / 2;
       $display("rxdfe_tb: %0d taps per branch", TAPS);
     end
+  endtask
+
+  // Return to the state after start_bench for the next test of a run
+  task automatic restart_bench();
+    set_out_ready(1);
+    reg_write(GC_CTRL, 16'h0000);
+    lane_rst_n[0] = 0;
+    lane_rst_n[1] = 0;
+    rxdfe_sim_pkg::delay_ps = 1800;
+    core_reset(4);
+    reset_lane_models();
+    clear_monitor();
+    responses.delete();
   endtask
 
   // Lane start
@@ -819,12 +849,14 @@ module rxdfe_tb;
   task automatic lane_start(input int lane, input bit use_detector = 1);
     logic [15:0] status;
     logic [11:0] control;
+    logic [11:0] latency;
     int          edge_select;
     int          firmware_n;
     int          toggles;
     int          near_votes;
     int          half_votes;
     control = lane ? LANE1_CTRL : LANE0_CTRL;
+    latency = lane ? GC_STEP_LATENCY1 : GC_STEP_LATENCY0;
 
     // restart the lane and read the phase detector
     lane_rst_n[lane] = 0;
@@ -835,16 +867,25 @@ module rxdfe_tb;
     if (use_detector) begin
       read_lane_phase(lane, edge_select, firmware_n, toggles, near_votes, half_votes);
       check_lane_phase(lane, toggles, near_votes, half_votes, "lane start");
+      if (edge_select == 1 && expected_half(lane_phase_ps[lane]) >= 0)
+        check(firmware_n == stage_a_delay(lane_phase_ps[lane], 1),
+              $sformatf("lane start: lane %0d status gives N = %0d, expected %0d", lane, firmware_n,
+                        stage_a_delay(lane_phase_ps[lane], 1)));
     end else begin
       edge_select = expected_near_rise(lane_phase_ps[lane]) == 1 ? 1 : 0;
+      firmware_n = stage_a_delay(lane_phase_ps[lane], edge_select);
     end
 
-    // a change of the start edge restarts the buffer
-    if (edge_select != lane_edge[lane]) begin
-      lane_edge[lane] = edge_select;
-      lane_delay[lane] = stage_a_delay(lane_phase_ps[lane], edge_select);
+    // Write the start edge and this antenna's step latency together. A change of the start edge
+    // restarts the buffer.
+    if (edge_select != lane_edge[lane] || step_latency[lane] != 2 + 2 * firmware_n) begin
       reg_write(control, 16'(edge_select));
-      wait_cycles(16);
+      reg_write(latency, 16'(2 + 2 * firmware_n));
+      if (edge_select != lane_edge[lane]) begin
+        lane_edge[lane] = edge_select;
+        lane_delay[lane] = stage_a_delay(lane_phase_ps[lane], edge_select);
+        wait_cycles(16);
+      end
     end
     if (use_detector) begin
       reg_read(lane ? LANE1_STATUS : LANE0_STATUS, status);
@@ -1048,11 +1089,12 @@ module rxdfe_tb;
     reg_expect(GC_LOW_THRESHOLD, 16'h0000, "GC_LOW_THRESHOLD");
     reg_expect(GC_HOLD, 16'd64, "GC_HOLD");
     reg_expect(GC_CODE_LIMITS, 16'h1f00, "GC_CODE_LIMITS");
-    reg_expect(GC_STEP_LATENCY, 16'd16, "GC_STEP_LATENCY");
+    reg_expect(GC_STEP_LATENCY0, 16'd16, "GC_STEP_LATENCY0");
     reg_expect(GC_MANUAL_CODE0, 16'h0000, "GC_MANUAL_CODE0");
     reg_expect(GC_MANUAL_CODE1, 16'h0000, "GC_MANUAL_CODE1");
     reg_expect(ATTEN_CODE0, 16'h0000, "ATTEN_CODE0");
     reg_expect(ATTEN_CODE1, 16'h0000, "ATTEN_CODE1");
+    reg_expect(GC_STEP_LATENCY1, 16'd16, "GC_STEP_LATENCY1");
     reg_expect(DC_CTRL, 16'h001c, "DC_CTRL");
     for (int r = 0; r < 4; r++) reg_expect(DC_I0 + 12'(r), 16'h0000, "DC estimate");
     for (int s = 0; s < 32; s++)
@@ -1074,9 +1116,10 @@ module rxdfe_tb;
     writable[count] = GC_LOW_THRESHOLD; mask[count++] = 16'hffff;
     writable[count] = GC_HOLD; mask[count++] = 16'hffff;
     writable[count] = GC_CODE_LIMITS; mask[count++] = 16'h1f1f;
-    writable[count] = GC_STEP_LATENCY; mask[count++] = 16'h01ff;
+    writable[count] = GC_STEP_LATENCY0; mask[count++] = 16'h01ff;
     writable[count] = GC_MANUAL_CODE0; mask[count++] = 16'h001f;
     writable[count] = GC_MANUAL_CODE1; mask[count++] = 16'h001f;
+    writable[count] = GC_STEP_LATENCY1; mask[count++] = 16'h01ff;
     writable[count] = DC_CTRL; mask[count++] = 16'h001f;
     writable[count] = LMS_CTRL; mask[count++] = 16'h00f3;
     for (int s = 0; s < 32; s++) begin
@@ -1118,7 +1161,7 @@ module rxdfe_tb;
     reg_expect(12'h00f, 16'h0000, "unmapped");
     reg_expect(12'h012, 16'h0000, "unmapped");
     reg_expect(12'h01a, 16'h0000, "unmapped");
-    reg_expect(12'h02c, 16'h0000, "unmapped");
+    reg_expect(12'h02d, 16'h0000, "unmapped");
     reg_expect(12'h035, 16'h0000, "unmapped");
     reg_expect(12'h065, 16'h0000, "unmapped");
     reg_expect(12'h100, 16'h0000, "unmapped");
@@ -1225,9 +1268,10 @@ module rxdfe_tb;
     reg_write(GC_LOW_THRESHOLD, 16'h0000);
     reg_write(GC_HOLD, 16'd100);
     reg_write(GC_CODE_LIMITS, 16'h1f00);
-    reg_write(GC_STEP_LATENCY, 16'd16);
+    reg_write(GC_STEP_LATENCY0, 16'(2 + 2 * lane_delay[0]));
     reg_write(GC_MANUAL_CODE0, 16'd0);
     reg_write(GC_MANUAL_CODE1, 16'd0);
+    reg_write(GC_STEP_LATENCY1, 16'(2 + 2 * lane_delay[1]));
     reg_write(DC_CTRL, 16'h001c);
     for (int s = 0; s < 32; s++)
       reg_write(COMP_GAIN + 12'(s), 16'(longint'($floor(1024.0 * $pow(10.0, real'(s) / 20.0) + 0.5))));
@@ -1779,7 +1823,8 @@ module rxdfe_tb;
     reg_write(GC_ATTACK_STEP, 16'd1);
     reg_write(LANE0_CTRL, 16'(lane_edge[0]));
     reg_write(LANE1_CTRL, 16'(lane_edge[1]));
-    reg_write(GC_STEP_LATENCY, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_STEP_LATENCY0, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_STEP_LATENCY1, 16'(2 + 2 * lane_delay[1]));
     reg_write(GC_CTRL, 16'h0007);
   endtask
 
@@ -1835,20 +1880,27 @@ module rxdfe_tb;
         check(firmware_n[a] == lane_delay[a], $sformatf("%s: lane %0d status gives N = %0d, expected %0d", what, a,
                                                         firmware_n[a], lane_delay[a]));
     end
-    check(edge_select[0] == edge_select[1], $sformatf("%s: lanes chose start edges %0d and %0d", what, edge_select[0],
-                                                      edge_select[1]));
 
-    // the chosen sampling edge must keep its distance from the lane edge
-    distance = edge_select[0] ? cycle_distance(phase_ps, period_ps / 2) : cycle_distance(phase_ps, 0);
+    // Within the window of a near_rise boundary each lane may read either value on its own.
+    if (expected_near_rise(phase_ps) >= 0)
+      check(edge_select[0] == edge_select[1], $sformatf("%s: lanes chose start edges %0d and %0d", what, edge_select[0],
+                                                        edge_select[1]));
+
+    // the chosen sampling edge of each lane must keep its distance from the lane edge
     margin = model_delay_ps() < period_ps / 2 - model_delay_ps() ? model_delay_ps() : period_ps / 2 - model_delay_ps();
-    if (rxdfe_sim_pkg::delay_model)
-      check(distance >= margin - 300, $sformatf("%s: start edge %0d lies %0d ps from the lane edge, margin %0d ps", what,
-                                                edge_select[0], distance, margin));
+    for (int a = 0; a < 2; a++) begin
+      distance = edge_select[a] ? cycle_distance(phase_ps, period_ps / 2) : cycle_distance(phase_ps, 0);
+      if (rxdfe_sim_pkg::delay_model)
+        check(distance >= margin - 300, $sformatf("%s: lane %0d start edge %0d lies %0d ps from the lane edge, margin %0d ps",
+                                                  what, a, edge_select[a], distance, margin));
+    end
+    distance = edge_select[0] ? cycle_distance(phase_ps, period_ps / 2) : cycle_distance(phase_ps, 0);
     $display("lanes: %s, start edge %0d, N = %0d, sampling edge %0d ps from the lane edge", what, edge_select[0],
              lane_delay[0], distance);
     reg_write(LANE0_CTRL, 16'(lane_edge[0]));
     reg_write(LANE1_CTRL, 16'(lane_edge[1]));
-    reg_write(GC_STEP_LATENCY, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_STEP_LATENCY0, 16'(2 + 2 * lane_delay[0]));
+    reg_write(GC_STEP_LATENCY1, 16'(2 + 2 * lane_delay[1]));
     reg_write(GC_BLOCK_THRESHOLD, 16'd800);
     reg_write(GC_ATTACK_STEP, 16'd1);
     reg_write(GC_CTRL, 16'h0007);
@@ -2119,14 +2171,14 @@ module rxdfe_tb;
 
     // The bench cannot send a step ahead of the pin at this latency, so the converter follows late.
     converter_strict = 0;
-    reg_write(GC_STEP_LATENCY, 16'd1);
+    reg_write(GC_STEP_LATENCY0, 16'd1);
     reg_write(GC_MANUAL_CODE0, 16'd22);
     wait_cycles(300);
     start = core_cycle;
     wait_cycles(200);
     compare_antennas(start, core_cycle, 10, "code 22 set at a step latency of 1", worst);
     $display("attack: largest difference between the antennas %0d", worst);
-    reg_write(GC_STEP_LATENCY, 16'd16);
+    reg_write(GC_STEP_LATENCY0, 16'(2 + 2 * lane_delay[0]));
     converter_strict = 1;
     reg_write(GC_MANUAL_CODE0, 16'd21);
     wait_cycles(300);
@@ -3175,7 +3227,7 @@ module rxdfe_tb;
     // A ninth pending step replaces the eighth, whose state must never reach the samples.
     $display("limits: nine manual codes within the step latency, gain of state 8 at half");
     for (int s = 0; s < 10; s++) reg_write(COMP_GAIN + 12'(s), s == 8 ? 16'd1024 : 16'd2048);
-    reg_write(GC_STEP_LATENCY, 16'd400);
+    reg_write(GC_STEP_LATENCY0, 16'd400);
     wait_cycles(300);
     mark = core_cycle;
     changes = pin_changes[0];
@@ -3189,7 +3241,7 @@ module rxdfe_tb;
     wait_cycles(300);
     expect_constant(0, core_cycle - 60, core_cycle, constant_output(1000, 4096), constant_output(-700, 4096),
                     "state 9 at the samples");
-    reg_write(GC_STEP_LATENCY, 16'd16);
+    reg_write(GC_STEP_LATENCY0, 16'(2 + 2 * lane_delay[0]));
     reg_write(GC_MANUAL_CODE0, 16'd0);
 
     $display("limits: full-scale constants at a gain of 65535");
@@ -3338,11 +3390,187 @@ module rxdfe_tb;
     reg_write(GC_CODE_LIMITS, 16'h1f00);
   endtask
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    $display("rxdfe_tb: test %s", test_name);
-    start_bench();
-    case (test_name)
+  // Step latency of each antenna
+
+  // Largest distance of the output magnitude from a level over a window
+  function automatic real level_error(input int antenna, input longint from_cycle, input longint to_cycle,
+                                      input real level, output int count);
+    real worst;
+    real difference;
+    worst = 0.0;
+    count = 0;
+    for (int m = first_output_after(antenna, from_cycle); m < out_count[antenna]; m++) begin
+      if (out_cycle[antenna][m] > to_cycle) break;
+      difference = $sqrt(real'(out_i[antenna][m]) ** 2 + real'(out_q[antenna][m]) ** 2) - level;
+      if (difference < 0.0) difference = -difference;
+      if (difference > worst) worst = difference;
+      count++;
+    end
+    return worst;
+  endfunction
+
+  function automatic real mean_magnitude(input int antenna, input longint from_cycle, input longint to_cycle);
+    real sum;
+    int  count;
+    sum = 0.0;
+    count = 0;
+    for (int m = first_output_after(antenna, from_cycle); m < out_count[antenna]; m++) begin
+      if (out_cycle[antenna][m] > to_cycle) break;
+      sum += $sqrt(real'(out_i[antenna][m]) ** 2 + real'(out_q[antenna][m]) ** 2);
+      count++;
+    end
+    return count > 0 ? sum / real'(count) : 0.0;
+  endfunction
+
+  // Bring both lanes up at their own phases, step both antennas and hold each output to its level
+  task automatic latency_pair(input longint phase0, input longint phase1, input bit attacks);
+    string  what;
+    longint from_cycle;
+    real    level [2];
+    real    worst;
+    int     count;
+    int     changes [2];
+    int     expected_changes;
+
+    what = $sformatf("lane 0 at %0d ps, lane 1 at %0d ps", phase0, phase1);
+    reg_write(GC_CTRL, 16'h0000);
+    reg_write(GC_MANUAL_CODE0, 16'd0);
+    reg_write(GC_MANUAL_CODE1, 16'd0);
+    lane_phase_ps[0] = phase0;
+    lane_phase_ps[1] = phase1;
+    same_tone_on_both(2.3, 1400.0);
+    bring_up_lanes();
+
+    // the two lanes must need different step latencies
+    for (int a = 0; a < 2; a++)
+      $display("latency: %s, lane %0d start edge %0d, N = %0d, step latency %0d", what, a, lane_edge[a], lane_delay[a],
+               step_latency[a]);
+    check(lane_delay[0] != lane_delay[1], $sformatf("%s: both lanes have N = %0d", what, lane_delay[0]));
+    for (int a = 0; a < 2; a++)
+      check(step_latency[a] == 2 + 2 * lane_delay[a], $sformatf("%s: step latency %0d written for lane %0d, N = %0d", what,
+                                                                step_latency[a], a, lane_delay[a]));
+
+    // measure each antenna's level before any step
+    converter_strict = 1;
+    wait_cycles(400);
+    from_cycle = core_cycle;
+    wait_cycles(200);
+    for (int a = 0; a < 2; a++) begin
+      level[a] = mean_magnitude(a, from_cycle, core_cycle);
+      changes[a] = pin_changes[a];
+      check(level[a] > 200.0, $sformatf("%s: antenna %0d level %.1f before the steps", what, a, level[a]));
+    end
+
+    // manual steps on both antennas
+    for (int n = 0; n < 6; n++) begin
+      reg_write(GC_MANUAL_CODE0, n % 2 ? 16'd0 : 16'd6);
+      reg_write(GC_MANUAL_CODE1, n % 2 ? 16'd0 : 16'd6);
+      wait_cycles(200);
+    end
+    expected_changes = 6;
+
+    // Let the tone's own peaks attack both antennas. At code 6 the peaks fall below the threshold.
+    if (attacks) begin
+      reg_write(GC_BLOCK_THRESHOLD, 16'd1300);
+      reg_write(GC_ATTACK_STEP, 16'd6);
+      for (int n = 0; n < 2; n++) begin
+        reg_write(GC_CTRL, 16'h0007);
+        wait_cycles(200);
+        check(pin_code[0] == 6 && pin_code[1] == 6, $sformatf("%s: codes %0d and %0d after an attack", what, pin_code[0],
+                                                              pin_code[1]));
+        reg_write(GC_CTRL, 16'h0000);
+        wait_cycles(200);
+      end
+      reg_write(GC_BLOCK_THRESHOLD, 16'h07ff);
+      expected_changes += 4;
+    end
+
+    // hold each antenna to its level
+    for (int a = 0; a < 2; a++) begin
+      check(pin_changes[a] - changes[a] == expected_changes, $sformatf("%s: antenna %0d changed its code %0d times, expected %0d",
+                                                                     what, a, pin_changes[a] - changes[a], expected_changes));
+      worst = level_error(a, from_cycle, core_cycle, level[a], count);
+      $display("latency: %s, antenna %0d level %.1f, largest difference %.2f over %0d samples", what, a, level[a], worst,
+               count);
+      check(count > 300, $sformatf("%s: antenna %0d gave %0d samples", what, a, count));
+      check(worst <= 2.0, $sformatf("%s: antenna %0d output magnitude %.2f from its level %.1f (limit 2)", what, a, worst,
+                                    level[a]));
+    end
+    converter_strict = 0;
+  endtask
+
+  task automatic test_latency();
+    longint late;
+
+    $display("latency: two lane phases that give N = 6 and N = 7, D %0d ps", rxdfe_sim_pkg::delay_ps);
+
+    // Hold the offset estimates at zero. The loop follows the tone by a few LSB, and compensation
+    // doubles what is left at code 6.
+    reg_write(DC_CTRL, 16'h000c);
+    write_identity_taps(0, 0, 0);
+    write_identity_taps(1, 0, 0);
+    write_identity_taps(0, 6, 6);
+    write_identity_taps(1, 6, 6);
+
+    // Without the delay line model near_rise follows the half cycle, so the second lane goes past T/2.
+    late = rxdfe_sim_pkg::delay_model ? 4700 : 7500;
+    latency_pair(2500, late, 1);
+    latency_pair(late, 2500, 0);
+  endtask
+
+  // Power-up
+
+  // Release a lane reset and stop the lane clock after its first rising edge, which sets the
+  // running flag, so that the lane runs with its write pointer still at its reset value.
+  task automatic release_with_pause(input int lane, input int wait_before, input int pause);
+    wait_cycles(wait_before);
+    lane_rst_n[lane] = 1;
+    if (lane == 0) @(posedge lane_clk[0]);
+    else @(posedge lane_clk[1]);
+    lane_running[lane] = 0;
+    wait_cycles(pause);
+    lane_running[lane] = 1;
+  endtask
+
+  task automatic test_powerup();
+    logic [15:0] value;
+    longint      latency [2];
+    longint      expected [2];
+    longint      first [2];
+
+    $display("powerup: lanes in reset from power-up, zeros from both converters, attacks of one code at a threshold of 1");
+    reg_write(GC_BLOCK_THRESHOLD, 16'd1);
+    reg_write(GC_ATTACK_STEP, 16'd1);
+    reg_write(GC_CTRL, 16'h0007);
+    lane_source[0] = SOURCE_SCENE;
+    lane_source[1] = SOURCE_SCENE;
+
+    // release the lanes 3 and 37 cycles later
+    fork
+      release_with_pause(0, 3, 30);
+      release_with_pause(1, 37, 30);
+    join
+    wait_cycles(40);
+
+    // no word that the lanes did not write may reach stage A
+    for (int a = 0; a < 2; a++)
+      check(pin_changes[a] == 0, $sformatf("powerup: antenna %0d attacked %0d times, first to code %0d in cycle %0d", a,
+                                           pin_changes[a], pin_change_code[a][0], pin_change_cycle[a][0]));
+    reg_expect(ATTEN_CODE0, 16'h0000, "ATTEN_CODE0 after power-up");
+    reg_expect(ATTEN_CODE1, 16'h0000, "ATTEN_CODE1 after power-up");
+    for (int r = 0; r < 4; r++) reg_expect(DC_I0 + 12'(r), 16'h0000, "DC estimate after power-up");
+    reg_expect(STATUS, 16'h0003, "STATUS after power-up, both lanes up and no lane down seen");
+
+    // the first start must give the stated latency
+    for (int a = 0; a < 2; a++) begin
+      expected[a] = lane_delay[a];
+      first[a] = -1;
+    end
+    check_latency("powerup", expected, first);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "attack": test_attack();
       "resets": test_resets();
@@ -3355,8 +3583,34 @@ module rxdfe_tb;
       "gain": test_gain();
       "config": test_config();
       "limits": test_limits();
-      default: fail($sformatf("unknown test %s", test_name));
+      "latency": test_latency();
+      "powerup": test_powerup();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which follow each other after a core reset.
+  // Only the first can be powerup.
+  initial begin : main
+    string tests [$];
+    int    mark;
+    void'($value$plusargs("test=%s", test_name));
+    $display("rxdfe_tb: test %s", test_name);
+    mark = 0;
+    for (int c = 0; c <= test_name.len(); c++)
+      if (c == test_name.len() || test_name[c] == ",") begin
+        tests.push_back(test_name.substr(mark, c - 1));
+        mark = c + 1;
+      end
+    start_bench(tests[0]);
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        check(tests[t] != "powerup", "powerup must be the first test of a run");
+        $display("rxdfe_tb: core reset before test %s", tests[t]);
+        restart_bench();
+      end
+      run_test(tests[t]);
+    end
     finish_run();
   end
 
