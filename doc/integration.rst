@@ -262,8 +262,11 @@ extraction rules hold one process model.
 Layout figures
 --------------
 
-The figures below are those of release 1.6, built from commit |TBD|. Its sign-off verdict
-is |TBD|. The clock and port figures are read from its hand-off views by
+The figures below are those of release 1.6, the layout of commit 5309854 (the flow and RTL
+of commit e28d3df and the ECO stage of commit 9bd5ed8). Release 1.6 is not signed off: its
+sign-off run missed functional hold at ss by 0.007 ns on three lane 0 rising-edge capture
+flops, and lane 0's rising-edge data delay spread is 1.213 ns against 0.4 ns (see the
+README). The clock and port figures are read from its hand-off views by
 ``make handoff-check``, and the power and IR drop figures come from its sign-off run.
 
 .. list-table:: Clocks, power and IR drop
@@ -273,34 +276,34 @@ is |TBD|. The clock and port figures are read from its hand-off views by
      - ss 100 C 1.60 V
      - ff -40 C 1.95 V
      - tt 25 C 1.80 V
-   * - ``core_clk`` insertion at its reference register, without derates (sink latency)
-     - |TBD|
-     - |TBD|
+   * - ``core_clk`` arrival at its reference register, as written in the header of ``rxdfe_func.sdc``
+     - 2.849 ns
+     - 1.063 ns
      -
-   * - ``tx_clk`` insertion at its reference register, without derates (sink latency)
-     - |TBD|
-     - |TBD|
+   * - ``tx_clk`` arrival at its reference register, as written in the header of ``rxdfe_func.sdc``
+     - 3.597 ns
+     - 1.243 ns
      -
-   * - ``scan_clk`` arrival at its reference register, as added in ``rxdfe_shift.sdc``
-     - |TBD|
-     - |TBD|
+   * - ``scan_clk`` arrival at its reference register, as written in the header of ``rxdfe_shift.sdc``
+     - 4.434 ns
+     - 1.609 ns
      -
    * - Leakage in the timing models
-     - |TBD|
-     - |TBD|
+     - 0.810 mW
+     - 0.091 mW
      -
-   * - Power on the workload: total, internal, switching, leakage
-     -
-     -
-     - |TBD|
-   * - Power of the clock network, and of the six SRAMs
+   * - Power on the workload: total, internal, switching, leakage (estimate, SRAM power from the given figure)
      -
      -
-     - |TBD|
-   * - Static IR drop on VPWR and VGND
+     - 182.5, 82.4, 64.0, 0.090 mW
+   * - Power of the clock network, and of the six SRAMs (estimate)
      -
      -
-     - |TBD|
+     - 42.4 mW, 49.5 mW
+   * - Static IR drop (estimate, SRAM power from the given figure)
+     -
+     -
+     - 1.16 mV, 0.064%
 
 .. list-table:: Port figures of the timing models (ns)
    :header-rows: 1
@@ -311,49 +314,42 @@ is |TBD|. The clock and port figures are read from its hand-off views by
      - ff
      - ``rxdfe_func.sdc`` at the pins (min, max)
    * - ``lane0_data``, ``lane1_data``
-     - setup, hold at the rising edge
-     - |TBD|
-     - |TBD|
-     -
+     - setup, hold at the rising edge, worse lane
+     - 0.067, 1.613
+     - -0.132, 0.642
+     - 1.800, 3.756
    * - ``lane0_data``, ``lane1_data``
-     - setup, hold at the falling edge
-     - |TBD|
-     - |TBD|
-     -
+     - setup, hold at the falling edge, worse lane
+     - 0.357, 0.793
+     - 0.018, 0.306
+     - 1.800, 3.756
    * - ``tx_in_data``, ``tx_in_valid``
      - setup, hold
-     - |TBD|
-     - |TBD|
-     - |TBD|
+     - 0.315, 1.772
+     - 0.230, 0.684
+     - 6.243, 8.597
    * - ``cfg_data``, ``cfg_valid``, ``out_ready``
      - setup, hold
-     - |TBD|
-     - |TBD|
-     - |TBD|
+     - 1.874, 2.151
+     - 0.432, 1.028
+     - 6.063, 7.849
    * - ``cfg_ready``, ``out_*``
      - clock to output, latest and earliest
-     - |TBD|
-     - |TBD|
-     - |TBD|
+     - 5.369, 3.733
+     - 2.096, 1.496
+     - 2.151, 3.937
    * - ``atten0_code``, ``atten1_code``
      - clock to output, latest and earliest
-     - |TBD|
-     - |TBD|
-     - |TBD|
+     - 4.371, 4.117
+     - 1.692, 1.601
+     - 1.551, 3.337
    * - ``tx_out_data``, ``tx_out_valid``
      - clock to output, latest and earliest
-     - |TBD|
-     - |TBD|
-     - |TBD|
+     - 4.417, 3.808
+     - 1.626, 1.431
+     - 1.403, 3.757
    * - every port
      - largest difference from the routed block without derates
-     - |TBD|
-     - |TBD|
+     - within 0.010
+     - within 0.010
      -
-   * - every port
-     - largest optimism against the routed block with its derates, and its port
-     - |TBD|
-     - |TBD|
-     -
-
-.. |TBD| replace:: TBD

@@ -6,6 +6,8 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Standard cells of the routed layout by unit, with the macros](runs/units.png)
 
+Release 1.6 is one `make signoff` of commit 5309854 in a clean clone with an empty build folder, at 8 jobs and threads (07:38 to 12:38 on 2026-12-24). It adds a step latency for each antenna (GC_STEP_LATENCY0 at 0x027, GC_STEP_LATENCY1 at 0x02c), a synchroniser simulation model that takes a bit as it is until the bit first changes, a 0.3 ns slew limit on the SRAM address and write mask pins in the flow's run-time views, an early-group delay on each lane clock in the ECO stage, and an ECO step that takes out a hold cell ahead of a lane data port buffer. The layout is clean in routing, DRC, LVS and antennas, but **release 1.6 is not signed off**: its `signoff run` ended `SIGNOFF FAIL rxdfe (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, slack, record` ([excerpt](runs/release-1.6-signoff.txt)). The bench, coverage, mutant and gate-level failures come from the clone's testbench, which predated the per-antenna register; with the testbench of commit a5df0cf, `signoff run --only lock,design,bench,gatesim` on the same build passed (gatesim 24 of 24), and `--only lock,design,bench,mutants,coverage` passed on the RTL (30 of 30 and 20 of 20 mutants, 99.8% lines, 99.1% branches). The real misses are functional hold at ss, -0.007 ns on three lane 0 rising-edge capture flops, lane 0's rising-edge data delay spread (1.213 ns at ss, limit 0.4 ns, from hold cells on bits 21 to 23), and the record, which stays at release 1.5's figures ([signoff/pending](signoff/pending)). Its other figures: setup +0.043 ns at ss after the ECO's extraction, hold ff +0.043 ns (func) and +0.041 ns (shift), port skew 0.332 ns, clock slew at tt 139.1 ps, lane write-side skew 0.317 and 0.172 ns at ss (met, where release 1.5 missed), lane start margin left for drift +0.716 ns or more at ss and +0.765 ns or more at ff, worst SRAM address pin slew 0.270 ns at ss, power 182.5 mW at tt (estimate), 108,471 logic cells, scan shift and four-state netlist checks passed, hand-off views within 0.010 ns ([report excerpt](runs/release-1.6-reports.txt)). The table below still gives release 1.5, the last signed-off release; the integration chapter gives release 1.6's hand-off figures.
+
 Release 1.5 is the route of the release 1.4 run of commit 1ed0119 through its antenna stage, followed by the ECO stage of commit 1a6f654: `make signoff` of commit 1a6f654 at 7 jobs and threads, in a checkout whose build folder held the release 1.4 run, rebuilt only what the new stage changed (the antenna stage's route extracted at each corner, the ECO, the fill, the GDS, the whole `signoff run`, the reports and the hand-off views; 4,272 s). It is not a run from a clean checkout: every stage up to the antenna stage comes from the release 1.4 run, one `make signoff` in a clean checkout with an empty build folder at 7 jobs and threads (13,472 s), and a clean-checkout run of commit 1a6f654 was not made. The ECO sizes both lane clock muxes to mux2_8, puts a repeater halfway along the transmit clock's input wire, gives an SRAM's tied write mask a tie cell at each pin, delays the transmit clock's two early register groups, and repairs setup by sizing and buffering with 100 ps in hand; it routed its 44 changed nets without violation (see [runs/release-run.rst](runs/release-run.rst)).
 
 On that route the whole `signoff run` passed every check but four: three pending rows that no longer match a miss, and the record. With those rows removed, `signoff run --record` on the same route, at 6 jobs, ended `SIGNOFF PASS rxdfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and renewed [runs/signoff.csv](runs/signoff.csv) ([excerpt](runs/release-1.5-record.txt)) and `signoff run --release` on the same route, at 8 jobs ([excerpt](runs/release-1.5-release.txt)), ended `SIGNOFF PASS rxdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`. Setup at ss is +0.082 ns, hold +0.028 ns (func and shift, ff), no pin is over a slew or capacitance limit, and every port skew, the clock slew at tt and the core and transmit clock reports are met. One project target misses: the lane clock skew over the write-side flops, 0.561 and 0.583 ns at ss against 0.5 ns, which the ECO's larger lane clock muxes caused ([signoff/pending](signoff/pending) and the misses below).
@@ -50,7 +52,10 @@ Figures come from release 1.5 (commit 1a6f654's `make signoff` on the release 1.
 
 ## Known misses and open points
 
-- Lane clock skew over the 439 write-side flops is 0.561 ns (lane 0) and 0.583 ns (lane 1) at ss on release 1.5, against 0.5 ns; 0.209 and 0.217 ns at ff. On release 1.4 it was 0.393 and 0.428 ns, with lane 0's clock mux output at 1.171 ns of slew. The ECO sizes both lane clock muxes to mux2_8, which cleared the slew (0.326 and 0.318 ns) and took the insertion from 2.654 to 1.980 ns, but sped the entry word registers' gated branches (earliest 1.419 and 1.378 ns) more than the sample flops' (latest 1.980 and 1.961 ns, on their falling edge). A trial that gave each early word group a clkbuf_1 in the ECO brought the skew to 0.319 and 0.310 ns, but one clkbuf_1 drives 12 flops and the clock slew at tt rose to 409.4 ps on 384 pins (limit 150 ps), so it was not committed; a clkbuf_4 there, or a mux2_4 in place of mux2_8, is the next attempt and was not run (release run record, release 1.5).
+- Release 1.6 misses functional hold at ss by 0.007 ns (3 endpoints, lane 0 rising-edge capture) and lane 0's rising-edge data delay spread (1.213 ns against 0.4 ns): the hold repairs of the stages before the ECO put a hold cell after the port buffer on bits 21 to 23 only. The next layout should give every rising-edge bit of a lane the same hold cell, as every falling-edge bit has; that was not run. Release 1.5's lane write-side skew miss (0.561 and 0.583 ns) is met on release 1.6 (0.317 and 0.172 ns) by a clkbuf_4 on each early lane clock group.
+- The lane start margin is measured by the lane report on each layout, not bounded by the SDC, and the SRAM address pin bound of 0.3 ns lives in the flow's views and the lane report, since OpenSTA takes no pin max transition; setup and hold at those pins still rest on tables that end at 0.04 ns ([signoff/pending](signoff/pending)).
+- `test=powerup` shows the old synchroniser model's fault on one seed (55) of the random initial values; 6 of seeds 1 to 100 fail on the old model, and a rename in the lane buffer can change which do. `test=lanes` requires the two lanes to agree on the start edge only outside the synchroniser model's window.
+- The decimated detector's wait after a code sequence A, B, A can end on a sample of A taken before both changes; at step latencies above about 128 raw samples a block of quiet signal could then step the code down with the blocker still present (gain control chapter, Decimated steps). The LMS unit's comment calls the step shift static configuration, which it is not while training runs.
 - Release 1.5 is not a clean-checkout run: its stages up to the antenna stage are the release 1.4 run's, and only the stages that commit 1a6f654 changed were rebuilt in that build folder. The flow repeats at a fixed thread count (release 1.2 was reproduced exactly), but a clean-checkout `make signoff` of commit 1a6f654 was not run.
 - The stage checksums in `build/rxdfe/sums` hold each script's path as well as its hash, so a checkout at another path rebuilds every stage even when no script changed.
 - The lane phase detector row (commit c1b8052) stopped two of the three runs that had it in the global route's settling rounds on one cell that the detailed placer could not legalise (DPL-0005, DPL-0033). A likely cause, found by reasoning on a like failure in the ECO stage and not checked on those runs, is a FIRM cell of the row resized in place ([runs/lane-symmetry.rst](runs/lane-symmetry.rst)).
