@@ -1,15 +1,7 @@
-# ECO on the routed database, after the antenna stage: the last pins over the slew limit on
-# the clock inputs, the transmit and lane clocks' early registers, and the last setup and hold misses,
-# judged on the antenna stage's route extracted at each corner. Only the nets whose cells or
-# pins change are routed again; every other net keeps its drawn wires.
-#
-# On the release 1.4 route these were, at ss: lane 0's clock mux output at 1.171 ns of slew
-# (limit 1.0) on its wire to the five root buffers, lane 1's at 0.962 ns; the transmit
-# clock's wire from its port to the mux at 1.064 ns, a 690 um run whose wire held 0.61 pF;
-# four transmit registers (both stages' out_valid and the reset synchroniser) clocked
-# 0.546 ns before the mean of the port registers (limit 0.5 ns); one setup endpoint at
-# -0.017 ns in lane 0's read pointer; and one shift hold endpoint at ff at -0.0065 ns, which
-# the transmit out_valid register launches.
+# ECO on the routed database
+
+# The edits are judged on the antenna stage's route extracted at each corner. Only the nets
+# whose cells or pins change are routed again, and every other net keeps its drawn wires.
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 open_stage $::env(BUILD)/db/5_4_antenna.odb 1
@@ -208,9 +200,9 @@ foreach clock [all_clocks] {
 }
 puts "eco: $repeaters repeaters on clock input wires"
 
-# 3. Tie cells far from their loads. A constant net whose slew at ss is over 0.8 ns (an SRAM's
-# write mask and second port select, tied high 700 um from the macro's pins on the release
-# 1.4 route, with 36 diodes on its wire) gets a tie cell at each load pin instead; its
+# 3. Tie cells far from their loads. A constant net whose slew at ss is over 0.8 ns (such as
+# an SRAM's write mask tied high far from the macro's pins, with many diodes on its wire)
+# gets a tie cell at each load pin instead; its
 # diodes are removed, and the old tie cell too once it drives nothing.
 proc worst_load_slew {loads} {
     set worst 0.0
@@ -292,55 +284,116 @@ foreach lane {lane0_clk lane1_clk} {
 }
 puts "eco: clock edits done after [elapsed $start]"
 
-# 6. Hold cells ahead of the lane data port buffers. Every falling-edge capture flop has a
-# hold cell of its own after the port buffer, which keeps the pin-to-capture delays of each
-# edge within 0.4 ns of each other. A hold cell between a pin and its port buffer delays both
-# edges' flops of that bit instead: the global route's hold repair put one on lane0_data[11]
-# for a rising-edge flop at +0.038 ns, under its margin, which took that bit's delay 1 ns past
-# the others and its falling-edge flop past setup. Such a cell is taken out, its loads joined
-# to its input net, and the lane data nets are kept from the repairs below.
-set lane_data_nets {}
-set removed_hold 0
-foreach pin [get_pins -quiet {u_lane*/u_capture/*_sample*/D}] {
-    set dbnet [[sta::sta_to_db_pin $pin] getNet]
-    set past_port_buffer 0
-    while {$dbnet ne "NULL"} {
-        set name [$dbnet getName]
-        dict set lane_data_nets $name $dbnet
-        set driver NULL
-        foreach iterm [$dbnet getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} break
-        set input [[$driver findITerm A] getNet]
-        if {[string match input* [$driver getName]]} {
-            set past_port_buffer 1
-        } elseif {![string match hold* [$driver getName]]} {
-            break
-        } elseif {$past_port_buffer} {
-            foreach iterm [$dbnet getITerms] {
-                if {[$iterm getInst] eq $driver} continue
-                $iterm disconnect
-                $iterm connect $input
-            }
-            puts "eco: [$driver getName] ([[$driver getMaster] getName]) taken off $name"
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $dbnet
-            dict unset lane_data_nets $name
-            incr removed_hold
-        }
-        set dbnet $input
+# 6. Lane data hold cells. Every capture flop of both lanes and both edges gets exactly one
+# dlygate4sd3_1 of its own between its port buffer and its D pin, so that the 24 bits of an
+# edge are delayed alike and meet hold with the same margin. The hold repairs before the ECO
+# give such a cell to some flops only, and a hold cell between a pin and its port buffer
+# delays both edges of that bit. Any other cell on a capture path is taken out and its loads
+# joined to its input net. The lane data nets and hold cells are then kept from the repairs below.
+set lane_hold_master sky130_fd_sc_hd__dlygate4sd3_1
+proc take_out {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
     }
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) taken off [$output getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
-if {![dict size $lane_data_nets]} {
-    error "eco: no lane capture flop found"
+proc net_driver {dbnet} {
+    foreach iterm [$dbnet getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set removed_hold 0
+set added_hold 0
+set lane_hold_cells {}
+set lane_data_nets {}
+foreach pin [lsort -dictionary [lmap pin [get_pins -quiet {u_lane*/u_capture/*_sample*/D}] {get_full_name $pin}]] {
+    set d_iterm [sta::sta_to_db_pin [get_pins $pin]]
+
+    # cells between the port and the port buffer, and between the port buffer and the flop
+    set ahead {}
+    set after {}
+    set port_buffer NULL
+    set dbnet [$d_iterm getNet]
+    while {[set driver [net_driver $dbnet]] ne "NULL"} {
+        if {[string match input* [$driver getName]]} {
+            set port_buffer $driver
+        } elseif {![string match hold* [$driver getName]] && ![string match lane*_hold* [$driver getName]]} {
+            error "eco: [$driver getName] ([[$driver getMaster] getName]) on the capture path of $pin"
+        } elseif {$port_buffer eq "NULL"} {
+            lappend after $driver
+        } else {
+            lappend ahead $driver
+        }
+        set dbnet [[$driver findITerm A] getNet]
+    }
+    if {$port_buffer eq "NULL" || [llength [$dbnet getBTerms]] != 1} {
+        error "eco: no port and port buffer found ahead of $pin"
+    }
+    foreach inst $ahead {
+        take_out $inst
+        incr removed_hold
+    }
+    set port_net [[$port_buffer findITerm A] getNet]
+    dict set lane_data_nets [$port_net getName] $port_net
+
+    # keep a single hold cell of the right kind that drives this flop alone
+    if {[llength $after] == 1} {
+        set inst [lindex $after 0]
+        if {[[$inst getMaster] getName] eq $lane_hold_master
+            && [llength [[[$inst findITerm X] getNet] getITerms]] == 2} {
+            lappend lane_hold_cells $inst
+            continue
+        }
+    }
+    foreach inst $after {
+        take_out $inst
+        incr removed_hold
+    }
+
+    # a new hold cell halfway between the port buffer and the flop
+    set input [[$port_buffer findITerm X] getNet]
+    lassign [pin_point [get_pins $pin]] x1 y1
+    lassign [pin_point [get_pins [$port_buffer getName]/X]] x0 y0
+    regexp {u_(lane[01])/u_capture/(rise|fall)_sample\[([0-9]+)\]} $pin -> lane edge bit
+    set name ${lane}_${edge}_hold_$bit
+    insert_buffer -buffer_cell $lane_hold_master -net [$input getName] -load_pins [get_pins $pin] \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -buffer_name $name -net_name ${name}_net
+    set inst [net_driver [$d_iterm getNet]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $lane_hold_master
+        || [[[$inst findITerm A] getNet] getName] ne [$input getName]} {
+        error "eco: hold cell $name not inserted ahead of $pin"
+    }
+    lappend lane_hold_cells $inst
+    incr added_hold
+}
+if {[llength $lane_hold_cells] != 96} {
+    error "eco: [llength $lane_hold_cells] lane capture flops with a hold cell, expected 96"
+}
+
+# keep the lane data paths as now built
+foreach inst $lane_hold_cells {
+    foreach mterm {A X} {
+        set dbnet [[$inst findITerm $mterm] getNet]
+        dict set lane_data_nets [$dbnet getName] $dbnet
+    }
 }
 dict for {name dbnet} $lane_data_nets {
     $dbnet setDoNotTouch 1
 }
-puts "eco: $removed_hold hold cells taken off ahead of the lane port buffers, [dict size $lane_data_nets] lane data nets kept from the repairs"
+foreach inst $lane_hold_cells {
+    $inst setDoNotTouch 1
+}
+puts "eco: lane capture paths, $removed_hold hold cells taken out, $added_hold added, [dict size $lane_data_nets] lane data nets and [llength $lane_hold_cells] hold cells kept from the repairs"
 
 # 7. Pins over a limit, judged on the same parasitics; scan_en is freed from its case value
 # for the repair, which passes over a constant net.
@@ -351,9 +404,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # 8. Setup, with 100 ps in hand for the new wires. Pin swaps are left out: a swapped net's
 # extracted parasitics no longer fit its pins, so the repair judged it without its wire.
-# With sizing and swaps, lane 0's read pointer path read +0.036 ns before the route and
-# -0.000 ns after it on the release 1.4 route, so the repair may also buffer; only the
-# endpoints within the margin (about fifty) are repaired.
+# Sizing alone has left lane 0's read pointer path at zero slack after the route, so the
+# repair may also buffer. Only the endpoints within the margin are repaired.
 set setup_before_repair [sta::worst_slack_cmd max]
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,buffer" -skip_gate_cloning \
     -skip_buffer_removal -max_passes 20
@@ -365,6 +417,9 @@ repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
 puts [format "eco: hold %.3f ns after its repair, after %s" [expr {[sta::worst_slack_cmd min] * 1e9}] [elapsed $start]]
 dict for {name dbnet} $lane_data_nets {
     $dbnet setDoNotTouch 0
+}
+foreach inst $lane_hold_cells {
+    $inst setDoNotTouch 0
 }
 if {[info exists ::env(ECO_DRY)]} {
     report_tns
