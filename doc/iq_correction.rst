@@ -430,6 +430,13 @@ taking the worst over its test tones:
      - 43.9 dB
      - 43.3 dB
      - 47.3 dB
+   * - noise, after training, worst of 100 records
+     - at least 38 dB
+     - 43.2 dB
+     - 39.7 dB
+     - 39.8 dB
+     - 36.2 dB
+     - 36.2 dB
    * - four tones
      - at least 38 dB
      - 57.8 dB
@@ -465,6 +472,12 @@ taking the worst over its test tones:
      - 9 LSB
      - 8 LSB
      - 9 LSB
+
+The noise row after training uses the record of seed ``TAPS``, and the worst of
+100 records (seeds 0 to 99) comes from
+``python3 model/iq_model.py --taps 4 5 6 7 8 --noise-seeds 100``. At
+``TAPS = 7`` and 8 the schedule above can end below the 38 dB goal, at worst
+36.2 dB (seed 14, 0.5 MHz).
 
 Untrained, the 1 ns delay gives 31.5 dB at 8.5 MHz on either side. With each
 delta rounded on its own, the same check failed in the four-tone case (23.4 dB
@@ -548,7 +561,7 @@ Known limits and open points
   not drift, so a balanced tone at -6 dBFS and step shift 14 moves no tap by
   more than 9 LSB.
 * The image rejection after training is limited by gradient noise and varies
-  by a few dB with the noise record. The figures above are for one record
-  each.
+  by up to 15 dB with the noise record. Except for the worst of 100 records,
+  the figures above are for one record each.
 * Lags ``L`` to ``TAPS-1`` are accumulated for the baseband but not used by the
   update.

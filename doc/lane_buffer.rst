@@ -254,7 +254,7 @@ A reset of the core alone clears the read side, the synchronisers, the phase det
 
 When the lane clock stops, the fill falls out of the window and the lane goes down. When the clock returns, the buffer restarts at a fill of 4. The pair captured just before the stop is written at the first lane edge after it, so that one pair arrives late by the length of the stop. The pairs after it have the normal latency.
 
-The table gives the core cycles in which the lane goes down and comes up again. Each count starts at the core cycle (rising edge to rising edge) in which the event occurs at the pins, which is cycle 0. The read side's decision is the first cycle in which the buffer reads no word (down) or reads the first word (up). Stage A, and with it LANE_STATUS up, shows the change one cycle later. The counts hold for a start edge chosen as under Choosing the start edge. With a sampling edge close to the lane edge, every count but that of an asserted reset can move by one cycle.
+The table gives the core cycles in which the lane goes down and comes up again. Each count starts at the core cycle (rising edge to rising edge) in which the event occurs at the pins, which is cycle 0. The read side's decision is the first cycle in which the buffer reads no word (down) or reads the first word (up). Stage A, and with it LANE_STATUS up, shows the change one cycle later. The counts hold for a start edge chosen as under Choosing the start edge. With a sampling edge close to the lane edge, the count after a clock stop can move by one cycle, and the counts after a release or a clock return can be longer. The fill can then pass from 3 to 5, and the read side starts again about five cycles later each time.
 
 .. list-table::
    :header-rows: 1

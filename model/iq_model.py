@@ -2,6 +2,7 @@
 # IQ correction and LMS training model
 
 import argparse
+import multiprocessing
 import sys
 
 import numpy as np
@@ -330,7 +331,7 @@ def image_rejection(model, mismatch, frequencies, count=4096):
     return results
 
 
-def train(taps, signal, mismatch, schedule):
+def train(taps, signal, mismatch, schedule, quiet=False):
     """Train from the default taps, lowering the step as the taps settle."""
     model = IqCorrection(taps)
     i, q = impair(signal, *mismatch)
@@ -341,13 +342,56 @@ def train(taps, signal, mismatch, schedule):
         model.step_shift = shift
         model.run(i[start:start + count], q[start:start + count])
         start += count
-        print(f"  step shift {shift}, {count} samples", flush=True)
+        if not quiet:
+            print(f"  step shift {shift}, {count} samples", flush=True)
     return model
+
+
+def noise_run(job):
+    """Train on the noise record of one seed and return the rejection at each test tone."""
+    taps, seed, mismatch, frequencies, schedule = job
+    total = sum(count for _, count in schedule)
+    signal = band_noise(total, -10.5e6, 10.5e6, 2 ** 17 / 8, seed=seed)
+    model = train(taps, signal, mismatch, schedule, quiet=True)
+    return taps, seed, image_rejection(model, mismatch, frequencies)
+
+
+def noise_seeds(taps_list, seeds, jobs, mismatch, frequencies, schedule, goal):
+    """Repeat the noise case over seeds 0 to seeds-1 and report the worst record per TAPS."""
+    print(f"noise to 10.5 MHz, gain {mismatch[0]}, phase {mismatch[1]} deg, seeds 0 to {seeds - 1}, "
+          f"{jobs} processes", flush=True)
+    before = {taps: image_rejection(IqCorrection(taps), mismatch, frequencies) for taps in taps_list}
+    results = {taps: {} for taps in taps_list}
+    work = [(taps, seed, mismatch, frequencies, schedule) for taps in taps_list for seed in range(seeds)]
+
+    # longest runs first to keep the processes busy to the end
+    work.sort(key=lambda job: -job[0])
+    with multiprocessing.Pool(jobs) as pool:
+        for done, (taps, seed, rejection) in enumerate(pool.imap_unordered(noise_run, work), 1):
+            results[taps][seed] = rejection
+            worst = int(np.argmin(rejection))
+            print(f"  [{done}/{len(work)}] TAPS={taps} seed {seed}: {rejection[worst]:.1f} dB "
+                  f"at {frequencies[worst] / 1e6:g} MHz", flush=True)
+
+    # worst record per TAPS
+    for taps in taps_list:
+        worst_before = int(np.argmin(before[taps]))
+        seed = min(results[taps], key=lambda key: min(results[taps][key]))
+        rejection = results[taps][seed]
+        worst = int(np.argmin(rejection))
+        below = sum(min(value) < goal for value in results[taps].values())
+        print(f"TAPS={taps}: before training {before[taps][worst_before]:.1f} dB "
+              f"at {frequencies[worst_before] / 1e6:g} MHz, after training worst {rejection[worst]:.1f} dB "
+              f"(seed {seed}, {frequencies[worst] / 1e6:g} MHz), {below} of {seeds} below {goal:.0f} dB")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, nargs="+", default=[6, 8], help="TAPS settings to check")
+    parser.add_argument("--noise-seeds", type=int, default=0,
+                        help="run only the noise case, over seeds 0 to N-1, and report the worst")
+    parser.add_argument("--jobs", type=int, default=4, help="processes for --noise-seeds")
     arguments = parser.parse_args()
     failures = 0
     frequencies = (0.5e6, 2e6, 4e6, 6e6, 8.5e6)
@@ -370,6 +414,10 @@ def main():
         nonlocal failures
         failures += not passed
         return "pass" if passed else "FAIL"
+
+    if arguments.noise_seeds > 0:
+        return noise_seeds(arguments.taps, arguments.noise_seeds, arguments.jobs,
+                           mismatch, frequencies, schedule, rejection_goal)
 
     for taps in arguments.taps:
         # mismatch on band noise, step shift lowered as the taps settle
