@@ -262,11 +262,9 @@ extraction rules hold one process model.
 Layout figures
 --------------
 
-The figures below are those of release 1.6, the layout of commit 5309854 (the flow and RTL
-of commit e28d3df and the ECO stage of commit 9bd5ed8). Release 1.6 is not signed off: its
-sign-off run missed functional hold at ss by 0.007 ns on three lane 0 rising-edge capture
-flops, and lane 0's rising-edge data delay spread is 1.213 ns against 0.4 ns (see the
-README). The clock and port figures are read from its hand-off views by
+The figures below are those of release 1.7: the route of release 1.6 (commit 5309854) up to
+its antenna stage, and the ECO stage of commit 4d79197, signed off whole at that commit (see
+the README). The clock and port figures are read from its hand-off views by
 ``make handoff-check``, and the power and IR drop figures come from its sign-off run.
 
 .. list-table:: Clocks, power and IR drop
@@ -281,11 +279,11 @@ README). The clock and port figures are read from its hand-off views by
      - 1.063 ns
      -
    * - ``tx_clk`` arrival at its reference register, as written in the header of ``rxdfe_func.sdc``
-     - 3.597 ns
+     - 3.596 ns
      - 1.243 ns
      -
    * - ``scan_clk`` arrival at its reference register, as written in the header of ``rxdfe_shift.sdc``
-     - 4.434 ns
+     - 4.435 ns
      - 1.609 ns
      -
    * - Leakage in the timing models
@@ -295,7 +293,7 @@ README). The clock and port figures are read from its hand-off views by
    * - Power on the workload: total, internal, switching, leakage (estimate, SRAM power from the given figure)
      -
      -
-     - 182.5, 82.4, 64.0, 0.090 mW
+     - 182.6, 82.5, 64.1, 0.090 mW
    * - Power of the clock network, and of the six SRAMs (estimate)
      -
      -
@@ -315,17 +313,17 @@ README). The clock and port figures are read from its hand-off views by
      - ``rxdfe_func.sdc`` at the pins (min, max)
    * - ``lane0_data``, ``lane1_data``
      - setup, hold at the rising edge, worse lane
-     - 0.067, 1.613
-     - -0.132, 0.642
+     - 0.287, 0.579
+     - -0.029, 0.274
      - 1.800, 3.756
    * - ``lane0_data``, ``lane1_data``
      - setup, hold at the falling edge, worse lane
-     - 0.357, 0.793
-     - 0.018, 0.306
+     - 0.339, 0.787
+     - 0.011, 0.304
      - 1.800, 3.756
    * - ``tx_in_data``, ``tx_in_valid``
      - setup, hold
-     - 0.315, 1.772
+     - 0.316, 1.771
      - 0.230, 0.684
      - 6.243, 8.597
    * - ``cfg_data``, ``cfg_valid``, ``out_ready``
@@ -341,11 +339,11 @@ README). The clock and port figures are read from its hand-off views by
    * - ``atten0_code``, ``atten1_code``
      - clock to output, latest and earliest
      - 4.371, 4.117
-     - 1.692, 1.601
+     - 1.692, 1.600
      - 1.551, 3.337
    * - ``tx_out_data``, ``tx_out_valid``
      - clock to output, latest and earliest
-     - 4.417, 3.808
+     - 4.416, 3.807
      - 1.626, 1.431
      - 1.403, 3.757
    * - every port

@@ -185,7 +185,12 @@ array                              within 300 um of the west core edge
 =================================  ==============================================
 
 The pin-to-capture data delay must stay within a spread of 0.4 ns over the 24 bits. The
-placed report gives the delay of every capture path on its ``lane`` lines.
+placed report gives the delay of every capture path on its ``lane`` lines. The ECO stage
+gives each of the 96 capture flops one ``sky130_fd_sc_hd__dlygate4sd3_1`` of its own between
+the port buffer and the D pin, and takes out any other cell on a capture path, so that every
+bit of both edges meets hold through the same cells. The hold repairs before the ECO leave
+such a cell on some flops only, and a few bits an edge would then reach their flops 1.2 ns
+later than the rest.
 
 Global placement
 ----------------

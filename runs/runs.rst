@@ -412,3 +412,25 @@ Each run is named by its record. Timing is at ss with 5% OCV and 3% uncertainty,
      - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
      - 108,666 (synthesis)
      - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.6)
+     - 5309854
+     - Clean-clone ``make signoff`` at 8 jobs; whole ``signoff run`` with an older
+       testbench, reports, scan shift, four-state run, hand-off views
+     - +0.043 ns (ECO stage's extraction)
+     - 0
+     - -0.007 ns (func, ss); +0.043 ns (func, ff)
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 108,477 (synthesis)
+     - 2,549.3 x 1,961.1 um
+   * - :doc:`release-run` (release 1.7)
+     - 4d79197 on release 1.6's route
+     - ``make gds`` in release 1.6's build folder: ECO stage, fill and GDS; whole
+       ``signoff run --record``, reports, scan shift, four-state run, hand-off views
+     - +0.039 ns (sign-off)
+     - 0
+     - +0.041 ns (shift, ff); func +0.043 ns
+     - none
+     - 0 router violations, 0 DRC markers, LVS clean, no net over the antenna ratio
+     - 108,477 (synthesis)
+     - 2,549.3 x 1,961.1 um
