@@ -6,7 +6,7 @@ Warkworth-RXDFE is the receive digital front end of a two-antenna small-cell rad
 
 ![Standard cells of the routed layout by unit, with the macros](runs/units.png)
 
-Release 1.7 is the route of release 1.6 through its antenna stage, followed by the ECO stage of commit 4d79197. Release 1.6 is one `make signoff` of commit 5309854 in a clean clone with an empty build folder, at 8 jobs and threads. In the same clone, pulled to commit 4d79197, `make gds` rebuilt only the ECO, the fill and the GDS, since the stages before the ECO have the same RTL, constraints and scripts at both commits. The ECO gives every lane capture flop, of both lanes and both edges, one dlygate4sd3_1 hold cell of its own after the port buffer, and takes out any other cell on a capture path ([runs/release-run.rst](runs/release-run.rst)). The whole `signoff run --record` of commit 4d79197 on that route, at 8 jobs, ended `SIGNOFF PASS rxdfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and renewed [runs/signoff.csv](runs/signoff.csv) ([excerpt](runs/release-1.7-record.txt)), and `signoff run --release` on the same route and commit, at 8 jobs, ended `SIGNOFF PASS rxdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` ([excerpt](runs/release-1.7-release.txt)). The lane, clock, utilisation, scan shift and four-state netlist reports and the hand-off views were made on the same route with the sign-off's own parasitics ([report excerpt](runs/release-1.7-reports.txt)).
+Release 1.7 is the route of release 1.6 through its antenna stage, followed by the ECO stage of commit 4d79197. Release 1.6 is one `make signoff` of commit 5309854 in a clean clone with an empty build folder, at 8 jobs and threads. In the same clone, pulled to commit 4d79197, `make gds` rebuilt only the ECO, the fill and the GDS, since the stages before the ECO have the same RTL, constraints and scripts at both commits. The ECO gives every lane capture flop, of both lanes and both edges, one dlygate4sd3_1 hold cell of its own after the port buffer, and takes out any other cell on a capture path ([runs/release-run.rst](runs/release-run.rst)). The whole `signoff run --record` of commit 4d79197 on that route, at 8 jobs, ended `SIGNOFF PASS rxdfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` and renewed [runs/signoff.csv](runs/signoff.csv) ([excerpt](runs/release-1.7-record.txt)), and `signoff run --release` on the same route and commit, at 8 jobs, ended `SIGNOFF PASS rxdfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` ([excerpt](runs/release-1.7-release.txt)). The lane and clock reports, read with the sign-off's own parasitics, the utilisation report, the scan shift and four-state netlist runs and the hand-off views were made on the same route ([report excerpt](runs/release-1.7-reports.txt)).
 
 Release 1.7 keeps the repairs of release 1.6: a step latency for each antenna (GC_STEP_LATENCY0 at 0x027, GC_STEP_LATENCY1 at 0x02c), a synchroniser simulation model that takes a bit as it is until the bit first changes, a 0.3 ns slew limit on the SRAM address and write mask pins in the flow's run-time views, and an early-group delay on each lane clock in the ECO stage. Its RTL is that of commit e28d3df and its testbench that of commit a5df0cf. Synthesis gives 108,477 logic cells at TAPS = 4 (the smallest accepted value, nearest the plan's estimate of about 37,000 cells; the sign-off counts 108,471) and 46.30% starting utilisation in the fixed outline (die 2,569.56 x 1,982.88 um, 5.095 mm2; core 2,549.3 x 1,961.1 um). Earlier releases and their runs are recorded in [runs/release-run.rst](runs/release-run.rst).
 
