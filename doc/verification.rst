@@ -67,7 +67,7 @@ Test plan
      - Reset value of every register, write and read-back of every field (GC_STEP_LATENCY0 and GC_STEP_LATENCY1 each with mask 0x01ff), read-only and unmapped addresses, manual codes outside the limits, bank status, sticky bits and their clearing, the drop count.
      - Interface chapter
    * - ``test=taps``
-     - For delays of 0 to 110 cycles after a state change, the prefetched state's and the working state's tap words are written and read back at once, on each antenna in turn, and the corrector output of each state then shows the written centre tap (Q scaled by 0.5 or 0.75 against the other antenna). On both antennas a trained working set must survive a quick return to its state before the swap and its later write-back. Last, with constant inputs, the incoming set's centre word is read once for each state change, at every cycle from 16 to 3 cycles before the first output of the new set, on each antenna. Only the write-back of the outgoing set may hold such a read, so exactly ``TAPS`` reads must wait, none of them longer than ``TAPS`` cycles.
+     - For delays of 0 to 110 cycles after a state change, the prefetched state's and the working state's tap words are written and read back at once, on each antenna in turn, and the corrector output of each state then shows the written centre tap (Q scaled by 0.5 or 0.75 against the other antenna). On both antennas a trained working set must survive a quick return to its state before the swap and its later write-back. Last, with constant inputs, the incoming set's centre word is read once for each state change, at every cycle from 16 to 3 cycles before the first output of the new set, on each antenna. Only the write-back of the outgoing set may hold such a read, so exactly ``TAPS`` reads must wait, none of them longer than ``TAPS`` cycles. Each state change also places a read of the same word 45 cycles earlier, at every cycle from 61 to 48 cycles before the first output of the new set, where it meets the prefetch of the incoming set. A read during a prefetch waits until all prefetch data has returned, two cycles after the last of ``TAPS`` reads, so exactly ``TAPS`` + 2 reads must wait, the longest for ``TAPS`` + 2 cycles.
      - R3, S3, IQ correction chapter (configuration access to the taps)
    * - ``test=banks``
      - Both antennas carry the same signal, so every unload must read the same word on both. Unloads of a bank after reset and of unused entries read 0, the old bank is complete and stable after a swap packet, sums scale with the number of blocks a bank took, a reactivated bank restarts its sums, a swap between unload reads, every state (even states in one bank, odd states in the other), and blocks spanning a state change are discarded.
@@ -85,7 +85,7 @@ Test plan
      - A steady tone 0.5 dB above the high threshold, or 0.5 dB below the low threshold, settles in one step from a nonzero state, and decimated steps stop at the upper limit. After an attack on a blocker that stays, the decimated detector must not step down. An alias-band tone at 16 MHz is rejected by at least 60 dB against a 2 MHz tone and does not step the decimated detector, while the same tone in band steps it by one. Last, with the same tone on both lanes, the high threshold is written at each of the 16 samples of the fourth block after a core reset, one write after each reset. Both antennas must step in the same cycle, more than the hold time and at most 127 cycles after the write (10 samples for the write to take effect, a block, the hold time of 16 cycles and the 7 cycles from a block's last sample to the pins).
      - R7, S4, R8, gain control chapter (threshold writes)
    * - ``test=config``
-     - A core reset after each word of a tap write, then a fresh packet offered in the first cycle after the reset must work and the cut packet must not have written. Ignored opcodes are taken alone. Cut register writes and reads.
+     - A core reset after each word of a tap write, then a fresh packet offered in the first cycle after the reset must work and the cut packet must not have written. Ignored opcodes are taken alone. Cut register writes and reads. Last, a tap read is offered as soon as ``cfg_ready`` rises after a whole core reset and after core resets 100, 160 and 250 cycles into the initialisation, alternating between the antennas. Each must return the default centre word, and, less the wait of a read with the port idle, be answered as if offered 256 to 260 cycles after the release of the last reset, since the tap macros are rewritten in the first 256 cycles after a reset and tap accesses wait until then.
      - S6
    * - ``test=limits``
      - The offset estimates stay at zero and both lanes carry constant inputs, so every output follows from the sample path and corrector formulas. Nine manual codes on antenna 0 within a GC_STEP_LATENCY0 of 400, with the gain of state 8 at half, must leave the output unchanged and then bring code 9 and its gain to the samples. Full-scale inputs at a gain of 65535 with QQ centre taps of 16384, 32767 and -32768 must give the exact, saturated output. Eight tap sets with every tap in use put the corrector sum 0 to 32 LSB below a rounding step of Q, and the output must be exact. For three pairs of constant operands, training enabled for exactly four cycles at step shift 0 must apply one update, with deltas of 65473, 65535 (saturated) and -65536 (saturated), and every tap must read back as the LMS rule gives it, including taps saturated at both limits. Attacks at the upper limit, above it and with a step of 0 must leave the code, and an attack from 14 must stop at a limit of 17 in four cycles.
@@ -421,6 +421,22 @@ The checks added for this batch were each seen to fail on a bad input, in copies
      - Copy of the RTL in which antenna 1's detector gain is selected with the first arm of the tag[3:2] step taken on 1 instead of 0, in both halves of the tree
      - ``BENCH FAIL``. Antenna 1 stepped from 0 to 1 and from 5 to 6 while antenna 0 held. The copy also failed the threshold write check. The sign-off's own mutant 24 passed a version of the check with states 0 and 5 only, which is why states 16 and 21 were added.
 
+The reads after a reset in ``test=config`` and the reads at a prefetch in ``test=taps`` were each seen to fail on a bad input, in copies of the repository outside it, with the sign-off's bench check (``--only design,bench -j 4``). All other runs passed on both copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - A tap read offered at once after a core reset is answered no earlier than 256 cycles after the release (``test=config``)
+     - Copy of the RTL in which the tap store's initialisation address keeps its value through a core reset
+     - ``BENCH FAIL``, 3 checks. After resets 100, 160 and 250 cycles into the initialisation the reads were answered as if offered 159, 99 and 9 cycles after the release. After the whole reset the read came at 257 cycles, as in the design.
+   * - ``TAPS`` + 2 reads wait at a prefetch, the longest ``TAPS`` + 2 cycles (``test=taps``)
+     - Copy of the RTL whose prefetch ends at word ``TAPS`` + 1 instead of ``TAPS`` - 1
+     - ``BENCH FAIL``, 4 checks. On each antenna 8 reads waited at the prefetch, the longest for 8 cycles. The reads at the swap waited as in the design.
+
 Limits of the testbench
 -----------------------
 
@@ -441,7 +457,7 @@ Limits of the testbench
 Points of the specification read by the testbench
 -------------------------------------------------
 
-- The interface chapter says that a core reset leaves the macros' contents, while the IQ correction chapter says that the unit writes the default taps into all 256 tap words after a core reset. The configuration run accepts either the old word or the default word after a reset, and fails only if a cut packet's data reached the macro.
+- The interface and IQ correction chapters both say that a core reset rewrites all 256 words of each tap macro with the default taps and that tap accesses wait until then. The configuration run's cut-packet checks accept either the old word or the default word after a reset, and fail only if a cut packet's data reached the macro. Its reads offered at once after a reset require the default word and the wait of 256 cycles.
 - STATUS bits [3:2] are taken as 0 after a core reset even though the lanes keep running, because the read side restarts and a lane that has not come up since a reset raises no down event.
 - A header is accepted while all four response entries wait, and the link then stalls. The back-pressure run therefore checks that the packet after the fifth read is held, not the fifth header.
 - The transmit stages are taken to load data from the third ``tx_clk`` edge after ``tx_rst_n`` rises, the first edge at which the two-flop synchroniser has released the reset.

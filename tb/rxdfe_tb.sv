@@ -1357,6 +1357,11 @@ module rxdfe_tb;
     logic [31:0] fresh_value;
     logic [15:0] packet [3];
     logic [15:0] value;
+    int          held;
+    int          idle_held;
+    longint      header_cycle;
+    longint      answered;
+    string       what;
 
     $display("config: core reset after each word of a tap write");
     for (int cut = 1; cut <= 3; cut++) begin
@@ -1414,6 +1419,35 @@ module rxdfe_tb;
     responses.delete();
     reg_write(GC_HOLD, 16'd77);
     reg_expect(GC_HOLD, 16'd77, "fresh write after a cut tap read");
+
+    // The tap macros are rewritten in the first 256 cycles after the release and tap accesses
+    // wait until then, also when the reset cut the previous initialisation short.
+    $display("config: tap reads offered at once after a core reset, whole and cutting the initialisation short");
+    wait_cycles(300);
+    align_negedge();
+    timed_tap_read(0, 9, iq_centre / 2, word, idle_held, header_cycle);
+    for (int cut = 0; cut < 4; cut++) begin
+      core_reset(6);
+      if (cut > 0) begin
+        wait_cycles(cut == 3 ? 250 : 60 * cut + 40);
+        core_reset(6);
+      end
+      while (cfg_ready !== 1'b1) begin
+        @(negedge core_clk);
+        #0.001;
+      end
+      timed_tap_read(cut % 2, 9, iq_centre / 2, word, held, header_cycle, 400);
+      answered = header_cycle + longint'(held - idle_held) - core_release_cycle;
+      if (cut == 0) what = "a whole core reset";
+      else what = $sformatf("a core reset %0d cycles into the initialisation", cut == 3 ? 250 : 60 * cut + 40);
+      $display("config: antenna %0d, after %s the tap read is answered as if offered %0d cycles after the release",
+               cut % 2, what, answered);
+      check(word == identity_word(iq_centre / 2),
+            $sformatf("antenna %0d: default centre word reads %h after %s", cut % 2, word, what));
+      check(answered >= 256 && answered <= 260,
+            $sformatf("antenna %0d: after %s a tap read is answered as if offered %0d cycles after the release, the initialisation takes 256",
+                      cut % 2, what, answered));
+    end
   endtask
 
   // Each reset alone in mid-traffic
@@ -2237,13 +2271,13 @@ module rxdfe_tb;
 
   // Cycles with cfg_ready low after the header of a tap read, offered at this falling edge
   task automatic timed_tap_read(input int antenna, input int state, input int word, output logic [31:0] value,
-                                output int held, output longint header_cycle);
+                                output int held, output longint header_cycle, input int limit = 200);
     cfg_word_now({OP_TAP_READ, tap_address(antenna, state, word)});
     cfg_valid = 0;
     header_cycle = core_cycle;
     #0.001;
     held = 0;
-    while (cfg_ready !== 1'b1 && held < 200) begin
+    while (cfg_ready !== 1'b1 && held < limit) begin
       held++;
       @(negedge core_clk);
       #0.001;
@@ -2251,21 +2285,46 @@ module rxdfe_tb;
     take_response(value);
   endtask
 
+  // Waits of reads placed at consecutive cycles, each above the shortest of them
+  task automatic read_waits(input int held_at [32], output int first, output int reads, output int waited,
+                            output int longest, output string pattern);
+    int base;
+    base = 1000;
+    first = -1;
+    for (int r = 0; r < 32; r++) if (held_at[r] >= 0 && held_at[r] < base) base = held_at[r];
+    reads = 0;
+    waited = 0;
+    longest = 0;
+    pattern = "";
+    for (int r = 0; r < 32; r++) if (held_at[r] >= 0) begin
+      if (reads == 0) first = r;
+      reads++;
+      pattern = {pattern, $sformatf(" %0d", held_at[r] - base)};
+      if (held_at[r] > base) waited++;
+      if (held_at[r] - base > longest) longest = held_at[r] - base;
+    end
+  endtask
+
   // Read the incoming set's centre word at each cycle around a swap. Only the write-back of the
   // outgoing set may hold the read, so at most TAPS reads wait, none longer than TAPS cycles.
+  // A second read of each state change, 45 cycles earlier, meets the prefetch of that set and
+  // waits until all TAPS prefetch reads have returned, two cycles after the last of them.
   task automatic swap_read_sweep(input int target);
     int          states [2];
     int          level [2];
     int          held_at [32];
+    int          prefetch_at [32];
     int          current;
     int          held;
-    int          base;
+    int          prefetch_held;
+    int          first;
     int          reads;
     int          waited;
     int          longest;
     longint      n0;
     longint      latency;
     longint      header_cycle;
+    longint      prefetch_header;
     longint      first_new;
     longint      relative;
     logic [31:0] word;
@@ -2274,7 +2333,10 @@ module rxdfe_tb;
 
     states = '{26, 27};
     manual = target ? GC_MANUAL_CODE1 : GC_MANUAL_CODE0;
-    for (int r = 0; r < 32; r++) held_at[r] = -1;
+    for (int r = 0; r < 32; r++) begin
+      held_at[r] = -1;
+      prefetch_at[r] = -1;
+    end
     for (int k = 0; k < 2; k++) begin
       reg_write(manual, 16'(states[k]));
       wait_cycles(120);
@@ -2295,6 +2357,10 @@ module rxdfe_tb;
       current = 1 - current;
       header_cycle = 0;
       if (step >= 0) begin
+        while (core_cycle < n0 + latency - 62 + step) @(negedge core_clk);
+        timed_tap_read(target, states[current], iq_centre / 2, word, prefetch_held, prefetch_header);
+        check(word === (current ? centre_word(8192) : identity_word(iq_centre / 2)),
+              $sformatf("antenna %0d: state %0d word read at a prefetch is %h", target, states[current], word));
         while (core_cycle < n0 + latency - 17 + step) @(negedge core_clk);
         timed_tap_read(target, states[current], iq_centre / 2, word, held, header_cycle);
         check(word === (current ? centre_word(8192) : identity_word(iq_centre / 2)),
@@ -2312,23 +2378,25 @@ module rxdfe_tb;
       end else begin
         relative = header_cycle - first_new;
         if (relative >= -31 && relative <= 0) held_at[relative + 31] = held;
+        relative = prefetch_header - first_new;
+        if (relative >= -63 && relative <= -32) prefetch_at[relative + 63] = prefetch_held;
       end
     end
 
-    base = 1000;
-    for (int r = 0; r < 32; r++) if (held_at[r] >= 0 && held_at[r] < base) base = held_at[r];
-    reads = 0;
-    waited = 0;
-    longest = 0;
-    pattern = "";
-    for (int r = 0; r < 32; r++) if (held_at[r] >= 0) begin
-      if (reads == 0) pattern = $sformatf("from %0d cycles before the first new output:", 31 - r);
-      reads++;
-      pattern = {pattern, $sformatf(" %0d", held_at[r] - base)};
-      if (held_at[r] > base) waited++;
-      if (held_at[r] - base > longest) longest = held_at[r] - base;
-    end
-    $display("taps: antenna %0d, waits of reads %s", target, pattern);
+    read_waits(prefetch_at, first, reads, waited, longest, pattern);
+    $display("taps: antenna %0d, waits of reads from %0d cycles before the first new output:%s", target, 63 - first,
+             pattern);
+    check(reads == 14, $sformatf("antenna %0d: %0d of 14 reads placed around the prefetch", target, reads));
+    check(longest == TAPS + 2,
+          $sformatf("antenna %0d: a read at a prefetch waited %0d cycles at most, the prefetch of %0d words and its returns take %0d",
+                    target, longest, TAPS, TAPS + 2));
+    check(waited == TAPS + 2,
+          $sformatf("antenna %0d: %0d reads waited at a prefetch, the prefetch of %0d words and its returns take %0d cycles",
+                    target, waited, TAPS, TAPS + 2));
+
+    read_waits(held_at, first, reads, waited, longest, pattern);
+    $display("taps: antenna %0d, waits of reads from %0d cycles before the first new output:%s", target, 31 - first,
+             pattern);
     check(reads == 14, $sformatf("antenna %0d: %0d of 14 reads placed around the swap", target, reads));
     check(longest <= TAPS, $sformatf("antenna %0d: a read at a swap waited %0d cycles, longer than a write-back of %0d words",
                                      target, longest, TAPS));
