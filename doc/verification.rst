@@ -118,6 +118,8 @@ The results below are from the command that ``make bench`` runs, on the RTL of t
 
 Lock, design (14 of 14 items), bench (19 of 19), coverage (5 of 5) and mutants (2 of 2) passed. The RTL is built with ``TAPS`` = 4, as CAPABILITY reports. All twelve runs end in ``BENCH PASS`` and no check fails. Together they took 29.7 s of processor time (``rtl_simulation_s``, against the aim of 40 s for all runs together). Earlier runs of the same RTL with three cores took 53.6 to 60.2 s, so the figure depends on the load (see Simulation time).
 
+The figures for the reads after a reset in ``test=config`` and at a prefetch in ``test=taps`` come from ``make bench`` (eight jobs) at the commit that added those reads, on the RTL of release 1.7. That run passed lock, design, bench (19 of 19), mutants (30 of 30 and 20 of 20 caught, with 3 and 1 set aside by the sign-off's rule) and coverage (99.85% of lines, 1,304 of 1,306, and 99.10% of branches, 548 of 553), and its twelve runs took 36.7 s together.
+
 .. list-table::
    :header-rows: 1
 
@@ -158,7 +160,7 @@ Lock, design (14 of 14 items), bench (19 of 19), coverage (5 of 5) and mutants (
      - 46 read-write registers, every read-only field including CAPABILITY, and nine unmapped addresses.
    * - ``test=taps``
      - pass
-     - Write delays of 0 to 110 cycles after a state change, in steps of 10, alternating between the antennas. Corrector output within 2 LSB of Q times the written tap. Trained taps kept through a quick return on both antennas. Reads around a swap waited 4, 3, 2 and 1 cycles in the four cycles of the write-back and not at all in the other ten, on both antennas.
+     - Write delays of 0 to 110 cycles after a state change, in steps of 10, alternating between the antennas. Corrector output within 2 LSB of Q times the written tap. Trained taps kept through a quick return on both antennas. Reads around a swap waited 4, 3, 2 and 1 cycles in the four cycles of the write-back and not at all in the other ten, on both antennas. Reads at the prefetch waited 6, 5, 4, 3, 2 and 1 cycles in six consecutive cycles and not at all in the other eight, on both antennas.
    * - ``test=banks``
      - pass
      - Both antennas' unloads equal in every read. Bank sums in the ratio 0.733 (expected 0.730) and 0.567 (expected 0.565) to the first measured bank.
@@ -173,7 +175,7 @@ Lock, design (14 of 14 items), bench (19 of 19), coverage (5 of 5) and mutants (
      - One step up and one step down for tones 0.5 dB beyond a threshold, and no further step in 2,000 cycles. No step down in 800 cycles after an attack on a blocker that stays. Alias-band tone at 16 MHz rejected by 76.5 dB. The 16 threshold writes stepped both antennas in the same cycle, 27 to 87 cycles after the write. Neither antenna stepped in states 0, 5, 16 and 21 with the tone 1.5 dB inside both thresholds, where every other state's gain is 768 against 1024.
    * - ``test=config``
      - pass
-     - Cuts after each of the three words of a tap write, after a register write header, a register read and a tap read.
+     - Cuts after each of the three words of a tap write, after a register write header, a register read and a tap read. Tap reads offered at once after a whole core reset and after resets 100, 160 and 250 cycles into the initialisation returned the default word and were answered as if offered 257 cycles after the release, on both antennas.
    * - ``test=limits``
      - pass
      - Output unchanged through the nine codes, then code 9 at the pins and its gain at the samples. Full scale gives (32767, -32768) on antenna 0 and (-32768, 32767) on antenna 1 with the default taps. All eight sums near a rounding step exact on both antennas. Operand pairs (257, -24), (300, 100) and (100, -300) gave one update each, and every tap read back as expected. No code change at or above the limit or with a step of 0.
