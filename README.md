@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit 7abf353, with an empty home folder, passed in 1,775 s with eight jobs.
+It runs the design rules, the testbench, coverage and mutants under `signoff`, the reference model's checks, synthesis, the floorplan and global placement, the placement checks, `signoff run --early` on the placed database, and the floorplan check. A clean-checkout run of `.ci/run` at commit d662d5e, with an empty home folder, passed in 1,704 s with eight jobs.
 
 | Target | What it does |
 |---|---|
